@@ -78,6 +78,14 @@ package dbc_pkg;
   localparam int EGR_COUNT_LSB = 32;
   localparam int EGR_REVOKE_BIT = 40;
 
+  // bank operations
+  localparam logic [1:0] BANK_LOOKUP = 2'd0;
+  localparam logic [1:0] BANK_COMMAND = 2'd1;
+  localparam logic [1:0] BANK_TAKE = 2'd2;
+  localparam logic [1:0] BANK_FLUSH = 2'd3;
+  localparam int KEY_WAYS = 2;
+  localparam int TAKE_WAIT_LIMIT = 16;
+
   // register port
   localparam int REG_ADDR_W = 4;
   localparam int REG_DATA_W = 32;
@@ -101,6 +109,23 @@ package dbc_pkg;
   // ingress
   localparam int FIFO_DEPTH = 8;
   localparam int RX_W = 576;
+
+  // top-level request and drain formats
+  typedef struct packed {
+    logic malformed;
+    logic [PIDX_W-1:0] pidx;
+    logic [KEY_W-1:0] key;
+    logic [FUNCTION_W-1:0] function_id;
+    logic [DOMAIN_W-1:0] domain;
+    logic [PEER_W-1:0] peer;
+    logic [QUEUE_W-1:0] queue;
+  } doorbell_t;
+
+  // drain entry after the bank number is added: egress word bits 40:0, then marker and existed
+  localparam int DRAIN_ENTRY_W = 43;
+  localparam int DRAIN_MARKER_BIT = 41;
+  localparam int DRAIN_EXISTED_BIT = 42;
+  localparam int DRAIN_GROUP = 4;
 
   function automatic logic [BANK_W-1:0] bank_of(input logic [QUEUE_W-1:0] queue);
     return BANK_W'(queue % NUM_BANKS);
