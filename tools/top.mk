@@ -1,0 +1,73 @@
+ifndef TOOLS_DIR
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/tools.mk
+endif
+
+# top level layout, settings in flow/top/config.mk
+TOP_FLOW = $(PROJECT_ROOT)/flow/top
+TOP_WORK = $(BUILD)/top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/inkberry_dbc/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/inkberry_dbc/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/inkberry_dbc/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_NETLIST ?= $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v
+TOP_SDC ?= $(PROJECT_ROOT)/constraints/inkberry_dbc.func.sdc
+TOP_BANK_VIEWS ?= $(BUILD)/views/dbc_bank
+TOP_BANK = BANK_LEF=$(TOP_BANK_VIEWS)/dbc_bank.lef BANK_LIB_SLOW=$(TOP_BANK_VIEWS)/dbc_bank_slow.lib \
+    BANK_LIB_FAST=$(TOP_BANK_VIEWS)/dbc_bank_fast.lib
+TOP_SETTINGS = $(TOP_FLOW)/config.mk $(COMMON_FLOW)/cells.mk $(TOP_FLOW)/geometry.tcl
+TOP_ORFS = cd $(TOP_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) $(TOP_BANK)
+top_def = DATABASE=$(TOP_RESULTS)/$(1).odb DEF=$(TOP_RESULTS)/$(1).def $(LAYPNR) -exit $(COMMON_FLOW)/write_def.tcl \
+    > $(TOP_LOGS)/$(1)_def.log 2>&1
+
+.PHONY: top-floorplan top-place top-cts top-route top-picture top-check
+top-floorplan: top-synth
+	$(call stage,$(TOP_STAMPS)/floorplan.stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_FLOW)/pins.tcl \
+	    $(TOP_FLOW)/banks.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl,\
+	    $(THREADS) $(TOP_BANK),\
+	    mkdir -p $(TOP_RESULTS) $(TOP_LOGS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v \
+	    && cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc \
+	    && $(TOP_ORFS) do-1_synth do-floorplan && $(call top_def,2_floorplan))
+
+top-place: top-floorplan
+	$(call stage,$(TOP_STAMPS)/place.stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/receive.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	    $(COMMON_FLOW)/scan_stitch.tcl $(TOP_FLOW)/post_resize.tcl,$(THREADS) $(TOP_BANK),\
+	    $(TOP_ORFS) do-place && $(call top_def,3_place))
+
+top-cts: top-place
+	$(call stage,$(TOP_STAMPS)/cts.stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_FLOW)/cts.tcl,\
+	    $(THREADS) $(TOP_BANK),\
+	    $(TOP_ORFS) do-cts && $(call top_def,4_cts))
+
+top-route: top-cts
+	$(call stage,$(TOP_STAMPS)/route.stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS),$(THREADS) $(TOP_BANK),\
+	    $(TOP_ORFS) do-route && $(call top_def,5_route))
+
+# picture of the latest top layout
+TOP_PICTURE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_BANK_VIEWS)/dbc_bank.lef
+top-picture:
+	def=$$(ls -t $(TOP_RESULTS)/*.def | head -1); \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_PICTURE_LEFS)" DEF=$$def PICTURE=$(TOP_WORK)/inkberry_dbc.png \
+	    PICTURE_RESOLUTION=0.15 $(OPENROAD) -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+	@echo "$(TOP_WORK)/inkberry_dbc.png from $$(ls -t $(TOP_RESULTS)/*.def | head -1)"
+
+# placed design and flow settings against the floorplan and scan plan
+top-check:
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(TOP_FLOW)/config.mk \
+	    --bank-config $(PROJECT_ROOT)/flow/bank/config.mk --def $(TOP_RESULTS)/3_place.def \
+	    --bank-def $(BANK_RESULTS)/3_place.def --lef $(TOP_BANK_VIEWS)/dbc_bank.lef \
+	    --cell-lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --cell-lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --macro-lef $(ASAP7)/lef/fakeram_256x128.lef --macro-lef $(ASAP7)/lef/fakeregfile_128x64.lef
+
+# timing of the placed, clock-tree and routed databases, slow and fast corners together
+top_timing = SLOW_LIBS="$(call cell_libs,SS,LVT SLVT) $(TOP_BANK_VIEWS)/dbc_bank_slow.lib" \
+    FAST_LIBS="$(call cell_libs,FF,LVT SLVT) $(TOP_BANK_VIEWS)/dbc_bank_fast.lib" \
+    DATABASE=$(TOP_RESULTS)/$(1).odb SDC=$(TOP_SDC) CLOCK_TREE=$(2) $(3) \
+    RC_SETTINGS=$(ASAP7)/setRC.tcl EXTRA_PATHS=$(TOP_FLOW)/paths.tcl \
+    $(LAYPNR) -exit $(COMMON_FLOW)/timing.tcl > $(TOP_WORK)/timing_$(1).txt 2>&1
+.PHONY: top-timing
+top-timing:
+	$(call top_timing,3_place,0,)
+	@echo "3_place: $$(awk '/^corner/ {label = $$2 " " $$3} /^core_clk/ {printf "%s %s  ", label, $$2}' $(TOP_WORK)/timing_3_place.txt)"
