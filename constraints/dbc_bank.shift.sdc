@@ -1,0 +1,33 @@
+# clock
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan enable
+# shift mode is defined by scan_en high: every scan flip-flop takes SI and every clock gate is forced open.
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the RAMs have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# every port
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 3000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
