@@ -1,0 +1,19 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# rails and M5 straps, which are the bank's supply pins
+# the pitch of 4.32 um puts a strap pair near each end of the 6.8 um rows beside the key RAM. At 5.4 um the
+# east pair fell into the RAM's halo, those rows were fed from one end, and the clock buffers at the top
+# of the column saw 2.6% of drop.
+define_pdn_grid -name bank -pins M5
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+
+# RAM rails on M4, under the straps
+define_pdn_grid -macro -name rams -cells {fakeram_256x128 fakeregfile_128x64} -halo {0.648 0.54 0.648 0.54}
+add_pdn_connect -grid rams -layers {M4 M5}

@@ -1,0 +1,2 @@
+# setup repair ahead of the tree, which the stock place stage leaves out
+repair_timing_helper -setup

@@ -1,0 +1,32 @@
+# the state unit (pending flags, picker, forwarding) is kept north of the key RAM, beside the state RAM and
+# in the north strip. Spread down the logic column it sent about 200 nets through the column's 7 um, which
+# then could not route.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc macro_box {master_name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            return [$inst getBBox]
+        }
+    }
+    error "regions.tcl: no $master_name"
+}
+
+set key_box [macro_box fakeram_256x128]
+set state_box [macro_box fakeregfile_128x64]
+
+set region [odb::dbRegion_create $block state_region]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$key_box yMax] [$state_box xMin] [$core yMax]
+odb::dbBox_create $region [$core xMin] [$state_box yMax] [$core xMax] [$core yMax]
+
+set group [odb::dbGroup_create $region state_group]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match u_state.* [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts "regions.tcl: $members cells of the state unit in state_region"

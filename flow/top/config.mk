@@ -1,0 +1,83 @@
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW := $(abspath $(TOP_FLOW)/../common)
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+export TOP_FLOW
+
+export DESIGN_NAME = inkberry_dbc
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/inkberry_dbc/inkberry_dbc.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/inkberry_dbc.func.sdc
+export TOP_SDC = $(SDC_FILE)
+# scan_en stays at 0 through placement and setup repair: timed at 709 ps its 6,000 loads left thousands
+# of false misses that repair spent itself on. The clock tree hook frees it again for hold repair.
+
+# cells
+# LVT first, so flip-flops, the tree and filler stay LVT; repair may swap critical cells to SLVT
+export ASAP7_USE_VT = LVT SLVT
+include $(COMMON_FLOW)/cells.mk
+
+# banks
+export BANK_MASTER = dbc_bank
+export BANK_LEF ?= $(PROJECT_ROOT)/build/views/dbc_bank/dbc_bank.lef
+export BANK_LIB_SLOW ?= $(PROJECT_ROOT)/build/views/dbc_bank/dbc_bank_slow.lib
+export BANK_LIB_FAST ?= $(PROJECT_ROOT)/build/views/dbc_bank/dbc_bank_fast.lib
+export ADDITIONAL_LEFS = $(BANK_LEF)
+export ADDITIONAL_LIBS = $(BANK_LIB_SLOW)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
+
+# layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# floorplan
+# The outline is this one pair, fixed at RTL freeze. The strips, the spine and the bank places follow from it
+# and from the bank's outline (geometry.tcl).
+export DIE_WIDTH = 190.08
+export DIE_HEIGHT = 330.48
+export EDGE_MARGIN = 1.08
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(EDGE_MARGIN) $(EDGE_MARGIN) \
+    $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - $(EDGE_MARGIN), $(DIE_HEIGHT) - $(EDGE_MARGIN) }')
+export OUTLINE_UTILIZATION = 58
+export OUTLINE_UTILIZATION_TOLERANCE = 3
+export OUTLINE_ASPECT = 1.6
+export STRIP_HEIGHT = 6.48
+export BANK_HALO = 0.54
+export MACRO_PLACE_HALO = $(BANK_HALO) $(BANK_HALO)
+export CENTRE_DENSITY = 0.5
+export PORT_BAND_ROWS = 6
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export PIN_LAYER_NORTH_SOUTH = M5
+export PIN_LAYER_WEST_EAST = M6
+export RX_PIN_PITCH_TRACKS = 2
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/banks.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export TOP_GRID_STRAP_PITCH = 10.8
+
+# placement
+export PLACE_DENSITY = 0.62
+# Routability inflation pushed spine logic out into the strips (paths that crossed a bank row twice);
+# global routes showed the overflow to be local to the spine, so cells keep their size.
+export GPL_ROUTABILITY_DRIVEN = 0
+# The fences hold the netlist as it is during global placement: cells that its repair would add join no fence
+# and were pushed out to the fence edges, which lengthened the pop path.
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,15 @@
+# port budgets count from the mean clock arrival, which exists only once the tree is built
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+
+# hold repair with scan_en free, so that the links of the chains get their hold padding too
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -hold
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,30 @@
+source $::env(TOP_FLOW)/geometry.tcl
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails in the strips and the spine, M7 to M9 mesh over the whole die
+set strap_pitch $::env(TOP_GRID_STRAP_PITCH)
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch -offset 2.7 \
+  -spacing [expr {$strap_pitch / 2.0 - 0.544}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch [expr {2 * $strap_pitch}] -offset 3.0 \
+  -spacing [expr {$strap_pitch - 1.6}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch [expr {2 * $strap_pitch}] -offset 3.0 \
+  -spacing [expr {$strap_pitch - 1.6}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# the default cut arrays break the via spacing rule between these straps
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# M6 straps over each bank pick up its M5 supply straps
+define_pdn_grid -name bank -macro -cells $::env(BANK_MASTER) -voltage_domains CORE
+add_pdn_stripe -grid bank -layer M6 -width $geometry::bank_strap_width -pitch $geometry::bank_strap_pitch \
+  -offset $geometry::bank_strap_offset \
+  -spacing [expr {$geometry::bank_strap_pitch / 2.0 - $geometry::bank_strap_width}]
+add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
