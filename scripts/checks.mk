@@ -1,0 +1,120 @@
+ifndef TOOLS_DIR
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../tools/tools.mk
+endif
+include $(TOOLS_DIR)/sim.mk
+
+CHECKS_WORK = $(BUILD)/checks
+SIM_MODELS = $(PROJECT_ROOT)/tests/models/icg_cell.sv $(sort $(wildcard $(PROJECT_ROOT)/rtl/macros/*.sv))
+CELL_MODELS = $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v))
+FAULTS = $(PROJECT_ROOT)/tests/faults
+TOP_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/base
+BANK_RESULTS ?= $(BUILD)/flow_bank/results/asap7/dbc_bank/base
+
+# $(1) command, $(2) log, $(3) name, $(4) text that the failure must print
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "$(3): passed on a deliberate bad input"; exit 1; fi
+	@grep -q '$(4)' $(2) || { tail -20 $(2); echo "$(3): failed, but not with '$(4)'"; exit 1; }
+	@grep -m3 '$(4)' $(2)
+	@echo "$(3): failed as expected"
+endef
+
+.PHONY: checks check-faults
+
+# four-state reset
+RESET_X_WORK = $(CHECKS_WORK)/reset_x
+RESET_X_SOURCES = $(RTL_SOURCES) $(SIM_MODELS) $(PROJECT_ROOT)/scripts/reset_x_tb.sv
+reset_x_command = cd $(RESET_X_WORK) && $(call sim_run,reset_x_tb,$(1))
+
+.PHONY: check-reset-x check-reset-x-netlist check-reset-x-fault
+check-reset-x:
+	@mkdir -p $(RESET_X_WORK)
+	$(call reset_x_command,$(RESET_X_SOURCES)) > $(RESET_X_WORK)/run.log 2>&1 || { tail -20 $(RESET_X_WORK)/run.log; exit 1; }
+	@grep "RESET X PASS\|ing_ready high from" $(RESET_X_WORK)/run.log
+
+# the same bench on the synthesized netlists, where x passes through gates as it would in silicon
+RESET_X_NETLISTS ?= $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v $(SYNTH_DIR)/dbc_bank/dbc_bank.v
+check-reset-x-netlist:
+	@mkdir -p $(RESET_X_WORK)/netlist
+	sed -f $(PROJECT_ROOT)/scripts/cell_models.sed $(RESET_X_NETLISTS) > $(RESET_X_WORK)/netlist/netlist.v
+	cd $(RESET_X_WORK)/netlist && $(call sim_gate_run,reset_x_tb,netlist.v $(CELL_MODELS) $(SIM_MODELS) \
+	    $(PROJECT_ROOT)/scripts/reset_x_tb.sv) > run.log 2>&1 || { tail -20 $(RESET_X_WORK)/netlist/run.log; exit 1; }
+	@grep "RESET X PASS\|ing_ready high from" $(RESET_X_WORK)/netlist/run.log
+
+RESET_X_FAULT_RTL = $(RESET_X_WORK)/fault/dbc_rx_stage.sv
+check-reset-x-fault:
+	@mkdir -p $(dir $(RESET_X_FAULT_RTL))
+	sed -f $(FAULTS)/rx_stage_no_reset.sed $(PROJECT_ROOT)/rtl/dbc_rx_stage.sv > $(RESET_X_FAULT_RTL)
+	! cmp -s $(PROJECT_ROOT)/rtl/dbc_rx_stage.sv $(RESET_X_FAULT_RTL)
+	$(call expect_failure,$(call reset_x_command,$(subst $(PROJECT_ROOT)/rtl/dbc_rx_stage.sv,$(RESET_X_FAULT_RTL),$(RESET_X_SOURCES))),\
+	    $(RESET_X_WORK)/fault/run.log,check-reset-x-fault,rx_out_valid is unknown)
+
+# scan shift through every chain of the flat netlist
+SCAN_WORK = $(CHECKS_WORK)/scan
+SCAN_TOP ?= inkberry_dbc
+SCAN_CHAINS ?= 20
+SCAN_NETLISTS ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v) \
+    $(firstword $(wildcard $(BANK_RESULTS)/6_final.v) $(SYNTH_DIR)/dbc_bank/dbc_bank.v)
+SCAN_EDIT ?=
+scan_inputs = $(foreach netlist,$(SCAN_NETLISTS),$(SCAN_WORK)/in/$(notdir $(netlist)))
+
+.PHONY: check-scan check-scan-fault
+check-scan:
+	@rm -rf $(SCAN_WORK) && mkdir -p $(SCAN_WORK)/in
+	@$(foreach netlist,$(SCAN_NETLISTS),cp $(netlist) $(SCAN_WORK)/in/ &&) true
+	$(if $(SCAN_EDIT),sed -i -f $(SCAN_EDIT) $(scan_inputs) \
+	    && ! cmp -s $(SCAN_WORK)/in/$(notdir $(lastword $(SCAN_NETLISTS))) $(lastword $(SCAN_NETLISTS)))
+	python3 $(PROJECT_ROOT)/scripts/scan_chains.py --top $(SCAN_TOP) --chains $(SCAN_CHAINS) \
+	    $(addprefix --netlist ,$(scan_inputs)) $(addprefix --models ,$(CELL_MODELS)) \
+	    --header $(SCAN_WORK)/chains.svh | tee $(SCAN_WORK)/chains.txt
+	sed -f $(PROJECT_ROOT)/scripts/cell_models.sed $(scan_inputs) > $(SCAN_WORK)/netlist.v
+	cd $(SCAN_WORK) && $(call sim_gate_run,scan_shift_tb,$(call sim_incdir,$(SCAN_WORK)) \
+	    $(call sim_define,SCAN_TOP=$(SCAN_TOP)) netlist.v $(CELL_MODELS) $(SIM_MODELS) \
+	    $(PROJECT_ROOT)/scripts/scan_shift_tb.sv) > run.log 2>&1 || { tail -20 $(SCAN_WORK)/run.log; exit 1; }
+	@grep "SCAN SHIFT PASS" $(SCAN_WORK)/run.log
+
+# the fault runs on the bank alone, whose chain the layout stitches
+SCAN_FAULT_NETLIST ?= $(BANK_RESULTS)/6_final.v
+check-scan-fault:
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk check-scan SCAN_TOP=dbc_bank \
+	    SCAN_CHAINS=1 SCAN_NETLISTS=$(SCAN_FAULT_NETLIST) SCAN_EDIT=$(FAULTS)/scan_enable_tied.sed \
+	    SCAN_WORK=$(SCAN_WORK)_fault,$(SCAN_WORK)_fault.log,check-scan-fault,SCAN SHIFT FAIL)
+
+# SLVT share by level and in all; the limit is the specification's (Scan and test)
+VT_LIMIT = 25
+latest_layout = $(firstword $(wildcard $(addprefix $(1)/,6_final.def 5_route.def 4_cts.def 3_place.def)) $(2))
+VT_TOP ?= $(call latest_layout,$(TOP_RESULTS),$(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v)
+VT_BANK ?= $(call latest_layout,$(BANK_RESULTS),$(SYNTH_DIR)/dbc_bank/dbc_bank.v)
+
+.PHONY: check-vt check-vt-fault
+check-vt:
+	python3 $(PROJECT_ROOT)/scripts/vt_share.py --top inkberry_dbc=$(VT_TOP) --block dbc_bank=$(VT_BANK) --limit $(VT_LIMIT)
+
+check-vt-fault:
+	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/vt_share.py --top inkberry_dbc=$(FAULTS)/vt_share_heavy.def \
+	    --limit $(VT_LIMIT),$(CHECKS_WORK)/vt_fault.log,check-vt-fault,30.0%  over)
+
+# verdict latency by bank, from the bench's latency run
+LATENCY_WORK = $(CHECKS_WORK)/latency
+LATENCY_LOG ?= $(BUILD)/signoff/inkberry_dbc/bench/run.test=latency.log
+LATENCY_BENCH = $(PROJECT_ROOT)/model/dbc_ref_pkg.sv $(PROJECT_ROOT)/tb/inkberry_dbc_tb.sv
+latency_table = python3 $(PROJECT_ROOT)/scripts/latency_table.py --log $(1) --package $(PROJECT_ROOT)/rtl/dbc_pkg.sv \
+    --limits $(PROJECT_ROOT)/signoff/inkberry_dbc.limits.toml
+
+.PHONY: check-latency latency-run check-latency-fault
+check-latency:
+	$(call latency_table,'$(LATENCY_LOG)')
+
+latency-run:
+	@mkdir -p $(LATENCY_WORK)
+	cd $(LATENCY_WORK) && $(call sim_run,inkberry_dbc_tb,$(RTL_SOURCES) $(SIM_MODELS) $(LATENCY_BENCH) \
+	    $(call sim_plusarg,test=latency) $(call sim_plusarg,period_ns=0.709)) > run.test=latency.log 2>&1 \
+	    || { tail -20 '$(LATENCY_WORK)/run.test=latency.log'; exit 1; }
+	$(call latency_table,'$(LATENCY_WORK)/run.test=latency.log')
+
+check-latency-fault:
+	$(call expect_failure,$(call latency_table,$(FAULTS)/latency_slow_bank.log),\
+	    $(CHECKS_WORK)/latency_fault.log,check-latency-fault,bank 5 takes 13 cycles)
+
+checks: check-reset-x check-reset-x-netlist check-scan check-vt check-latency
+check-faults: check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault
