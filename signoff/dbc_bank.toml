@@ -2,9 +2,9 @@ include = "signoff/dbc_bank.limits.toml"
 design = "designs/dbc_bank.json"
 
 [files]
-synth = "build/bank/synth.v"
-def = "build/bank/final.def"
-gds = "build/bank/final.gds"
+synth = "build/synth/dbc_bank/dbc_bank.v"
+def = "build/flow_bank/results/asap7/dbc_bank/base/6_final.def"
+gds = "build/flow_bank/results/asap7/dbc_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,3 +27,69 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL has the ports with outputs tied low"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "req_valid"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "req_command"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "vrd_*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+load_ff = 4
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+load_ff = 4
+
+[[timing.port]]
+name = "drn_ready"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "drn_*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

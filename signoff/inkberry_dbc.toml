@@ -2,9 +2,9 @@ include = "signoff/inkberry_dbc.limits.toml"
 design = "designs/inkberry_dbc.json"
 
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "build/synth/inkberry_dbc/inkberry_dbc.v"
+def = "build/top/results/asap7/inkberry_dbc/base/6_final.def"
+gds = "build/top/results/asap7/inkberry_dbc/base/6_final.gds"
 
 [[mode]]
 name = "func"
