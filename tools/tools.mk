@@ -125,9 +125,10 @@ view_command = VIEW_CORNER=$(1) VIEW_LIBS="$(2) $(MACRO_LIBS)" VIEW_DATABASE=$(B
 bank-abstract: bank-final
 	$(call stage,$(BANK_STAMPS)/abstract.stamp,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef \
 	    $(BANK_FLOW)/views.tcl $(PROJECT_ROOT)/constraints/dbc_bank.views.sdc $(PROJECT_ROOT)/constraints/dbc_bank.func.sdc,\
-	    $(call cell_libs,SS,LVT SLVT) $(call cell_libs,FF,LVT SLVT),\
+	    $(call cell_libs,SS,LVT SLVT) $(call cell_libs,TT,LVT SLVT) $(call cell_libs,FF,LVT SLVT),\
 	    mkdir -p $(BANK_VIEWS) \
 	    && $(call view_command,slow,$(call cell_libs,SS,LVT SLVT),VIEW_LEF=$(BANK_VIEWS)/dbc_bank.lef) \
+	    && $(call view_command,typical,$(call cell_libs,TT,LVT SLVT),) \
 	    && $(call view_command,fast,$(call cell_libs,FF,LVT SLVT),) \
 	    && cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v $(BANK_VIEWS)/)
 

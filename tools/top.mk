@@ -21,18 +21,19 @@ TOP_ORFS = cd $(TOP_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 top_def = DATABASE=$(TOP_RESULTS)/$(1).odb DEF=$(TOP_RESULTS)/$(1).def $(LAYPNR) -exit $(COMMON_FLOW)/write_def.tcl \
     > $(TOP_LOGS)/$(1)_def.log 2>&1
 
-.PHONY: top-floorplan top-place top-cts top-route top-picture top-check
+.PHONY: top-floorplan top-place top-cts top-route top-picture top-check top-timing top-congestion
 top-floorplan: top-synth
 	$(call stage,$(TOP_STAMPS)/floorplan.stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_FLOW)/pins.tcl \
-	    $(TOP_FLOW)/banks.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl,\
-	    $(THREADS) $(TOP_BANK),\
+	    $(TOP_FLOW)/banks.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl \
+	    $(TOP_FLOW)/fastroute.tcl $(COMMON_FLOW)/scan_swap.tcl $(TOP_BANK_VIEWS)/dbc_bank.lef,$(THREADS) $(TOP_BANK),\
 	    mkdir -p $(TOP_RESULTS) $(TOP_LOGS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v \
-	    && cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc \
+	    && cp $(TOP_NETLIST) $(TOP_WORK)/synth.v && cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc \
 	    && $(TOP_ORFS) do-1_synth do-floorplan && $(call top_def,2_floorplan))
 
 top-place: top-floorplan
-	$(call stage,$(TOP_STAMPS)/place.stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/receive.tcl $(TOP_FLOW)/scan_stitch.tcl \
-	    $(COMMON_FLOW)/scan_stitch.tcl $(TOP_FLOW)/post_resize.tcl,$(THREADS) $(TOP_BANK),\
+	$(call stage,$(TOP_STAMPS)/place.stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) \
+	    $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/receive.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	    $(COMMON_FLOW)/scan_stitch.tcl $(TOP_FLOW)/post_resize.tcl $(TOP_BANK_VIEWS)/dbc_bank_slow.lib,$(THREADS) $(TOP_BANK),\
 	    $(TOP_ORFS) do-place && $(call top_def,3_place))
 
 top-cts: top-place
@@ -47,11 +48,12 @@ top-route: top-cts
 # picture of the latest top layout
 TOP_PICTURE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_BANK_VIEWS)/dbc_bank.lef
+TOP_PICTURE_DEF ?= $$(ls -t $(TOP_RESULTS)/*.def | head -1)
 top-picture:
-	def=$$(ls -t $(TOP_RESULTS)/*.def | head -1); \
+	def=$(TOP_PICTURE_DEF); \
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_PICTURE_LEFS)" DEF=$$def PICTURE=$(TOP_WORK)/inkberry_dbc.png \
 	    PICTURE_RESOLUTION=0.15 $(OPENROAD) -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
-	@echo "$(TOP_WORK)/inkberry_dbc.png from $$(ls -t $(TOP_RESULTS)/*.def | head -1)"
+	@echo "$(TOP_WORK)/inkberry_dbc.png from $(TOP_PICTURE_DEF)"
 
 # placed design and flow settings against the floorplan and scan plan
 top-check:
@@ -67,7 +69,17 @@ top_timing = SLOW_LIBS="$(call cell_libs,SS,LVT SLVT) $(TOP_BANK_VIEWS)/dbc_bank
     DATABASE=$(TOP_RESULTS)/$(1).odb SDC=$(TOP_SDC) CLOCK_TREE=$(2) $(3) \
     RC_SETTINGS=$(ASAP7)/setRC.tcl EXTRA_PATHS=$(TOP_FLOW)/paths.tcl \
     $(LAYPNR) -exit $(COMMON_FLOW)/timing.tcl > $(TOP_WORK)/timing_$(1).txt 2>&1
-.PHONY: top-timing
 top-timing:
 	$(call top_timing,3_place,0,)
-	@echo "3_place: $$(awk '/^corner/ {label = $$2 " " $$3} /^core_clk/ {printf "%s %s  ", label, $$2}' $(TOP_WORK)/timing_3_place.txt)"
+	if [ -f $(TOP_RESULTS)/4_cts.odb ]; then $(call top_timing,4_cts,1,); fi
+	@for stage in 3_place 4_cts; do \
+	    [ -f $(TOP_WORK)/timing_$$stage.txt ] || continue; \
+	    echo "$$stage: $$(awk '/^corner/ {label = $$2 " " $$3} /^core_clk/ {printf "%s %s  ", label, $$2}' $(TOP_WORK)/timing_$$stage.txt)"; \
+	done
+
+# global routes of the placed design and the report of crowded gcells
+top-congestion:
+	DATABASE=$(TOP_RESULTS)/3_place.odb RC_SETTINGS=$(ASAP7)/setRC.tcl FASTROUTE_SETTINGS=$(TOP_FLOW)/fastroute.tcl \
+	    CONGESTION_REPORT=$(TOP_REPORTS)/congestion_3_place.rpt \
+	    $(LAYPNR) -exit -threads $(THREADS) $(TOP_FLOW)/congestion.tcl > $(TOP_LOGS)/congestion_3_place.log 2>&1
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(TOP_LOGS)/congestion_3_place.log
