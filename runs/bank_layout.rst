@@ -55,26 +55,46 @@ Results
 -------
 
 Slow corner for setup, fast corner for hold, 5% derates and 10% on the RAMs. Placement is timed with
-ideal clocks and estimated wires, the final layout with extracted parasitics.
+ideal clocks and estimated wires, the final layout with extracted parasitics (``make bank-timing``).
+The first column is the bank of 16 (4,433 synthesized cells), the others the bank of 12 (4,789 cells),
+whose ``queue / 12`` and ``qlocal * 12`` add arithmetic to the stage 3 paths.
 
-=======================  ==========  ==========  ==========  =====  ======  =====
-Stage                    Setup WNS   Hold slow   Hold fast   SLVT   Cells   DRC
-=======================  ==========  ==========  ==========  =====  ======  =====
-placement                +21.3 ps    -8.9 ps     -9.3 ps     8.0%   4,702
-clock tree               +1.8 ps     +33.2 ps    +15.0 ps    3.8%   5,678
-final                    +20.6 ps    +28.6 ps    +14.3 ps    15.2%  5,890   0
-=======================  ==========  ==========  ==========  =====  ======  =====
+=======================  ==============  ==============  =================
+Slow, or fast for hold   16 banks        12 banks        12, gates sized
+=======================  ==============  ==============  =================
+setup WNS at placement   +21.3 ps        +15.5 ps        +7.4 ps
+setup WNS, slow          +20.6 ps        +1.2 ps         +1.9 ps
+hold WNS, slow           +28.6 ps        +32.6 ps        +26.4 ps
+hold WNS, fast           +14.3 ps        +13.2 ps        +12.6 ps
+SLVT share               15.2%           17.0%           9.5%
+placed cells             5,890           6,765           6,419
+router violations        0               0               0
+supply drop, worst rail  1.01%           0.79%           1.03%
+=======================  ==============  ==============  =================
 
-Hold before the tree is not repaired, so its figure at placement means nothing. The hold margin of the
-repair is 15 ps, because hold inside a block is known to read 4 to 6 ps worse in flat timing; with
-10 ps the final fast hold was +5.2 ps, with 9.7% SLVT and 5,625 cells. The forwarding loop of cycle 5
-(from the registered selects through the merge) has +165 ps to ``wr_d1_word`` and +57 ps to the state
-RAM's write data in the final layout. The tightest path is the pending-queue picker
-(``u_state.group_from`` to ``u_state.candidate_qlocal``, 15 levels of logic), which missed by 6.8 ps
-before SLVT was available to repair.
+In the bank of 12 the worst path ran from a pending-flag group, whose ICGx1 drove 16 flip-flops with a
+slew of 96 ps, so the launching clock came 72 ps after the capturing one. The clock gates were barred
+from sizing by the platform's list of cells not to use; with them free, the same path lost that skew,
+and the SLVT share fell from 17.0% to 9.5%. The tightest paths are now RTL paths:
 
-The scan chain runs from ``scan_in`` through all 943 flip-flops to ``scan_out``; ``scan_en`` drives 969
-pins through a tree of 144 buffers. The routed netlist was proved equal to the RTL with ``scan_en`` held
-low (``make bank-equiv``). The views were written in one session a corner from the SDC without the
-driving cell. Not run: the sign-off command on the routed bank (its configuration does not exist yet),
-and any shift simulation of the chain.
+::
+
+  u_state.bit_from[7] (fan-out 18) -> picker, 14 levels -> u_state.candidate_qlocal[0]   +1.93 ps
+  u_admin.flush_wait -> issue -> six full adders (qlocal * 12) -> stage3_queue[10]        +3.92 ps
+
+The sign-off command, run on this layout with a configuration of its own under ``build/``, gave setup
++12.8 ps and hold +12.5 ps in its timing group, and passed placement, grid, macros, routing, DRC and LVS.
+
+Before SLVT was loaded, the bank of 16 missed by 6.8 ps on the picker. Hold before the tree is not
+repaired, so placement shows about -9 ps of hold on the scan chain. The hold margin of the repair is
+15 ps, because hold inside a block is known to read 4 to 6 ps worse in flat timing. With 10 ps the
+final fast hold of the bank of 16 was +5.2 ps.
+
+The forwarding loop of cycle 5 (from the registered selects through the merge) met with +165 ps to
+``wr_d1_word`` and +57 ps to the state RAM's write data in the bank of 16. At placement it had +132 ps.
+
+The scan chain runs from ``scan_in`` through all 943 flip-flops to ``scan_out``. ``scan_en`` drives
+969 pins through a tree of 57 buffers. The routed netlist of 12 banks was proved equal to the RTL with
+``scan_en`` held low (``make equiv-bank`` on the routed netlist). The views were written one corner a
+session from the SDC without the driving cell. Not run: the sign-off command's power and supply drop
+(they need the workload), and any shift simulation of the chain.

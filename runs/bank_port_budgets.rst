@@ -18,7 +18,7 @@ req_ready                    out   500     wire to the spine centre, arbiter, po
 vrd_*                        out   450     wire to the response crossbar register at the spine
 cmd_done, cmd_status         out   450     wire to the register-port controller
 drn_valid, drn_data          out   300     wire to the first drain stage of the group, its skid entry
-init_done                    out   400     AND of 16 banks, registered
+init_done                    out   400     AND of all banks, registered
 scan_out                     out   400     chain output to the south edge
 ===========================  ====  ======  ===========================================================
 

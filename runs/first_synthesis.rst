@@ -35,3 +35,7 @@ estimated as its synthesized cells plus about 1,900 port buffers, 0.28 cells per
 and hold repair, and 5% for repair. With 12 banks, ``queue % 12`` and ``queue / 12`` become constant
 dividers in the ingress bank select and in the bank's address path, and the sustained rate has to be
 measured again against the goal of 3,000 doorbells per 1,000 cycles.
+
+With 12 banks in the package, the bank's RTL at the time synthesized to 4,789 cells and placed to
+6,419, and the top, with the bank's timing view, to 15,512 cells and 5,818 registers. That puts the
+estimate at about 96,000 placed cells, still the count nearest 85,000 of the three.

@@ -259,7 +259,6 @@ def main():
         return any(left < k[2] - 1e-6 and k[0] < right - 1e-6 and low < k[3] - 1e-6 and k[1] < high - 1e-6
                    for k in keep_outs)
 
-    site_height = {}
     row_hits = 0
     for name, site, x, y, orient, words in design["rows"]:
         count_x = int(words[words.index("DO") + 1]) if "DO" in words else 1

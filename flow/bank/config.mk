@@ -12,8 +12,8 @@ export BANK_SDC = $(SDC_FILE)
 export SCAN_ENABLE_FREE = 1
 
 # cells
-# synthesis maps to LVT alone. SLVT is loaded so that timing repair can swap single cells on late paths;
-# the share of SLVT cells is counted after each stage against the limit of 25%.
+# synthesis maps to LVT alone. SLVT is loaded so that timing repair can swap single cells on late paths,
+# and the share of SLVT cells is counted after each stage against the limit of 25%.
 export ASAP7_USE_VT = LVT SLVT
 include $(COMMON_FLOW)/cells.mk
 

@@ -1,3 +1,5 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/post_cts.tcl
+
+# hold inside a block reads 4 to 6 ps worse in flat timing than alone
 export HOLD_SLACK_MARGIN = 15

@@ -1,13 +1,16 @@
-# outline: 464 sites by 512 rows, on the 0.432 um and 2.16 um grids common to the sites, rows and M4/M5 tracks
+# 464 sites by 512 rows, so that both sides fall on the site, row and M4/M5 track grids
 export DIE_AREA = 0 0 25.056 138.24
 export CORE_AREA = 0.432 0.54 24.624 137.7
 
 export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+
+# RAMs and their halos
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
-export TAPCELL_TCL = $(BANK_FLOW)/tap.tcl
-export PDN_TCL = $(BANK_FLOW)/grid.tcl
+export POST_MACRO_PLACE_TCL = $(BANK_FLOW)/regions.tcl
+export MACRO_PLACE_HALO = 0.648 0.54
 export MACRO_ROWS_HALO_X = 0.648
 export MACRO_ROWS_HALO_Y = 0.54
-export MACRO_PLACE_HALO = 0.648 0.54
-export POST_MACRO_PLACE_TCL = $(BANK_FLOW)/regions.tcl
+
+export TAPCELL_TCL = $(BANK_FLOW)/tap.tcl
+export PDN_TCL = $(BANK_FLOW)/grid.tcl

@@ -7,7 +7,7 @@ set pin_order {
     vrd_valid vrd_port vrd_data
     clk rst_n scan_en scan_in scan_out
     req_ready req_valid req_command req_op req_malformed req_port
-    req_queue req_peer req_domain req_function req_key req_pidx
+    req_queue req_qlocal req_peer req_domain req_function req_key req_pidx
 }
 
 proc bits_of {name} {
@@ -22,12 +22,10 @@ proc bits_of {name} {
             lappend found [list $index [$bterm getName]]
         }
     }
-    if {![llength $found]} {
-        error "pins.tcl: no port $name"
-    }
     return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
+# a name with no port is passed over; the count below makes sure that every port is placed once
 set pins {}
 foreach name $pin_order {
     lappend pins {*}[bits_of $name]
@@ -37,9 +35,17 @@ if {[llength $pins] != $port_count} {
     error "pins.tcl: [llength $pins] pins ordered, the bank has $port_count ports"
 }
 
-# M5 tracks lie at 0.012 + 0.048 n; pins take every third track from track 20
-set first_x [expr {0.012 + 20 * 0.048}]
-set step [expr {3 * 0.048}]
+# M5 tracks lie at 0.012 + 0.048 n. Pins take every third track, and the row of pins is centred on the edge,
+# because 169 pins at that pitch leave less than half a micron at each end.
+set track_pitch 0.048
+set step [expr {3 * $track_pitch}]
+set die_width [expr {double([[[ord::get_db_block] getDieArea] xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set span [expr {([llength $pins] - 1) * $step}]
+if {$span > $die_width - 2 * $track_pitch} {
+    error "pins.tcl: [llength $pins] pins need $span um of the $die_width um edge"
+}
+set first_track [expr {round((($die_width - $span) / 2 - 0.012) / $track_pitch)}]
+set first_x [expr {0.012 + $first_track * $track_pitch}]
 set index 0
 foreach pin $pins {
     set x [expr {$first_x + $index * $step}]

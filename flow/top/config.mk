@@ -10,8 +10,9 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/inkberry_dbc/inkberry_dbc.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/inkberry_dbc.func.sdc
 export TOP_SDC = $(SDC_FILE)
-# scan_en stays at 0 through placement and setup repair: timed at 709 ps its 6,000 loads left thousands
-# of false misses that repair spent itself on. The clock tree hook frees it again for hold repair.
+# SCAN_ENABLE_FREE stays unset, so scan_en is held at 0 through placement and setup repair: timed at 709 ps
+# its 6,000 loads gave thousands of misses that the functional mode never has, and repair spent itself on
+# them. The clock tree hook frees it for hold repair.
 
 # cells
 # LVT first, so flip-flops, the tree and filler stay LVT; repair may swap critical cells to SLVT
@@ -36,6 +37,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
 # floorplan
 # The outline is this one pair, fixed at RTL freeze. The strips, the spine and the bank places follow from it
@@ -63,7 +65,9 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/banks.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export TOP_GRID_STRAP_PITCH = 10.8
+# A VDD and a VSS strap on M7 every 5.4 um: at 10.8 um the rails at the spine centre dropped 3.25% in the
+# flow's static estimate, against the top's share of 1.5%. The straps' stacked vias cost spine tracks.
+export TOP_GRID_STRAP_PITCH = 5.4
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -34,17 +34,17 @@ namespace eval geometry {
   for {set column 0} {$column < $row_banks} {incr column} {
     lappend bank_x [expr {$core_margin + $bank_gap + $column * ($bank_width + $bank_gap)}]
   }
-}
 
-namespace eval geometry {
   # supply straps on M6 over each bank, shared by the grid and the receive bus pins
   variable bank_strap_width 0.544
   variable bank_strap_pitch 10.8
   variable bank_strap_offset 2.7
   variable bank_strap_edges {}
   foreach row_low [list $south_bank_y $north_bank_y] {
-    for {set low [expr {$row_low + $bank_strap_offset}]} {$low < $row_low + $bank_height} {set low [expr {$low + $bank_strap_pitch / 2.0}]} {
+    set low [expr {$row_low + $bank_strap_offset}]
+    while {$low < $row_low + $bank_height} {
       lappend bank_strap_edges [list $low [expr {$low + $bank_strap_width}]]
+      set low [expr {$low + $bank_strap_pitch / 2.0}]
     }
   }
 }

@@ -1,6 +1,5 @@
 source $::env(TOP_FLOW)/geometry.tcl
 
-set tech [ord::get_db_tech]
 set north_south_layer $::env(PIN_LAYER_NORTH_SOUTH)
 set west_east_layer $::env(PIN_LAYER_WEST_EAST)
 

@@ -12,3 +12,6 @@ foreach region [$block getRegions] {
 
 source [file join [file dirname [info script]] receive.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# the scan output buffers are new cells
+global_connect

@@ -1,9 +1,10 @@
 source $::env(TOP_FLOW)/geometry.tcl
 
-# Fences steer global placement only: the ingress and verdict registers of each port to its quarter of the north strip, the egress registers
-# to the south strip, and the ingress fifos, the bank arbiters, the register port controller and the drain root to the spine
-# centre, so that grant and pop close in one cycle. The rows nearest each edge stay outside the strip fences for
-# the port buffers. post_global_place.tcl takes the fences away again.
+# Fences steer global placement only. The ingress fifos, the bank arbiters, the register port controller and
+# the drain root go to the spine centre, so that grant and pop close in one cycle. The ingress and verdict
+# registers of each port go to its quarter of the north strip and the egress registers to the south strip,
+# all but the rows nearest the edge, which stay free for the port buffers. post_global_place.tcl takes the
+# fences away again.
 set dbu $geometry::dbu
 set row $geometry::row_height
 set halo $::env(BANK_HALO)
