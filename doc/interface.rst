@@ -628,7 +628,11 @@ spine edge.
    * - ``req_queue``
      - in
      - 12
-     - full queue number
+     - full queue number, returned in the verdict
+   * - ``req_qlocal``
+     - in
+     - 8
+     - local queue number, ``req_queue / NUM_BANKS``
    * - ``req_peer``
      - in
      - 10
@@ -700,3 +704,11 @@ revoke gives no ``cmd_done``, and its completion comes from egress. A drain
 entry is popped at the end of a cycle with ``drn_valid`` and ``drn_ready``
 high. The top forms the queue of a drain entry as ``qlocal`` x ``NUM_BANKS``
 plus the bank number.
+
+The top computes ``req_qlocal`` for a doorbell after the ingress register and
+for a command in the register port, so the bank does not divide by
+``NUM_BANKS``. The bank uses ``req_qlocal`` for the set index, the tag, the
+queue-state address, the pending flag and the drain entry, and ``req_queue``
+only for the verdict. A malformed doorbell therefore returns its queue as
+received, even when it is not below ``NUM_BANKS`` x 256, and its
+``req_qlocal`` is not used.

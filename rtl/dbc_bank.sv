@@ -12,6 +12,7 @@ module dbc_bank
   input  logic req_malformed,
   input  logic [1:0] req_port,
   input  logic [QUEUE_W-1:0] req_queue,
+  input  logic [QLOCAL_W-1:0] req_qlocal,
   input  logic [PEER_W-1:0] req_peer,
   input  logic [DOMAIN_W-1:0] req_domain,
   input  logic [FUNCTION_W-1:0] req_function,
@@ -31,9 +32,8 @@ module dbc_bank
 
   logic reset;
   logic accept;
-  logic issue_take;
-  logic issue_flush;
   logic issue_wanted;
+  logic credit_available;
   logic [QLOCAL_W-1:0] issue_qlocal;
 
   logic init_write;
@@ -63,7 +63,10 @@ module dbc_bank
   // bank input register
   logic stage3_valid;
   logic [1:0] stage3_kind;
+  logic [1:0] idle_kind;
+  logic [1:0] request_kind;
   logic stage3_clk;
+  logic [QLOCAL_W-1:0] stage3_qlocal;
   logic [QUEUE_W-1:0] stage3_queue;
   logic stage3_malformed;
   logic [1:0] stage3_port;
@@ -74,21 +77,17 @@ module dbc_bank
   logic [KEY_W-1:0] stage3_key;
   logic [PIDX_W-1:0] stage3_pidx;
 
+  // both outcomes are ready before req_valid, which only selects between them
+  assign idle_kind = flush_wait ? BANK_FLUSH : BANK_TAKE;
+  assign request_kind = req_command ? BANK_COMMAND : BANK_LOOKUP;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage3_valid <= 1'b0;
       stage3_kind <= BANK_LOOKUP;
     end else begin
-      stage3_valid <= accept | issue_take | issue_flush;
-      if (accept & req_command) begin
-        stage3_kind <= BANK_COMMAND;
-      end else if (accept) begin
-        stage3_kind <= BANK_LOOKUP;
-      end else if (issue_flush) begin
-        stage3_kind <= BANK_FLUSH;
-      end else begin
-        stage3_kind <= BANK_TAKE;
-      end
+      stage3_valid <= accept | issue_wanted;
+      stage3_kind <= accept ? request_kind : idle_kind;
     end
   end
 
@@ -100,12 +99,10 @@ module dbc_bank
     .gated_clk(stage3_clk)
   );
 
+  // takes and flushes carry only their qlocal, the queue is kept for the verdict
   always_ff @(posedge stage3_clk) begin
-    if (accept) begin
-      stage3_queue <= req_queue;
-    end else begin
-      stage3_queue <= queue_of(issue_qlocal, BANK_W'(0));
-    end
+    stage3_qlocal <= accept ? req_qlocal : issue_qlocal;
+    stage3_queue <= req_queue;
     stage3_malformed <= req_malformed;
     stage3_port <= req_port;
     stage3_op <= req_op;
@@ -122,6 +119,7 @@ module dbc_bank
   logic stage4_clk;
   logic stage4_key_clk;
   logic stage4_key_load;
+  logic [QLOCAL_W-1:0] stage4_qlocal;
   logic [QUEUE_W-1:0] stage4_queue;
   logic stage4_malformed;
   logic [1:0] stage4_port;
@@ -150,15 +148,15 @@ module dbc_bank
   );
 
   always_ff @(posedge stage4_clk) begin
-    stage4_queue <= stage3_queue;
+    stage4_qlocal <= stage3_qlocal;
     stage4_malformed <= stage3_malformed;
     stage4_port <= stage3_port;
     stage4_op <= stage3_op;
     stage4_pidx <= stage3_pidx;
   end
 
-  // key fields load only for lookups and commands. A command builds its key RAM
-  // write from them in cycle 5, and no request can reload them before then.
+  // key fields and the verdict's queue load only for lookups and commands. A command
+  // builds its key RAM write from them in cycle 5, and no request can reload them before then.
   assign stage4_key_load = stage3_valid & ((stage3_kind == BANK_LOOKUP) | (stage3_kind == BANK_COMMAND));
 
   dbc_clock_gate u_stage4_key_gate (
@@ -169,6 +167,7 @@ module dbc_bank
   );
 
   always_ff @(posedge stage4_key_clk) begin
+    stage4_queue <= stage3_queue;
     stage4_peer <= stage3_peer;
     stage4_domain <= stage3_domain;
     stage4_function <= stage3_function;
@@ -179,6 +178,7 @@ module dbc_bank
   logic stage5_valid;
   logic [1:0] stage5_kind;
   logic stage5_clk;
+  logic [QLOCAL_W-1:0] stage5_qlocal;
   logic [QUEUE_W-1:0] stage5_queue;
   logic [1:0] stage5_port;
   logic [1:0] stage5_op;
@@ -203,6 +203,7 @@ module dbc_bank
   );
 
   always_ff @(posedge stage5_clk) begin
+    stage5_qlocal <= stage4_qlocal;
     stage5_queue <= stage4_queue;
     stage5_port <= stage4_port;
     stage5_op <= stage4_op;
@@ -228,12 +229,12 @@ module dbc_bank
     .stage5_valid(stage5_valid),
     .stage5_kind(stage5_kind),
     .stage5_op(stage5_op),
-    .stage5_queue(stage5_queue),
+    .stage5_qlocal(stage5_qlocal),
     .way_valid(way_valid),
     .way_match(way_match),
     .key_read_set(key_read_set),
     .issue_wanted(issue_wanted),
-    .issue_flush(issue_flush),
+    .credit_available(credit_available),
     .req_ready(req_ready),
     .init_write(init_write),
     .init_set(init_set),
@@ -254,18 +255,19 @@ module dbc_bank
     .stage3_valid(stage3_valid),
     .stage3_kind(stage3_kind),
     .stage3_malformed(stage3_malformed),
-    .stage3_queue(stage3_queue),
+    .stage3_qlocal(stage3_qlocal),
     .stage3_peer(stage3_peer),
     .stage4_valid(stage4_valid),
     .stage4_kind(stage4_kind),
     .stage4_malformed(stage4_malformed),
-    .stage4_queue(stage4_queue),
+    .stage4_qlocal(stage4_qlocal),
     .stage4_peer(stage4_peer),
     .stage4_domain(stage4_domain),
     .stage4_function(stage4_function),
     .stage4_key(stage4_key),
     .stage5_valid(stage5_valid),
     .stage5_kind(stage5_kind),
+    .stage5_qlocal(stage5_qlocal),
     .stage5_queue(stage5_queue),
     .stage5_port(stage5_port),
     .init_write(init_write),
@@ -290,14 +292,14 @@ module dbc_bank
     .stage3_valid(stage3_valid),
     .stage3_kind(stage3_kind),
     .stage3_malformed(stage3_malformed),
-    .stage3_queue(stage3_queue),
+    .stage3_address(stage3_qlocal[QLOCAL_W-1:1]),
     .stage4_valid(stage4_valid),
     .stage4_kind(stage4_kind),
     .stage4_malformed(stage4_malformed),
-    .stage4_queue(stage4_queue),
+    .stage4_address(stage4_qlocal[QLOCAL_W-1:1]),
     .stage5_valid(stage5_valid),
     .stage5_kind(stage5_kind),
-    .stage5_queue(stage5_queue),
+    .stage5_qlocal(stage5_qlocal),
     .stage5_pidx(stage5_pidx),
     .stage5_function(stage5_function),
     .stage5_accept(stage5_accept),
@@ -307,9 +309,8 @@ module dbc_bank
     .init_write(init_write),
     .init_address(init_set[STATE_ADDR_W-1:0]),
     .drain_pop(drain_pop),
-    .issue_take(issue_take),
-    .issue_flush(issue_flush),
     .issue_wanted(issue_wanted),
+    .credit_available(credit_available),
     .issue_qlocal(issue_qlocal),
     .base_pending(base_pending),
     .push_possible(push_possible),

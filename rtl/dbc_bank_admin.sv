@@ -17,12 +17,12 @@ module dbc_bank_admin
   input  logic stage5_valid,
   input  logic [1:0] stage5_kind,
   input  logic [1:0] stage5_op,
-  input  logic [QUEUE_W-1:0] stage5_queue,
+  input  logic [QLOCAL_W-1:0] stage5_qlocal,
   input  logic [KEY_WAYS-1:0] way_valid,
   input  logic [KEY_WAYS-1:0] way_match,
   input  logic [SET_W-1:0] key_read_set,
   input  logic issue_wanted,
-  input  logic issue_flush,
+  input  logic credit_available,
   output logic req_ready,
   output logic init_write,
   output logic [7:0] init_set,
@@ -68,26 +68,26 @@ module dbc_bank_admin
 
   // take slot
   logic [3:0] wait_count;
-  logic force_slot;
+  logic slot_due;
+  logic [3:0] wait_next;
 
-  assign force_slot = accept & issue_wanted & (wait_count == 4'(TAKE_WAIT_LIMIT - 1));
+  assign slot_due = issue_wanted & (wait_count == 4'(TAKE_WAIT_LIMIT - 1));
+  assign wait_next = (issue_wanted & ~slot_due) ? wait_count + 4'd1 : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_count <= '0;
-    end else if (accept & issue_wanted & ~force_slot) begin
-      wait_count <= wait_count + 4'd1;
     end else begin
-      wait_count <= '0;
+      wait_count <= accept ? wait_next : '0;
     end
   end
 
   // request ready
-  logic command_shadow;
-  logic ready_next;
+  logic ready_idle;
+  logic ready_busy;
 
-  assign command_shadow = (accept & req_command) | (stage3_valid & (stage3_kind == BANK_COMMAND));
-  assign ready_next = (init_done | init_last) & ~command_shadow & ~force_slot;
+  assign ready_idle = (init_done | init_last) & ~(stage3_valid & (stage3_kind == BANK_COMMAND));
+  assign ready_busy = ready_idle & ~req_command & ~slot_due;
 
   // reset is taken from the pin here, a cycle ahead of the local reset register,
   // so that ready is already low in the first cycle of the bank's reset
@@ -95,7 +95,7 @@ module dbc_bank_admin
     if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= ready_next;
+      req_ready <= accept ? ready_busy : ready_idle;
     end
   end
 
@@ -137,7 +137,7 @@ module dbc_bank_admin
 
   always_comb begin
     if (install) begin
-      new_entry = {ENTRY_VALID, qlocal_of(stage5_queue), stage4_peer, stage4_domain, stage4_function, stage4_key};
+      new_entry = {ENTRY_VALID, stage5_qlocal, stage4_peer, stage4_domain, stage4_function, stage4_key};
     end else begin
       new_entry = '0;
     end
@@ -173,17 +173,27 @@ module dbc_bank_admin
   end
 
   // flush request after a revoke
+  logic flush_wait_idle;
+  logic flush_wait_busy;
+
+  assign flush_wait_busy = revoke | flush_wait;
+  assign flush_wait_idle = revoke | (flush_wait & ~credit_available);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       flush_wait <= 1'b0;
+    end else begin
+      flush_wait <= accept ? flush_wait_busy : flush_wait_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       flush_qlocal <= '0;
       flush_existed <= 1'b0;
     end else if (revoke) begin
-      flush_wait <= 1'b1;
-      flush_qlocal <= qlocal_of(stage5_queue);
+      flush_qlocal <= stage5_qlocal;
       flush_existed <= command_found;
-    end else if (issue_flush) begin
-      flush_wait <= 1'b0;
     end
   end
 

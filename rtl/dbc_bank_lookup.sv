@@ -7,18 +7,19 @@ module dbc_bank_lookup
   input  logic stage3_valid,
   input  logic [1:0] stage3_kind,
   input  logic stage3_malformed,
-  input  logic [QUEUE_W-1:0] stage3_queue,
+  input  logic [QLOCAL_W-1:0] stage3_qlocal,
   input  logic [PEER_W-1:0] stage3_peer,
   input  logic stage4_valid,
   input  logic [1:0] stage4_kind,
   input  logic stage4_malformed,
-  input  logic [QUEUE_W-1:0] stage4_queue,
+  input  logic [QLOCAL_W-1:0] stage4_qlocal,
   input  logic [PEER_W-1:0] stage4_peer,
   input  logic [DOMAIN_W-1:0] stage4_domain,
   input  logic [FUNCTION_W-1:0] stage4_function,
   input  logic [KEY_W-1:0] stage4_key,
   input  logic stage5_valid,
   input  logic [1:0] stage5_kind,
+  input  logic [QLOCAL_W-1:0] stage5_qlocal,
   input  logic [QUEUE_W-1:0] stage5_queue,
   input  logic [1:0] stage5_port,
   input  logic init_write,
@@ -56,11 +57,11 @@ module dbc_bank_lookup
     if (init_write) begin
       key_address = init_set;
     end else if (key_write) begin
-      key_address = set_of(qlocal_of(stage5_queue), stage4_peer);
+      key_address = set_of(stage5_qlocal, stage4_peer);
     end else if (key_reread) begin
-      key_address = set_of(qlocal_of(stage4_queue), stage4_peer);
+      key_address = set_of(stage4_qlocal, stage4_peer);
     end else begin
-      key_address = set_of(qlocal_of(stage3_queue), stage3_peer);
+      key_address = set_of(stage3_qlocal, stage3_peer);
     end
   end
 
@@ -80,9 +81,6 @@ module dbc_bank_lookup
   logic key_ok;
   logic domain_ok;
   logic owner_ok;
-  logic [QLOCAL_W-1:0] stage4_qlocal;
-
-  assign stage4_qlocal = qlocal_of(stage4_queue);
 
   for (genvar way = 0; way < KEY_WAYS; way++) begin : g_way
     logic [ENTRY_W-1:0] entry;

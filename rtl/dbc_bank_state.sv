@@ -8,14 +8,14 @@ module dbc_bank_state
   input  logic stage3_valid,
   input  logic [1:0] stage3_kind,
   input  logic stage3_malformed,
-  input  logic [QUEUE_W-1:0] stage3_queue,
+  input  logic [STATE_ADDR_W-1:0] stage3_address,
   input  logic stage4_valid,
   input  logic [1:0] stage4_kind,
   input  logic stage4_malformed,
-  input  logic [QUEUE_W-1:0] stage4_queue,
+  input  logic [STATE_ADDR_W-1:0] stage4_address,
   input  logic stage5_valid,
   input  logic [1:0] stage5_kind,
-  input  logic [QUEUE_W-1:0] stage5_queue,
+  input  logic [QLOCAL_W-1:0] stage5_qlocal,
   input  logic [PIDX_W-1:0] stage5_pidx,
   input  logic [FUNCTION_W-1:0] stage5_function,
   input  logic stage5_accept,
@@ -25,9 +25,8 @@ module dbc_bank_state
   input  logic init_write,
   input  logic [STATE_ADDR_W-1:0] init_address,
   input  logic drain_pop,
-  output logic issue_take,
-  output logic issue_flush,
   output logic issue_wanted,
+  output logic credit_available,
   output logic [QLOCAL_W-1:0] issue_qlocal,
   output logic base_pending,
   output logic push_possible,
@@ -46,21 +45,6 @@ module dbc_bank_state
     return result;
   endfunction
 
-  function automatic logic [8:0] first_of_256(input logic [255:0] bits);
-    logic [15:0] group_any;
-    logic [3:0] group_pick;
-    logic [3:0] bit_pick;
-    for (int group = 0; group < 16; group++) begin
-      group_any[group] = |bits[group*16 +: 16];
-    end
-    group_pick = first_of_16(group_any);
-    bit_pick = first_of_16(bits[group_pick*16 +: 16]);
-    return {|group_any, group_pick, bit_pick};
-  endfunction
-
-  logic [STATE_ADDR_W-1:0] stage3_address;
-  logic [STATE_ADDR_W-1:0] stage4_address;
-  logic [QLOCAL_W-1:0] stage5_qlocal;
   logic [STATE_ADDR_W-1:0] stage5_address;
   logic stage3_reads;
   logic stage4_reads;
@@ -68,9 +52,6 @@ module dbc_bank_state
   logic stage5_lookup;
   logic stage5_drain;
 
-  assign stage3_address = STATE_ADDR_W'(qlocal_of(stage3_queue) >> 1);
-  assign stage4_address = STATE_ADDR_W'(qlocal_of(stage4_queue) >> 1);
-  assign stage5_qlocal = qlocal_of(stage5_queue);
   assign stage5_address = stage5_qlocal[QLOCAL_W-1:1];
   assign stage3_reads = stage3_valid & ((stage3_kind != BANK_COMMAND) & ~((stage3_kind == BANK_LOOKUP) & stage3_malformed));
   assign stage4_reads = stage4_valid & ((stage4_kind != BANK_COMMAND) & ~((stage4_kind == BANK_LOOKUP) & stage4_malformed));
@@ -224,39 +205,49 @@ module dbc_bank_state
   end
 
   // drain credits
+  // Registers that a take or flush changes have both next values computed before
+  // req_valid arrives, and accept picks one, since a take issues only without a request.
   logic [2:0] credits;
-  logic credit_available;
+  logic [2:0] credits_kept;
   logic [QLOCAL_W-1:0] candidate_qlocal;
   logic candidate_valid;
+  logic take_ready;
 
   assign credit_available = credits != 3'd0;
   assign issue_wanted = (candidate_valid | flush_wait) & credit_available;
-  assign issue_flush = flush_wait & credit_available & ~accept;
-  assign issue_take = candidate_valid & credit_available & ~accept & ~flush_wait;
   assign issue_qlocal = flush_wait ? flush_qlocal : candidate_qlocal;
+  assign take_ready = candidate_valid & credit_available & ~flush_wait;
+  assign credits_kept = credits + 3'(drain_pop) + 3'(credit_return);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 3'(DRAIN_DEPTH);
+    end else if (accept) begin
+      credits <= credits_kept;
     end else begin
-      credits <= credits + 3'(drain_pop) + 3'(credit_return) - 3'(issue_take | issue_flush);
+      credits <= credits_kept - 3'(issue_wanted);
     end
   end
 
   // pending flags, gated by groups of 16
   logic [255:0] pending;
   logic flag_set;
-  logic flag_clear;
 
   assign flag_set = stage5_lookup;
-  assign flag_clear = issue_take | issue_flush;
 
   for (genvar group = 0; group < 16; group++) begin : g_pending
     logic group_clk;
     logic group_enable;
     logic [15:0] group_flags;
+    logic [15:0] group_set;
+    logic [15:0] group_clear;
 
     assign group_enable = (flag_set & (stage5_qlocal[7:4] == 4'(group))) | (candidate_valid & (candidate_qlocal[7:4] == 4'(group))) | (flush_wait & (flush_qlocal[7:4] == 4'(group)));
+
+    for (genvar index = 0; index < 16; index++) begin : g_flag
+      assign group_set[index] = flag_set & (stage5_qlocal == 8'(group * 16 + index));
+      assign group_clear[index] = issue_wanted & (issue_qlocal == 8'(group * 16 + index));
+    end
 
     dbc_clock_gate u_gate (
       .clk(clk),
@@ -267,14 +258,12 @@ module dbc_bank_state
 
     // a clear at issue wins over a set in the same cycle
     always_ff @(posedge group_clk) begin
-      for (int index = 0; index < 16; index++) begin
-        if (reset) begin
-          group_flags[index] <= 1'b0;
-        end else if (flag_clear & (issue_qlocal == 8'(group * 16 + index))) begin
-          group_flags[index] <= 1'b0;
-        end else if (flag_set & (stage5_qlocal == 8'(group * 16 + index))) begin
-          group_flags[index] <= 1'b1;
-        end
+      if (reset) begin
+        group_flags <= '0;
+      end else if (accept) begin
+        group_flags <= group_flags | group_set;
+      end else begin
+        group_flags <= (group_flags | group_set) & ~group_clear;
       end
     end
 
@@ -282,14 +271,12 @@ module dbc_bank_state
   end
 
   // round-robin picker
-  // the pointer is held decoded, as thermometers of its group and of its bit in
-  // the group, to keep the mask decode off the path through the priority trees
+  // The pointer is held decoded, as thermometers of its group and of its bit in the
+  // group. The group is chosen from the flags of one cycle and the queue in it from
+  // the flags of the next, so a candidate is always picked from current flags.
   logic [15:0] group_from;
   logic [15:0] bit_from;
   logic [7:0] next_pointer;
-  logic [255:0] at_or_after_pointer;
-  logic [8:0] pick_after;
-  logic [8:0] pick_any;
 
   assign next_pointer = candidate_qlocal + 8'd1;
 
@@ -297,7 +284,7 @@ module dbc_bank_state
     if (reset) begin
       group_from <= '1;
       bit_from <= '1;
-    end else if (issue_take) begin
+    end else if (~accept & take_ready) begin
       for (int index = 0; index < 16; index++) begin
         group_from[index] <= 4'(index) >= next_pointer[7:4];
         bit_from[index] <= 4'(index) >= next_pointer[3:0];
@@ -305,32 +292,54 @@ module dbc_bank_state
     end
   end
 
-  always_comb begin
-    for (int index = 0; index < 256; index++) begin
-      if (index < 16) begin
-        at_or_after_pointer[index] = group_from[0] & bit_from[index];
+  // group pick
+  logic [15:0] group_any;
+  logic [15:0] group_any_from_bit;
+  logic [15:0] pointer_group;
+  logic [15:0] group_after;
+  logic pointer_group_live;
+  logic [3:0] pick_group;
+  logic [15:0] pick_mask;
+
+  for (genvar group = 0; group < 16; group++) begin : g_group_any
+    assign group_any[group] = |pending[group*16 +: 16];
+    assign group_any_from_bit[group] = |(pending[group*16 +: 16] & bit_from);
+  end
+
+  assign pointer_group = group_from & ~{group_from[14:0], 1'b0};
+  assign group_after = (group_from & {group_from[14:0], 1'b0} & group_any) | (pointer_group & group_any_from_bit);
+  assign pointer_group_live = |(pointer_group & group_any_from_bit);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_group <= '0;
+      pick_mask <= '1;
+    end else begin
+      if (|group_after) begin
+        pick_group <= first_of_16(group_after);
       end else begin
-        at_or_after_pointer[index] = group_from[index / 16] & (group_from[index / 16 - 1] | bit_from[index % 16]);
+        pick_group <= first_of_16(group_any);
       end
+      pick_mask <= pointer_group_live ? bit_from : '1;
     end
   end
 
-  assign pick_after = first_of_256(pending & at_or_after_pointer);
-  assign pick_any = first_of_256(pending);
+  // queue pick
+  // The candidate is dropped for a cycle after every issue, so the next one is
+  // picked from flags that already show the clear.
+  logic [15:0] pick_bits;
+  logic pick_found;
 
-  // the candidate is dropped for a cycle after every issue, so the next one is
-  // picked from flags that already show the clear
+  assign pick_bits = pending[pick_group*16 +: 16] & pick_mask;
+  assign pick_found = |pick_bits;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
       candidate_qlocal <= '0;
     end else begin
-      candidate_valid <= pick_any[8] & ~flag_clear;
-      if (pick_after[8]) begin
-        candidate_qlocal <= pick_after[7:0];
-      end else begin
-        candidate_qlocal <= pick_any[7:0];
-      end
+      candidate_valid <= accept ? pick_found : pick_found & ~issue_wanted;
+      candidate_qlocal <= {pick_group, first_of_16(pick_bits)};
     end
   end
 

@@ -15,6 +15,12 @@ module dbc_drain_arbiter
 );
 
   localparam int GROUPS = NUM_BANKS / DRAIN_GROUP;
+  localparam int ROW = NUM_BANKS / 2;
+
+  // a group is two neighbouring columns of both rows, so that its stage sits between its four banks
+  function automatic int member(input int group, input int index);
+    return (index < 2) ? 2 * group + index : ROW + 2 * group + index - 2;
+  endfunction
 
   logic [NUM_BANKS-1:0]                 bank_valid;
   logic [NUM_BANKS-1:0]                 bank_ready;
@@ -40,32 +46,37 @@ module dbc_drain_arbiter
 
   // groups of four neighbouring banks
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [DRAIN_GROUP-1:0]   request;
     logic [DRAIN_GROUP-1:0]   grant;
     logic                     stage_ready;
+
+    for (genvar i = 0; i < DRAIN_GROUP; i++) begin : g_member
+      assign request[i] = bank_valid[member(g, i)];
+      assign bank_ready[member(g, i)] = grant[i];
+    end
+
     logic [DRAIN_ENTRY_W-1:0] entry;
 
     dbc_round_robin #(.N(DRAIN_GROUP)) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
       .enable  (stage_ready),
-      .request (bank_valid[g*DRAIN_GROUP +: DRAIN_GROUP]),
+      .request (request),
       .grant   (grant)
     );
 
-    assign bank_ready[g*DRAIN_GROUP +: DRAIN_GROUP] = grant;
-
-    // add the bank number to form the queue
+    // add the bank number to form the queue, ahead of the grant multiplexer
     always_comb begin
-      logic [DRN_W-1:0]  selected;
-      logic [BANK_W-1:0] bank;
+      logic [DRN_W-1:0]   selected;
+      logic [QUEUE_W-1:0] queue;
       selected = '0;
-      bank = '0;
+      queue = '0;
       for (int i = 0; i < DRAIN_GROUP; i++) begin
-        selected = selected | (bank_data[g*DRAIN_GROUP+i] & {DRN_W{grant[i]}});
-        bank = bank | (BANK_W'(g * DRAIN_GROUP + i) & {BANK_W{grant[i]}});
+        selected = selected | (bank_data[member(g, i)] & {DRN_W{grant[i]}});
+        queue = queue | (queue_of(bank_data[member(g, i)][DRN_QLOCAL_LSB +: QLOCAL_W], BANK_W'(member(g, i))) & {QUEUE_W{grant[i]}});
       end
       entry = '0;
-      entry[EGR_QUEUE_LSB +: QUEUE_W] = queue_of(selected[DRN_QLOCAL_LSB +: QLOCAL_W], bank);
+      entry[EGR_QUEUE_LSB +: QUEUE_W] = queue;
       entry[EGR_PIDX_LSB +: PIDX_W] = selected[DRN_PIDX_LSB +: PIDX_W];
       entry[EGR_FUNCTION_LSB +: FUNCTION_W] = selected[DRN_FUNCTION_LSB +: FUNCTION_W];
       entry[EGR_COUNT_LSB +: COUNT_W] = selected[DRN_COUNT_LSB +: COUNT_W];

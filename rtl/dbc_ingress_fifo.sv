@@ -7,10 +7,12 @@ module dbc_ingress_fifo
 
   input  logic                 push,
   input  logic [NUM_BANKS-1:0] push_request,
+  input  logic [QLOCAL_W-1:0]  push_qlocal,
   input  doorbell_t            push_doorbell,
 
   input  logic                 pop,
   output logic [NUM_BANKS-1:0] head_request,
+  output logic [QLOCAL_W-1:0]  head_qlocal,
   output doorbell_t            head_doorbell,
 
   output logic                 credit
@@ -23,6 +25,7 @@ module dbc_ingress_fifo
   logic [FIFO_DEPTH-1:0] head_select;
   logic [FIFO_DEPTH-1:0] request_head_select;
   logic [FIFO_DEPTH-1:0][NUM_BANKS-1:0] stored_request;
+  logic [FIFO_DEPTH-1:0][QLOCAL_W-1:0] stored_qlocal;
   doorbell_t [FIFO_DEPTH-1:0] stored_doorbell;
   logic credit_q;
 
@@ -49,6 +52,7 @@ module dbc_ingress_fifo
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     logic entry_clk;
     logic [NUM_BANKS-1:0] request_q;
+    logic [QLOCAL_W-1:0] qlocal_q;
     doorbell_t doorbell_q;
 
     dbc_clock_gate u_gate (
@@ -60,10 +64,12 @@ module dbc_ingress_fifo
 
     always_ff @(posedge entry_clk) begin
       request_q <= push_request;
+      qlocal_q <= push_qlocal;
       doorbell_q <= push_doorbell;
     end
 
     assign stored_request[i] = request_q;
+    assign stored_qlocal[i] = qlocal_q;
     assign stored_doorbell[i] = doorbell_q;
   end
 
@@ -75,9 +81,11 @@ module dbc_ingress_fifo
 
   always_comb begin
     head_request = '0;
+    head_qlocal = '0;
     head_doorbell = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       head_request = head_request | (stored_request[i] & {NUM_BANKS{request_head_select[i]}});
+      head_qlocal = head_qlocal | (stored_qlocal[i] & {QLOCAL_W{head_select[i]}});
       head_doorbell = head_doorbell | (stored_doorbell[i] & {$bits(doorbell_t){head_select[i]}});
     end
   end

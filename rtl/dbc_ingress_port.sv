@@ -14,6 +14,7 @@ module dbc_ingress_port
   input  logic                 credit,
   output logic                 push,
   output logic [NUM_BANKS-1:0] push_request,
+  output logic [QLOCAL_W-1:0]  push_qlocal,
   output doorbell_t            push_doorbell
 );
 
@@ -46,11 +47,6 @@ module dbc_ingress_port
   assign doorbell.peer = ing_data[DB_PEER_LSB +: PEER_W];
   assign doorbell.queue = queue;
 
-  // bank select
-  always_comb begin
-    request = '0;
-    request[bank_of(queue)] = 1'b1;
-  end
 
   // credits for the ingress fifo
   assign credits_next = credits_q - CREDIT_W'(accept) + CREDIT_W'(credit);
@@ -91,9 +87,18 @@ module dbc_ingress_port
   );
 
   always_ff @(posedge data_clk) begin
-    push_request <= request;
     push_doorbell <= doorbell;
   end
+
+  // bank select and local queue from the registered queue, since the modulo and
+  // the division do not fit behind the input budget
+  always_comb begin
+    request = '0;
+    request[bank_of(push_doorbell.queue)] = 1'b1;
+  end
+
+  assign push_request = request;
+  assign push_qlocal = qlocal_of(push_doorbell.queue);
 
   assign push = valid_q;
 

@@ -1,7 +1,7 @@
 package dbc_pkg;
 
   // sizes
-  localparam int NUM_BANKS = 16;
+  localparam int NUM_BANKS = 12;
   localparam int NUM_PORTS = 4;
   localparam int QUEUE_W = 12;
   localparam int QLOCAL_W = 8;

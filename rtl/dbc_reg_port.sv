@@ -16,6 +16,7 @@ module dbc_reg_port
 
   output logic [NUM_BANKS-1:0]       command_request,
   output logic [1:0]                 command_op,
+  output logic [QLOCAL_W-1:0]        command_qlocal,
   output doorbell_t                  command_fields,
   input  logic                       command_accept,
 
@@ -53,6 +54,7 @@ module dbc_reg_port
   logic [3:0]            last_status_q;
   logic [1:0]            op_q;
   logic [NUM_BANKS-1:0]  request_q;
+  logic [QLOCAL_W-1:0]   qlocal_q;
   logic                  ack_q;
   logic [REG_DATA_W-1:0] rdata_q;
 
@@ -245,9 +247,11 @@ module dbc_reg_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= '0;
+      qlocal_q <= '0;
       op_q <= '0;
     end else if (write_command & ~check_failed) begin
       request_q <= NUM_BANKS'(1) << bank_of(queue_q);
+      qlocal_q <= qlocal_of(queue_q);
       op_q <= op;
     end else if (command_accept) begin
       request_q <= '0;
@@ -255,6 +259,7 @@ module dbc_reg_port
   end
 
   assign command_request = request_q;
+  assign command_qlocal = qlocal_q;
   assign command_op = op_q;
 
   always_comb begin

@@ -5,11 +5,13 @@ module dbc_request_xbar
   input  logic                                 rst_n,
 
   input  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]  head_request,
+  input  logic [NUM_PORTS-1:0][QLOCAL_W-1:0]   head_qlocal,
   input  doorbell_t [NUM_PORTS-1:0]            head_doorbell,
   output logic [NUM_PORTS-1:0]                 pop,
 
   input  logic [NUM_BANKS-1:0]                 command_request,
   input  logic [1:0]                           command_op,
+  input  logic [QLOCAL_W-1:0]                  command_qlocal,
   input  doorbell_t                            command_fields,
   output logic                                 command_accept,
 
@@ -18,6 +20,7 @@ module dbc_request_xbar
   output logic [NUM_BANKS-1:0]                 bank_command,
   output logic [NUM_BANKS-1:0][1:0]            bank_op,
   output logic [NUM_BANKS-1:0][1:0]            bank_port,
+  output logic [NUM_BANKS-1:0][QLOCAL_W-1:0]   bank_qlocal,
   output doorbell_t [NUM_BANKS-1:0]            bank_doorbell
 );
 
@@ -45,9 +48,11 @@ module dbc_request_xbar
     // multiplexer beside the bank
     always_comb begin
       bank_doorbell[b] = command_fields & {$bits(doorbell_t){command_grant[b]}};
+      bank_qlocal[b] = command_qlocal & {QLOCAL_W{command_grant[b]}};
       bank_port[b] = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         bank_doorbell[b] = bank_doorbell[b] | (head_doorbell[p] & {$bits(doorbell_t){port_grant[b][p]}});
+        bank_qlocal[b] = bank_qlocal[b] | (head_qlocal[p] & {QLOCAL_W{port_grant[b][p]}});
         bank_port[b] = bank_port[b] | (2'(p) & {2{port_grant[b][p]}});
       end
     end

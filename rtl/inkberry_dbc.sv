@@ -39,14 +39,17 @@ module inkberry_dbc
 
   logic [NUM_PORTS-1:0]                push;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] push_request;
+  logic [NUM_PORTS-1:0][QLOCAL_W-1:0]  push_qlocal;
   doorbell_t [NUM_PORTS-1:0]           push_doorbell;
   logic [NUM_PORTS-1:0]                credit;
   logic [NUM_PORTS-1:0]                pop;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] head_request;
+  logic [NUM_PORTS-1:0][QLOCAL_W-1:0]  head_qlocal;
   doorbell_t [NUM_PORTS-1:0]           head_doorbell;
 
   logic [NUM_BANKS-1:0]                command_request;
   logic [1:0]                          command_op;
+  logic [QLOCAL_W-1:0]                 command_qlocal;
   doorbell_t                           command_fields;
   logic                                command_accept;
 
@@ -54,6 +57,7 @@ module inkberry_dbc
   logic [NUM_BANKS-1:0]                req_command;
   logic [NUM_BANKS-1:0][1:0]           req_op;
   logic [NUM_BANKS-1:0][1:0]           req_port;
+  logic [NUM_BANKS-1:0][QLOCAL_W-1:0]  req_qlocal;
   doorbell_t [NUM_BANKS-1:0]           req_doorbell;
   logic [NUM_BANKS-1:0]                req_ready;
 
@@ -102,6 +106,7 @@ module inkberry_dbc
       .credit        (credit[p]),
       .push          (push[p]),
       .push_request  (push_request[p]),
+      .push_qlocal   (push_qlocal[p]),
       .push_doorbell (push_doorbell[p])
     );
 
@@ -111,9 +116,11 @@ module inkberry_dbc
       .scan_en       (scan_en),
       .push          (push[p]),
       .push_request  (push_request[p]),
+      .push_qlocal   (push_qlocal[p]),
       .push_doorbell (push_doorbell[p]),
       .pop           (pop[p]),
       .head_request  (head_request[p]),
+      .head_qlocal   (head_qlocal[p]),
       .head_doorbell (head_doorbell[p]),
       .credit        (credit[p])
     );
@@ -133,10 +140,12 @@ module inkberry_dbc
     .clk             (clk),
     .rst_n           (spine_rst_n),
     .head_request    (head_request),
+    .head_qlocal     (head_qlocal),
     .head_doorbell   (head_doorbell),
     .pop             (pop),
     .command_request (command_request),
     .command_op      (command_op),
+    .command_qlocal  (command_qlocal),
     .command_fields  (command_fields),
     .command_accept  (command_accept),
     .bank_ready      (req_ready),
@@ -144,6 +153,7 @@ module inkberry_dbc
     .bank_command    (req_command),
     .bank_op         (req_op),
     .bank_port       (req_port),
+    .bank_qlocal     (req_qlocal),
     .bank_doorbell   (req_doorbell)
   );
 
@@ -161,6 +171,7 @@ module inkberry_dbc
       .req_malformed (req_doorbell[b].malformed),
       .req_port      (req_port[b]),
       .req_queue     (req_doorbell[b].queue),
+      .req_qlocal    (req_qlocal[b]),
       .req_peer      (req_doorbell[b].peer),
       .req_domain    (req_doorbell[b].domain),
       .req_function  (req_doorbell[b].function_id),
@@ -235,6 +246,7 @@ module inkberry_dbc
     .reg_rdata       (reg_rdata),
     .command_request (command_request),
     .command_op      (command_op),
+    .command_qlocal  (command_qlocal),
     .command_fields  (command_fields),
     .command_accept  (command_accept),
     .cmd_done        (cmd_done),
