@@ -116,5 +116,20 @@ check-latency-fault:
 	$(call expect_failure,$(call latency_table,$(FAULTS)/latency_slow_bank.log),\
 	    $(CHECKS_WORK)/latency_fault.log,check-latency-fault,bank 5 takes 13 cycles)
 
+# routed levels against router violations, unrouted nets and slack that pending does not list
+flow_gate = python3 $(PROJECT_ROOT)/scripts/flow_gate.py --level $(1) --logs $(2) --def $(3) \
+    --pending $(PROJECT_ROOT)/signoff/pending
+
+.PHONY: check-flow-gate check-flow-gate-fault
+check-flow-gate:
+	$(call flow_gate,dbc_bank,$(BANK_LOGS),$(BANK_RESULTS)/6_final.def)
+	$(call flow_gate,inkberry_dbc,$(TOP_LOGS),$(TOP_RESULTS)/6_final.def)
+
+check-flow-gate-fault:
+	@mkdir -p $(CHECKS_WORK)/flow_gate
+	sed -f $(FAULTS)/flow_gate_unrouted.sed $(BANK_RESULTS)/6_final.def > $(CHECKS_WORK)/flow_gate/unrouted.def
+	$(call expect_failure,$(call flow_gate,dbc_bank,$(BANK_LOGS),$(CHECKS_WORK)/flow_gate/unrouted.def),\
+	    $(CHECKS_WORK)/flow_gate/fault.log,check-flow-gate-fault,1 unrouted nets)
+
 checks: check-reset-x check-reset-x-netlist check-scan check-vt check-latency
-check-faults: check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault
+check-faults: check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault
