@@ -64,7 +64,8 @@
   "model": "model/dbc_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dbc_bank"
   ],
   "platform": "asap7",
   "flow": {
