@@ -15,6 +15,12 @@ name = "shift"
 sdc = ["constraints/inkberry_dbc.shift.sdc"]
 
 [[macro]]
+name = "dbc_bank"
+lef = "build/views/dbc_bank/dbc_bank.lef"
+gds = "build/views/dbc_bank/6_final.gds"
+lib = { slow = "build/views/dbc_bank/dbc_bank_slow.lib", typical = "build/views/dbc_bank/dbc_bank_typical.lib", fast = "build/views/dbc_bank/dbc_bank_fast.lib" }
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
@@ -27,3 +33,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL has the ports with outputs tied low"
+
+# power and drop at the sustained rate: the window of 8,192 cycles in which the workload measures it
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
+[[fault]]
+patch = "tests/faults/drain_credit_extra.patch"
+fails = "bench"
