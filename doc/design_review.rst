@@ -4,14 +4,21 @@ Inkberry-DBC Design Review
 
 The plan was reviewed before design work by working concrete cases through it.
 Rows R1 to R12 are the faults of the first review and rows S1 to S3 those of a
-second review of the plan. Every fault below was fixed in the plan before the
-Inkberry-DBC Specification was written. The testbench runs and flow runs named
-here are planned, and none has been run yet. A later change of the
-architecture is reviewed in the same way and added here.
+second review of the plan. The failing cases are stated as they were found,
+on the plan of 16 banks. Every fault was fixed in the plan before the
+Inkberry-DBC Specification was written, and the fixes are carried into the
+design of 12 banks.
+
+The results are those known at commit 2a9537f. Every testbench run named
+below passes on that commit under the sign-off command's bench. Model results
+are those of the Murphi cases in the Inkberry-DBC Specification, section
+Models, where each fault that a model can show is kept as a case that must
+fail. Layout figures come from the run records named, and those of the top
+level rest on stand-in bank views and estimated wires, so they are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 24 20 10
+   :widths: 5 27 7 19 18 24
 
    * - #
      - Failing case
@@ -27,9 +34,9 @@ architecture is reviewed in the same way and added here.
        verdict is wrong.
      - serious
      - Two forwarding sources, the words written one and two cycles earlier.
-     - ``+test=forwarding`` (same word one and two apart, both halves, takes
-       between), Murphi pipeline model
-     - not run yet
+     - ``forwarding`` run, pipeline model
+     - Run passes. The pipeline model passes, and its one-source case fails
+       as expected (doorbell lost, wrong verdict).
    * - R2
      - The cycle-5 loop as drawn (address compare, fan-out, 64-bit
        multiplexer, merge) needs about 900 ps in LVT and 730 ps in SLVT at
@@ -38,8 +45,11 @@ architecture is reviewed in the same way and added here.
      - Matches computed in cycle 4 and registered. Cycle 5 holds only the
        multiplexer with a registered select, the merge and the write
        register, and may use SLVT.
-     - placed timing of the loop at SS, run record
-     - not run yet
+     - run record Bank layout, first routed run
+     - In the routed bank of 16 the loop meets with +165 ps to ``wr_d1`` and
+       +57 ps to the state RAM's write data, +132 ps at placement. The routed
+       bank of 12 meets at +1.9 ps on the picker, and its loop slack is not
+       reported. The bank of commit 2a9537f is not laid out yet.
    * - R3
      - Takes were issued against the drain buffer's ready but land three
        cycles later. With three of four entries full and egress stalled,
@@ -48,9 +58,10 @@ architecture is reviewed in the same way and added here.
      - serious
      - Takes and flushes issue only against credits, the free entries less
        the operations in flight.
-     - ``+test=backpressure`` with an assertion that no drain buffer
-       overflows
-     - not run yet
+     - ``backpressure`` run, pipeline model
+     - Run passes. The pipeline model passes, and its case with takes against
+       the buffer's ready fails as expected. No assertion checks overflow, so
+       the run sees one only as a lost doorbell.
    * - R4
      - The pending flip-flop was cleared only in the take's cycle 5, so the
        picker chose the same queue up to three times. The scheduler got
@@ -58,9 +69,9 @@ architecture is reviewed in the same way and added here.
      - serious
      - Flag cleared at issue, and a take pushes only if the merged pending
        flag is set.
-     - ``+test=latency`` (one pending queue a bank), scoreboard rejects
-       duplicate egress words in every run
-     - not run yet
+     - ``backpressure`` run (one pending queue a bank), duplicate check of
+       the scoreboard in every run
+     - Run passes. The models do not reproduce this fault at their size.
    * - R5
      - A revoke of a queue that was not pending pushed nothing, so
        ``reg_ack`` never rose, or a bank-side acknowledge came before an
@@ -69,17 +80,19 @@ architecture is reviewed in the same way and added here.
      - serious
      - Every revoke pushes one end-of-revoke entry (the flushed doorbell or
        a marker), and completion comes only from egress, with a status.
-     - ``+test=revoke`` (queue pending, not pending, taken but buffered
-       under back-pressure, no entry)
-     - not run yet
+     - ``revoke`` run (queue pending, not pending, taken but waiting under
+       back-pressure, no entry), both models
+     - Run passes. Both models pass, and their cases without a marker fail
+       as expected (deadlock, liveness violated).
    * - R6
      - Gated registers with a synchronous reset missed the reset while their
        gate was closed. A stale stage 5 rewrote words over the init sweep, and
        ``vrd_valid`` gave a verdict for no doorbell after reset.
      - serious
      - Every clock gate's enable includes the reset.
-     - ``+test=reset`` (reset in mid-traffic), four-state reset simulation
-     - not run yet
+     - ``reset`` run (reset in mid-traffic), four-state reset simulation
+     - Run passes. The four-state reset simulation of the RTL passes, with
+       no control output unknown after reset.
    * - R7
      - A reset between the key staging write and the command left the
        staging key at zero, and the requester's command then installed key 0
@@ -87,8 +100,8 @@ architecture is reviewed in the same way and added here.
      - serious (security)
      - Staged bits cleared by reset and every command. A command with
        incomplete staging changes nothing and reports status 0x9.
-     - ``+test=reset`` (reset between staging writes and the command)
-     - not run yet
+     - ``reset`` run (reset between staging writes and the command)
+     - Run passes.
    * - R8
      - The receive stage took its reset through the registered tree, left
        reset after the parser and dropped the first beat. Gating its register
@@ -98,46 +111,56 @@ architecture is reviewed in the same way and added here.
      - serious
      - ``rx_out_valid`` from ``rx_in_valid`` and ``rst_n`` at the pins every
        cycle. Data flip-flops without reset, enable or clock gate.
-     - ``+test=rx`` (idle gaps, a beat in the first cycle after reset),
+     - ``rxbus`` run (idle gaps, a beat in the first cycle after each reset),
        receive bus port timing at SS
-     - not run yet
+     - Run passes. Port timing of the receive bus is open, because the top
+       is not yet timed with its clock tree and routed wires.
    * - R9
      - Grant and pop crossed the spine twice in one cycle, from the FIFO head
        under port 0 to bank 7's arbiter and back (about 160 um each way),
        about 830 ps in LVT. A pop every other cycle caps the block at 2
        doorbells a cycle.
      - serious
-     - FIFO heads and all 16 arbiters at the spine centre, with a one-hot
+     - FIFO heads and all bank arbiters at the spine centre, with a one-hot
        bank request in each FIFO entry. Only selects and data travel to the
        banks.
-     - placed timing of the grant and pop path, ``+test=workload``
-       (doorbells per kcycle)
-     - not run yet
+     - run record Top level, first placement, ``workload`` run
+     - Grant and pop meets with +46.5 ps at the first top placement, an
+       estimate on the temporary die of 190.08 x 330.48 um. The workload run
+       gives 3,509 doorbells per 1,000 cycles.
    * - R10
      - Two bank rows of 150 um and a spine of 25 to 30 um filled the 330 um
        die height and left no room for the port strips.
      - serious
-     - Bank rows, spine and strips sized from the die height
-       (Inkberry-DBC Specification, section Floorplan), to be confirmed by
-       the trial synthesis.
-     - floorplan script, floorplan check in CI
-     - not run yet
+     - Strips of 6.48 um, banks of 127.44 um and a spine of 36.18 um in the
+       working outline of 190.08 x 304.02 um (Inkberry-DBC Specification,
+       section Floorplan).
+     - floorplan script, floorplan check of the placed design
+     - Open. The floorplan script builds the working outline, and the
+       check's results at that outline are pending. On the temporary die the
+       check passed every item but aspect and utilization, which that die
+       misses by design.
    * - R11
      - Hold repair on the macro inputs (about five buffers on each of 282
        pins) adds about 1,400 placed cells a bank that synthesis does not
        count.
      - minor
-     - Counted in the size plan. The first placement confirms it before
+     - Counted in the size plan, and the first placement counts it before
        ``NUM_BANKS`` is set.
-     - first synthesis and placement, run record
-     - not run yet
+     - run record First synthesis
+     - The first placed bank, of the 16-bank design, held 599 hold buffers
+       among 5,703 placed cells. ``NUM_BANKS`` was set to 12 with that
+       count.
    * - R12
      - About 730 wires cross the middle of a 25 um spine, against about 680
        usable M4 and M6 tracks.
      - minor
-     - The receive bus and crossbar buses run on M6 over the banks.
-     - global-route congestion map of the top, run record
-     - not run yet
+     - The receive bus runs on M6 over the bank rows beside the spine.
+     - global-route congestion map of the top, run record Top level, first
+       placement
+     - Open. The map was read at the first top placement. Overflow is 1.1%
+       of the die on the temporary die and 5.3% at the working outline, in
+       the spine and on M7 over the banks next to the spine centre.
    * - S1
      - Queues A and B share a state word and neither is pending. Accepted
        lookups of A, X (another word) and B are in cycle 3 in consecutive
@@ -147,9 +170,9 @@ architecture is reviewed in the same way and added here.
      - serious
      - Two written-word registers (``wr_d1``, ``wr_d2``) and the matches
        registered in cycle 4.
-     - ``+test=forwarding`` (same word two apart across another word),
-       Murphi pipeline model
-     - not run yet
+     - ``forwarding`` run (opening A, X, B), pipeline model
+     - Run passes. The pipeline model passes with the opening A, X, B, and
+       its one-source case with that opening fails as expected.
    * - S2
      - Queue Q's doorbell D waits in the egress stage with ``egr_ready`` low.
        A revoke of Q pushes a marker alone, which enters the egress stage's
@@ -158,8 +181,10 @@ architecture is reviewed in the same way and added here.
      - serious
      - A marker completes its revoke only as the oldest entry of the egress
        stage.
-     - ``+test=revoke`` (marker behind a stalled doorbell of the same queue)
-     - not run yet
+     - ``revoke`` run (marker behind a stalled doorbell of the same queue),
+       message model
+     - Run passes. The message model passes, and its case with completion
+       on arrival fails as expected.
    * - S3
      - With traffic running, the synchronous reset reaches the ingress
        registers while ``ing_ready``, itself a register, stays high. A
@@ -168,5 +193,12 @@ architecture is reviewed in the same way and added here.
      - serious
      - ``ing_ready`` takes its reset from stage B, one stage ahead of the
        logic behind it.
-     - ``+test=reset`` (reset in mid-traffic with every port valid)
-     - not run yet
+     - ``reset`` run (reset in mid-traffic with every port valid)
+     - Run passes. Simulation of the RTL gives ``ing_ready`` low from cycle
+       r + 3 and the logic behind it in reset from r + 4.
+
+Three changes made after the review alter the architecture: 12 banks in two
+rows of 6, the pending picker over two cycles, and drain groups by column
+pair with ``qlocal`` computed at the top. They have not yet had the same
+review, and that review is open. The models' input-closure case has no
+directed testbench case yet.

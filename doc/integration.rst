@@ -5,150 +5,114 @@ Inkberry-DBC Chip Integration
 Inkberry-DBC is placed once in the SmartNIC, between the transport layer on
 its north side, the queue scheduler and register master on its south side,
 and the receive data bus from parser to host DMA, which crosses it west to
-east. The block is 206.55 x 330.48 um, placed R0 with the long side north to
-south. The outline is planned from the estimated area and is fixed at RTL
-freeze. The block is not signed off yet, and none of the views below has been
-built.
+east. The block is 190.08 x 304.02 um, placed R0 with the long side north to
+south. This is the working outline. It is derived once more from the frozen
+design's placed area and fixed at RTL freeze, so the figures of this document
+that depend on it can still change. The block is not signed off yet, and none
+of the views below has been built.
 
 
 Bank places
 ===========
 
-Each bank is an instance of ``dbc_bank``, 24.84 x 140.40 um. The table gives
-the lower-left corner of each bank's outline in block coordinates. North row
-banks have their pins on their south edge and south row banks on their north
-edge, both facing the spine.
+Each bank is an instance of ``dbc_bank`` in a frame of 30.888 x 127.44 um.
+The table gives the lower-left corner of each bank's frame in block
+coordinates. North row banks have their pins on their south edge and south
+row banks on their north edge, both facing the spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 12 12 12 14 16 26
+   :widths: 8 12 14 14 14 38
 
    * - Bank
      - Row
      - x (um)
      - y (um)
      - Orientation
-     - Verdict latency (cycles)
-     - Measured latency
+     - Verdict latency (cycles), latency run
    * - 0
      - north
-     - 0.864
-     - 177.66
+     - 1.450
+     - 170.10
      - R0
      - 7
-     - not run yet
    * - 1
      - north
-     - 26.568
-     - 177.66
+     - 32.709
+     - 170.10
      - R0
      - 7
-     - not run yet
    * - 2
      - north
-     - 52.272
-     - 177.66
+     - 63.967
+     - 170.10
      - R0
      - 7
-     - not run yet
    * - 3
      - north
-     - 77.976
-     - 177.66
+     - 95.225
+     - 170.10
      - R0
      - 7
-     - not run yet
    * - 4
      - north
-     - 103.680
-     - 177.66
+     - 126.483
+     - 170.10
      - R0
      - 7
-     - not run yet
    * - 5
      - north
-     - 129.384
-     - 177.66
+     - 157.742
+     - 170.10
      - R0
      - 7
-     - not run yet
    * - 6
-     - north
-     - 155.088
-     - 177.66
-     - R0
+     - south
+     - 1.450
+     - 6.48
+     - MX
      - 7
-     - not run yet
    * - 7
-     - north
-     - 180.792
-     - 177.66
-     - R0
+     - south
+     - 32.709
+     - 6.48
+     - MX
      - 7
-     - not run yet
    * - 8
      - south
-     - 0.864
-     - 12.42
+     - 63.967
+     - 6.48
      - MX
      - 7
-     - not run yet
    * - 9
      - south
-     - 26.568
-     - 12.42
+     - 95.225
+     - 6.48
      - MX
      - 7
-     - not run yet
    * - 10
      - south
-     - 52.272
-     - 12.42
+     - 126.483
+     - 6.48
      - MX
      - 7
-     - not run yet
    * - 11
      - south
-     - 77.976
-     - 12.42
+     - 157.742
+     - 6.48
      - MX
      - 7
-     - not run yet
-   * - 12
-     - south
-     - 103.680
-     - 12.42
-     - MX
-     - 7
-     - not run yet
-   * - 13
-     - south
-     - 129.384
-     - 12.42
-     - MX
-     - 7
-     - not run yet
-   * - 14
-     - south
-     - 155.088
-     - 12.42
-     - MX
-     - 7
-     - not run yet
-   * - 15
-     - south
-     - 180.792
-     - 12.42
-     - MX
-     - 7
-     - not run yet
+
+The places follow from the floorplan rule (six banks a row with equal gaps of
+0.37 um), and the placer aligns each to its grid, which moved the banks of the
+first top placement by up to 0.04 um. The spine lies between y 133.92 and
+170.10 um, with the FIFOs, arbiters and drain root at its centre.
 
 The verdict latency is counted from the ingress register to the verdict
-register, without bank contention, and is the same for every bank because
-every bank has the same pipeline depth. The limit is 12. The latency run of
-the testbench prints the measured value by bank, and the worst bank is the
-block's figure. The spine lies between y 152.82 and 177.66 um, with the
-FIFOs, arbiters and drain arbiter at its centre.
+register, without bank contention. It is the same for every bank because
+every bank has the same pipeline depth, and the limit is 12. The latency run
+of the testbench prints it by bank, and the figures above are from commit
+2a9537f.
 
 
 Pins
@@ -162,18 +126,18 @@ Pins
      - Layer
      - Order
    * - north
-     - M7
-     - four groups, port 0 at the west end, centred at x 25.82, 77.46, 129.09
-       and 180.73 um. Group p holds ``ing_valid[p]``, ``ing_ready[p]``,
-       ``ing_data`` bits 128p to 128p + 127, ``vrd_valid[p]`` and
-       ``vrd_data`` bits 16p to 16p + 15, west to east.
+     - M5
+     - four groups, one in each quarter of the edge, port 0 at the west end.
+       Group p holds ``ing_valid[p]``, ``ing_ready[p]``, ``ing_data`` bits
+       128p to 128p + 127, ``vrd_valid[p]`` and ``vrd_data`` bits 16p to
+       16p + 15, west to east, spread evenly over its quarter.
    * - south
-     - M7
-     - west to east: ``scan_in[19:0]``, ``egr_valid``, ``egr_ready``,
-       ``egr_data[63:0]``, ``clk`` at the centre of the edge, ``rst_n``,
-       ``scan_en``, ``reg_req``, ``reg_write``, ``reg_addr[3:0]``,
-       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``,
-       ``scan_out[19:0]``, with bit 0 of each bus at its west end
+     - M5
+     - west to east: ``scan_in[19:0]``, ``rst_n``, ``scan_en``, ``reg_req``,
+       ``reg_write``, ``reg_addr[3:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``, ``clk`` at the middle of the edge,
+       ``egr_valid``, ``egr_ready``, ``egr_data[63:0]``, ``scan_out[19:0]``,
+       with bit 0 of each bus at its west end, on every eighth track
    * - west
      - M6
      - ``rx_in_valid``, then ``rx_in_data`` bits 0 to 575, south to north
@@ -181,9 +145,10 @@ Pins
      - M6
      - ``rx_out_valid``, then ``rx_out_data`` bits 0 to 575, south to north
 
-Pins sit on every second track (0.128 um). The receive bus occupies a band of
-74 um centred on the spine (y 128.31 to 202.17 um), and bit i has the same
-height on both edges, so the NIC's bus can run straight through.
+The receive bus pins sit on every second free track over the two bank rows
+beside the spine, half of them below the spine and half above, within about
+74 um of it. Tracks under the banks' M6 supply straps are skipped. Bit i has
+the same height on both edges, so the NIC's bus can run straight through.
 
 
 Boundary conditions
@@ -198,11 +163,12 @@ Interface. The chip must meet the following.
 * ``rst_n`` is synchronous to ``clk``. A low level of one cycle resets the
   block. The NIC resets the parser and DMA together with this block, because
   receive beats presented during reset are lost.
-* ``scan_en`` is low in functional mode. The 20 chains hold about 1,100
-  flip-flops each (chains 0 to 15, one bank each) and about 1,250 each
-  (chains 16 to 19, top registers).
+* ``scan_en`` is low in functional mode. Chains 0 to 11 run through one bank
+  each and hold 987 flip-flops each. Chains 12 to 19 run through the top
+  registers and hold about 720 each.
 * The block uses every routing layer, with signals up to M7 and its power
-  mesh on M8 and M9, so chip signals do not cross it.
+  mesh on M8 and M9, so chip signals do not cross it. The M9 straps are the
+  block's supply pins.
 * The static IR-drop limit of 3% is split inside the block into 1.5% for the
   top grid and 1.5% for each bank. The chip's drop up to the block's M9 mesh
   is outside that limit.
@@ -219,7 +185,7 @@ Hand-off views
      - Contents
      - Status
    * - GDS
-     - the block with the 16 bank instances merged
+     - the block with the 12 bank instances merged
      - not built yet
    * - LEF abstract
      - outline, pins in the order above, obstructions on M1 to M9

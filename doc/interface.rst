@@ -189,9 +189,9 @@ Each port can transfer one doorbell every cycle.
 p's FIFO are used up. A port has 8 credits, and a credit can be used again 2
 cycles after its doorbell leaves the FIFO for its bank.
 
-A doorbell is malformed if a reserved bit is set or its queue is not below
-``NUM_BANKS`` x 256 (only possible with fewer than 16 banks). A malformed
-doorbell gets a verdict like any other and changes nothing.
+A doorbell is malformed if a reserved bit is set or its queue is 3,072 or
+above (``NUM_BANKS`` x 256, with 12 banks). A malformed doorbell gets a
+verdict like any other and changes nothing.
 
 
 Verdicts
@@ -240,10 +240,10 @@ order malformed, no entry, key, domain and owner gives the status.
 A doorbell whose handshake is in cycle h and that does not wait at its FIFO
 head has its verdict register loaded at the end of cycle h + 7, so
 ``vrd_valid`` is high in cycle h + 8. Its latency is 7 cycles for every bank,
-and the limit is 12. A testbench that counts cycles from the handshake to
-``vrd_valid`` subtracts one to report the latency. A doorbell that waits at
-its FIFO head (bank contention, a command, a forced drain slot) is later by the
-cycles it waits.
+as the latency run measures, and the limit is 12. A testbench that counts
+cycles from the handshake to ``vrd_valid`` subtracts one to report the
+latency. A doorbell that waits at its FIFO head (bank contention, a command, a
+forced drain slot) is later by the cycles it waits.
 
 The verdict register is loaded 5 cycles after the bank captured the doorbell,
 so among doorbells to one bank the cycles of their verdicts give the bank's
@@ -273,8 +273,11 @@ Scheduler egress
      - zero
 
 A word is transferred at the end of a cycle in which ``egr_valid`` and
-``egr_ready`` are high. ``egr_valid`` and ``egr_data`` come from a register and
-stay unchanged until the transfer. At most one word is transferred a cycle.
+``egr_ready`` are high. ``egr_valid`` and ``egr_data`` come from a register.
+Once ``egr_valid`` is high it stays high, with ``egr_data`` unchanged, until
+the word is taken. Only a reset withdraws a word, from cycle r + 4 (see
+Reset). ``egr_valid`` does not wait for ``egr_ready``, and at most one word is
+transferred a cycle.
 
 For each queue the accepted doorbells, in the bank's order, form groups. A
 group starts with a doorbell whose verdict is 0x0 and holds the doorbells with
@@ -285,10 +288,10 @@ words of one queue leave in the order of their groups. Words of different
 queues of one bank keep the bank's take order, and the order among banks is
 free. Markers (see Revoke ordering) are never sent.
 
-With ``egr_ready`` held high and no doorbells arriving, the block delivers at
-least 0.8 words a cycle after its first few cycles, until no queue is pending
-(Inkberry-DBC Specification, section Drain). The egress port never throttles
-the ingress ports, because pending doorbells coalesce.
+A bank drains at most one word every two cycles, so the egress rate depends
+on how many banks have pending queues (Inkberry-DBC Specification, section
+Drain). The egress port never throttles the ingress ports, because pending
+doorbells coalesce.
 
 
 Register port
@@ -299,8 +302,10 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 high for one cycle, and ``reg_rdata`` is valid in that cycle. The block takes
 its request from a registered copy of the inputs, so it ignores the request
 sampled at the end of the acknowledge cycle. A new request may be raised in the
-cycle after the acknowledge. Only one request is outstanding at a time, so at
-most one command is in flight.
+cycle after the acknowledge. Only one request is outstanding at a time, so
+only one command is open in the whole block at a time. A command is open from
+the sample that starts it until its acknowledge, and the block accepts no
+other register request in that time.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +379,29 @@ acknowledged when its end-of-revoke entry completes at egress (see Revoke
 ordering), so its acknowledge can wait for the scheduler without limit. Keys
 are never readable.
 
+The times below were measured in simulation of the RTL of commit 2a9537f (keys
+and revoke runs, seed 1). Cycle m is the cycle at whose end ``reg_req`` is
+first sampled high for the request, or the cycle after the previous
+acknowledge if the requester raises its next request at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Request
+     - ``reg_ack`` high in cycle
+   * - read, or write of any register but COMMAND
+     - m + 2
+   * - COMMAND rejected (status 0x9 or 0xA)
+     - m + 2
+   * - install, bank free
+     - m + 7
+   * - revoke, queue not pending, drain path empty
+     - m + 15
+   * - revoke, queue pending
+     - h + 2, where h is the cycle in which the scheduler takes the flushed
+       doorbell
+
 
 Receive bus
 ===========
@@ -397,26 +425,26 @@ No port accepts a transfer while the logic behind it is in reset.
 or register logic is reset, and they stay low until every bank has finished
 init. ``vrd_valid`` and ``egr_valid`` may still be high in the first cycles of
 a reset, for work completed before it, and the scheduler may accept such an
-egress word. A revoke whose completion is lost this way is never acknowledged.
-A request held on the register port through a reset is taken after init, and
-a COMMAND write taken then completes with status 0x9, because reset cleared the
-staging.
+egress word. A doorbell whose handshake is at the end of cycle r + 2 or
+earlier may be lost without a verdict. A revoke whose completion is lost this
+way is never acknowledged. A request held on the register port through a
+reset is taken after init, and a COMMAND write taken then completes with
+status 0x9, because reset cleared the staging.
 
-The cycle counts below follow from the reset stages (A at the south edge, B at
-the spine centre, C in each region and bank) and from a 256-cycle init. They
-are implied by that structure and are to be replaced by counts measured on the
-RTL by the reset run. None has been measured yet. Cycle r is the first cycle
-with ``rst_n`` low, and cycle q is the first with ``rst_n`` high again.
+Cycle r is the first cycle with ``rst_n`` low, and cycle q is the first with
+``rst_n`` high again. A reset of one cycle (q = r + 1) is enough. The figures
+below were measured in simulation of the RTL (reset run and directed runs of
+the top level).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 10 18 38
+   :widths: 26 10 10 20 34
 
    * - Output
      - Reset value
      - Stage
-     - Reset value from cycle (implied)
-     - After reset (implied)
+     - Reset value from cycle
+     - After reset
    * - ``ing_ready[3:0]``
      - 0
      - B
@@ -426,7 +454,7 @@ with ``rst_n`` low, and cycle q is the first with ``rst_n`` high again.
      - 0
      - B
      - r + 3
-     - no acknowledge before cycle q + 261
+     - first acknowledge in cycle q + 261, for a request already waiting
    * - ``reg_rdata[31:0]``
      - 0
      - C
@@ -446,41 +474,24 @@ with ``rst_n`` low, and cycle q is the first with ``rst_n`` high again.
      - 0
      - pin
      - r + 1
-     - ``rx_in_valid`` of cycle q is seen in cycle q + 1
+     - a beat presented in cycle q leaves in cycle q + 1
    * - ``rx_out_data[575:0]``
      - none
      - none
      - no reset
      - always ``rx_in_data`` of the previous cycle
-   * - ``dbc_bank`` outputs
-     - 0
-     - bank C
-     - r + 4
-     - ``init_done`` high from cycle q + 259
 
-The reset run checks each of these, reset in mid-traffic, a handshake in the
-last cycle before ``ing_ready`` falls and an access on every port in the first
-cycle after each reset or init ends.
+Stage C is asserted in cycle r + 3, so the logic behind the ports is in its
+reset state from cycle r + 4, and it is released in cycle q + 3. The top's
+registered AND of the banks' ``init_done`` is high from cycle q + 260.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Register port timing, request sampled at the end of cycle m
-     - Implied
-     - Measured
-   * - acknowledge of a staging write or a read
-     - cycle m + 3
-     - not yet
-   * - command presented to its bank's arbiter
-     - cycle m + 2
-     - not yet
-   * - acknowledge of an install, bank free
-     - about cycle m + 8
-     - not yet
-   * - acknowledge of a revoke, queue not pending, drain path empty
-     - about cycle m + 15
-     - not yet
+The testbench holds the block to the following, with E0 the first edge that
+samples ``rst_n`` low and R0 the first that samples it high again: no ingress
+handshake at the edges from E0 + 3 until R0 + 256; ``vrd_valid``,
+``egr_valid`` and ``reg_ack`` low from E0 + 4 until R0 + 256; every output
+at its reset value from E0 + 4 until R0 + 3. The reset run checks these in
+mid-traffic, with a one-cycle reset and with an access on every port in the
+first cycle after reset.
 
 
 Ordering and conflicts
@@ -507,16 +518,26 @@ Two doorbells to one queue-state word
 A doorbell against the install or revoke of its entry
    A doorbell captured by the bank before the command is checked against the
    table before it, and one captured after the command against the table
-   after it. A doorbell never sees a partly written set. Let the COMMAND write
-   be sampled at the end of cycle m, so that the command reaches the bank's
-   arbiter in cycle m + 2 (implied) and wins over doorbells there. A doorbell
-   to that bank whose handshake is at the end of cycle m or later is checked
-   after the command. A doorbell whose verdict is on ``vrd_valid`` by cycle
-   m + 7 was checked before it. For a doorbell between these, still in the
-   ingress path when the command is written, the order is free, and the
-   verdict shows which side it fell on. A doorbell that the bank accepted
-   before a revoke leaves at egress before ``reg_ack``. One checked
-   after a revoke of its (queue, peer) gets 0x8.
+   after it. A doorbell never sees a partly written set. Let cycle m be the
+   cycle that starts the COMMAND write (section Register port), cycle a the
+   cycle of its ``reg_ack``, and let a doorbell of the command's (queue, peer)
+   have its handshake in cycle h and ``vrd_valid`` in cycle v. The outcome
+   is as follows, and the testbench checks this rule.
+
+   * If v is m or earlier, the doorbell is checked against the table before
+     the command.
+   * If h is a or later, or v is later than a, it is checked against the
+     table after the command.
+   * Otherwise the order is free, and the verdict shows which side the
+     doorbell fell on.
+
+   The design orders more tightly than this rule. Its command reaches the
+   bank's arbiter in cycle m + 2 and wins over doorbells there, so a doorbell
+   to that bank with its handshake at the end of cycle m or later is checked
+   after the command, and one with ``vrd_valid`` by cycle m + 7 was checked
+   before it. A doorbell that the bank accepted before a revoke leaves at
+   egress before ``reg_ack``. One checked after a revoke of its (queue, peer)
+   gets 0x8.
 
 Two ports to one bank
    The bank takes one request a cycle. Its arbiter gives the register
@@ -564,7 +585,8 @@ doorbell with the revoke flag, which completes the revoke when the scheduler
 accepts it. Otherwise the entry is a marker, which is never sent on
 ``egr_valid`` and completes the revoke when it is the oldest entry of the
 egress stage. The acknowledge status is 0x2 or 0x3 by whether the entry
-existed, and a flush takes place in both cases.
+existed, and a flush takes place in both cases. The acknowledge times are
+given in section Register port.
 
 After ``reg_ack`` no egress word carries a doorbell of the queue that was
 checked before the revoke. The flush covers every pending doorbell of the
@@ -574,7 +596,7 @@ queue, including those of other peers whose entries remain.
 Bank partition
 ==============
 
-``dbc_bank`` is routed once and placed 16 times. All its pins are on its
+``dbc_bank`` is routed once and placed 12 times. Its 169 pins are all on its
 spine edge.
 
 .. list-table::
@@ -697,13 +719,15 @@ spine edge.
 
 A request is captured at the end of a cycle with ``req_valid`` and
 ``req_ready`` high. ``req_ready`` is low during reset and init, in the two
-cycles after a command is captured, and for one cycle when a waiting take
-forces a slot. A doorbell captured at the end of cycle T has ``vrd_valid``
-high in cycle T + 4, and an install has ``cmd_done`` high in cycle T + 4. A
-revoke gives no ``cmd_done``, and its completion comes from egress. A drain
-entry is popped at the end of a cycle with ``drn_valid`` and ``drn_ready``
-high. The top forms the queue of a drain entry as ``qlocal`` x ``NUM_BANKS``
-plus the bank number.
+cycles after a command is captured, and for one cycle when a waiting take or
+flush forces a slot after 16 consecutive captures. The bank takes a new
+command only after the previous one has completed, because the register port
+keeps one command open at a time. A doorbell captured at the end of cycle T
+has ``vrd_valid`` high in cycle T + 4, and an install has ``cmd_done`` high in
+cycle T + 4. A revoke gives no ``cmd_done``, and its completion comes from
+egress. A drain entry is popped at the end of a cycle with ``drn_valid`` and
+``drn_ready`` high. The top forms the queue of a drain entry as ``qlocal`` x
+``NUM_BANKS`` plus the bank number.
 
 The top computes ``req_qlocal`` for a doorbell after the ingress register and
 for a command in the register port, so the bank does not divide by
@@ -712,3 +736,11 @@ queue-state address, the pending flag and the drain entry, and ``req_queue``
 only for the verdict. A malformed doorbell therefore returns its queue as
 received, even when it is not below ``NUM_BANKS`` x 256, and its
 ``req_qlocal`` is not used.
+
+Let cycle b be the first cycle with the bank's ``rst_n`` low, and cycle c the
+first with it high again. ``req_ready`` takes its reset straight from the
+pin and is low from cycle b + 1. ``init_done``, ``vrd_valid``, ``cmd_done``
+and ``drn_valid`` are low from cycle b + 2. Init writes key set k and state
+word k mod 128 at the end of cycle c + 1 + k, for k from 0 to 255, and
+``init_done`` and ``req_ready`` are high from cycle c + 257. At the top the
+bank's ``rst_n`` follows the block's ``rst_n`` by two cycles.

@@ -4,7 +4,7 @@ Inkberry-DBC Specification
 
 Inkberry-DBC checks every doorbell that a remote peer writes before the queue
 scheduler of the SmartNIC's RDMA engine sees it. Four ingress ports each
-deliver one 128-bit doorbell a cycle. The queue number selects one of 16
+deliver one 128-bit doorbell a cycle. The queue number selects one of 12
 banks, where the doorbell is checked against a two-way key table and coalesced
 into the pending state of its queue. The bank returns a 16-bit verdict to the
 port that delivered the doorbell, and a drain arbiter forwards coalesced
@@ -13,9 +13,9 @@ register port, and a revoke flushes the queue's pending doorbells to the
 scheduler before it is acknowledged. The block also carries one pipeline stage
 of the NIC's 576-bit receive data bus.
 
-The chip has one instance, which covers 4,096 queues. It is built on ASAP7
+The chip has one instance, which covers 3,072 queues. It is built on ASAP7
 for one core clock of 1.41 GHz (709 ps). The top level is ``inkberry_dbc``,
-and the bank is the hardened partition ``dbc_bank``, routed once and placed 16
+and the bank is the hardened partition ``dbc_bank``, routed once and placed 12
 times. Port signals, field formats, codes and the register map are defined in
 the Inkberry-DBC Interface and are not repeated here.
 
@@ -23,10 +23,10 @@ the Inkberry-DBC Interface and are not repeated here.
 Levels and units
 ================
 
-The number of banks is the parameter ``NUM_BANKS`` in ``dbc_pkg``. It is 16,
-and 8 to 16 are accepted. Queue ``q`` belongs to bank ``q mod NUM_BANKS`` and
-has the local number ``qlocal = q / NUM_BANKS`` (8 bits) there. With 16 banks
-the bank is ``q[3:0]`` and ``qlocal`` is ``q[11:4]``.
+The number of banks is the parameter ``NUM_BANKS`` in ``dbc_pkg``. It is 12
+(section Size gives the reason). Queue ``q`` belongs to bank ``q mod 12`` and
+has the local number ``qlocal = q / 12`` (8 bits) there. Queues 3,072 to
+4,095 do not exist, and a doorbell or command that names one is rejected.
 
 .. list-table::
    :header-rows: 1
@@ -39,16 +39,18 @@ the bank is ``q[3:0]`` and ``qlocal`` is ``q[11:4]``.
    * - ``dbc_ingress_port``
      - 4
      - north strip
-     - ingress register, reserved-bit and range check, bank select, credit
-       count, ``ing_ready`` register
+     - reserved-bit and range check, ingress register, bank select and
+       ``qlocal`` from the registered queue, credit count, ``ing_ready``
+       register
    * - ``dbc_ingress_fifo``
      - 4
      - spine centre
-     - 8 entries, each with its doorbell and a one-hot bank request
+     - 8 entries, each with its doorbell, ``qlocal`` and a one-hot bank
+       request
    * - ``dbc_request_xbar``
      - 1
      - spine
-     - 16 round-robin arbiters at the spine centre, a 4:1 multiplexer beside
+     - 12 round-robin arbiters at the spine centre, a 4:1 multiplexer beside
        each bank
    * - ``dbc_response_xbar``
      - 1
@@ -62,7 +64,8 @@ the bank is ``q[3:0]`` and ``qlocal`` is ``q[11:4]``.
    * - ``dbc_drain_arbiter``
      - 1
      - spine
-     - round-robin tree over the 16 drain buffers
+     - a stage beside each bank, three group stages and the root (section
+       Drain)
    * - ``dbc_egress_port``
      - 1
      - south strip
@@ -79,33 +82,32 @@ the bank is ``q[3:0]`` and ``qlocal`` is ``q[11:4]``.
    * - ``dbc_reset_pipe``
      - 1
      - south edge, spine
-     - reset stages A and B
+     - reset stages A, B and C, registered AND of the banks' ``init_done``
    * - ``dbc_bank_lookup``
-     - 16
+     - 12
      - bank
      - set index, key RAM access, tag, key, domain and owner compare
    * - ``dbc_bank_state``
-     - 16
+     - 12
      - bank
-     - queue-state read-modify-write, forwarding, pending flags and picker
+     - queue-state read-modify-write, forwarding, pending flags, picker and
+       drain credits
    * - ``dbc_bank_drain``
-     - 16
+     - 12
      - bank
-     - drain credits and the 4-entry drain buffer
+     - the 4-entry drain buffer
    * - ``dbc_bank_admin``
-     - 16
+     - 12
      - bank
-     - install, revoke, flush and init
+     - input ready, install, revoke, flush and init
    * - ``dbc_key_ram``, ``dbc_state_ram``
-     - 16 each
+     - 12 each
      - bank
      - wrappers of the two SRAM macros
    * - ``dbc_clock_gate``
      - many
      - both levels
      - wrapper of the kit's ICG cell with its test enable on ``scan_en``
-
-The bank is the hardest unit and is written first.
 
 
 Pipeline
@@ -123,11 +125,12 @@ cycle in which the doorbell's handshake takes place at the ingress port.
      - Work
    * - 0
      - north strip
-     - reserved-bit and range check, bank select, ingress register loaded on
+     - reserved-bit and range check on the pins, ingress register loaded on
        the handshake, credit taken
    * - 1
-     - spine centre
-     - FIFO write with the one-hot bank request
+     - north strip to spine centre
+     - bank select (queue modulo 12) and ``qlocal`` (queue divided by 12)
+       from the registered queue, FIFO write with the one-hot bank request
    * - 2
      - spine to bank
      - arbiters over the four FIFO heads and the register command (which has
@@ -152,13 +155,23 @@ cycle in which the doorbell's handshake takes place at the ingress port.
      - north strip
      - verdict register, which drives ``vrd_valid`` and ``vrd_data``
 
+The modulo and the division by 12 are computed behind the ingress register,
+because they do not fit in the cycle behind the 285 ps input budget. The
+``qlocal`` value travels with the doorbell through the FIFO entry and the
+request crossbar to the bank's ``req_qlocal`` input. For a command, the
+register port computes it from the staged queue when it decodes the COMMAND
+write, one cycle before the command reaches the arbiters. The bank uses
+``qlocal`` for the set index, the tag, the state address, the pending flag
+and the drain entry, and the full queue only for the verdict, so it contains
+no divider.
+
 Every bank has the same depth, so the verdicts of one port return in the order
 of their doorbells and never collide. A doorbell that waits at its FIFO head
 is delayed by the cycles it waits, and the order is kept.
 
-A malformed doorbell still travels to bank ``queue mod NUM_BANKS`` with a
-malformed flag, so that its verdict keeps its place and latency. The bank
-returns the malformed status and touches no RAM or state for it.
+A malformed doorbell still travels to bank ``queue mod 12`` with a malformed
+flag, so that its verdict keeps its place and latency. The bank returns the
+malformed status and touches no RAM or state for it.
 
 Each bank performs one operation a cycle: a doorbell lookup, a register
 command, a drain take, a flush or an init write. The bank's ready
@@ -258,7 +271,8 @@ forwarded (see Forwarding) and never the raw RAM word alone.
      - no write
      -
 
-The producer index that leaves at egress is that of the last doorbell the bank
+A take or flush writes its word even when it finds the queue idle. The
+producer index that leaves at egress is that of the last doorbell the bank
 accepted for the queue before the take, not the largest.
 
 
@@ -280,7 +294,7 @@ both words in its cycle 5, so the bank keeps two registers of written words.
    * - ``wr_d1``
      - word, address and valid bit written at the end of the previous cycle
    * - ``wr_d2``
-     - the same for the cycle before that
+     - the word written in the cycle before that
 
 Both registers shift every cycle, and a cycle without a state write shifts in
 valid 0. For an operation X whose cycle 3 is cycle t, the timing is as
@@ -308,29 +322,43 @@ follows.
 
 An operation three or more ahead wrote before X's read, which returns it. The
 cycle-5 loop therefore contains only a 64-bit multiplexer with a registered
-select, the merge and the write register. The merge may use SLVT cells.
+select, the merge and the write register. The merge may use SLVT cells. The
+forwarding registers are not clock gated, because ``wr_d2`` must take
+``wr_d1`` in every cycle.
 
 
 Drain
 =====
 
-Each bank keeps its 256 pending flags in flip-flops as well as in the RAM. A
-flag is set when an accepted lookup writes in cycle 5 and cleared when a take
-or flush of its queue is issued, so the round-robin picker can't choose a
-queue again while its take is in flight. A lookup checked before a take can
-still set the flag after the take's issue, and the picker may then issue a
+Each bank keeps its 256 pending flags in flip-flops as well as in the RAM, in
+16 groups of 16 behind their own clock gates. A flag is set when an accepted
+lookup writes in cycle 5 and cleared when a take or flush of its queue is
+issued. When both fall on one edge the clear wins, because the take issued on
+that edge reads the lookup's word and takes its doorbell.
+
+The round-robin picker takes two cycles. In the first, the group of 16 that
+holds the next pending queue after the pointer is chosen and registered. In
+the second, the queue inside that group is chosen from the current flags and
+registered as the candidate. The candidate is dropped for one cycle after any
+take or flush issues, so the next candidate comes from flags that already
+show the clear. A bank therefore issues at most one take every two cycles.
+
+A lookup checked before a take can still set its queue's flag after the
+take's issue, when it is one or two operations ahead of the take. The take
+includes that doorbell through forwarding, and the picker may then issue a
 second take, which finds the merged pending flag clear and pushes nothing.
 
-A take is issued in a cycle with no incoming request. While a take waits
-with a credit, a bank that has accepted a request in 16 consecutive cycles
-drops ``req_ready`` for one cycle to make a slot. This costs a busy bank at
-most one lookup slot in 17. A flush uses the same slots with priority over
-takes, and lookups proceed while it waits.
+A take is issued in a cycle with no incoming request. While a take or flush
+waits with a credit, a bank that has accepted a request in 16 consecutive
+cycles drops ``req_ready`` for one cycle to make a slot. This costs a busy
+bank at most one lookup slot in 17. A flush uses the same slots with priority
+over takes, no take issues while a flush waits, and lookups proceed.
 
 Takes and flushes are issued only against a credit, because a push lands in
-the drain buffer three cycles after issue. The credit count is the number of
-free drain-buffer entries less the takes and flushes in flight. A take that
-pushes nothing returns its credit. The loop for one credit is 5 cycles:
+the drain buffer three cycles after issue. The credit count is a register
+holding the free drain-buffer entries less the takes and flushes in flight. A
+take that pushes nothing returns its credit at its cycle-5 edge. The loop for
+one credit is 5 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -347,18 +375,44 @@ pushes nothing returns its credit. The loop for one credit is 5 cycles:
    * - c + 5
      - next take on the same credit
 
-The drain buffer has 4 entries, so one bank alone drains at 4/5 = 0.8 words a
-cycle. Two or more banks with pending queues fill the egress port's one word
-a cycle. With the even spread of the workload each bank needs 1/16 of the
-egress rate, and 81% of its cycles are free of lookups at 3 doorbells a
-cycle (3/16 lookups a bank), so takes find slots without forcing them.
+With 4 entries the credit loop would allow 0.8 words a cycle from one bank, so
+the picker's one take in two cycles sets a bank's drain rate at 0.5 words a
+cycle. The egress port carries one word a cycle for all banks, so two banks
+with pending queues are needed to fill it. Under the even spread of the
+workload a bank needs 1/12 of the egress rate, and at 3 doorbells a cycle
+(a quarter of a lookup a cycle per bank) three cycles in four are free for
+takes, so takes seldom need a forced slot.
 
-The drain arbiter collects the 16 drain buffers through a round-robin tree of
-four groups by location (banks 0 to 3, 4 to 7, 8 to 11 and 12 to 15) and one
-4:1 stage into the egress stage. Every stage is valid/ready with a registered
-ready and two entries, so each sustains one word a cycle. The egress stage has
-two entries and drives ``egr_valid`` from its oldest entry. Entries of one
-bank keep their order through the tree, and the order among banks is free.
+The drain arbiter collects the 12 drain buffers through a stage beside each
+bank, a stage for each group of four banks and a root arbiter that feeds the
+egress stage. Every stage is valid/ready with a registered ready and two
+entries, so each sustains one word a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Level
+     - Place
+     - Work
+   * - bank stage
+     - beside each bank
+     - takes the head of the bank's drain buffer
+   * - group stage
+     - between the group's four banks
+     - group g holds north banks 2g and 2g + 1 and south banks 6 + 2g and
+       7 + 2g. A 4:1 round robin chooses a bank, and the bank number is
+       added to form the queue (``qlocal`` x 12 + bank) ahead of the
+       multiplexer.
+   * - root
+     - spine centre
+     - 3:1 round robin over the group stages, no register, into the egress
+       stage in the south strip
+
+Grouping by column pair keeps each group stage among its own banks, so only
+three 43-bit group outputs run along the spine to the root. The egress stage
+drives ``egr_valid`` from its oldest entry. Entries of one bank keep their
+order through the tree, and the order among banks is free.
 
 
 Revoke
@@ -375,10 +429,13 @@ The end-of-revoke entry travels the drain path behind every entry of its bank
 pushed before it. A doorbell with the revoke flag completes the command when
 the scheduler accepts it. A marker completes the command only when it is the
 oldest entry of the egress stage, so every doorbell ahead of it has been
-accepted, and it is then dropped. Completion never comes from the bank,
-because a doorbell of the queue taken earlier can still wait in a drain
-buffer or in the egress stage. The register port then acknowledges with the
-status revoked or revoked without entry.
+accepted, and it is then dropped without waiting for ``egr_ready``.
+Completion never comes from the bank, because a doorbell of the queue taken
+earlier can still wait in a drain stage or in the egress stage. The register
+port then acknowledges with the status revoked or revoked without entry.
+
+The register port keeps one command open in the whole block at a time, so a
+bank never holds a flush and a second command together.
 
 Doorbells that the bank checked before the revoke are coalesced and flushed.
 Those checked after it are rejected with no entry, unless the pair is
@@ -395,18 +452,20 @@ Flip-flop resets are synchronous, because ASAP7 has no scan flip-flop with an
 asynchronous reset. ``rst_n`` is registered at the south edge (stage A), at
 the spine centre (stage B) and once in each region (stage C: the north strip,
 the spine, the south strip and inside each bank from its ``rst_n`` pin, which
-the top drives from stage B). ``ing_ready`` and ``reg_ack`` take their reset
-from stage B and all logic behind them from stage C, so these outputs are low
-in every cycle at whose end the logic behind them is reset.
+the top drives from stage B). ``ing_ready``, ``reg_ack`` and the bank's
+``req_ready`` take their reset one stage ahead of the logic behind them, so
+they are low in every cycle at whose end that logic is reset. The cycle
+counts are given in the Inkberry-DBC Interface, section Reset.
 
 Every clock gate's enable includes the reset, so gated registers, valid bits,
 pending flags and staging registers are reset too.
 
 After reset ends each bank writes zeros to its 256 key sets and 128 state
 words in parallel, which takes 256 cycles with ``req_ready`` low, and then
-raises ``init_done``. The top registers the AND of the 16 ``init_done``
-signals. ``ing_ready`` stays low and no register request is acknowledged until
-it is high.
+raises ``init_done``. The top registers the AND of the 12 ``init_done``
+signals and also clears that register from stage B, so a short reset can't
+pass on a bank's stale ``init_done``. ``ing_ready`` stays low and no register
+request is acknowledged until it is high.
 
 The receive stage takes ``rx_out_valid`` from ``rx_in_valid`` and ``rst_n``
 at the pins in every cycle, so it leaves reset in the same cycle as the
@@ -485,20 +544,21 @@ The RAM paths are budgeted on the usable cycle of 709 - 21 = 688 ps at SS.
      - 633
 
 The 448 ps of cycle 4 hold the wire from the read data pins, the compare of
-both ways and the status priority, and it is the tightest RAM path. The
-forwarding loop of cycle 5 is the other critical path. The macro inputs' hold
-time of 55 ps at the fast corner costs about five hold buffers on each of the
-282 input pins of a bank.
+both ways and the status priority. The forwarding loop of cycle 5 and the
+pending picker are the other critical paths. The macro inputs' hold time of
+55 ps at the fast corner is repaired with hold buffers that synthesis does not
+count (section Size).
 
 
 Latency and throughput
 ======================
 
 The ingress register is loaded at the end of cycle 0 and the verdict register
-at the end of cycle 7, so a verdict takes 7 cycles, against the
-specification's limit of 12. Two cycles carry the doorbell to the bank, the
-bank takes three and the return takes two. The 5 spare cycles allow pipeline
-stages on long wires, which must be added equally for every bank.
+at the end of cycle 7, so a verdict takes 7 cycles, against the limit of 12.
+Two cycles carry the doorbell to the bank, the bank takes three and the return
+takes two. The 5 spare cycles allow pipeline stages on long wires, which must
+be added equally for every bank. The latency run measures 7 cycles for every
+bank (section Verification).
 
 Each port's FIFO is fed against a credit count in the north strip, and
 ``ing_ready`` is a register, so no combinational path crosses the die. The
@@ -523,78 +583,87 @@ credit loop is 4 cycles:
 
 One doorbell a cycle on a port therefore needs 4 credits. The FIFO must be
 deeper than the credit loop by two entries, which gives 6, and it has 8. The
-two spare entries allow two more register stages on the spine to north strip
-wire without losing rate.
+two spare entries allow two more register stages between the spine and the
+north strip without losing rate.
 
-With in-order FIFO heads and uniform bank choice, head-of-line blocking sets
-the saturated rate. At saturation the four heads form a Markov chain over how
-they share banks. Each bank serves one head a cycle, and a served head draws a
-new bank at random.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Heads per requested bank
-     - Probability, 16 banks
-     - Grants a cycle
-   * - 1, 1, 1, 1
-     - 0.656
-     - 4
-   * - 2, 1, 1
-     - 0.316
-     - 3
-   * - 3, 1
-     - 0.017
-     - 2
-   * - 2, 2
-     - 0.012
-     - 2
-   * - 4
-     - 0.0003
-     - 1
-
-The expected number of grants is 3.63 doorbells a cycle (3.27 with 8 banks)
-against the target of 3 doorbells a cycle (4.2 G/s), a margin of 21%. Commands
-and forced drain slots take a few bank cycles from this. The workload run
-measures the real figure (``FIGURE doorbells_per_kcycle``), and it has not
-been run yet.
+With in-order FIFO heads, a head that waits for a busy bank blocks its port,
+so the sustained rate is set by how often the four heads meet on one bank.
+The workload run measures it. It installs a key for every queue, offers a
+doorbell to a random queue on every port in every cycle with the scheduler
+always ready, and counts handshakes over 8,192 cycles. At commit 2a9537f it
+gives 3,509 doorbells per 1,000 cycles (4.95 G/s), against the target of
+3,000 (4.2 G/s), a margin of 17%.
 
 
 Size
 ====
 
+``NUM_BANKS`` was set from the first synthesis and the first bank placement
+(run record First synthesis). The bank's placed cells were taken as its
+synthesized cells times the ratio that the first placed bank gave (1.32),
+and the top's from its synthesized cells with port buffers, tree and hold
+repair added. The row of 12 banks uses the placed count of the routed bank of
+12 instead (6,419 cells).
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 18 18 20
+   :widths: 14 22 22 22 20
+
+   * - Banks
+     - Bank cells, synthesized
+     - Top cells, synthesized
+     - Placed cells, estimate
+     - Queues
+   * - 8
+     - 4,193
+     - 13,475
+     - about 62,000
+     - 2,048
+   * - 12
+     - 4,789
+     - 15,512
+     - about 96,000
+     - 3,072
+   * - 16
+     - 4,187
+     - 19,961
+     - about 116,000
+     - 4,096
+
+Twelve banks come nearest the estimate of 85,000 placed cells. The drain
+tree groups banks by four, so 8, 12 and 16 are the counts that the RTL
+supports. Capacity and
+the sustained rate scale with the bank count, and 12 banks still meet the
+sustained rate (section Latency and throughput).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
 
    * - Level
-     - Synthesized cells
-     - Flip-flops
+     - Figure
+     - Value
      - Locked ceiling
-     - Macros
    * - ``dbc_bank``
-     - about 4,300
-     - about 1,100
+     - synthesized cells, registers
+     - 4,142, 987
      - 8,600
-     - 2
-   * - ``inkberry_dbc`` top cells
-     - about 16,000
-     - about 5,000
-     - 32,000
-     - none
-   * - whole block
-     - about 84,800
-     - about 22,600
+   * - ``dbc_bank``
+     - placed cells, last routed bank
+     - 6,419
      -
-     - 32
+   * - ``inkberry_dbc`` top cells
+     - synthesized cells, registers
+     - 15,433, 5,770
+     - 32,000
 
-Most top flip-flops are in the FIFOs (4 x 8 entries of 99 bits), the receive
-stage (577) and the ingress registers. Hold repair on the macro inputs adds
-about 1,400 placed cells a bank (282 pins with about five buffers each) that
-synthesis does not show, about 22,600 in all. The first synthesis and
-placement confirm these counts before ``NUM_BANKS`` and the outline are
-frozen.
+The bank's synthesized figures are those of commit 2a9537f, which moved the
+division by 12 out of the bank, and have no run record yet. The routed bank
+(run record Bank layout, first routed run) predates that commit. The top
+figures are those of the first top placement (run record Top level, first
+placement). The first placed bank of the 16-bank design held 599 hold buffers
+among its 5,703 placed cells, far fewer than the 1,400 a bank that the plan
+allowed.
 
 
 Floorplan
@@ -602,97 +671,71 @@ Floorplan
 
 The die is sized at 58% utilization counting every standard cell and macro of
 both levels, as a 1.6:1 rectangle with the long side north to south. The
-other cells are taken at an average of 0.07 um2, which is an assumption until
-the trial synthesis.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 22 30
-
-   * - Item
-     - Count
-     - Unit area (um2)
-     - Area (um2)
-   * - key RAM
-     - 16
-     - 1,404.48
-     - 22,471.7
-   * - state RAM
-     - 16
-     - 280.90
-     - 4,494.3
-   * - scan flip-flop (``SDFHx1``)
-     - 22,600
-     - 0.3645
-     - 8,237.7
-   * - other cells
-     - 62,400
-     - 0.07
-     - 4,368.0
-   * - total
-     -
-     -
-     - 39,571.7
-
-At 58% this needs 68,227 um2, which is 206.5 x 330.4 um at 1.6:1. On the
-placement grid (0.054 um sites, 0.27 um rows) the outline is 206.55 x 330.48
-um (3,825 sites by 1,224 rows), at 57.97% utilization. Hold buffers raise it
-to about 59.9%. The outline is fixed at RTL freeze.
+first top placement (run record Top level, first placement) gives 3,613 um2
+of top cells and 2,458 um2 of cells and macros a bank, 33,109 um2 in all.
+At 58% this needs 57,084 um2, which is 188.9 x 302.2 um at 1.6:1. On the
+placement grid (0.054 um sites, 0.27 um rows) the working outline is
+190.08 x 304.02 um (3,520 sites by 1,126 rows), at 57.3%. It is a working
+outline. It will be derived once more from the frozen design's placed area
+and is fixed at RTL freeze.
 
 The 84 um key RAM sets the structure, because the die height allows only one
-row of banks on each side of a central spine. The spine is set by its cells.
-It holds about 2,200 um2 of cells (FIFOs, receive stage, crossbar and drain
-registers) and is wire-bound, so it is filled to about 43% at 24.84 um. The
-strips hold only the port registers and take 12.42 um each, and the banks take
-the rest.
+row of banks on each side of a central spine. The strips hold only the port
+registers and take 6.48 um each. Strips of 12 um, as first planned, left the
+spine overfull, and placement then pushed crossbar and FIFO logic into the
+strips, where paths crossed a bank row twice. The banks take 127.44 um each
+and the spine takes the remaining 36.18 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 18 42
+   :widths: 24 12 18 46
 
    * - Region (south to north)
      - Rows
      - Height (um)
      - Contents
    * - south strip
-     - 46
-     - 12.42
+     - 24
+     - 6.48
      - egress stage, register port registers, reset stage A, clock entry
    * - south bank row
-     - 520
-     - 140.40
-     - banks 8 to 15, west to east, mirrored (MX), pins on their north edge
+     - 472
+     - 127.44
+     - banks 6 to 11, west to east, mirrored (MX), pins on their north edge
    * - spine
-     - 92
-     - 24.84
-     - FIFOs and arbiters at the centre, both crossbars, drain arbiter,
-       register-port control, receive stage, reset stage B
+     - 134
+     - 36.18
+     - FIFOs and arbiters at the centre, both crossbars, drain group stages
+       and root, register-port control, receive stage, reset stage B
    * - north bank row
-     - 520
-     - 140.40
-     - banks 0 to 7, west to east, R0, pins on their south edge
+     - 472
+     - 127.44
+     - banks 0 to 5, west to east, R0, pins on their south edge
    * - north strip
-     - 46
-     - 12.42
+     - 24
+     - 6.48
      - ingress and verdict registers, credit counts
    * - total
-     - 1,224
-     - 330.48
+     - 1,126
+     - 304.02
      -
 
-A bank is 24.84 x 140.40 um (460 sites by 520 rows). Eight banks with 0.864
-um between them and margins of 0.864 um (west) and 0.918 um (east) fill the
-206.55 um width. A bank holds 2,310 um2 of macros and cells in 3,488 um2, and
-its standard cells fill about 39% of the area beside its macros.
+A bank's frame is 30.888 x 127.44 um (572 sites by 472 rows). Six banks fill
+185.33 um of the 187.92 um core width, with 0.37 um between banks and at both
+core edges. The height stacks the key RAM, a gap of 0.576 um and the state
+RAM (118.18 um) above about 8 um of rows at the pin edge. The RAMs stand flush
+with the bank's east edge, and the logic column beside them is about 12 um
+wide, twice the column of the 25 um bank of the plan, whose first layout
+failed global routing on that column (run record Bank layout, first routed
+run).
 
 Inside the bank, in its R0 frame with the pins on the south edge, the key RAM
-lies at the spine end (x 8.12 to 24.84, y 2.16 to 86.16) so that its read
-data pins face the lookup logic near the bank pins and its address pins are at
-the far end. The state RAM lies beyond it (x 16.48 to 24.84, y 88.56 to
-122.16). Both face west, where the logic fills a 7.12 um column beside the key
-RAM, the area beside the state RAM and the last 18.24 um of the bank. The
-state logic and its forwarding registers sit beside the state RAM's read data
-and write data pins. The bank's 161 pins lie on its south edge on M5.
+lies at the spine end so that its read data pins face the lookup logic near
+the bank pins and its address pins are at the far end. The state RAM lies
+beyond it. Both face west, where the logic fills the column. The state logic
+and its forwarding registers are kept in a region beside and above the state
+RAM, near its read and write data pins. The bank's 169 pins lie on its south
+edge on M5.
 
 The top's place for each bank and the pin order at the die edge are given in
 the Inkberry-DBC Chip Integration, sections Bank places and Pins.
@@ -732,8 +775,8 @@ Port timing
 
 The internal budget is 709 ps less the external delay and 21 ps of setup
 uncertainty. In shift mode every port has a 3.0 ns budget. The path from the
-``rst_n`` pin to ``rx_out_valid`` runs about 165 um from the south edge to the
-spine centre within 298 ps and must be placed with care.
+``rst_n`` pin to ``rx_out_valid`` crosses the south bank row to the spine
+within 298 ps and must be placed with care.
 
 
 Layers
@@ -742,13 +785,14 @@ Layers
 Bank signals use M1 to M5, and the bank's supply pins are M5 straps. Over the
 banks the top uses M6 for the receive bus and other west-east wires, and M7
 for the north-south bundles between the strips and the spine. M8 and M9 carry
-the power mesh, and no signal of either level goes above M7.
+the power mesh, and no signal of either level goes above M7. The die's
+north and south pins are on M5, and the receive bus pins on M6.
 
-The spine alone has 517 M4 and 388 M6 tracks, about 680 of them usable,
-which is too few for the crossbars and the 577 wires of the receive bus
-together. The receive bus therefore runs on M6 over the spine ends of both
-bank rows, at every second track in a band of 74 um centred on the spine. The
-macros obstruct only M1 to M4, so bank wiring crosses them on M5.
+The spine has 753 M4 and 565 M6 tracks, which is too few for the crossbars
+and the 577 wires of the receive bus together. The receive bus therefore runs
+on M6 over the spine ends of both bank rows, at every second free track, with
+half of its bits below the spine and half above. The macros obstruct only M1
+to M4, so bank wiring crosses them on M5.
 
 
 Power grid and IR drop
@@ -760,15 +804,17 @@ bank, because the drops of the two levels add. At the 0.63 V corner 1.5% is
 9.5 mV.
 
 The macros are taken at 2.0 mW (key RAM) and 1.2 mW (state RAM) at full rate,
-3.2 mW and about 5.1 mA a bank and 51.2 mW for the block. These are estimates,
+3.2 mW and about 5.1 mA a bank and 38.4 mW for the block. These are estimates,
 because the macros carry no power data. Standard-cell power follows from the
-activity of the workload run, which has not been run yet.
+activity of the workload run, and no power analysis with that activity has
+been run yet.
 
-The top mesh runs on M8 (west to east) and M9 (north to south) over the whole
-die and drops by via stacks through M6 and M7 onto the banks' M5 straps. The
-top's rows in the strips and spine have M1 rails and M5 straps tied to the
-same mesh. The via stacks take M6 and M7 tracks over the banks, which the
-router must see as blockages.
+The top grid has M1 and M2 rails in the strips and the spine, a VDD and a VSS
+strap on M7 every 5.4 um over the whole die, M8 and M9 straps every 10.8 um
+with the M9 straps as the block's supply pins, and M6 straps over each bank
+that take its M5 supply straps up to M7. The M7 pitch is set by the drop at
+the spine centre, and the straps' stacked vias take M4 and M6 tracks in the
+spine, which the router must see as blockages.
 
 
 Clock
@@ -778,48 +824,196 @@ One clock, ``core_clk`` on port ``clk``, runs at 709 ps in functional mode
 and 10 ns in scan shift. Setup uncertainty is 21 ps and hold uncertainty 8 ps.
 Targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also closes at FF.
 
-One tree runs from the south edge to the middle of the spine and from there
-to the 16 bank clock pins and the top registers. The bank's clock pin is on
-its spine edge, and the top tree is balanced against the bank's own insertion
-delay, which flat timing of both levels checks. The register port is
-synchronous to ``clk``, so there are no asynchronous crossings.
+One tree runs from the clock pin at the middle of the south edge to the middle
+of the spine and from there to the 12 bank clock pins and the top registers.
+The bank's clock pin is on its spine edge, and the top tree is balanced
+against the bank's own insertion delay, which flat timing of both levels
+checks. The register port is synchronous to ``clk``, so there are no
+asynchronous crossings.
 
 Clock gates are ICG cells behind ``dbc_clock_gate``, with their test enable on
 ``scan_en``. Gated registers include the bank pipeline stages, FIFO entries,
-pending flags, staging registers and drain buffers. The receive stage is not
-gated (see Reset and init).
+pending flags, staging registers, drain buffers and drain stages. The receive
+stage and the forwarding registers are not gated.
 
 
 Scan and test
 =============
 
-Scan uses ASAP7's ``SDFH`` flip-flops in 20 chains. Chain b of 0 to 15 runs
-through bank b (about 1,100 flip-flops), and chains 16 to 19 run through the
-top registers (about 1,250 each, balanced and stitched by location). One load
-at 100 MHz takes about 12.5 us. ``scan_out`` is tied low in the RTL and
-driven by the chains after stitching.
+Scan uses ASAP7's ``SDFH`` flip-flops in 20 chains. Chain b of 0 to 11 runs
+through bank b, and chains 12 to 19 run through the top registers, stitched by
+location. A bank chain holds the bank's 987 flip-flops and a top chain about
+720. ``scan_out`` is tied low in the RTL and driven by the chains after
+stitching.
 
 LVT is the default threshold. SLVT is used only where a path needs it, at
 most 25% of the cells of each level, and is expected on the forwarding loop,
-the key compare and the grant and pop path.
+the picker, the key compare and the grant and pop path.
 
 
 Models
 ======
 
-The revoke and flush ordering and the bank's read-modify-write with forwarding
-are model-checked in Murphi before their RTL. The message model covers the
-bank, the drain buffer, the drain stages, the egress stage and the register
-port at the smallest size at which requests collide, and treats a message
-that a state does not expect as an error. The pipeline model follows the bank
-cycle by cycle with the key table, the queue-state word, both forwarding
-sources, the pending flags and the drain credits, and with only the stalls and
-bypasses stated here. Both check ownership of entries, lost or duplicated
-doorbells, the order of a revoke's completion and deadlock.
+The revoke and flush ordering and the bank's queue-state read-modify-write are
+model-checked in Murphi, and ``make model`` runs the models. The message model
+follows the register port, one bank, its drain buffer, a drain stage and the
+egress stage, and treats a message that a state does not expect as an error.
+The pipeline model follows one bank cycle by cycle through cycles 3 to 5 with
+the state RAM, both forwarding registers, the registered matches, the pending
+flags, take and flush issue against credits and the drain buffer. Both check
+that each accepted doorbell leaves exactly once with the right producer index
+and count, the order of a revoke's completion, the credit count, and deadlock.
+Earlier designs are kept as cases that must fail with the expected error.
 
-The reference model is a transaction-level model of the checks, the queue
-state and the drain used by the testbench scoreboard.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 8 46
 
-The models have not been run yet. Their results, what each one leaves out and
-the choices made in writing them will be recorded here, and each
-counterexample becomes a testbench run.
+   * - Case
+     - States
+     - Time
+     - Result
+   * - messages
+     - 3,072,419
+     - 82 s
+     - no error, liveness holds
+   * - messages, marker completes on arrival
+     - 44,645
+     - 0 s
+     - ``reg_ack`` before an earlier doorbell of the queue left egress
+   * - messages, no marker when the queue is idle
+     - 578,840
+     - 6 s
+     - deadlock
+   * - pipeline
+     - 222,883
+     - 33 s
+     - no error, liveness holds
+   * - pipeline, one forwarding source
+     - 57,101
+     - 1 s
+     - second doorbell of a queue gets verdict new, the first is lost
+   * - pipeline, one source, one doorbell a queue
+     - 3,599
+     - 0 s
+     - state word written with a stale half
+   * - pipeline, one source, opening A, X, B
+     - 5,424
+     - 0 s
+     - state word written with a stale half
+   * - pipeline, opening A, X, B
+     - 36,124
+     - 5 s
+     - no error
+   * - pipeline, input closed one cycle after a command
+     - 327
+     - 0 s
+     - key RAM read and written on one edge
+   * - pipeline, takes against the drain buffer's ready
+     - 32,435
+     - 2 s
+     - push into a full drain buffer
+   * - pipeline, no marker when the queue is idle
+     - 149,755
+     - 44 s
+     - liveness violated
+
+All 11 cases give their expected result in one run of 4 minutes 33 seconds on
+two threads. The models fixed these points of the design:
+
+* A take or flush writes its word even when the queue is idle.
+* A flush takes the first free slot with a credit, and no take issues while a
+  flush waits. The two closed cycles after a command are free for takes and
+  flushes.
+* The credit count is a register. A pop frees a credit from the next edge on,
+  and a take that finds the queue idle returns its credit at its cycle-5 edge.
+* One command is open at a time.
+* A marker at the egress head is dropped, and completes its revoke, without
+  waiting for the scheduler's ready.
+* A state read on the edge of a write to the same word may return any word.
+
+The pipeline model lets the set of a pending flag win over a clear on the
+same edge, and only that order was checked. The RTL lets the clear win
+(section Drain), which was reasoned to be safe but not model-checked.
+
+The message model merges in one step, with one bank, two queues and three
+doorbells a queue, a drain buffer of two, and readies reduced to a check for
+room. It has no key sets, staging, malformed doorbells, reset, arbitration
+between banks, count saturation or function field. The pipeline model reduces
+the key RAM to one valid bit a queue and the path beyond the drain buffer to
+its ready. It has no forced take slot, so starvation of takes under continuous
+traffic is not checked, and its picker is any pending queue. Queue X gets one
+doorbell and only queue A gets commands, and deadlock freedom is checked only
+as an idle state that can always be reached. The fault of the plan in which the
+pending flag was cleared late is not reproduced at this size, because with
+two forwarding sources the repeated take finds the queue idle and returns its
+credit.
+
+Each counterexample is a testbench case: the forwarding run sends the opening
+A, X, B and same-word pairs one and two cycles apart, and the revoke run
+revokes a queue that is idle and one whose doorbell waits in the egress stage.
+No directed testbench case covers the input closure after a command yet.
+
+
+Verification
+============
+
+The reference model is a transaction-level model of the checks, the key
+table as committed by the register port, the coalesced groups of each queue
+and the revoke completions. The testbench scoreboard compares every verdict,
+egress word, register read and acknowledge with it. Where the order of a
+doorbell and a command is free, the model accepts either outcome within the
+window stated in the Inkberry-DBC Interface, section Ordering and conflicts.
+
+The self-checking top-level testbench has ten runs. All pass on commit
+2a9537f under the sign-off command's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - keys for every queue, doorbells on every port every cycle, prints
+       ``FIGURE doorbells_per_kcycle`` (section Latency and throughput),
+       fails below 3,000 and gives the activity for power
+   * - ``latency``
+     - doorbells one at a time to every bank from every port, accepted and
+       rejected, prints the latency by bank and ``FIGURE
+       verdict_latency_cycles``, and fails if the latency differs between
+       banks or exceeds 12
+   * - ``keys``
+     - register file, every verdict and command status, overwrite, set full,
+       staging incomplete, bad commands, queues beyond the table, commands
+       against live traffic
+   * - ``revoke``
+     - revoke of a queue not pending, pending behind a full drain path, taken
+       and waiting in egress, without an entry, under traffic and under long
+       back-pressure
+   * - ``backpressure``
+     - one pending queue a bank, many pending queues with egress held off for
+       long spells, count saturation at 255
+   * - ``forwarding``
+     - same-word lookups one and two cycles apart in both halves, the opening
+       A, X, B, random bursts with takes between
+   * - ``reset``
+     - reset in mid-traffic with an install in flight, a one-cycle reset with
+       egress held off, reset between staging writes and the command, an
+       access on every port in the first cycle after reset
+   * - ``rxbus``
+     - receive stage with idle gaps and resets of one to six cycles, a beat in
+       the first cycle after each reset
+   * - ``random`` (seeds 1 and 2)
+     - every kind of traffic, command and back-pressure at once
+
+In every run the scoreboard rejects a lost, duplicated or wrong egress word,
+a wrong verdict, an unknown control output after reset, an egress word
+withdrawn or changed before it is taken, and an acknowledge out of turn. No
+assertion inside the RTL checks drain-buffer overflow, so an overflow is seen
+only as a lost doorbell.
+
+The project's own checks cover a four-state reset simulation, the scan shift
+through every chain, the SLVT share and the verdict latency table. The first
+mutant draw, on the 16-bank RTL, caught 23 of 30 mutants, and the 7
+survivors are open.
