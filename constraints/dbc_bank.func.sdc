@@ -46,7 +46,7 @@ set outside [at_mean_arrival core_clk]
 set request_control [get_ports {req_valid req_command}]
 set_input_delay {*}$outside -max $request_control_input $request_control
 set_input_delay {*}$outside -min 0 $request_control
-set request_data [get_ports {req_op* req_malformed req_port* req_queue* req_peer* req_domain* req_function* req_key* req_pidx*}]
+set request_data [get_ports {req_op* req_malformed req_port* req_queue* req_qlocal* req_peer* req_domain* req_function* req_key* req_pidx*}]
 set_input_delay {*}$outside -max $request_data_input $request_data
 set_input_delay {*}$outside -min 0 $request_data
 set_output_delay {*}$outside -max $ready_output [get_ports req_ready]

@@ -9,3 +9,8 @@ bank_layout,dbc_bank,final,-6.8,-13.7,9.7,0,1,,,hierarchy kept; LVT only; M4 spa
 bank_layout,dbc_bank,final,20.6,0,14.3,0,0,823.5,5890,16 banks; RAM gap; SLVT 15.2%; hold margin 15
 bank_layout,dbc_bank,final,1.2,0,13.2,0,0,,6765,12 banks; SLVT 17.0%
 bank_layout,dbc_bank,final,1.9,0,12.6,0,0,878.1,6419,12 banks; clock gates sizable; SLVT 9.5%
+bank_outline,dbc_bank,final,27.9,0,13.0,0,0,,6378,trial: req_qlocal RTL in the 25 um outline; req_qlocal unconstrained
+bank_outline,dbc_bank,final,53.5,0,11.6,0,0,820.2,6222,trial: req_qlocal RTL at 30.672 x 127.44; req_qlocal unconstrained
+bank_outline,dbc_bank,final,44.7,0,13.7,0,0,819.6,6195,RTL 2a9537f; 30.672 x 127.44; SLVT 1.4%; 74 s clean build
+bank_signoff,dbc_bank,signoff,12.8,0,12.5,,0,880.9,6483,whole run 1; 25 um layout; FAIL mutants 23/30 and record
+bank_signoff,dbc_bank,signoff,53.4,0,13.2,,0,801.6,5575,whole run 2 on 2a9537f; FAIL mutants 23/30 only; IR 0.75%

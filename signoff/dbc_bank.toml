@@ -93,3 +93,9 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# power and drop at the sustained rate: the window of 8,192 cycles in which the workload measures it
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

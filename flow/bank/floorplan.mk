@@ -1,6 +1,7 @@
-# 464 sites by 512 rows, so that both sides fall on the site, row and M4/M5 track grids
-export DIE_AREA = 0 0 25.056 138.24
-export CORE_AREA = 0.432 0.54 24.624 137.7
+# 568 sites by 472 rows, so that both sides fall on the site, row and M4/M5 track grids. The top planned
+# 30.888 um, which is not a multiple of 0.432 um. The next narrower width that is leaves the top's gaps wider.
+export DIE_AREA = 0 0 30.672 127.44
+export CORE_AREA = 0.432 0.54 30.24 126.9
 
 export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl

@@ -4,9 +4,9 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # rails and M5 straps, which are the bank's supply pins
-# the pitch of 4.32 um puts a strap pair near each end of the 6.8 um rows beside the key RAM. At 5.4 um the
-# east pair fell into the RAM's halo, those rows were fed from one end, and the clock buffers at the top
-# of the column saw 2.6% of drop.
+# the pitch of 4.32 um puts a strap pair near each end of the short rows beside the key RAM. At 5.4 um the
+# east pair fell into the RAM's halo in the 25 um bank, those rows were fed from one end, and the clock
+# buffers at the top of the column saw 2.6% of drop.
 define_pdn_grid -name bank -pins M5
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

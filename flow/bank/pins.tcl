@@ -35,8 +35,7 @@ if {[llength $pins] != $port_count} {
     error "pins.tcl: [llength $pins] pins ordered, the bank has $port_count ports"
 }
 
-# M5 tracks lie at 0.012 + 0.048 n. Pins take every third track, and the row of pins is centred on the edge,
-# because 169 pins at that pitch leave less than half a micron at each end.
+# M5 tracks lie at 0.012 + 0.048 n. Pins take every third track, in a row centred on the edge.
 set track_pitch 0.048
 set step [expr {3 * $track_pitch}]
 set die_width [expr {double([[[ord::get_db_block] getDieArea] xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -1,6 +1,6 @@
 # the state unit (pending flags, picker, forwarding) is kept north of the key RAM, beside the state RAM and
-# in the north strip. Spread down the logic column it sent about 200 nets through the column's 7 um, which
-# then could not route.
+# above it where rows remain. Spread down the logic column it sent about 200 nets through the column beside the
+# key RAM, which then could not route in the 25 um bank.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
