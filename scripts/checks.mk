@@ -131,5 +131,64 @@ check-flow-gate-fault:
 	$(call expect_failure,$(call flow_gate,dbc_bank,$(BANK_LOGS),$(CHECKS_WORK)/flow_gate/unrouted.def),\
 	    $(CHECKS_WORK)/flow_gate/fault.log,check-flow-gate-fault,1 unrouted nets)
 
-checks: check-reset-x check-reset-x-netlist check-scan check-vt check-latency
-check-faults: check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault
+# flat timing and clock tree across both levels, one session a mode and corner
+FLAT_WORK = $(CHECKS_WORK)/flat
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_CLOCK_MODES ?= func
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
+FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/inkberry_dbc/parasitics
+FLAT_BANK_PARASITICS ?= $(BUILD)/signoff/dbc_bank/parasitics
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_PARASITICS)/SS.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_PARASITICS)/FF.spef
+FLAT_BANK_SPEF_slow ?= $(FLAT_BANK_PARASITICS)/SS.spef
+FLAT_BANK_SPEF_fast ?= $(FLAT_BANK_PARASITICS)/FF.spef
+flat_libs = $(call cell_libs,$(if $(filter slow,$(1)),SS,FF),LVT SLVT) $(MACRO_LIBS)
+
+# $(1) script, $(2) mode, $(3) corner, $(4) work folder
+flat_session = mkdir -p $(4); \
+    FLAT_TOP=inkberry_dbc FLAT_BANK=dbc_bank FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(4)/$(2)_$(3) \
+    FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(PROJECT_ROOT)/constraints/inkberry_dbc.$(2).sdc \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_$(3)) \
+    $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
+flat_summary = { grep -q '^== ' $(1) && sed -n '/^== /,$$p' $(1) | grep -v '^read \|generated-by'; } || tail -20 $(1)
+
+# $(1) script, $(2) modes, $(3) work folder
+define flat_runs
+	@failed=; \
+	$(foreach mode,$(2),$(foreach corner,$(FLAT_CORNERS),\
+	    { $(call flat_session,$(1),$(mode),$(corner),$(3)) || failed="$$failed $(mode)/$(corner)"; }; \
+	    $(call flat_summary,$(3)/$(1)_$(mode)_$(corner).log); echo;)) \
+	test -z "$$failed" || { echo "$(1) failed in$$failed"; exit 1; }
+endef
+
+.PHONY: check-flat-timing check-clock-tree check-flat-timing-fault check-clock-tree-fault
+check-flat-timing:
+	$(call flat_runs,flat_timing,$(FLAT_MODES),$(FLAT_WORK))
+
+check-clock-tree:
+	$(call flat_runs,clock_tree,$(FLAT_CLOCK_MODES),$(FLAT_WORK))
+
+# the faults run at the slow corner in the functional mode
+FLAT_FAULT_WORK = $(FLAT_WORK)_fault
+flat_fault = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk $(1) FLAT_MODES=func FLAT_CLOCK_MODES=func \
+    FLAT_CORNERS=slow FLAT_WORK=$(FLAT_FAULT_WORK) $(2)
+
+check-flat-timing-fault:
+	@mkdir -p $(FLAT_FAULT_WORK)
+	sed -f $(FAULTS)/spef_clock_root_dropped.sed $(FLAT_BANK_SPEF_slow) > $(FLAT_FAULT_WORK)/dbc_bank.spef
+	! cmp -s $(FLAT_BANK_SPEF_slow) $(FLAT_FAULT_WORK)/dbc_bank.spef
+	$(call expect_failure,$(call flat_fault,check-flat-timing,FLAT_BANK_SPEF_slow=$(FLAT_FAULT_WORK)/dbc_bank.spef),\
+	    $(FLAT_FAULT_WORK)/flat_timing.log,check-flat-timing-fault,drivers without parasitics)
+
+check-clock-tree-fault:
+	@mkdir -p $(FLAT_FAULT_WORK)
+	sed -f $(FAULTS)/clock_root_delay_cell.sed $(FLAT_BANK_NETLIST) > $(FLAT_FAULT_WORK)/dbc_bank.v
+	! cmp -s $(FLAT_BANK_NETLIST) $(FLAT_FAULT_WORK)/dbc_bank.v
+	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank.v),\
+	    $(FLAT_FAULT_WORK)/clock_tree.log,check-clock-tree-fault,port registers more than)
+
+checks: check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
+check-faults: check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
