@@ -13,15 +13,19 @@ TOP_NETLIST ?= $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/inkberry_dbc.func.sdc
 TOP_BANK_VIEWS ?= $(BUILD)/views/dbc_bank
 TOP_BANK = BANK_LEF=$(TOP_BANK_VIEWS)/dbc_bank.lef BANK_LIB_SLOW=$(TOP_BANK_VIEWS)/dbc_bank_slow.lib \
-    BANK_LIB_FAST=$(TOP_BANK_VIEWS)/dbc_bank_fast.lib
+    BANK_LIB_FAST=$(TOP_BANK_VIEWS)/dbc_bank_fast.lib BANK_GDS=$(TOP_BANK_VIEWS)/6_final.gds
 TOP_SETTINGS = $(TOP_FLOW)/config.mk $(COMMON_FLOW)/cells.mk $(TOP_FLOW)/geometry.tcl
+# The repairs' cures of nets that neighbours may throw are turned off before global routing (top_routing.tcl):
+# after the tree they put 11,153 buffers on wires into and over the banks, none for a limit that sign-off holds,
+# and global routing then failed in the south strip.
 TOP_ORFS = cd $(TOP_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
-    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) $(TOP_BANK)
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) $(TOP_BANK) \
+    PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/top_routing.tcl
 top_def = DATABASE=$(TOP_RESULTS)/$(1).odb DEF=$(TOP_RESULTS)/$(1).def $(LAYPNR) -exit $(COMMON_FLOW)/write_def.tcl \
     > $(TOP_LOGS)/$(1)_def.log 2>&1
 
-.PHONY: top-floorplan top-place top-cts top-route top-picture top-check top-timing top-congestion
+.PHONY: top-floorplan top-place top-cts top-route top-final top-picture top-check top-timing top-congestion top-drop
 top-floorplan: top-synth
 	$(call stage,$(TOP_STAMPS)/floorplan.stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_FLOW)/pins.tcl \
 	    $(TOP_FLOW)/banks.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl \
@@ -37,13 +41,21 @@ top-place: top-floorplan
 	    $(TOP_ORFS) do-place && $(call top_def,3_place))
 
 top-cts: top-place
-	$(call stage,$(TOP_STAMPS)/cts.stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_FLOW)/cts.tcl,\
+	$(call stage,$(TOP_STAMPS)/cts.stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_FLOW)/pre_cts.tcl \
+	    $(TOP_FLOW)/cts.tcl,\
 	    $(THREADS) $(TOP_BANK),\
 	    $(TOP_ORFS) do-cts && $(call top_def,4_cts))
 
 top-route: top-cts
-	$(call stage,$(TOP_STAMPS)/route.stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS),$(THREADS) $(TOP_BANK),\
+	$(call stage,$(TOP_STAMPS)/route.stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOOLS_DIR)/top_routing.tcl \
+	    $(TOP_FLOW)/pre_detail_route.tcl,\
+	    $(THREADS) $(TOP_BANK),\
 	    $(TOP_ORFS) do-route && $(call top_def,5_route))
+
+top-final: top-route
+	$(call stage,$(TOP_STAMPS)/final.stamp,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_FLOW)/final_report.tcl \
+	    $(TOP_BANK_VIEWS)/6_final.gds,$(THREADS) $(TOP_BANK),\
+	    $(TOP_ORFS) do-finish do-gds && $(call top_def,6_final))
 
 # picture of the latest top layout
 TOP_PICTURE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -83,3 +95,13 @@ top-congestion:
 	    CONGESTION_REPORT=$(TOP_REPORTS)/congestion_3_place.rpt \
 	    $(LAYPNR) -exit -threads $(THREADS) $(TOP_FLOW)/congestion.tcl > $(TOP_LOGS)/congestion_3_place.log 2>&1
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(TOP_LOGS)/congestion_3_place.log
+
+# static supply drop of the placed top, typical corner, default activity; the banks' own current is not included
+TOP_DROP_DIR = $(TOP_WORK)/supply_drop
+top-drop:
+	mkdir -p $(TOP_DROP_DIR)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/supply_drop.tcl RUN_LOG_NAME_STEM=supply_drop \
+	    TYPICAL_LIBS="$(call cell_libs,TT,LVT SLVT) $(TOP_BANK_VIEWS)/dbc_bank_typical.lib" \
+	    DATABASE=$(TOP_RESULTS)/$(or $(DROP_STAGE),3_place).odb RC_SETTINGS=$(ASAP7)/setRC.tcl \
+	    DROP_DIR=$(TOP_DROP_DIR) $(if $(DROP_GRID),GRID_SCRIPT=$(DROP_GRID)) > /dev/null 2>&1
+	@grep -E "Worstcase|Average|IR drop|PSM-0" $(TOP_LOGS)/supply_drop.log | head -20
