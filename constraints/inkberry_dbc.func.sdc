@@ -64,3 +64,9 @@ set_input_delay {*}$outside -max 390 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 390 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan inputs in the functional mode
+# scan_en is held at 0 here by case analysis, so every scan flip-flop loads D and scan_in is never captured. The
+# kit's SI setup check has no condition on SE, and without this exception scan_in would be held to the functional
+# input budget on its way into the banks. The shift mode times these paths at its own period, and hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]

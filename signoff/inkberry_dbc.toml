@@ -19,6 +19,7 @@ name = "dbc_bank"
 lef = "build/views/dbc_bank/dbc_bank.lef"
 gds = "build/views/dbc_bank/6_final.gds"
 lib = { slow = "build/views/dbc_bank/dbc_bank_slow.lib", typical = "build/views/dbc_bank/dbc_bank_typical.lib", fast = "build/views/dbc_bank/dbc_bank_fast.lib" }
+report = "build/signoff_runs/dbc_bank.full/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -33,6 +34,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL has the ports with outputs tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["egr_data[41]", "egr_data[42]", "egr_data[43]", "egr_data[44]", "egr_data[45]", "egr_data[46]", "egr_data[47]", "egr_data[48]", "egr_data[49]", "egr_data[50]", "egr_data[51]", "egr_data[52]", "egr_data[53]", "egr_data[54]", "egr_data[55]", "egr_data[56]", "egr_data[57]", "egr_data[58]", "egr_data[59]", "egr_data[60]", "egr_data[61]", "egr_data[62]", "egr_data[63]"]
+reason = "bits 63:41 of the egress word are zero by its format in the specification"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_bank[*].u_bank.scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in the functional mode, so no scan flip-flop in a bank takes SI and scan_in is never captured there; the functional SDC cuts its setup check for that reason and the shift mode times it"
 
 # power and drop at the sustained rate: the window of 8,192 cycles in which the workload measures it
 [power]

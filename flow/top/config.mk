@@ -43,7 +43,7 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # The outline is this one pair, fixed at RTL freeze. The strips, the spine and the bank places follow from it
 # and from the bank's outline (geometry.tcl).
 export DIE_WIDTH = 190.08
-export DIE_HEIGHT = 330.48
+export DIE_HEIGHT = 304.02
 export EDGE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(EDGE_MARGIN) $(EDGE_MARGIN) \
@@ -59,15 +59,19 @@ export PORT_BAND_ROWS = 6
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export PIN_LAYER_NORTH_SOUTH = M5
 export PIN_LAYER_WEST_EAST = M6
-export RX_PIN_PITCH_TRACKS = 2
+export RX_PIN_PITCH_TRACKS = 1
+# receive stage slots in the south strip: each holds a flip-flop and its buffers
+export RX_SLOT_WIDTH = 1.62
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/banks.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # A VDD and a VSS strap on M7 every 5.4 um: at 10.8 um the rails at the spine centre dropped 3.25% in the
-# flow's static estimate, against the top's share of 1.5%. The straps' stacked vias cost spine tracks.
+# flow's static estimate, against the top's share of 1.5%. The straps are 0.288 um wide, not 0.544, which gives
+# the crossbar wires that climb over the banks a ninth more M7 tracks for 0.15% more drop.
 export TOP_GRID_STRAP_PITCH = 5.4
+export TOP_GRID_M7_WIDTH = 0.288
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -82,6 +86,17 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+# The registers at the ports must stay within 30 ps of the mean arrival, so the tree is not allowed to spend
+# skew on timing. The bank clock pins are balanced against the insertion delay that the bank's view gives.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing and final views
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
+export BANK_GDS ?= $(PROJECT_ROOT)/build/views/dbc_bank/6_final.gds
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

@@ -9,16 +9,17 @@ set strap_pitch $::env(TOP_GRID_STRAP_PITCH)
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch -offset 2.7 \
-  -spacing [expr {$strap_pitch / 2.0 - 0.544}]
+set strap_width $::env(TOP_GRID_M7_WIDTH)
+add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch -offset 2.7 \
+  -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch [expr {2 * $strap_pitch}] -offset 3.0 \
   -spacing [expr {$strap_pitch - 1.6}]
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch [expr {2 * $strap_pitch}] -offset 3.0 \
   -spacing [expr {$strap_pitch - 1.6}]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# the default cut arrays break the via spacing rule on V6 and V8
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
-# the default cut arrays break the via spacing rule between these straps
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # M6 straps over each bank pick up its M5 supply straps

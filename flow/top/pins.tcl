@@ -80,14 +80,15 @@ foreach track $tracks {
 place_row $south $north_south_layer south $tracks [expr {$centre - $clock_index * $step}] $step
 
 # receive bus: bit i leaves on the east edge at the height where it enters on the west edge
-# the pins lie over the bank rows beside the spine, so that the bus takes M6 over the banks and leaves the spine tracks to the crossbars
+# The pins lie over the south bank row, from its foot upwards, clear of the bank's M6 straps. The bus then runs
+# on its own M6 tracks over the banks and drops into the south strip, where its flip-flops stand, so that it
+# keeps off the spine and off the M7 tracks at the spine's edges, which the crossbars need.
 set receive_in [concat rx_in_valid [bus rx_in_data 576]]
 set receive_out [concat rx_out_valid [bus rx_out_data 576]]
 set step $::env(RX_PIN_PITCH_TRACKS)
-set reach [expr {0.064 * $step * [llength $receive_in]}]
 set tracks {}
-foreach track [track_list $west_east_layer y [expr {$geometry::spine_low - $reach}] [expr {$geometry::spine_high + $reach}]] {
-  set free [expr {$track < $geometry::spine_low - 1.0 || $track > $geometry::spine_high + 1.0}]
+foreach track [track_list $west_east_layer y [expr {$geometry::south_bank_y + 1.0}] [expr {$geometry::spine_low - 1.0}]] {
+  set free 1
   foreach edges $geometry::bank_strap_edges {
     if {$track > [lindex $edges 0] - 0.1 && $track < [lindex $edges 1] + 0.1} {
       set free 0
@@ -97,18 +98,5 @@ foreach track [track_list $west_east_layer y [expr {$geometry::spine_low - $reac
     lappend tracks $track
   }
 }
-set half [expr {[llength $receive_in] / 2}]
-set below {}
-set above {}
-foreach track $tracks {
-  if {$track < $geometry::spine_low} {
-    lappend below $track
-  } else {
-    lappend above $track
-  }
-}
-set below [lrange [lreverse $below] 0 [expr {$step * ([llength $receive_in] - $half) - 1}]]
-set above [lrange $above 0 [expr {$step * $half - 1}]]
-set tracks [concat [lreverse $below] $above]
 place_row $receive_in $west_east_layer west $tracks 0 $step
 place_row $receive_out $west_east_layer east $tracks 0 $step

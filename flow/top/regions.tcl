@@ -23,16 +23,7 @@ proc cell_area {insts} {
   return $area
 }
 
-proc fence {name pattern box} {
-  set members {}
-  foreach inst [$geometry::block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend members $inst
-    }
-  }
-  if {[llength $members] == 0} {
-    utl::error FLW 921 "fence $name: no cell matches $pattern"
-  }
+proc fence_cells {name members box} {
   set dbu $geometry::dbu
   set region [odb::dbRegion_create $geometry::block $name]
   $region setRegionType INCLUSIVE
@@ -47,6 +38,19 @@ proc fence {name pattern box} {
   set room [expr {($right - $left) * ($high - $low)}]
   utl::info FLW 922 [format "fence %s: %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $name [llength $members] $area $room \
     [expr {100.0 * $area / $room}]]
+}
+
+proc fence {name pattern box} {
+  set members {}
+  foreach inst [$geometry::block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 921 "fence $name: no cell matches $pattern"
+  }
+  fence_cells $name $members $box
 }
 
 set index {\\?\[\d+\\?\]}

@@ -1,7 +1,47 @@
 source [file join [file dirname [info script]] ../common/scan_stitch.tcl]
 
+# Links between flip-flops behind different clock gates cross branches of the tree that part near its root,
+# and each needed several hold buffers in scan shift. The top's chains therefore keep the flip-flops of one
+# clock gate together: a gate's group is taken whole into one chain and stitched in one run, and the chain
+# visits its groups in the common U order of their centres.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  return [$net getName]
+}
+
+rename chain_order location_order
+proc chain_order {flops middle_x band} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_group $inst] $inst
+  }
+  set items {}
+  set members [dict create]
+  dict for {group insts} $groups {
+    if {$group eq "" || [llength $insts] < 4} {
+      foreach inst $insts {
+        lappend items $inst
+        dict set members $inst [list $inst]
+      }
+      continue
+    }
+    set ordered [location_order $insts $middle_x $band]
+    set middle [lindex $ordered [expr {[llength $ordered] / 2}]]
+    lappend items $middle
+    dict set members $middle $ordered
+  }
+  set order {}
+  foreach item [location_order $items $middle_x $band] {
+    lappend order {*}[dict get $members $item]
+  }
+  return $order
+}
+
 # Chains whose scan input drives nothing yet run through the top's flip-flops (the others are the banks').
-# They take the flip-flops in equal shares, each share a slice of the die from west to east.
+# They take the flip-flops in about equal shares, each share a slice of the die from west to east.
 set block [ord::get_db_block]
 set chains {}
 foreach bterm [$block getBTerms] {
@@ -17,13 +57,42 @@ if {[llength $chains] == 0} {
   error "scan_stitch.tcl: no scan input is free for the top's chains"
 }
 
-set flops [lsort -integer -index 0 [lmap inst [scan_flops] {list [lindex [flop_centre $inst] 0] $inst}]]
-set share [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
-set part 0
-foreach chain $chains {
-  set members [lrange $flops [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
-  set west [lindex $members 0 0]
-  set east [lindex $members end 0]
-  stitch_chain [lmap member $members {lindex $member 1}] "scan_in\[$chain\]" "scan_out\[$chain\]" [expr {($west + $east) / 2}]
-  incr part
+# a gated group goes whole into the slice of its middle flip-flop
+set units [dict create]
+foreach inst [scan_flops] {
+  set group [clock_group $inst]
+  if {$group eq ""} {
+    set group [$inst getName]
+  }
+  dict lappend units $group $inst
 }
+set placed {}
+set total 0
+dict for {group insts} $units {
+  set xs [lsort -integer [lmap inst $insts {lindex [flop_centre $inst] 0}]]
+  lappend placed [list [lindex $xs [expr {[llength $xs] / 2}]] $insts]
+  incr total [llength $insts]
+}
+set part 0
+set members {}
+set west ""
+set left $total
+foreach unit [lsort -integer -index 0 $placed] {
+  lassign $unit x insts
+  if {$west eq ""} {
+    set west $x
+    set share [expr {$left / ([llength $chains] - $part)}]
+  }
+  lappend members {*}$insts
+  incr left -[llength $insts]
+  set east $x
+  if {[llength $members] >= $share && $part < [llength $chains] - 1} {
+    set chain [lindex $chains $part]
+    stitch_chain $members "scan_in\[$chain\]" "scan_out\[$chain\]" [expr {($west + $east) / 2}]
+    set members {}
+    set west ""
+    incr part
+  }
+}
+set chain [lindex $chains $part]
+stitch_chain $members "scan_in\[$chain\]" "scan_out\[$chain\]" [expr {($west + $east) / 2}]

@@ -22,4 +22,6 @@ foreach row $doomed {
   odb::dbRow_destroy $row
 }
 
-tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+# the command's own margin around macros is 2 um, which took six more rows from each side of the spine
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo -halo_width_y $halo

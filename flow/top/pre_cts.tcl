@@ -1,0 +1,2 @@
+# clock nets are routed on M4 and above, where the resistance is under half of the platform's clock estimate
+set_wire_rc -clock -layer M5
