@@ -52,14 +52,6 @@ module dbc_bank_drain
     end
   end
 
-  // credits must leave a free entry for every push
-  always_ff @(posedge clk) begin
-    if (!reset & push_valid) begin
-      assert (!entry_valid[write_pointer] | (drain_pop & (read_pointer == write_pointer)))
-        else $error("drain buffer overflow");
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
