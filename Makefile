@@ -34,9 +34,9 @@ early:
 	$(SIGNOFF) run signoff/inkberry_dbc.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/inkberry_dbc.early
 
 # every level from a clean build to GDS, then the whole sign-off, bank before top, and the own scripts
-signoff:
+signoff: bench
 	$(MAKE) bank-abstract
 	$(MAKE) top-final
 	$(SIGNOFF) run signoff/dbc_bank.toml -j 8 --out build/signoff/dbc_bank
 	$(SIGNOFF) run signoff/inkberry_dbc.toml -j 8 --out build/signoff/inkberry_dbc
-	$(MAKE) equiv checks check-flow-gate top-check
+	$(MAKE) equiv checks check-faults check-flow-gate top-check

@@ -96,7 +96,7 @@ check-vt-fault:
 
 # verdict latency by bank, from the bench's latency run
 LATENCY_WORK = $(CHECKS_WORK)/latency
-LATENCY_LOG ?= $(BUILD)/signoff/inkberry_dbc/bench/run.test=latency.log
+LATENCY_LOG ?= $(BUILD)/signoff_runs/inkberry_dbc.bench/bench/run.test=latency.log
 LATENCY_BENCH = $(PROJECT_ROOT)/model/dbc_ref_pkg.sv $(PROJECT_ROOT)/tb/inkberry_dbc_tb.sv
 latency_table = python3 $(PROJECT_ROOT)/scripts/latency_table.py --log $(1) --package $(PROJECT_ROOT)/rtl/dbc_pkg.sv \
     --limits $(PROJECT_ROOT)/signoff/inkberry_dbc.limits.toml
