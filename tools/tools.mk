@@ -106,7 +106,7 @@ bank-final: bank-route
 # timing reports of the placed, clock-tree and final databases, slow and fast corners together
 timing_command = SLOW_LIBS="$(call cell_libs,SS,LVT SLVT) $(MACRO_LIBS)" FAST_LIBS="$(call cell_libs,FF,LVT SLVT) $(MACRO_LIBS)" \
     DATABASE=$(BANK_RESULTS)/$(1).odb SDC=$(BANK_RESULTS)/$(1).sdc CLOCK_TREE=$(2) $(3) \
-    RC_SETTINGS=$(ASAP7)/setRC.tcl EXTRA_PATHS=$(BANK_FLOW)/loop_paths.tcl \
+    RC_SETTINGS=$(ASAP7)/setRC.tcl EXTRA_PATHS=$(BANK_FLOW)/paths.tcl \
     $(LAYPNR) -exit $(COMMON_FLOW)/timing.tcl > $(BANK_WORK)/timing_$(1).txt 2>&1
 .PHONY: bank-timing
 bank-timing:
@@ -116,6 +116,23 @@ bank-timing:
 	@for stage in 3_place 4_cts 6_final; do \
 	    echo "$$stage: $$(awk '/^corner/ {label = $$2 " " $$3} /^core_clk/ {printf "%s %s  ", label, $$2}' $(BANK_WORK)/timing_$$stage.txt)"; \
 	done
+
+# earliest and latest arrivals at the banks' pins in the routed top, against each bank's clock pin
+BUDGET_WORK = $(BANK_WORK)/budgets
+BUDGET_TOP_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/base
+BUDGET_MODE ?= func
+budget_command = mkdir -p $(BUDGET_WORK) && FLAT_TOP=inkberry_dbc FLAT_BANK=dbc_bank FLAT_MODE=$(BUDGET_MODE) FLAT_CORNER=$(1) \
+    FLAT_REPORTS=$(BUDGET_WORK)/$(BUDGET_MODE)_$(1) FLAT_LIBS="$(call cell_libs,$(2),LVT SLVT) $(MACRO_LIBS)" \
+    FLAT_SDC=$(PROJECT_ROOT)/constraints/inkberry_dbc.$(BUDGET_MODE).sdc \
+    FLAT_TOP_NETLIST=$(BUDGET_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(BUDGET_TOP_RESULTS)/6_final.spef \
+    FLAT_BANK_NETLIST=$(BANK_RESULTS)/6_final.v FLAT_BANK_SPEF=$(BANK_RESULTS)/6_final.spef \
+    $(LAYPNR) -threads $(THREADS) -exit $(BANK_FLOW)/top_arrivals.tcl > $(BUDGET_WORK)/$(BUDGET_MODE)_$(1).log 2>&1 \
+    || { tail -20 $(BUDGET_WORK)/$(BUDGET_MODE)_$(1).log; exit 1; }
+.PHONY: bank-budgets
+bank-budgets:
+	$(call budget_command,fast,FF)
+	$(call budget_command,slow,SS)
+	@for corner in fast slow; do echo "$(BUDGET_MODE) $$corner"; cat $(BUDGET_WORK)/$(BUDGET_MODE)_$$corner/top_arrivals.txt; echo; done
 
 # timing views, one corner a session
 BANK_VIEWS = $(BUILD)/views/dbc_bank
