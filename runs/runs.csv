@@ -14,3 +14,5 @@ bank_outline,dbc_bank,final,53.5,0,11.6,0,0,820.2,6222,trial: req_qlocal RTL at 
 bank_outline,dbc_bank,final,44.7,0,13.7,0,0,819.6,6195,RTL 2a9537f; 30.672 x 127.44; SLVT 1.4%; 74 s clean build
 bank_signoff,dbc_bank,signoff,12.8,0,12.5,,0,880.9,6483,whole run 1; 25 um layout; FAIL mutants 23/30 and record
 bank_signoff,dbc_bank,signoff,53.4,0,13.2,,0,801.6,5575,whole run 2 on 2a9537f; FAIL mutants 23/30 only; IR 0.75%
+bank_top_budgets,dbc_bank,final,8.8,0,13.4,1 edge,0,825.3,6256,RTL d64daef; budgets from the routed top; input hold buffers 250 to 6; SLVT 13.5%
+bank_top_budgets,dbc_bank,signoff,11.2,0,13.0,,0,807.2,5636,whole run --record; FAIL mutants 24/30 only; IR 0.79%; flat into banks +30.0
