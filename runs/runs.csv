@@ -16,3 +16,9 @@ bank_signoff,dbc_bank,signoff,12.8,0,12.5,,0,880.9,6483,whole run 1; 25 um layou
 bank_signoff,dbc_bank,signoff,53.4,0,13.2,,0,801.6,5575,whole run 2 on 2a9537f; FAIL mutants 23/30 only; IR 0.75%
 bank_top_budgets,dbc_bank,final,8.8,0,13.4,1 edge,0,825.3,6256,RTL d64daef; budgets from the routed top; input hold buffers 250 to 6; SLVT 13.5%
 bank_top_budgets,dbc_bank,signoff,11.2,0,13.0,,0,807.2,5636,whole run --record; FAIL mutants 24/30 only; IR 0.79%; flat into banks +30.0
+top_placement,inkberry_dbc,place,-31.1,-118,-9.5,1.1% die>100%,,3577,19993,temporary die 190.08x330.48; 25 um bank views; estimate
+top_congestion,inkberry_dbc,place,,,,9.7% die>100%,,,,first floorplan at working outline; stand-in bank; 145% tightest
+top_congestion,inkberry_dbc,place,,,,2.6% die>100%,,,,receive stage in south strip; drain groups; M7 0.288; bank views; 133%
+top_route,inkberry_dbc,route,-40.7,-2237,7.3,,0,4312.4,26032,r5; clean build to detailed route 659 s at 4 threads; flow timing; SLVT 28.7%
+top_signoff,inkberry_dbc,signoff,-25.7,-453.7,8.6,,0,4312.4,26063,r5 whole run 1 FAIL (21 passed); port skew 13.5 ps
+top_route,inkberry_dbc,route,,,,7.0% die>100%,82,,,RTL d64daef with 03:39 bank views; stopped with 82 violations in the south strip centre

@@ -76,12 +76,37 @@ reached through the spine centre. Their outputs then drive up to 188 um of M6 to
 The flow's drop estimate on the routed design read 7.3 mV on VDD and VSS (1.04% of 0.7 V, typical corner,
 default activity, the banks' current not included).
 
+SLVT share
+----------
+
+28.7% of the routed top's cells were SLVT (7,484 of 26,032), over the specification's 25%. Most were put in by
+setup repair chasing the misses above: 1,948 repair buffers, 1,187 rebuilt cells and 1,674 cells of the request
+crossbar. Before detailed routing the flow now swaps SLVT cells whose worst path keeps at least the margin back
+to LVT, the most slack first (``flow/top/pre_detail_route.tcl``). The LVT cell has the same footprint, so the
+global routes stand, and clock cells are left alone. The slack is taken from the placement estimate, because
+the global routes do not stay in the database between steps. ``repair_timing -recover_power`` was tried first
+and changed no cell. In a trial of the same flow::
+
+  [INFO FLW-0961] SLVT cells before recovery: 7484 of 26032, aim 6117
+  [INFO FLW-0962] margin 120 ps: 678 cells back to LVT, 6806 SLVT of 26032
+  [INFO FLW-0962] margin 80 ps: 1367 cells back to LVT, 6117 SLVT of 26032
+
+The estimated worst slack stayed at -35.5 ps and the total went from -170.1 to -173.0 ps. Detailed routing of
+that trial ended with no violations.
+
 Open
 ----
 
-Setup misses by 40.7 ps at the slow corner. 28.7% of the top's cells are SLVT (7,484 of 26,032), over the
-specification's 25%. Most of them were put in by setup repair chasing the misses above. The receive flip-flops'
-clock arrival against the port skew limit, and the other sign-off items, are in the sign-off run's record.
+Setup misses by 40.7 ps at the slow corner in the flow's timing, and by 25.7 ps in sign-off's (see the record
+of the first whole sign-off run).
+
+A rerun from the floorplan on the RTL of commit d64daef and the bank views written after it (16,230 cells
+synthesized) did not route clean. Its global routing read 139% at the tightest area (96.9, 6.8 um) and 7.0% of
+the die over 100%, and detailed routing stopped after 36 minutes with 82 violations, all in the south strip
+between x = 60 and 120 um (38 shorts, 15 end-of-line keep-outs, 9 cut spacings). The final extraction then
+refused the layout (RCX-0577). That stretch holds the south pins, the clock root, the egress and register port
+registers and the middle of the receive stage, and it was the tightest area in every run since the receive
+stage moved there. The whole flow took 2,482 s on this run.
 
 The full flow from a clean build through detailed routing (``make top-route``, 4 threads) took 659 s: detailed
 routing 354 s, global routing with its repairs 155 s, the clock tree with its repairs 62 s, placement 50 s,

@@ -1,0 +1,55 @@
+Top level, first whole sign-off run
+===================================
+
+The routed top level of the clean build recorded in the clock tree and routing record (RTL of commit 3d0148f's
+work tree, bank views of 02:15) was judged by one whole run of the sign-off command::
+
+  signoff run signoff/inkberry_dbc.toml -j 8 --out build/signoff_runs/inkberry_dbc.full
+
+It ended in ``SIGNOFF FAIL``, with 21 checks passed. The layout checks passed (placement, grid, routing, drc on
+124 of 620 windows, lvs, macros, clocks with the port skew limit), and so did the timing set-up checks (sdc,
+constrained, exceptions, corners), equivalence, the bench, coverage and mutants. Hold was met (+8.6 ps).
+
+Failed items
+------------
+
+=========================  ====================================================================  ==================
+Check                      Report line                                                           Follow-up
+=========================  ====================================================================  ==================
+structure                  23 constant outputs: egr_data[41] to egr_data[63]                     listed (format)
+crossings                  12 crossings from scan_in into the banks' scan_in, unlisted          listed (func mode)
+parasitics, power, ir      net ``scan_out\[12\]_driver`` not found, 14 nets unannotated          renamed in flow
+slack                      setup/func/SS -25.7 ps, 56 ends; output_setup/func/SS -2.5 ps         open
+electrical                 slew at ``u_rx_stage.rx_out_data[309]`` D, 334 ps for 320            open
+gatesim                    drain overflow assertion at time 0 from the ones start state          RTL since
+levels                     the bank's whole run says FAIL, and its RTL changed since             bank
+record                     no row for inkberry_dbc in runs/signoff.csv                           run with --record
+=========================  ====================================================================  ==================
+
+The egress word's bits 63:41 are zero by its format, so they are listed under ``[[allow]]``. The functional
+SDC cuts the setup check from ``scan_in``, which makes it an asynchronous input to the crossing search. It is
+listed as a crossing of scheme ``other`` in the functional mode, with the reason.
+
+The scan stitch names each chain's output buffer after its port (``scan_out[12]_driver``). The parasitics do
+not map the bracketed name back to the netlist, so the extraction left both nets of each buffer unannotated,
+and the power and drop checks could not run. The flow now renames the buffers after routing
+(``flow/top/final_report.tcl``).
+
+The setup misses are receive bus paths. Their flip-flops stand in the south strip and are clocked about 30 ps
+after the mean arrival, because the tree reaches both strips through the spine centre, and each bit runs up to
+186 um of M6 between its pins and its flip-flop::
+
+  startpoint rx_in_data[85], endpoint u_rx_stage.rx_out_data[85]$_DFF_P_/D
+  0.7847 ^ input external delay
+  0.8352 v rebuffer38353/Y (INVx2_ASAP7_75t_SL)
+  0.8999 ^ rebuffer38354/Y (INVx1_ASAP7_75t_SL)
+  0.9987 ^ input1155/Y (BUFx2_ASAP7_75t_L)
+  1.0206 ^ u_rx_stage.rx_out_data[85]$_DFF_P_/D                 slack -0.0257
+
+Not judged by this run
+----------------------
+
+The run judged a layout whose RTL has since changed (the bank's drain assertion was removed) and whose bank
+views have since been rewritten. The fixes above for structure, crossings and the buffer names, and the return
+of SLVT cells to LVT, are in the flow and the configuration but no whole run has judged them yet. The drc check
+covered 124 windows, as the command draws them.
