@@ -126,3 +126,14 @@ Not checked here
 ----------------
 
 The scan shift through the chain and the four-state reset simulation were not run on this layout.
+
+Rolled back
+-----------
+
+The top was laid out again on these bank views and on the frozen RTL, and its global routing stopped in the
+south strip after the repairs that follow it (run record "Top level, clock tree and routing", section on the
+south strip). The layout of the top that routed clean (run r5) had been built on the bank views of the earlier
+budgets. With no time left for a floorplan change of the strip, the bank's constraints went back to the earlier
+budgets (minimum input delays of 0 ps), the bank was rebuilt from the frozen RTL, and the top routed again with
+0 router violations. Flat timing into the banks therefore keeps the hold buffers behind the bank inputs, and
+that miss stays listed.

@@ -94,19 +94,61 @@ and changed no cell. In a trial of the same flow::
 The estimated worst slack stayed at -35.5 ps and the total went from -170.1 to -173.0 ps. Detailed routing of
 that trial ended with no violations.
 
+South strip on the frozen RTL
+-----------------------------
+
+A rerun from the floorplan on the RTL of commit d64daef and the bank views written after it (16,230 cells
+synthesized) did not route clean. Its global routing read 139% at the tightest area (96.9, 6.8 um) and 7.0% of
+the die over 100%, and detailed routing stopped after 36 minutes with 82 violations, all in the south strip
+between x = 60 and 120 um (38 shorts, 15 end-of-line keep-outs, 9 cut spacings). The final extraction then
+refused the layout (RCX-0577). The whole flow took 2,482 s on this run.
+
+That stretch holds the south pins, which spanned x = 59 to 127 um at a pitch of 8 M5 tracks. In the congestion
+report after the global routing repairs, the overfilled gcells of the strip were mostly horizontal, with a peak
+between x = 60 and 100 um. A trial spread the south pins to a pitch of 12 tracks (x = 41 to 145 um). Its first
+global route was better than the rerun's, but the repairs that follow global routing made it worse again, and
+global routing then stopped::
+
+  [INFO GRT-9011] Tightest area (96.9, 6.8) (99.2, 9.1) um: 134% of what detailed routing can fill; 5.4% of the die is above 100%.
+  [WARNING GRT-1285] 1243 nets must cross the edge of the area from (33.1, 0.0) to (87.2, 6.8) um, but at these settings the router counts 1086 tracks across it, so the route can't finish.
+  [ERROR GRT-0232] Routing congestion too high.
+
+The pitch was then set back to 8 tracks and the flow run again from a clean build. Synthesis ran again in both
+runs, because the bank's slow view had been written after the rerun's netlist (16,240 cells now). At the old
+pitch, global routing also stopped, this time on the east half of the same strip::
+
+  [INFO GRT-9011] Tightest area (102.6, 8.0) (104.9, 10.3) um: 138% of what detailed routing can fill; 6.9% of the die is above 100%.
+  [WARNING GRT-1285] 1237 nets must cross the edge of the area from (71.2, 0.0) to (125.4, 6.8) um, but at these settings the router counts 1067 tracks across it, so the route can't finish.
+
+The pins were therefore not the cause. In the last run's congestion report, 1,374 of the 1,738 overfilled
+gcells below y = 6.8 um are horizontal, and of the 3,157 nets through them 129 run to south pins. The rest are
+the receive bus ports (416 input and 316 output bits), 273 nets inside the receive stage and 1,791 unnamed
+nets of synthesis and repair. After the clock tree the strip holds 3,971 cells: 1,155 of the receive stage,
+906 hold buffers, 462 repair buffers, 841 port buffers, 244 of the egress port, 272 slew and length buffers
+and 91 clock and chain buffers. The repairs after global routing then removed 1,479 to 1,825 buffers and put in
+2,307 to 2,953, with receive outputs as their worst ends, and the strip ran out of horizontal tracks. Relief
+needs room for the receive stage and its buffers outside the strip, or a taller strip. Neither was tried.
+
+=======================================  ==================  ==================  ==================
+Run (frozen RTL, 4 threads)              first global route  after its repairs   result
+=======================================  ==================  ==================  ==================
+rerun, 16,230 cells, pitch 8             7.0%, 139%          9%, 137%, 8 edges   82 router violations
+trial, 16,240 cells, pitch 12            5.4%, 134%          7%, 138%, 20 edges  global route stopped
+rerun, 16,240 cells, pitch 8             6.9%, 138%          8%, 139%, 25 edges  global route stopped
+=======================================  ==================  ==================  ==================
+
+The shares are of the die above 100%, the tightest area, and the gcell edges short of free tracks. The trial
+took 343 s and the last run 264 s up to the failure. The estimated worst setup slack after the repairs of the
+global routes was -66.1 ps in the last run. After its clock tree, 4,145 of 24,402 cells (17.0%) were SLVT.
+
 Open
 ----
 
 Setup misses by 40.7 ps at the slow corner in the flow's timing, and by 25.7 ps in sign-off's (see the record
 of the first whole sign-off run).
 
-A rerun from the floorplan on the RTL of commit d64daef and the bank views written after it (16,230 cells
-synthesized) did not route clean. Its global routing read 139% at the tightest area (96.9, 6.8 um) and 7.0% of
-the die over 100%, and detailed routing stopped after 36 minutes with 82 violations, all in the south strip
-between x = 60 and 120 um (38 shorts, 15 end-of-line keep-outs, 9 cut spacings). The final extraction then
-refused the layout (RCX-0577). That stretch holds the south pins, the clock root, the egress and register port
-registers and the middle of the receive stage, and it was the tightest area in every run since the receive
-stage moved there. The whole flow took 2,482 s on this run.
+No layout of the frozen RTL has been routed. The global routes of the last run stop in the south strip, so
+there is no final layout, timing or drop figure of this RTL.
 
 The full flow from a clean build through detailed routing (``make top-route``, 4 threads) took 659 s: detailed
 routing 354 s, global routing with its repairs 155 s, the clock tree with its repairs 62 s, placement 50 s,

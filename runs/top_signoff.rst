@@ -32,8 +32,8 @@ listed as a crossing of scheme ``other`` in the functional mode, with the reason
 
 The scan stitch names each chain's output buffer after its port (``scan_out[12]_driver``). The parasitics do
 not map the bracketed name back to the netlist, so the extraction left both nets of each buffer unannotated,
-and the power and drop checks could not run. The flow now renames the buffers after routing
-(``flow/top/final_report.tcl``).
+and the power and drop checks could not run. The scan stitch now names them without brackets
+(``scan_out_12_driver``). No whole sign-off run has judged a layout with the new names.
 
 The setup misses are receive bus paths. Their flip-flops stand in the south strip and are clocked about 30 ps
 after the mean arrival, because the tree reaches both strips through the spine centre, and each bit runs up to

@@ -79,7 +79,9 @@ proc stitch_chain {flops scan_in scan_out middle_x} {
 
     set port_net [[$block findBTerm $scan_out] getNet]
     free_output $port_net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "${scan_out}_driver"]
+    # no brackets in the name, so that extracted parasitics map back to the netlist
+    set buffer_name "[string map {\[ _ \] {}} $scan_out]_driver"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] $buffer_name]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     lassign [flop_centre [lindex $order end]] x y
