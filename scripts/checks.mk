@@ -56,14 +56,16 @@ SCAN_CHAINS ?= 20
 SCAN_NETLISTS ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v) \
     $(firstword $(wildcard $(BANK_RESULTS)/6_final.v) $(SYNTH_DIR)/dbc_bank/dbc_bank.v)
 SCAN_EDIT ?=
-scan_inputs = $(foreach netlist,$(SCAN_NETLISTS),$(SCAN_WORK)/in/$(notdir $(netlist)))
+# the netlists are numbered, since both levels' final netlists share a file name
+scan_numbers = $(shell seq 1 $(words $(SCAN_NETLISTS)))
+scan_inputs = $(foreach i,$(scan_numbers),$(SCAN_WORK)/in/netlist_$(i).v)
 
 .PHONY: check-scan check-scan-fault
 check-scan:
 	@rm -rf $(SCAN_WORK) && mkdir -p $(SCAN_WORK)/in
-	@$(foreach netlist,$(SCAN_NETLISTS),cp $(netlist) $(SCAN_WORK)/in/ &&) true
+	@$(foreach i,$(scan_numbers),cp $(word $(i),$(SCAN_NETLISTS)) $(SCAN_WORK)/in/netlist_$(i).v &&) true
 	$(if $(SCAN_EDIT),sed -i -f $(SCAN_EDIT) $(scan_inputs) \
-	    && ! cmp -s $(SCAN_WORK)/in/$(notdir $(lastword $(SCAN_NETLISTS))) $(lastword $(SCAN_NETLISTS)))
+	    && ! cmp -s $(lastword $(scan_inputs)) $(lastword $(SCAN_NETLISTS)))
 	python3 $(PROJECT_ROOT)/scripts/scan_chains.py --top $(SCAN_TOP) --chains $(SCAN_CHAINS) \
 	    $(addprefix --netlist ,$(scan_inputs)) $(addprefix --models ,$(CELL_MODELS)) \
 	    --header $(SCAN_WORK)/chains.svh | tee $(SCAN_WORK)/chains.txt
