@@ -6,8 +6,8 @@ endif
 EQUIV_WORK = $(realpath $(BUILD))/checks/equiv
 EQUIV_CELL_LIBS = $(call cell_libs,SS,LVT SLVT) $(MACRO_LIBS)
 EQUIV_BUDGET_S ?= 1800
-EQUIV_BANK_NETLIST ?= $(SYNTH_DIR)/dbc_bank/dbc_bank.v
-EQUIV_TOP_NETLIST ?= $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v
+EQUIV_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_RESULTS)/6_final.v) $(SYNTH_DIR)/dbc_bank/dbc_bank.v)
+EQUIV_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v)
 EQUIV_TOP_SOURCES = $(RTL_SOURCES)
 NETLIST_EDIT ?=
 
