@@ -1,18 +1,18 @@
 name,figure,value
-dbc_bank,bench_cycles,77313
+dbc_bank,bench_cycles,83181
 dbc_bank,bench_doorbells_per_kcycle,3509
 dbc_bank,bench_verdict_latency_cycles,7
 dbc_bank,bench_workload_window_end_ns,43736.1
 dbc_bank,bench_workload_window_start_ns,37928
-dbc_bank,cell_area_um2,807.236
+dbc_bank,cell_area_um2,801.565
 dbc_bank,core_area_um2,3766.54
 dbc_bank,die_area_um2,3908.84
 dbc_bank,excepted_endpoints,0
 dbc_bank,exceptions,2
-dbc_bank,hold_slack_ns,0.012968
+dbc_bank,hold_slack_ns,0.013224
 dbc_bank,period_ns,0.709
-dbc_bank,power_mw,17.1605
-dbc_bank,setup_slack_ns,0.011166
-dbc_bank,synth_cells,4130
+dbc_bank,power_mw,17.153
+dbc_bank,setup_slack_ns,0.053356
+dbc_bank,synth_cells,4149
 dbc_bank,timed_endpoints,4570
-dbc_bank,wire_length_um,40467.7
+dbc_bank,wire_length_um,40034.3
