@@ -9,8 +9,9 @@ on the plan of 16 banks. Every fault was fixed in the plan before the
 Inkberry-DBC Specification was written, and the fixes are carried into the
 design of 12 banks.
 
-The results are those known at commit 2a9537f. Every testbench run named
-below passes on that commit under the sign-off command's bench. Model results
+The results are those of the frozen RTL (commit d64daef) and the layouts built
+from it. Every testbench run named below passes on that RTL under the
+sign-off command's bench, and the bank's whole sign-off run passes. Model results
 are those of the Murphi cases in the Inkberry-DBC Specification, section
 Models, where each fault that a model can show is kept as a case that must
 fail. Layout figures come from the run records named, and those of the top
@@ -46,10 +47,9 @@ level rest on stand-in bank views and estimated wires, so they are estimates.
        multiplexer with a registered select, the merge and the write
        register, and may use SLVT.
      - run record Bank layout, first routed run
-     - In the routed bank of 16 the loop meets with +165 ps to ``wr_d1`` and
-       +57 ps to the state RAM's write data, +132 ps at placement. The routed
-       bank of 12 meets at +1.9 ps on the picker, and its loop slack is not
-       reported. The bank of commit 2a9537f is not laid out yet.
+     - In the routed bank of the frozen RTL the loop meets with +140 ps to
+       ``wr_d1`` and +44.7 ps to the state RAM's write data at SS (flow
+       timing). The bank's whole sign-off run gives +53.4 ps of setup.
    * - R3
      - Takes were issued against the drain buffer's ready but land three
        cycles later. With three of four entries full and egress stalled,
@@ -60,8 +60,9 @@ level rest on stand-in bank views and estimated wires, so they are estimates.
        the operations in flight.
      - ``backpressure`` run, pipeline model
      - Run passes. The pipeline model passes, and its case with takes against
-       the buffer's ready fails as expected. No assertion checks overflow, so
-       the run sees one only as a lost doorbell.
+       the buffer's ready fails as expected. An overflow shows as a lost or wrong egress word: the
+       fault run with one drain credit too many fails the bench (sign-off's
+       faults check).
    * - R4
      - The pending flip-flop was cleared only in the take's cycle 5, so the
        picker chose the same queue up to three times. The scheduler got
@@ -113,8 +114,8 @@ level rest on stand-in bank views and estimated wires, so they are estimates.
        cycle. Data flip-flops without reset, enable or clock gate.
      - ``rxbus`` run (idle gaps, a beat in the first cycle after each reset),
        receive bus port timing at SS
-     - Run passes. Port timing of the receive bus is open, because the top
-       is not yet timed with its clock tree and routed wires.
+     - Run passes. Port timing of the receive bus is open: the top's first
+       whole sign-off run misses setup by 25.7 ps on receive inputs at SS.
    * - R9
      - Grant and pop crossed the spine twice in one cycle, from the FIFO head
        under port 0 to bank 7's arbiter and back (about 160 um each way),
@@ -125,9 +126,9 @@ level rest on stand-in bank views and estimated wires, so they are estimates.
        bank request in each FIFO entry. Only selects and data travel to the
        banks.
      - run record Top level, first placement, ``workload`` run
-     - Grant and pop meets with +46.5 ps at the first top placement, an
-       estimate on the temporary die of 190.08 x 330.48 um. The workload run
-       gives 3,509 doorbells per 1,000 cycles.
+     - Grant and pop meets with +46.5 ps at the first top placement, and no
+       grant or pop path is among the misses of the top's first whole
+       sign-off run. The workload run gives 3,509 doorbells per 1,000 cycles.
    * - R10
      - Two bank rows of 150 um and a spine of 25 to 30 um filled the 330 um
        die height and left no room for the port strips.
@@ -136,10 +137,9 @@ level rest on stand-in bank views and estimated wires, so they are estimates.
        working outline of 190.08 x 304.02 um (Inkberry-DBC Specification,
        section Floorplan).
      - floorplan script, floorplan check of the placed design
-     - Open. The floorplan script builds the working outline, and the
-       check's results at that outline are pending. On the temporary die the
-       check passed every item but aspect and utilization, which that die
-       misses by design.
+     - The floorplan check passes every item on the routed top at the
+       outline fixed at freeze, 190.08 x 304.02 um (aspect 1.599, 56.5% of
+       the die).
    * - R11
      - Hold repair on the macro inputs (about five buffers on each of 282
        pins) adds about 1,400 placed cells a bank that synthesis does not
@@ -158,9 +158,12 @@ level rest on stand-in bank views and estimated wires, so they are estimates.
      - The receive bus runs on M6 over the bank rows beside the spine.
      - global-route congestion map of the top, run record Top level, first
        placement
-     - Open. The map was read at the first top placement. Overflow is 1.1%
-       of the die on the temporary die and 5.3% at the working outline, in
-       the spine and on M7 over the banks next to the spine centre.
+     - The map was read at every top run. Moving the receive stage to the
+       south strip and grouping the drain tree by column took the share of
+       the die over 100% from 9.7% to 2.6%, and the top routes with 0 router
+       violations. The south strip is now the tightest area: one layout of
+       the frozen RTL did not route there (run record Top level, clock tree
+       and routing).
    * - S1
      - Queues A and B share a state word and neither is pending. Accepted
        lookups of A, X (another word) and B are in cycle 3 in consecutive
