@@ -6,18 +6,17 @@ Inkberry-DBC is placed once in the SmartNIC, between the transport layer on
 its north side, the queue scheduler and register master on its south side,
 and the receive data bus from parser to host DMA, which crosses it west to
 east. The block is 190.08 x 304.02 um, placed R0 with the long side north to
-south. This is the working outline. It is derived once more from the frozen
-design's placed area and fixed at RTL freeze, so the figures of this document
-that depend on it can still change. The block is not signed off yet, and none
-of the views below has been built.
+south. The outline was fixed at RTL freeze. The bank partition is signed off;
+the top level is not, and its open items are listed in the project's open
+items. The views below are built by ``make signoff``.
 
 
 Bank places
 ===========
 
-Each bank is an instance of ``dbc_bank`` in a frame of 30.888 x 127.44 um.
+Each bank is an instance of ``dbc_bank`` in a frame of 30.672 x 127.44 um.
 The table gives the lower-left corner of each bank's frame in block
-coordinates. North row banks have their pins on their south edge and south
+coordinates, as placed in the routed top. North row banks have their pins on their south edge and south
 row banks on their north edge, both facing the spine.
 
 .. list-table::
@@ -32,73 +31,73 @@ row banks on their north edge, both facing the spine.
      - Verdict latency (cycles), latency run
    * - 0
      - north
-     - 1.450
+     - 1.680
      - 170.10
      - R0
      - 7
    * - 1
      - north
-     - 32.709
+     - 32.880
      - 170.10
      - R0
      - 7
    * - 2
      - north
-     - 63.967
+     - 64.128
      - 170.10
      - R0
      - 7
    * - 3
      - north
-     - 95.225
+     - 95.328
      - 170.10
      - R0
      - 7
    * - 4
      - north
-     - 126.483
+     - 126.576
      - 170.10
      - R0
      - 7
    * - 5
      - north
-     - 157.742
+     - 157.776
      - 170.10
      - R0
      - 7
    * - 6
      - south
-     - 1.450
+     - 1.680
      - 6.48
      - MX
      - 7
    * - 7
      - south
-     - 32.709
+     - 32.880
      - 6.48
      - MX
      - 7
    * - 8
      - south
-     - 63.967
+     - 64.128
      - 6.48
      - MX
      - 7
    * - 9
      - south
-     - 95.225
+     - 95.328
      - 6.48
      - MX
      - 7
    * - 10
      - south
-     - 126.483
+     - 126.576
      - 6.48
      - MX
      - 7
    * - 11
      - south
-     - 157.742
+     - 157.776
      - 6.48
      - MX
      - 7

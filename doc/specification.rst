@@ -670,14 +670,14 @@ Floorplan
 =========
 
 The die is sized at 58% utilization counting every standard cell and macro of
-both levels, as a 1.6:1 rectangle with the long side north to south. The
-first top placement (run record Top level, first placement) gives 3,613 um2
-of top cells and 2,458 um2 of cells and macros a bank, 33,109 um2 in all.
-At 58% this needs 57,084 um2, which is 188.9 x 302.2 um at 1.6:1. On the
-placement grid (0.054 um sites, 0.27 um rows) the working outline is
-190.08 x 304.02 um (3,520 sites by 1,126 rows), at 57.3%. It is a working
-outline. It will be derived once more from the frozen design's placed area
-and is fixed at RTL freeze.
+both levels, as a 1.6:1 rectangle with the long side north to south. At RTL
+freeze the placed layouts held 3,844 um2 of top cells and 718 um2 of cells
+and 1,685 um2 of RAM a bank, 32,680 um2 in all (run record RTL freeze and
+outline). At 58% this needs a core of 56,345 um2, which is 187.7 x 300.3 um
+at 1.6:1. Rounded up to whole bank pitches, the placement grid (0.054 um
+sites, 0.27 um rows) and two bank rows with their strips and a spine that
+routes, the outline is 190.08 x 304.02 um, a core of 187.92 x 301.86 um at
+57.6%. It is fixed from the freeze on.
 
 The 84 um key RAM sets the structure, because the die height allows only one
 row of banks on each side of a central spine. The strips hold only the port
@@ -697,7 +697,9 @@ and the spine takes the remaining 36.18 um.
    * - south strip
      - 24
      - 6.48
-     - egress stage, register port registers, reset stage A, clock entry
+     - egress stage, register port registers, reset stage A, clock entry,
+       receive stage (each flip-flop under its bit's pins, which lie over the
+       south bank row)
    * - south bank row
      - 472
      - 127.44
@@ -706,7 +708,7 @@ and the spine takes the remaining 36.18 um.
      - 134
      - 36.18
      - FIFOs and arbiters at the centre, both crossbars, drain group stages
-       and root, register-port control, receive stage, reset stage B
+       and root, register-port control, reset stage B
    * - north bank row
      - 472
      - 127.44
@@ -720,9 +722,10 @@ and the spine takes the remaining 36.18 um.
      - 304.02
      -
 
-A bank's frame is 30.888 x 127.44 um (572 sites by 472 rows). Six banks fill
-185.33 um of the 187.92 um core width, with 0.37 um between banks and at both
-core edges. The height stacks the key RAM, a gap of 0.576 um and the state
+A bank's frame is 30.672 x 127.44 um (568 sites by 472 rows), the widest on
+the site and M5 grid that fits. Six banks fill 184.03 um of the 187.92 um core
+width, and the routed top places them at x = 1.68, 32.88, 64.128, 95.328,
+126.576 and 157.776 um. The height stacks the key RAM, a gap of 0.576 um and the state
 RAM (118.18 um) above about 8 um of rows at the pin edge. The RAMs stand flush
 with the bank's east edge, and the logic column beside them is about 12 um
 wide, twice the column of the 25 um bank of the plan, whose first layout
