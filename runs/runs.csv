@@ -22,3 +22,9 @@ top_congestion,inkberry_dbc,place,,,,2.6% die>100%,,,,receive stage in south str
 top_route,inkberry_dbc,route,-40.7,-2237,7.3,,0,4312.4,26032,r5; clean build to detailed route 659 s at 4 threads; flow timing; SLVT 28.7%
 top_signoff,inkberry_dbc,signoff,-25.7,-453.7,8.6,,0,4312.4,26063,r5 whole run 1 FAIL (21 passed); port skew 13.5 ps
 top_route,inkberry_dbc,route,,,,7.0% die>100%,82,,,RTL d64daef with 03:39 bank views; stopped with 82 violations in the south strip centre
+top_route,inkberry_dbc,route,,,,7% die>100%,,,,pitch 12 trial on frozen RTL and budget views; global route stopped after its repairs
+top_route,inkberry_dbc,route,-66.1,-7137,,8% die>100%,,,24402,previous settings on budget views; global route stopped; estimate on global routes
+bank_top_budgets,dbc_bank,final,44.7,0,13.7,0,0,819.6,6195,budgets rolled back; frozen RTL d64daef; same layout as 2a9537f
+bank_signoff,dbc_bank,signoff,53.4,0,13.2,,0,801.6,5575,whole run on frozen RTL: SIGNOFF PASS (27 checks); mutants 28/30 and 20/20; IR 0.75%
+top_final,inkberry_dbc,place,7.7,,-8.8,,,,,frozen RTL; rolled-back bank views; placement estimate at 6 threads
+top_final,inkberry_dbc,final,-98.5,-4597,6.5,,0,4339.6,26997,frozen RTL; 0 router violations; receive wires over the bank rows; SLVT 23.5%; 6 threads
