@@ -89,3 +89,39 @@ The RTL files of the bank changed in the work tree 3 to 4 minutes into run 1. Th
 the RTL late in that run may have seen the new files, and its ``report.json`` holds the hashes of the new
 RTL, so run 1 stands only as a judgement of the old layout. Neither run covers the scan shift through
 the chain or the four-state reset simulation, which are the project's own checks.
+
+Run on the frozen RTL
+---------------------
+
+After the freeze (commit ``d64daef``) the bank was rebuilt with the port budgets of run 2 (the budgets
+measured on the routed top were rolled back, run record "Bank budgets from the routed top") and judged by a
+whole run with ``--record``, out folder ``build/signoff/dbc_bank``, where the top's ``levels`` check reads
+it::
+
+  PASS  slack        36 of 36 items passed, 42 s
+  PASS  power        3 of 3 items passed, 467 s
+  PASS  ir           2 of 2 items passed, 480 s
+  PASS  gatesim      20 of 20 items passed, 495 s
+  PASS  drc          3 of 3 items passed, 497 s
+  PASS  mutants      2 of 2 items passed, 616 s
+          note: survivor 3 (all): rtl/dbc_bank.sv:200: u_admin.reset inverted in 'stage4_valid | reset', in the logic of u_stage5_gate.enable
+          note: survivor 7 (all): rtl/dbc_state_ram.sv:11: u_state.u_state_ram.read_enable stuck at 1 at pin ren_in of u_state.u_state_ram.u_macro
+  SIGNOFF PASS dbc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==========================  =====================
+Figure                      Frozen RTL
+==========================  =====================
+setup slack, slow           +53.4 ps
+hold slack, worst corner    +13.2 ps
+shift setup, slow           +6.67 ns
+clock latency, skew         145 ps, 15 ps
+power, workload window      17.15 mW
+supply drop, worst rail     0.75%
+mutants caught              28 of 30, 20 of 20
+lines, branches covered     99.3%, 99.2%
+==========================  =====================
+
+The testbench's sharper take-order and take-rate checks caught four of the six survivors of run 2. The two
+that remain change no port by the reading of the RTL: survivor 3 makes the stage-5 registers load freely
+outside reset, and every reader of them is qualified by ``stage5_valid``; survivor 7 reads the state RAM in
+idle cycles, whose data is never captured. Neither was proved by the mutant run.
