@@ -94,7 +94,7 @@ Run on the frozen RTL
 ---------------------
 
 After the freeze (commit ``d64daef``) the bank was rebuilt with the port budgets of run 2 (the budgets
-measured on the routed top were rolled back, run record "Bank budgets from the routed top") and judged by a
+measured on the routed top were rolled back, run record "Bank laid out with budgets from the routed top") and judged by a
 whole run with ``--record``, out folder ``build/signoff/dbc_bank``, where the top's ``levels`` check reads
 it::
 
