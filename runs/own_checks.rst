@@ -14,7 +14,7 @@ four-state reset, RTL and      no control output unknown from its reset cycle to
 synthesized netlists           of init (cycle 269)
 SLVT share                     bank 1.3%, top 23.5%, all levels 7.5% (limit 25%)            pass
 verdict latency by bank        7 cycles in each of the 12 banks (limit 12)                  pass
-clock tree across both levels  slow: 342.8 to 379.8 ps over 17,878 registers, skew 37.0 ps, pass
+clock tree across both levels  342.8 to 379.8 ps at SS over 17,878 registers, skew 37.0 ps  pass
                                port registers within 19.6 ps of the mean (limit 35.45)
 flat timing, func, slow        setup -96.0 ps, TNS -5,739 ps; hold +5.3 ps                  fail
 flat timing, func, fast        setup +36.3 ps, hold +5.8 ps                                 pass
