@@ -192,5 +192,16 @@ check-clock-tree-fault:
 	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank.v),\
 	    $(FLAT_FAULT_WORK)/clock_tree.log,check-clock-tree-fault,port registers more than)
 
+# the top's supply feed points for the sign-off configuration, from its routed DEF
+.PHONY: feed-points check-feed-points-fault
+feed-points:
+	python3 $(PROJECT_ROOT)/scripts/feed_points.py --def $(TOP_RESULTS)/6_final.def
+
+check-feed-points-fault:
+	@mkdir -p $(CHECKS_WORK)/feed_points
+	sed -f $(FAULTS)/feed_points_no_vdd.sed $(TOP_RESULTS)/6_final.def > $(CHECKS_WORK)/feed_points/no_vdd.def
+	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/feed_points.py --def $(CHECKS_WORK)/feed_points/no_vdd.def,\
+	    $(CHECKS_WORK)/feed_points/fault.log,check-feed-points-fault,expected vertical M9 straps)
+
 checks: check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+check-faults: check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault

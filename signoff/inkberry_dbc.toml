@@ -52,6 +52,10 @@ reason = "scan_en is held at 0 in the functional mode, so no scan flip-flop in a
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+# the chip's bumps, 50 um apart with the rails alternating, each fed at the M9 straps under its 16 um pad;
+# written by scripts/feed_points.py from the routed DEF
+sources.VDD = [["M9", 41.880, 27.010], ["M9", 52.680, 27.010], ["M9", 139.080, 27.010], ["M9", 149.880, 27.010], ["M9", 95.880, 77.010], ["M9", 41.880, 127.010], ["M9", 52.680, 127.010], ["M9", 139.080, 127.010], ["M9", 149.880, 127.010], ["M9", 95.880, 177.010], ["M9", 41.880, 227.010], ["M9", 52.680, 227.010], ["M9", 139.080, 227.010], ["M9", 149.880, 227.010], ["M9", 95.880, 277.010]]
+sources.VSS = [["M9", 90.480, 27.010], ["M9", 101.280, 27.010], ["M9", 47.280, 77.010], ["M9", 144.480, 77.010], ["M9", 90.480, 127.010], ["M9", 101.280, 127.010], ["M9", 47.280, 177.010], ["M9", 144.480, 177.010], ["M9", 90.480, 227.010], ["M9", 101.280, 227.010], ["M9", 47.280, 277.010], ["M9", 144.480, 277.010]]
 
 [[fault]]
 patch = "tests/faults/drain_credit_extra.patch"

@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Print the top's supply feed points for signoff/inkberry_dbc.toml from its routed DEF."""
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_path", required=True)
+parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch, um")
+parser.add_argument("--pad", type=float, default=16.0, help="pad width, um")
+parser.add_argument("--layer", default="M9")
+args = parser.parse_args()
+
+text = open(args.def_path).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+
+straps = {}
+for record in section.split(";"):
+    name = re.match(r"\s*-\s+(\S+)", record)
+    if name:
+        net = name.group(1)
+    for x1, y1, x2, y2 in re.findall(rf"(?:ROUTED|NEW)\s+{args.layer}\s+\d+\s+\+\s+SHAPE\s+STRIPE\s+"
+                                     r"\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", record):
+        if x2 == "*" or x1 == x2:
+            straps.setdefault(net, set()).add(int(x1) / units)
+if set(straps) != {"VDD", "VSS"}:
+    sys.exit(f"feed points: expected vertical {args.layer} straps of VDD and VSS, found {sorted(straps)}")
+
+# bumps on a square grid centred on the die, the rails alternating like a checkerboard
+columns = int((die[2] - die[0]) // args.pitch)
+rows = int((die[3] - die[1]) // args.pitch)
+x0 = die[0] + ((die[2] - die[0]) - (columns - 1) * args.pitch) / 2
+y0 = die[1] + ((die[3] - die[1]) - (rows - 1) * args.pitch) / 2
+points = {"VDD": [], "VSS": []}
+for row in range(rows):
+    for column in range(columns):
+        net = "VDD" if (row + column) % 2 == 0 else "VSS"
+        x = x0 + column * args.pitch
+        y = y0 + row * args.pitch
+        under = [s for s in sorted(straps[net]) if abs(s - x) <= args.pad / 2]
+        if not under:
+            sys.exit(f"feed points: no {net} strap under the bump at ({x:.1f}, {y:.1f})")
+        points[net] += [[args.layer, s, round(y, 3)] for s in under]
+
+for net, values in points.items():
+    print(f"sources.{net} = [" + ", ".join(f'["{l}", {x:.3f}, {y:.3f}]' for l, x, y in values) + "]")
