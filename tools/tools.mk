@@ -13,6 +13,7 @@ empty :=
 space := $(empty) $(empty)
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+STA_SHELL = $(LAYPNR)
 OPENROAD ?= openroad
 
 include $(PROJECT_ROOT)/flow/common/cells.mk
