@@ -154,7 +154,7 @@ flat_session = mkdir -p $(4); \
     FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(PROJECT_ROOT)/constraints/inkberry_dbc.$(2).sdc \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
     FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_$(3)) \
-    $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
+    $(STA_SHELL) -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
 flat_summary = { grep -q '^== ' $(1) && sed -n '/^== /,$$p' $(1) | grep -v '^read \|generated-by'; } || tail -20 $(1)
 
 # $(1) script, $(2) modes, $(3) work folder
