@@ -53,3 +53,33 @@ The run judged a layout whose RTL has since changed (the bank's drain assertion 
 views have since been rewritten. The fixes above for structure, crossings and the buffer names, and the return
 of SLVT cells to LVT, are in the flow and the configuration but no whole run has judged them yet. The drc check
 covered 124 windows, as the command draws them.
+
+Whole run on the final layout
+-----------------------------
+
+The top of the frozen RTL, on the bank views of the bank that passed its own whole run, was routed with 0
+router violations (``make top-final``; the same figures at 4 and 6 threads) and judged by a second whole run
+with ``--record``, out folder ``build/signoff/inkberry_dbc``::
+
+  PASS  structure    6 of 6 items passed
+  PASS  crossings    2 of 2 items passed
+  PASS  parasitics   3 of 3 items passed
+  FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 12 pins over; worst u_rx_stage.rx_out_data[300]$_DFF_P_/D 0.4962 ns (at most 0.32)
+  FAIL  slack        34 of 36 items passed
+          fail setup/func/SS: -0.09802 ns (at least 0), rx_in_data[300] to u_rx_stage.rx_out_data[300]$_DFF_P_/D; 105 of 13311 endpoints miss
+          fail output_setup/func/SS: -0.050244 ns (at least 0), u_rx_stage.rx_out_data[139]$_DFF_P_/QN to rx_out_data[139]; 16 of 744 endpoints miss
+  PASS  power        3 of 3 items passed
+  FAIL  ir           1 of 2 items passed
+          fail drop/VDD: 2.3671 % (at most 1.5), 16.6 mV at rebuffer25163 (112.05, 4.05)
+  PASS  gatesim      20 of 20 items passed
+
+The renamed chain buffers, the listed constant outputs and crossings, and the RTL without the drain
+assertion cleared structure, crossings, parasitics, power and gatesim. What fails is the receive bus and
+the drop. Each receive bit's wires run up to 186 um of M6 over the south bank row, where no buffer can
+stand, so the repair can only drive them from the strip: 373 to 496 ps of slew at the flip-flop and 98 ps
+of setup missed. This run fed the grid at every M9 strap end. A separate run of the power and drop checks
+with the chip's bumps as feed points (``build/signoff_runs/top_ir``: a 50 um array, rails alternating, each
+bump at the M9 straps under its 16 um pad, written by ``scripts/feed_points.py``) gives 3.49% on VDD and
+2.40% on VSS, both worst in the south strip, whose cells reach the grid only through the M1 and M2 rails and
+the M7 straps. Both are listed in ``signoff/pending``.
