@@ -28,5 +28,5 @@ bank_top_budgets,dbc_bank,final,44.7,0,13.7,0,0,819.6,6195,budgets rolled back; 
 bank_signoff,dbc_bank,signoff,53.4,0,13.2,,0,801.6,5575,whole run on frozen RTL: SIGNOFF PASS (27 checks); mutants 28/30 and 20/20; IR 0.75%
 top_final,inkberry_dbc,place,7.7,,-8.8,,,,,frozen RTL; rolled-back bank views; placement estimate at 6 threads
 top_final,inkberry_dbc,final,-98.5,-4597,6.5,,0,4339.6,26997,frozen RTL; 0 router violations; receive wires over the bank rows; SLVT 23.5%; 6 threads
-top_signoff,inkberry_dbc,signoff,-98.0,-1462,6.5,,0,4339.6,26997,whole run 2 on the final layout: receive setup and slew and drop fail; structure crossings parasitics power gatesim pass
+top_signoff,inkberry_dbc,signoff,-98.0,-1462,8.3,,0,4339.6,26997,whole run 2 on the final layout: receive setup and slew and drop fail; structure crossings parasitics power gatesim pass
 top_ir,inkberry_dbc,signoff,,,,,,,,power and drop fed from a 50 um bump array: VDD 3.49% VSS 2.40% (share 1.5%)

@@ -83,3 +83,11 @@ with the chip's bumps as feed points (``build/signoff_runs/top_ir``: a 50 um arr
 bump at the M9 straps under its 16 um pad, written by ``scripts/feed_points.py``) gives 3.49% on VDD and
 2.40% on VSS, both worst in the south strip, whose cells reach the grid only through the M1 and M2 rails and
 the M7 straps. Both are listed in ``signoff/pending``.
+
+The run ended ``SIGNOFF FAIL inkberry_dbc (not signed off): 26 passed; failed: ir, slack, electrical,
+levels``. DRC (4,660 s), mutants and the fault run passed, and hold was +8.3 ps. The ``levels`` check found
+no run of the bank on the GDS that the top's bank entry names (the copy in the bank's views folder), though
+the bank's passing run judged the same layout in its flow folder::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail dbc_bank: no run of its own has judged this GDS; see 'signoff help levels'
