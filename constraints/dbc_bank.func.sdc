@@ -1,15 +1,27 @@
-set request_control_input 340
-set request_data_input 430
+set request_control_input 435
+set request_control_input_min 45
+set request_data_input 585
+set request_data_input_min 40
+set request_qlocal_input 565
+set request_qlocal_input_min 55
 set drain_ready_input 350
+set drain_ready_input_min 0
 set reset_input 400
+set reset_input_min 70
 set scan_input 400
 set scan_enable_input 300
-set ready_output 500
-set verdict_output 450
+set ready_output 540
+set ready_output_min 25
+set verdict_output 480
+set verdict_output_min 30
 set command_output 450
+set command_output_min 20
 set drain_output 300
-set init_output 400
-set scan_output 400
+set drain_output_min -50
+set init_output 465
+set init_output_min 20
+set scan_output 565
+set scan_output_min 30
 
 # clock
 create_clock -name core_clk -period 709 [get_ports clk]
@@ -45,38 +57,42 @@ set outside [at_mean_arrival core_clk]
 # request from the crossbar
 set request_control [get_ports {req_valid req_command}]
 set_input_delay {*}$outside -max $request_control_input $request_control
-set_input_delay {*}$outside -min 0 $request_control
-set request_data [get_ports {req_op* req_malformed req_port* req_queue* req_qlocal* req_peer* req_domain* req_function* req_key* req_pidx*}]
+set_input_delay {*}$outside -min $request_control_input_min $request_control
+set request_data [get_ports {req_op* req_malformed req_port* req_queue* req_peer* req_domain* req_function* req_key* req_pidx*}]
 set_input_delay {*}$outside -max $request_data_input $request_data
-set_input_delay {*}$outside -min 0 $request_data
+set_input_delay {*}$outside -min $request_data_input_min $request_data
+set_input_delay {*}$outside -max $request_qlocal_input [get_ports req_qlocal*]
+set_input_delay {*}$outside -min $request_qlocal_input_min [get_ports req_qlocal*]
 set_output_delay {*}$outside -max $ready_output [get_ports req_ready]
-set_output_delay {*}$outside -min 0 [get_ports req_ready]
+set_output_delay {*}$outside -min $ready_output_min [get_ports req_ready]
 
 # verdict and command status
 set verdict_ports [get_ports {vrd_valid vrd_port* vrd_data*}]
 set_output_delay {*}$outside -max $verdict_output $verdict_ports
-set_output_delay {*}$outside -min 0 $verdict_ports
+set_output_delay {*}$outside -min $verdict_output_min $verdict_ports
 set command_ports [get_ports {cmd_done cmd_status*}]
 set_output_delay {*}$outside -max $command_output $command_ports
-set_output_delay {*}$outside -min 0 $command_ports
+set_output_delay {*}$outside -min $command_output_min $command_ports
 
 # drain
 set drain_ports [get_ports {drn_valid drn_data*}]
 set_output_delay {*}$outside -max $drain_output $drain_ports
-set_output_delay {*}$outside -min 0 $drain_ports
+set_output_delay {*}$outside -min $drain_output_min $drain_ports
 set_input_delay {*}$outside -max $drain_ready_input [get_ports drn_ready]
-set_input_delay {*}$outside -min 0 [get_ports drn_ready]
+set_input_delay {*}$outside -min $drain_ready_input_min [get_ports drn_ready]
 
 # reset and init
 set_input_delay {*}$outside -max $reset_input [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $reset_input_min [get_ports rst_n]
 set_output_delay {*}$outside -max $init_output [get_ports init_done]
-set_output_delay {*}$outside -min 0 [get_ports init_done]
+set_output_delay {*}$outside -min $init_output_min [get_ports init_done]
 
 # scan
 set_input_delay {*}$outside -max $scan_enable_input [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $scan_input [get_ports scan_in]
+# scan_in keeps a minimum of 0 as in the shift mode. Its padding delays only the chain's first shift path,
+# which the top never times for setup in the functional mode.
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max $scan_output [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+set_output_delay {*}$outside -min $scan_output_min [get_ports scan_out]

@@ -28,6 +28,19 @@ set outside [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# hold
+# Hold does not depend on the period, so every port keeps the minimum of the functional mode. The request
+# inputs with 0 here would miss by 25 ps, because the functional budgets leave them unpadded.
+set_input_delay {*}$outside -min 45 [get_ports {req_valid req_command}]
+set_input_delay {*}$outside -min 40 [get_ports {req_op* req_malformed req_port* req_queue* req_peer* req_domain* req_function* req_key* req_pidx*}]
+set_input_delay {*}$outside -min 55 [get_ports req_qlocal*]
+set_input_delay {*}$outside -min 0 [get_ports {drn_ready scan_en scan_in}]
+set_input_delay {*}$outside -min 70 [get_ports rst_n]
+set_output_delay {*}$outside -min 25 [get_ports req_ready]
+set_output_delay {*}$outside -min 30 [get_ports {vrd_valid vrd_port* vrd_data*}]
+set_output_delay {*}$outside -min 20 [get_ports {cmd_done cmd_status*}]
+set_output_delay {*}$outside -min -50 [get_ports {drn_valid drn_data*}]
+set_output_delay {*}$outside -min 20 [get_ports init_done]
+set_output_delay {*}$outside -min 30 [get_ports scan_out]

@@ -30,3 +30,5 @@ top_final,inkberry_dbc,place,7.7,,-8.8,,,,,frozen RTL; rolled-back bank views; p
 top_final,inkberry_dbc,final,-98.5,-4597,6.5,,0,4339.6,26997,frozen RTL; 0 router violations; receive wires over the bank rows; SLVT 23.5%; 6 threads
 top_signoff,inkberry_dbc,signoff,-98.0,-1462,8.3,,0,4339.6,26997,whole run 2 on the final layout: receive setup and slew and drop fail; structure crossings parasitics power gatesim pass
 top_ir,inkberry_dbc,signoff,,,,,,,,power and drop fed from a 50 um bump array: VDD 3.49% VSS 2.40% (share 1.5%)
+bank_budgets_second,dbc_bank,final,6.8,0,11.9,,0,809.3,5644,measured budgets again; 29.808 um bank; flow figures
+bank_budgets_second,dbc_bank,signoff,17.8,0,9.7,,0,809.3,5644,whole run: SIGNOFF PASS (27 checks); mutants 28/30 and 20/20; IR 0.89%

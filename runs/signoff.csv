@@ -4,18 +4,18 @@ dbc_bank,bench_doorbells_per_kcycle,3509
 dbc_bank,bench_verdict_latency_cycles,7
 dbc_bank,bench_workload_window_end_ns,43736.1
 dbc_bank,bench_workload_window_start_ns,37928
-dbc_bank,cell_area_um2,801.565
-dbc_bank,core_area_um2,3766.54
-dbc_bank,die_area_um2,3908.84
+dbc_bank,cell_area_um2,809.292
+dbc_bank,core_area_um2,3657.36
+dbc_bank,die_area_um2,3798.73
 dbc_bank,excepted_endpoints,0
 dbc_bank,exceptions,2
-dbc_bank,hold_slack_ns,0.013224
+dbc_bank,hold_slack_ns,0.009729
 dbc_bank,period_ns,0.709
-dbc_bank,power_mw,17.153
-dbc_bank,setup_slack_ns,0.053356
-dbc_bank,synth_cells,4149
+dbc_bank,power_mw,17.1696
+dbc_bank,setup_slack_ns,0.017811
+dbc_bank,synth_cells,4130
 dbc_bank,timed_endpoints,4570
-dbc_bank,wire_length_um,40034.3
+dbc_bank,wire_length_um,40738.9
 inkberry_dbc,bench_cycles,83181
 inkberry_dbc,bench_doorbells_per_kcycle,3509
 inkberry_dbc,bench_verdict_latency_cycles,7

@@ -29,6 +29,68 @@ stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL has the ports with outputs tied low"
 
 [[timing.port]]
+name = "req_valid"
+modes = ["shift"]
+input_ns = [0.045, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "req_command"
+modes = ["shift"]
+input_ns = [0.045, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "req_qlocal*"
+modes = ["shift"]
+input_ns = [0.055, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.040, 3.0]
+output_ns = [0.025, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "vrd_*"
+modes = ["shift"]
+output_ns = [0.030, 3.0]
+load_ff = 4
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+output_ns = [0.020, 3.0]
+load_ff = 4
+
+[[timing.port]]
+name = "drn_*"
+modes = ["shift"]
+output_ns = [-0.050, 3.0]
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.070, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "init_done"
+modes = ["shift"]
+output_ns = [0.020, 3.0]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.030, 3.0]
+load_ff = 4
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
@@ -39,33 +101,39 @@ load_ff = 4
 [[timing.port]]
 name = "req_valid"
 modes = ["func"]
-input_ns = [0.0, 0.340]
+input_ns = [0.045, 0.435]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "req_command"
 modes = ["func"]
-input_ns = [0.0, 0.340]
+input_ns = [0.045, 0.435]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "req_qlocal*"
+modes = ["func"]
+input_ns = [0.055, 0.565]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.430]
-output_ns = [0.0, 0.500]
+input_ns = [0.040, 0.585]
+output_ns = [0.025, 0.540]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "vrd_*"
 modes = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [0.030, 0.480]
 load_ff = 4
 
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [0.020, 0.450]
 load_ff = 4
 
 [[timing.port]]
@@ -77,7 +145,25 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "drn_*"
 modes = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [-0.050, 0.300]
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.070, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "init_done"
+modes = ["func"]
+output_ns = [0.020, 0.465]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.030, 0.565]
 load_ff = 4
 
 [[timing.port]]

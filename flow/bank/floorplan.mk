@@ -1,7 +1,8 @@
-# 568 sites by 472 rows, so that both sides fall on the site, row and M4/M5 track grids. The top planned
-# 30.888 um, which is not a multiple of 0.432 um. The next narrower width that is leaves the top's gaps wider.
-export DIE_AREA = 0 0 30.672 127.44
-export CORE_AREA = 0.432 0.54 30.24 126.9
+# 552 sites by 472 rows, so that both sides fall on the site, row and M4/M5 track grids. The width is two
+# grid steps of 0.432 um under the 30.672 um of the first 12-bank layout, which leaves the top a receive
+# channel of 5.4 um between bank columns 2 and 3.
+export DIE_AREA = 0 0 29.808 127.44
+export CORE_AREA = 0.432 0.54 29.376 126.9
 
 export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
