@@ -7,7 +7,7 @@ EQUIV_WORK = $(realpath $(BUILD))/checks/equiv
 EQUIV_CELL_LIBS = $(call cell_libs,SS,LVT SLVT) $(MACRO_LIBS)
 EQUIV_BUDGET_S ?= 1800
 EQUIV_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_RESULTS)/6_final.v) $(SYNTH_DIR)/dbc_bank/dbc_bank.v)
-EQUIV_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v)
+EQUIV_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v)
 EQUIV_TOP_SOURCES = $(RTL_SOURCES)
 NETLIST_EDIT ?=
 
@@ -49,6 +49,13 @@ equiv-top:
 	$(call equiv_run,inkberry_dbc,$(EQUIV_TOP_SOURCES),$(EQUIV_TOP_NETLIST),dbc_bank,$(EQUIV_WORK)/inkberry_dbc)
 
 equiv: equiv-bank equiv-top
+
+# the hand-off netlists of both levels
+VIEWS_DIR ?= $(BUILD)/views/inkberry_dbc
+.PHONY: equiv-views
+equiv-views:
+	$(call equiv_run,dbc_bank,$(BANK_SOURCES),$(VIEWS_DIR)/dbc_bank.v,,$(EQUIV_WORK)/views/dbc_bank)
+	$(call equiv_run,inkberry_dbc,$(EQUIV_TOP_SOURCES),$(VIEWS_DIR)/inkberry_dbc.v,dbc_bank,$(EQUIV_WORK)/views/inkberry_dbc)
 
 # the bank netlist with one gate changed must end not equivalent (exit 1), and nothing else
 EQUIV_FAULT = $(PROJECT_ROOT)/tests/faults/equiv_gate_swap.sed

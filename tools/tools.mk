@@ -120,7 +120,7 @@ bank-timing:
 
 # earliest and latest arrivals at the banks' pins in the routed top, against each bank's clock pin
 BUDGET_WORK = $(BANK_WORK)/budgets
-BUDGET_TOP_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/base
+BUDGET_TOP_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/eco
 BUDGET_MODE ?= func
 budget_command = mkdir -p $(BUDGET_WORK) && FLAT_TOP=inkberry_dbc FLAT_BANK=dbc_bank FLAT_MODE=$(BUDGET_MODE) FLAT_CORNER=$(1) \
     FLAT_REPORTS=$(BUDGET_WORK)/$(BUDGET_MODE)_$(1) FLAT_LIBS="$(call cell_libs,$(2),LVT SLVT) $(MACRO_LIBS)" \
@@ -139,10 +139,10 @@ bank-budgets:
 BANK_VIEWS = $(BUILD)/views/dbc_bank
 view_command = VIEW_CORNER=$(1) VIEW_LIBS="$(2) $(MACRO_LIBS)" VIEW_DATABASE=$(BANK_RESULTS)/6_final.odb \
     VIEW_SDC=$(PROJECT_ROOT)/constraints/dbc_bank.views.sdc VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
-    VIEW_LIB=$(BANK_VIEWS)/dbc_bank_$(1).lib $(3) $(LAYPNR) -exit $(BANK_FLOW)/views.tcl > $(BANK_VIEWS)/$(1).log 2>&1
+    VIEW_LIB=$(BANK_VIEWS)/dbc_bank_$(1).lib $(3) $(LAYPNR) -exit $(COMMON_FLOW)/views.tcl > $(BANK_VIEWS)/$(1).log 2>&1
 bank-abstract: bank-final
 	$(call stage,$(BANK_STAMPS)/abstract.stamp,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef \
-	    $(BANK_FLOW)/views.tcl $(PROJECT_ROOT)/constraints/dbc_bank.views.sdc $(PROJECT_ROOT)/constraints/dbc_bank.func.sdc,\
+	    $(COMMON_FLOW)/views.tcl $(PROJECT_ROOT)/constraints/dbc_bank.views.sdc $(PROJECT_ROOT)/constraints/dbc_bank.func.sdc,\
 	    $(call cell_libs,SS,LVT SLVT) $(call cell_libs,TT,LVT SLVT) $(call cell_libs,FF,LVT SLVT),\
 	    mkdir -p $(BANK_VIEWS) \
 	    && $(call view_command,slow,$(call cell_libs,SS,LVT SLVT),VIEW_LEF=$(BANK_VIEWS)/dbc_bank.lef) \

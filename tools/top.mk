@@ -57,6 +57,27 @@ top-final: top-route
 	    $(TOP_BANK_VIEWS)/6_final.gds,$(THREADS) $(TOP_BANK),\
 	    $(TOP_ORFS) do-finish do-gds && $(call top_def,6_final))
 
+# timing eco on the routed top: repair against the final extraction, route the touched nets again, then the
+# finishing steps once more in a flow variant of its own
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/inkberry_dbc/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/inkberry_dbc/eco
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5
+top_eco_def = DATABASE=$(TOP_ECO_RESULTS)/$(1).odb DEF=$(TOP_ECO_RESULTS)/$(1).def $(LAYPNR) -exit $(COMMON_FLOW)/write_def.tcl \
+    > $(TOP_ECO_LOGS)/$(1)_def.log 2>&1
+.PHONY: top-eco
+top-eco: top-final
+	$(call stage,$(TOP_STAMPS)/eco.stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_route.sdc \
+	    $(TOP_SETTINGS) $(COMMON_FLOW)/eco.tcl $(TOP_FLOW)/final_report.tcl $(TOP_BANK_VIEWS)/6_final.gds,\
+	    $(THREADS) $(TOP_BANK) $(TOP_ECO_MARGINS),\
+	    mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && rm -f $(TOP_ECO_LOGS)/5_4_eco_drc.rpt && cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc \
+	    && $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	        ECO_DATABASE=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(TOP_RESULTS)/5_route.sdc \
+	        RC_SETTINGS=$(ASAP7)/setRC.tcl ECO_OUT=$(TOP_ECO_RESULTS)/5_route.odb ECO_DRC_REPORT=$(TOP_ECO_LOGS)/5_4_eco_drc.rpt \
+	        ECO_METRICS=$(TOP_ECO_LOGS)/5_4_eco.json \
+	        $(TOP_ECO_MARGINS) > /dev/null \
+	    && $(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds && $(call top_eco_def,6_final))
+	@grep -E "^(before|worst slack|tns)|FLW-097" $(TOP_ECO_LOGS)/5_4_eco.log
+
 # picture of the latest top layout
 TOP_PICTURE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_BANK_VIEWS)/dbc_bank.lef
