@@ -4,6 +4,7 @@ SHELL := bash
 
 include tools/tools.mk
 include tools/top.mk
+include tools/views.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include murphi/model.mk
@@ -11,13 +12,16 @@ include tools/top.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: help bench mutants early signoff
+.PHONY: help bench mutants early signoff views-checks pin-tables
 
 help:
 	@echo "make bench      testbench runs of both levels under the sign-off command"
 	@echo "make mutants    mutant runs of both levels"
 	@echo "make early      constraints and taps of each placed level"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off and the own scripts"
+	@echo "make views      hand-off views of the block from the final layouts, read back once written"
+	@echo "make views-checks  reset and scan simulations and equivalence on the hand-off netlists, and the views' faults"
+	@echo "make pin-tables pin order tables of doc/integration.rst from the hand-off LEF"
 	@echo "make model      the Murphi models (outside CI)"
 
 bench:
@@ -36,7 +40,16 @@ early:
 # every level from a clean build to GDS, then the whole sign-off, bank before top, and the own scripts
 signoff: bench
 	$(MAKE) bank-abstract
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	$(SIGNOFF) run signoff/dbc_bank.toml -j 8 --out build/signoff/dbc_bank
 	$(SIGNOFF) run signoff/inkberry_dbc.toml -j 8 --out build/signoff/inkberry_dbc
 	$(MAKE) equiv checks check-faults check-flow-gate top-check
+
+# pin order tables of the Chip Integration document, from the hand-off abstract
+PIN_TABLES_LEF ?= $(VIEWS_DIR)/inkberry_dbc.lef
+pin-tables:
+	python3 scripts/pin_tables.py --lef $(PIN_TABLES_LEF) --doc doc/integration.rst
+
+# the hand-off netlists in the own checks, and each check of the views on its bad input
+views-checks: check-reset-x-views check-scan-views equiv-views check-views-gds-fault check-views-lef-fault \
+    check-views-timing-fault check-pin-tables-fault

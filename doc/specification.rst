@@ -697,13 +697,12 @@ and the spine takes the remaining 36.18 um.
    * - south strip
      - 24
      - 6.48
-     - egress stage, register port registers, reset stage A, clock entry,
-       receive stage (each flip-flop under its bit's pins, which lie over the
-       south bank row)
+     - egress stage, register port registers, reset stage A, clock entry
    * - south bank row
      - 472
      - 127.44
-     - banks 6 to 11, west to east, mirrored (MX), pins on their north edge
+     - banks 6 to 11, west to east, mirrored (MX), pins on their north edge,
+       and the receive channel between banks 8 and 9
    * - spine
      - 134
      - 36.18
@@ -712,7 +711,8 @@ and the spine takes the remaining 36.18 um.
    * - north bank row
      - 472
      - 127.44
-     - banks 0 to 5, west to east, R0, pins on their south edge
+     - banks 0 to 5, west to east, R0, pins on their south edge, and the
+       receive channel between banks 2 and 3
    * - north strip
      - 24
      - 6.48
@@ -722,13 +722,14 @@ and the spine takes the remaining 36.18 um.
      - 304.02
      -
 
-A bank's frame is 30.672 x 127.44 um (568 sites by 472 rows), the widest on
-the site and M5 grid that fits. Six banks fill 184.03 um of the 187.92 um core
-width, and the routed top places them at x = 1.68, 32.88, 64.128, 95.328,
-126.576 and 157.776 um. The height stacks the key RAM, a gap of 0.576 um and the state
-RAM (118.18 um) above about 8 um of rows at the pin edge. The RAMs stand flush
-with the bank's east edge, and the logic column beside them is about 12 um
-wide, twice the column of the 25 um bank of the plan, whose first layout
+A bank's frame is 29.808 x 127.44 um (552 sites by 472 rows), on the site
+and M5 grid. Three banks stand west of the middle of the die and three east of
+it, with 0.594 um between neighbours and at the core edges, and the receive
+channel of 5.4 um (section Receive path) between the third and the fourth
+column. The height stacks the key RAM, a gap of 0.576 um and the state RAM
+(118.18 um) above about 8 um of rows at the pin edge. The RAMs stand flush
+with the bank's east edge, and the logic column beside them is 11.6 um wide,
+about twice the column of the 25 um bank of the plan, whose first layout
 failed global routing on that column (run record Bank layout, first routed
 run).
 
@@ -742,6 +743,49 @@ edge on M5.
 
 The top's place for each bank and the pin order at the die edge are given in
 the Inkberry-DBC Chip Integration, sections Bank places and Pins.
+
+
+Receive path
+============
+
+The receive bus crosses the die from west to east, and its one stage belongs
+where both halves of each bit are shortest, in the middle of the die. The banks
+leave no placement sites over their rows, so the stage stands in the receive
+channel, a column of rows 4.37 um wide between bank columns 2 and 3 that runs
+through both bank rows. Each bit's pins lie at one height on both edges, over
+the outer part of a bank row, and its input buffer, flip-flop, output inverter
+and output buffer stand in the channel at that height. No bit has more than
+97 um of wire between the channel and a pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - South half
+     - North half
+   * - bits
+     - ``rx_in_valid`` and 0 to 287
+     - 288 to 575
+   * - pin heights
+     - 7.5 to 93.1 um
+     - 211.9 to 296.5 um
+   * - M6 tracks
+     - every fourth free track
+     - every fourth free track
+   * - channel rows
+     - 476 rows of 81 sites, x = 92.880 to 97.254 um
+     - the same
+
+The spacing of the repeater sites follows from the M6 wire as extracted at SS
+on the routed top (run record Top level, receive path). At every fourth track
+a bit's wire carries 0.10 fF/um. A BUFx2 driving 94 um of it and the 4 fF port
+load gives 86 to 106 ps of slew at the far end and 13 to 14 ps of wire delay.
+The slew grows by about 1 ps/um, so a BUFx2 reaches half the 320 ps slew limit
+at about 150 um, and the wire delay stays under a tenth of the 298 ps port
+budget up to that length. One site every 95 um, the channel, therefore serves
+every bit. On every free track, as in the first layout, the wire carried
+0.30 fF/um, and 186 um of it ended at 496 ps.
 
 
 Port timing
@@ -770,7 +814,7 @@ Port timing
    * - receive bus
      - 390
      - 298
-     - west pin to spine stage, stage to east pin
+     - west pin to the stage in the receive channel, stage to east pin
    * - ``rst_n``, ``scan_en``, scan
      - 390
      - 298
@@ -778,8 +822,98 @@ Port timing
 
 The internal budget is 709 ps less the external delay and 21 ps of setup
 uncertainty. In shift mode every port has a 3.0 ns budget. The path from the
-``rst_n`` pin to ``rx_out_valid`` crosses the south bank row to the spine
-within 298 ps and must be placed with care.
+``rst_n`` pin near the middle of the south edge to ``rx_out_valid`` runs up
+the receive channel to the lowest bit's flip-flop, about 10 um.
+
+Bank port budgets
+-----------------
+
+A bank's port delays count, like every port budget of the project, from the
+bank's mean register clock arrival. They are measured on the routed top with
+the bank's own layout under all 12 instances, at the fast and the slow corner
+(``make bank-budgets``). For each bank the insertion delay is the mean clock
+arrival at its registers less the arrival at its ``clk`` pin. Then, over every
+bank and every pin of a group:
+
+- minimum input delay: the earliest data arrival at the pin, less the late
+  clock at the bank's ``clk`` pin and the insertion, at either corner, less
+  10 ps, rounded down to 5 ps;
+- maximum input delay: the latest data arrival at SS, less the early clock at
+  the pin and the insertion, less the clock path that launch and capture
+  share, rounded up to 5 ps;
+- output budgets: the same for the required times of the top's capturing
+  registers, with the 8 ps hold and 21 ps setup uncertainty.
+
+Holding against the late clock and setting up against the early one leaves
+out the credit of the shared clock path, so each minimum errs on the safe side
+by that credit. The 10 ps margin covers the 4 to 6 ps that flat timing reads
+worse inside a block than the block alone, and the movement of the bank's
+insertion between layouts. A maximum below the first split of the cycle keeps
+that split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Ports
+     - Minimum (ps)
+     - Maximum (ps)
+     - Top path
+   * - ``req_valid``, ``req_command``
+     - 45
+     - 435
+     - FIFO head through arbiter and 4:1 mux
+   * - ``req_qlocal``
+     - 55
+     - 565
+     - head register to bank, with the queue
+   * - other ``req_*``
+     - 40
+     - 585
+     - head register through the 4:1 mux
+   * - ``drn_ready``
+     - 0
+     - 350
+     - drain group stage
+   * - ``rst_n``
+     - 70
+     - 400
+     - reset stage B
+   * - ``scan_in``
+     - 0
+     - 400
+     - previous chain element
+   * - ``req_ready`` (out)
+     - 25
+     - 540
+     - arbiter to FIFO pointers
+   * - ``vrd_*`` (out)
+     - 30
+     - 480
+     - response crossbar to verdict register
+   * - ``cmd_done``, ``cmd_status`` (out)
+     - 20
+     - 450
+     - register port control
+   * - ``drn_valid``, ``drn_data`` (out)
+     - -50
+     - 300
+     - drain group stage
+   * - ``init_done`` (out)
+     - 20
+     - 465
+     - reset and init collector
+   * - ``scan_out`` (out)
+     - 30
+     - 565
+     - next chain element
+
+``scan_in`` keeps a minimum of 0 ps, because its padding delays only the
+chain's first shift path. ``scan_en`` is held low in the functional mode and
+keeps 0 and 300 ps. The shift mode gives every port 3.0 ns and the same
+minimums, because hold does not depend on the period. A minimum of 0 ps on the
+request inputs made the bank pad them with about 250 hold buffers, and flat
+timing into the banks then missed setup by 52 ps.
 
 
 Layers
@@ -793,9 +927,10 @@ north and south pins are on M5, and the receive bus pins on M6.
 
 The spine has 753 M4 and 565 M6 tracks, which is too few for the crossbars
 and the 577 wires of the receive bus together. The receive bus therefore runs
-on M6 over the spine ends of both bank rows, at every second free track, with
-half of its bits below the spine and half above. The macros obstruct only M1
-to M4, so bank wiring crosses them on M5.
+on M6 over the outer parts of both bank rows, on every fourth free track, with
+the lower 289 bits over the south row and the upper 288 over the north row,
+and leaves the 40 um of each row next to the spine to the crossbars. The
+macros obstruct only M1 to M4, so bank wiring crosses them on M5.
 
 
 Power grid and IR drop

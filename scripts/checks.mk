@@ -8,6 +8,9 @@ SIM_MODELS = $(PROJECT_ROOT)/tests/models/icg_cell.sv $(sort $(wildcard $(PROJEC
 CELL_MODELS = $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v))
 FAULTS = $(PROJECT_ROOT)/tests/faults
 TOP_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/base
+# the top's final layout is the one after its timing eco
+TOP_FINAL_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/eco
+TOP_FINAL_LOGS ?= $(BUILD)/top/logs/asap7/inkberry_dbc/eco
 BANK_RESULTS ?= $(BUILD)/flow_bank/results/asap7/dbc_bank/base
 
 # $(1) command, $(2) log, $(3) name, $(4) text that the failure must print
@@ -34,10 +37,11 @@ check-reset-x:
 
 # the same bench on the synthesized netlists, where x passes through gates as it would in silicon
 RESET_X_NETLISTS ?= $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v $(SYNTH_DIR)/dbc_bank/dbc_bank.v
+RESET_X_OPTIONS ?=
 check-reset-x-netlist:
 	@mkdir -p $(RESET_X_WORK)/netlist
 	sed -f $(PROJECT_ROOT)/scripts/cell_models.sed $(RESET_X_NETLISTS) > $(RESET_X_WORK)/netlist/netlist.v
-	cd $(RESET_X_WORK)/netlist && $(call sim_gate_run,reset_x_tb,netlist.v $(CELL_MODELS) $(SIM_MODELS) \
+	cd $(RESET_X_WORK)/netlist && $(call sim_gate_run,reset_x_tb,$(RESET_X_OPTIONS) netlist.v $(CELL_MODELS) $(SIM_MODELS) \
 	    $(PROJECT_ROOT)/scripts/reset_x_tb.sv) > run.log 2>&1 || { tail -20 $(RESET_X_WORK)/netlist/run.log; exit 1; }
 	@grep "RESET X PASS\|ing_ready high from" $(RESET_X_WORK)/netlist/run.log
 
@@ -53,7 +57,7 @@ check-reset-x-fault:
 SCAN_WORK = $(CHECKS_WORK)/scan
 SCAN_TOP ?= inkberry_dbc
 SCAN_CHAINS ?= 20
-SCAN_NETLISTS ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v) \
+SCAN_NETLISTS ?= $(firstword $(wildcard $(TOP_FINAL_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v) \
     $(firstword $(wildcard $(BANK_RESULTS)/6_final.v) $(SYNTH_DIR)/dbc_bank/dbc_bank.v)
 SCAN_EDIT ?=
 # the netlists are numbered, since both levels' final netlists share a file name
@@ -85,7 +89,7 @@ check-scan-fault:
 # SLVT share by level and in all; the limit is the specification's (Scan and test)
 VT_LIMIT = 25
 latest_layout = $(firstword $(wildcard $(addprefix $(1)/,6_final.def 5_route.def 4_cts.def 3_place.def)) $(2))
-VT_TOP ?= $(call latest_layout,$(TOP_RESULTS),$(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v)
+VT_TOP ?= $(call latest_layout,$(TOP_FINAL_RESULTS),$(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v)
 VT_BANK ?= $(call latest_layout,$(BANK_RESULTS),$(SYNTH_DIR)/dbc_bank/dbc_bank.v)
 
 .PHONY: check-vt check-vt-fault
@@ -125,7 +129,7 @@ flow_gate = python3 $(PROJECT_ROOT)/scripts/flow_gate.py --level $(1) --logs $(2
 .PHONY: check-flow-gate check-flow-gate-fault
 check-flow-gate:
 	$(call flow_gate,dbc_bank,$(BANK_LOGS),$(BANK_RESULTS)/6_final.def)
-	$(call flow_gate,inkberry_dbc,$(TOP_LOGS),$(TOP_RESULTS)/6_final.def)
+	$(call flow_gate,inkberry_dbc,$(TOP_FINAL_LOGS),$(TOP_FINAL_RESULTS)/6_final.def) --route $(TOP_FINAL_LOGS)/5_4_eco.json
 
 check-flow-gate-fault:
 	@mkdir -p $(CHECKS_WORK)/flow_gate
@@ -138,7 +142,7 @@ FLAT_WORK = $(CHECKS_WORK)/flat
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_CLOCK_MODES ?= func
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
 FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/inkberry_dbc/parasitics
 FLAT_BANK_PARASITICS ?= $(BUILD)/signoff/dbc_bank/parasitics
@@ -195,13 +199,66 @@ check-clock-tree-fault:
 # the top's supply feed points for the sign-off configuration, from its routed DEF
 .PHONY: feed-points check-feed-points-fault
 feed-points:
-	python3 $(PROJECT_ROOT)/scripts/feed_points.py --def $(TOP_RESULTS)/6_final.def
+	python3 $(PROJECT_ROOT)/scripts/feed_points.py --def $(TOP_FINAL_RESULTS)/6_final.def
 
 check-feed-points-fault:
 	@mkdir -p $(CHECKS_WORK)/feed_points
-	sed -f $(FAULTS)/feed_points_no_vdd.sed $(TOP_RESULTS)/6_final.def > $(CHECKS_WORK)/feed_points/no_vdd.def
+	sed -f $(FAULTS)/feed_points_no_vdd.sed $(TOP_FINAL_RESULTS)/6_final.def > $(CHECKS_WORK)/feed_points/no_vdd.def
 	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/feed_points.py --def $(CHECKS_WORK)/feed_points/no_vdd.def,\
 	    $(CHECKS_WORK)/feed_points/fault.log,check-feed-points-fault,expected vertical M9 straps)
+
+# hand-off views: the reset and scan simulations on their netlists
+VIEWS_DIR ?= $(BUILD)/views/inkberry_dbc
+VIEWS_NETLISTS = $(VIEWS_DIR)/inkberry_dbc.v $(VIEWS_DIR)/dbc_bank.v
+
+.PHONY: check-reset-x-views check-scan-views
+check-reset-x-views:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk check-reset-x-netlist \
+	    RESET_X_NETLISTS="$(VIEWS_NETLISTS)" RESET_X_WORK=$(CHECKS_WORK)/reset_x_views \
+	    RESET_X_OPTIONS=$(call sim_define,SCAN_ENABLE_LOW)
+
+check-scan-views:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk check-scan \
+	    SCAN_NETLISTS="$(VIEWS_NETLISTS)" SCAN_WORK=$(CHECKS_WORK)/scan_views
+
+# the views' own checks on a bad input each: a bank without its wires against the top's GDS, a pin of the
+# abstract on another layer, a timing view with an input turned output, and receive bits swapped on the east edge.
+# The inputs of the views come from tools/views.mk.
+VIEWS_FAULT_WORK = $(CHECKS_WORK)/views_fault
+# $(1) copy, $(2) fault, $(3) view; the copy links every file but the edited one
+views_fault_copy = rm -rf $(VIEWS_FAULT_WORK)/$(1) $(VIEWS_FAULT_WORK)/$(1).work && mkdir -p $(VIEWS_FAULT_WORK) \
+    && cp -rl $(VIEWS_DIR) $(VIEWS_FAULT_WORK)/$(1) && rm $(VIEWS_FAULT_WORK)/$(1)/$(3) \
+    && sed -f $(FAULTS)/$(2) $(VIEWS_DIR)/$(3) > $(VIEWS_FAULT_WORK)/$(1)/$(3) \
+    && ! cmp -s $(VIEWS_DIR)/$(3) $(VIEWS_FAULT_WORK)/$(1)/$(3)
+views_fault_read = $(MAKE) --no-print-directory -f $(TOOLS_DIR)/views.mk views-read VIEWS_DIR=$(VIEWS_FAULT_WORK)/$(1) \
+    VIEWS_WORK=$(VIEWS_FAULT_WORK)/$(1).work VIEWS_TOP_RESULTS=$(VIEWS_TOP_RESULTS) VIEWS_BANK_VIEWS=$(VIEWS_BANK_VIEWS)
+
+.PHONY: check-views-gds-fault check-views-lef-fault check-views-timing-fault check-pin-tables-fault
+check-views-gds-fault:
+	@mkdir -p $(VIEWS_FAULT_WORK)
+	strm2gdstxt $(VIEWS_BANK_VIEWS)/6_final.gds $(VIEWS_FAULT_WORK)/dbc_bank.txt
+	sed -f $(FAULTS)/bank_gds_wires_dropped.sed $(VIEWS_FAULT_WORK)/dbc_bank.txt > $(VIEWS_FAULT_WORK)/dbc_bank_edited.txt
+	! cmp -s $(VIEWS_FAULT_WORK)/dbc_bank.txt $(VIEWS_FAULT_WORK)/dbc_bank_edited.txt
+	strm2gds $(VIEWS_FAULT_WORK)/dbc_bank_edited.txt $(VIEWS_FAULT_WORK)/dbc_bank_edited.gds
+	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/block_gds.py --gds $(VIEWS_DIR)/inkberry_dbc.gds \
+	    --bank-gds $(VIEWS_FAULT_WORK)/dbc_bank_edited.gds --def $(VIEWS_TOP_RESULTS)/6_final.def,\
+	    $(VIEWS_FAULT_WORK)/gds.log,check-views-gds-fault,differs from)
+
+check-views-lef-fault:
+	$(call views_fault_copy,lef,abstract_pin_layer.sed,inkberry_dbc.lef)
+	$(call expect_failure,$(call views_fault_read,lef),$(VIEWS_FAULT_WORK)/lef.log,check-views-lef-fault,has other shapes)
+
+check-views-timing-fault:
+	$(call views_fault_copy,timing,timing_view_direction.sed,inkberry_dbc_slow.lib)
+	$(call expect_failure,$(call views_fault_read,timing),$(VIEWS_FAULT_WORK)/timing.log,check-views-timing-fault,is output in)
+
+check-pin-tables-fault:
+	@mkdir -p $(VIEWS_FAULT_WORK)
+	sed -f $(FAULTS)/pin_order_swapped.sed $(VIEWS_DIR)/inkberry_dbc.lef > $(VIEWS_FAULT_WORK)/swapped.lef
+	! cmp -s $(VIEWS_DIR)/inkberry_dbc.lef $(VIEWS_FAULT_WORK)/swapped.lef
+	cp $(PROJECT_ROOT)/doc/integration.rst $(VIEWS_FAULT_WORK)/integration.rst
+	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/pin_tables.py --lef $(VIEWS_FAULT_WORK)/swapped.lef \
+	    --doc $(VIEWS_FAULT_WORK)/integration.rst,$(VIEWS_FAULT_WORK)/pin_tables.log,check-pin-tables-fault,bit order)
 
 checks: check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
 check-faults: check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault

@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--logs", required=True, help="the flow's log folder with 5_2_route.json and 6_report.json")
     parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF")
+    parser.add_argument("--route", help="the router's metrics, where an eco routed last (default: 5_2_route.json in --logs)")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -55,7 +56,7 @@ def main():
     logs = Path(args.logs)
     misses = []
     try:
-        violations = metric(logs / "5_2_route.json", "detailedroute__route__drc_errors")
+        violations = metric(args.route or logs / "5_2_route.json", "detailedroute__route__drc_errors")
         setup = metric(logs / "6_report.json", "finish__timing__setup__ws")
         hold = metric(logs / "6_report.json", "finish__timing__hold__ws")
         unrouted = unrouted_nets(args.def_path)

@@ -3,8 +3,8 @@ design = "designs/inkberry_dbc.json"
 
 [files]
 synth = "build/synth/inkberry_dbc/inkberry_dbc.v"
-def = "build/top/results/asap7/inkberry_dbc/base/6_final.def"
-gds = "build/top/results/asap7/inkberry_dbc/base/6_final.gds"
+def = "build/top/results/asap7/inkberry_dbc/eco/6_final.def"
+gds = "build/top/results/asap7/inkberry_dbc/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +17,9 @@ sdc = ["constraints/inkberry_dbc.shift.sdc"]
 [[macro]]
 name = "dbc_bank"
 lef = "build/views/dbc_bank/dbc_bank.lef"
-gds = "build/views/dbc_bank/6_final.gds"
+gds = "build/flow_bank/results/asap7/dbc_bank/base/6_final.gds"
 lib = { slow = "build/views/dbc_bank/dbc_bank_slow.lib", typical = "build/views/dbc_bank/dbc_bank_typical.lib", fast = "build/views/dbc_bank/dbc_bank_fast.lib" }
-report = "build/signoff_runs/dbc_bank.full/report.json"
+report = "build/signoff/dbc_bank/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

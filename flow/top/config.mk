@@ -59,9 +59,12 @@ export PORT_BAND_ROWS = 6
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export PIN_LAYER_NORTH_SOUTH = M5
 export PIN_LAYER_WEST_EAST = M6
-export RX_PIN_PITCH_TRACKS = 1
-# receive stage slots in the south strip: each holds a flip-flop and its buffers
-export RX_SLOT_WIDTH = 1.62
+# The receive bus runs on every fourth free M6 track over the outer part of each bank row, and its flip-flops
+# stand in a channel between bank columns 2 and 3. 5.4 um leaves 81 sites of rows between the halos, room for
+# two bits a row with a quarter left for the clock tree and repair.
+export RX_PIN_PITCH_TRACKS = 4
+export RECEIVE_CHANNEL_WIDTH = 5.4
+export RX_ROW_SHARE = 0.75
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/banks.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl

@@ -27,12 +27,47 @@ namespace eval geometry {
   variable spine_low [expr {$south_bank_y + $bank_height}]
   variable spine_high $north_bank_y
 
-  # half the banks in each row inside the core, evenly spaced, the same gap at the core edges
+  # the receive channel splits each row at the middle of the die, and the other gaps share what remains on the site grid
   variable core_margin $::env(EDGE_MARGIN)
-  variable bank_gap [expr {($die_width - 2 * $core_margin - $row_banks * $bank_width) / ($row_banks + 1.0)}]
+  variable channel_width $::env(RECEIVE_CHANNEL_WIDTH)
+  variable bank_gap [expr {$site_width * floor(($die_width - 2 * $core_margin - $row_banks * $bank_width - $channel_width) \
+    / $row_banks / $site_width + 1e-6)}]
   variable bank_x {}
-  for {set column 0} {$column < $row_banks} {incr column} {
+  for {set column 0} {$column < $row_banks / 2} {incr column} {
     lappend bank_x [expr {$core_margin + $bank_gap + $column * ($bank_width + $bank_gap)}]
+  }
+  foreach x [lreverse $bank_x] {
+    lappend bank_x [expr {$die_width - $x - $bank_width}]
+  }
+
+  # the channel between the banks' placed outlines, less the halo, on the site grid of the rows
+  proc receive_channel {} {
+    variable block
+    variable dbu
+    variable bank_master
+    variable die_width
+    variable core_margin
+    variable site_width
+    set left 0.0
+    set right $die_width
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $bank_master} {
+        continue
+      }
+      set box [$inst getBBox]
+      set low [expr {[$box xMin] / double($dbu)}]
+      set high [expr {[$box xMax] / double($dbu)}]
+      if {$high <= $die_width / 2.0 && $high > $left} {
+        set left $high
+      }
+      if {$low >= $die_width / 2.0 && $low < $right} {
+        set right $low
+      }
+    }
+    set halo $::env(BANK_HALO)
+    set left [expr {$core_margin + $site_width * ceil(($left + $halo - $core_margin) / $site_width - 1e-6)}]
+    set right [expr {$core_margin + $site_width * floor(($right - $halo - $core_margin) / $site_width + 1e-6)}]
+    return [list $left $right]
   }
 
   # supply straps on M6 over each bank, shared by the grid and the receive bus pins

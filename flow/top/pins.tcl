@@ -80,23 +80,44 @@ foreach track $tracks {
 place_row $south $north_south_layer south $tracks [expr {$centre - $clock_index * $step}] $step
 
 # receive bus: bit i leaves on the east edge at the height where it enters on the west edge
-# The pins lie over the south bank row, from its foot upwards, clear of the bank's M6 straps. The bus then runs
-# on its own M6 tracks over the banks and drops into the south strip, where its flip-flops stand, so that it
-# keeps off the spine and off the M7 tracks at the spine's edges, which the crossbars need.
+# The lower half of the bits lies over the south bank row from its foot upwards, the upper half over the north
+# row up to its top, on free M6 tracks clear of the bank's straps. Both halves keep off the M6 tracks next to the
+# spine, which the crossbars need when they climb over the banks.
+proc free_tracks {layer low high} {
+  set tracks {}
+  foreach track [track_list $layer y $low $high] {
+    set free 1
+    foreach edges $geometry::bank_strap_edges {
+      if {$track > [lindex $edges 0] - 0.1 && $track < [lindex $edges 1] + 0.1} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lappend tracks $track
+    }
+  }
+  return $tracks
+}
+
 set receive_in [concat rx_in_valid [bus rx_in_data 576]]
 set receive_out [concat rx_out_valid [bus rx_out_data 576]]
 set step $::env(RX_PIN_PITCH_TRACKS)
+set south_count [expr {([llength $receive_in] + 1) / 2}]
+set north_count [expr {[llength $receive_in] - $south_count}]
+set south_tracks [free_tracks $west_east_layer [expr {$geometry::south_bank_y + 1.0}] [expr {$geometry::spine_low - 1.0}]]
+set north_tracks [free_tracks $west_east_layer [expr {$geometry::north_bank_y + 1.0}] [expr {$geometry::north_strip_low - 1.0}]]
 set tracks {}
-foreach track [track_list $west_east_layer y [expr {$geometry::south_bank_y + 1.0}] [expr {$geometry::spine_low - 1.0}]] {
-  set free 1
-  foreach edges $geometry::bank_strap_edges {
-    if {$track > [lindex $edges 0] - 0.1 && $track < [lindex $edges 1] + 0.1} {
-      set free 0
-    }
-  }
-  if {$free} {
-    lappend tracks $track
-  }
+for {set i 0} {$i < $south_count} {incr i} {
+  lappend tracks [lindex $south_tracks [expr {$i * $step}]]
 }
-place_row $receive_in $west_east_layer west $tracks 0 $step
-place_row $receive_out $west_east_layer east $tracks 0 $step
+set north_first [expr {[llength $north_tracks] - 1 - ($north_count - 1) * $step}]
+if {$north_first < 0 || [lindex $tracks end] eq ""} {
+  utl::error FLW 912 "the receive bus does not fit on every ${step}th free M6 track over the bank rows"
+}
+for {set i 0} {$i < $north_count} {incr i} {
+  lappend tracks [lindex $north_tracks [expr {$north_first + $i * $step}]]
+}
+place_row $receive_in $west_east_layer west $tracks 0 1
+place_row $receive_out $west_east_layer east $tracks 0 1
+utl::info FLW 913 [format "receive bus: pins from %.3f to %.3f um and from %.3f to %.3f um" [lindex $tracks 0] \
+  [lindex $tracks [expr {$south_count - 1}]] [lindex $tracks $south_count] [lindex $tracks end]]

@@ -74,3 +74,23 @@ for {set port 0} {$port < 4} {incr port} {
 
 fence south_ports {^u_egress_port\.} \
   [list $core_left [expr {$core_low + $port_band}] $core_right [expr {$geometry::south_strip_high - $halo}]]
+
+# the receive stage keeps the channel to itself
+lassign [geometry::receive_channel] channel_left channel_right
+set region [odb::dbRegion_create $geometry::block receive_channel]
+$region setRegionType EXCLUSIVE
+foreach band [list [list $geometry::south_bank_y $geometry::spine_low] [list $geometry::north_bank_y $geometry::north_strip_low]] {
+  lassign $band low high
+  odb::dbBox_create $region [expr {round($channel_left * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round($channel_right * $dbu)}] [expr {round($high * $dbu)}]
+}
+set group [odb::dbGroup_create $region receive_channel]
+set members [lmap inst [$geometry::block getInsts] {
+  if {![string match {u_rx_stage.*} [$inst getName]]} continue
+  set inst
+}]
+foreach inst $members {
+  $group addInst $inst
+}
+utl::info FLW 923 [format "fence receive_channel: %d cells, %.0f um2 in x %.3f to %.3f um" [llength $members] \
+  [cell_area $members] $channel_left $channel_right]
