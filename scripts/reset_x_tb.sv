@@ -18,7 +18,13 @@ module reset_x_tb;
 
   always #0.3545 clk = ~clk;
 
+  // A scan-inserted netlist selects every flip-flop's input by scan_en, so there it is held low as in the
+  // functional mode. Elsewhere it only reaches the clock gates' test enables and stays unknown.
+`ifdef SCAN_ENABLE_LOW
+  logic scan_en = 1'b0;
+`else
   logic scan_en = 1'bx;
+`endif
   logic [19:0] scan_in = 'x;
   logic [3:0] ing_valid = 'x;
   logic [511:0] ing_data = 'x;

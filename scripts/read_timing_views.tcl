@@ -1,0 +1,57 @@
+foreach lib $::env(READ_CELL_LIBS) {
+    read_liberty $lib
+}
+puts "== views"
+
+foreach netlist $::env(READ_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(READ_TOP)
+set ports {}
+foreach port [get_ports *] {
+    dict set ports [get_name $port] [get_property $port direction]
+}
+puts "netlist: [dict size $ports] ports, [llength [get_cells -hierarchical *]] instances"
+
+# each timing view against the ports of the netlist; a bus stands beside its bits
+foreach lib $::env(READ_VIEW_LIBS) {
+    read_liberty $lib
+}
+set models [get_lib_cells */$::env(READ_TOP)]
+if {[llength $models] != [llength $::env(READ_VIEW_LIBS)]} {
+    error "[llength $models] timing views of $::env(READ_TOP) in [llength $::env(READ_VIEW_LIBS)] files"
+}
+foreach model $models {
+    set pins 0
+    foreach pin [get_lib_pins [get_full_name $model]/*] {
+        set name [get_name $pin]
+        if {![dict exists $ports $name]} {
+            if {[llength [dict filter $ports key "$name\\\[*"]]} {
+                continue
+            }
+            error "[get_full_name $model] has a pin $name that the netlist lacks"
+        }
+        if {[get_property $pin direction] ne [dict get $ports $name]} {
+            error "$name is [get_property $pin direction] in [get_full_name $model] and [dict get $ports $name] in the netlist"
+        }
+        incr pins
+    }
+    if {$pins != [dict size $ports]} {
+        error "[get_full_name $model] has $pins of the netlist's [dict size $ports] ports"
+    }
+    puts "timing view: [get_full_name $model], [llength [$model timing_arc_sets]] timing arcs"
+}
+
+# constraints of one mode, on the netlist's names
+read_sdc $::env(READ_SDC)
+puts "constraints: $::env(READ_SDC), [llength [all_clocks]] clock"
+
+# parasitics of the top, and of the bank at each of its instances
+read_spef $::env(READ_TOP_SPEF)
+set banks [get_cells -hierarchical -filter "ref_name == $::env(READ_BANK)"]
+foreach bank $banks {
+    read_spef -path [get_full_name $bank] $::env(READ_BANK_SPEF)
+}
+puts "parasitics: $::env(READ_TOP_SPEF), $::env(READ_BANK_SPEF) at [llength $banks] instances"
+report_parasitic_annotation
+puts "READ VIEWS PASS"

@@ -1,0 +1,1 @@
+/^  PIN clk$/,/^  END clk$/s/LAYER M[0-9]* ;/LAYER M1 ;/

@@ -1,0 +1,3 @@
+/^STRNAME dbc_bank$/,/^ENDSTR/{
+  /^PATH/,/^ENDEL/d
+}

@@ -1,0 +1,1 @@
+/pin("rst_n")/,/direction/s/direction : input;/direction : output;/
