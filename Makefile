@@ -15,7 +15,7 @@ SIGNOFF_OUT = build/signoff_runs
 .PHONY: help bench mutants early signoff views-checks pin-tables
 
 help:
-	@echo "make bench      testbench runs of both levels under the sign-off command"
+	@echo "make bench      testbench runs and coverage of both levels under the sign-off command"
 	@echo "make mutants    mutant runs of both levels"
 	@echo "make early      constraints and taps of each placed level"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off and the own scripts"
@@ -25,8 +25,8 @@ help:
 	@echo "make model      the Murphi models (outside CI)"
 
 bench:
-	$(SIGNOFF) run signoff/dbc_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/dbc_bank.bench
-	$(SIGNOFF) run signoff/inkberry_dbc.toml --only lock,design,bench --out $(SIGNOFF_OUT)/inkberry_dbc.bench
+	$(SIGNOFF) run signoff/dbc_bank.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbc_bank.bench
+	$(SIGNOFF) run signoff/inkberry_dbc.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/inkberry_dbc.bench
 
 mutants:
 	$(SIGNOFF) run signoff/dbc_bank.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dbc_bank.mutants

@@ -260,5 +260,19 @@ check-pin-tables-fault:
 	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/pin_tables.py --lef $(VIEWS_FAULT_WORK)/swapped.lef \
 	    --doc $(VIEWS_FAULT_WORK)/integration.rst,$(VIEWS_FAULT_WORK)/pin_tables.log,check-pin-tables-fault,bit order)
 
+# the CI steps against the open-items list
+CI_STEPS_WORK = $(CHECKS_WORK)/ci_steps
+
+.PHONY: check-ci-steps check-ci-steps-fault
+check-ci-steps:
+	$(PROJECT_ROOT)/tests/ci/step_test.sh
+
+check-ci-steps-fault:
+	@mkdir -p $(CI_STEPS_WORK)
+	sed -f $(FAULTS)/ci_row_without_item.sed $(PROJECT_ROOT)/.ci/step.sh > $(CI_STEPS_WORK)/step.sh
+	! cmp -s $(PROJECT_ROOT)/.ci/step.sh $(CI_STEPS_WORK)/step.sh
+	$(call expect_failure,STEP_SCRIPT=$(CI_STEPS_WORK)/step.sh $(PROJECT_ROOT)/tests/ci/step_test.sh,\
+	    $(CI_STEPS_WORK)/run.log,check-ci-steps-fault,cases not as due)
+
 checks: check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+check-faults: check-ci-steps-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault

@@ -1,0 +1,1 @@
+s/grep -q -F -- "\$item" "\$log" || found=\$?/true/
