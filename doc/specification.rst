@@ -1013,22 +1013,22 @@ Earlier designs are kept as cases that must fail with the expected error.
      - Result
    * - messages
      - 3,072,419
-     - 82 s
+     - 40 s
      - no error, liveness holds
    * - messages, marker completes on arrival
      - 44,645
-     - 0 s
+     - 1 s
      - ``reg_ack`` before an earlier doorbell of the queue left egress
    * - messages, no marker when the queue is idle
      - 578,840
-     - 6 s
+     - 3 s
      - deadlock
    * - pipeline
-     - 222,883
-     - 33 s
+     - 217,713
+     - 19 s
      - no error, liveness holds
    * - pipeline, one forwarding source
-     - 57,101
+     - 57,049
      - 1 s
      - second doorbell of a queue gets verdict new, the first is lost
    * - pipeline, one source, one doorbell a queue
@@ -1040,23 +1040,23 @@ Earlier designs are kept as cases that must fail with the expected error.
      - 0 s
      - state word written with a stale half
    * - pipeline, opening A, X, B
-     - 36,124
-     - 5 s
+     - 35,210
+     - 3 s
      - no error
    * - pipeline, input closed one cycle after a command
      - 327
      - 0 s
      - key RAM read and written on one edge
    * - pipeline, takes against the drain buffer's ready
-     - 32,435
-     - 2 s
+     - 31,518
+     - 1 s
      - push into a full drain buffer
    * - pipeline, no marker when the queue is idle
-     - 149,755
-     - 44 s
+     - 145,885
+     - 27 s
      - liveness violated
 
-All 11 cases give their expected result in one run of 4 minutes 33 seconds on
+All 11 cases give their expected result in one run of 2 minutes 11 seconds on
 two threads. The models fixed these points of the design:
 
 * A take or flush writes its word even when the queue is idle.
@@ -1070,9 +1070,9 @@ two threads. The models fixed these points of the design:
   waiting for the scheduler's ready.
 * A state read on the edge of a write to the same word may return any word.
 
-The pipeline model lets the set of a pending flag win over a clear on the
-same edge, and only that order was checked. The RTL lets the clear win
-(section Drain), which was reasoned to be safe but not model-checked.
+When a merge sets a pending flag on the edge on which a take or flush of the
+same queue issues, the pipeline model lets the clear win, as the RTL does
+(section Drain).
 
 The message model merges in one step, with one bank, two queues and three
 doorbells a queue, a drain buffer of two, and readies reduced to a check for

@@ -506,8 +506,9 @@ ruleset kind: RequestKind; rq: Queue; ready: boolean; pick: Queue do
       closed := closed - 1;
     end;
 
-    -- a flag set by a merge wins over a clear by an issue on the same edge
-    if set_flag then
+    -- as in the RTL, a clear by an issue wins over a set by a merge on the
+    -- same edge, because the issued take or flush reads the merged word
+    if set_flag & !(next3.valid & (next3.kind = TAKE | next3.kind = FLUSH) & next3.queue = s5.queue) then
       pending_flag[s5.queue] := true;
     end;
     if WritesKey(s5) & s5.kind = REVOKE then
