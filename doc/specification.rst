@@ -333,15 +333,25 @@ Drain
 Each bank keeps its 256 pending flags in flip-flops as well as in the RAM, in
 16 groups of 16 behind their own clock gates. A flag is set when an accepted
 lookup writes in cycle 5 and cleared when a take or flush of its queue is
-issued. When both fall on one edge the clear wins, because the take issued on
-that edge reads the lookup's word and takes its doorbell.
+issued. When both fall on one edge the clear wins, because the take or flush
+issued on that edge reads the lookup's word and takes its doorbell.
+
+A bank drains its pending queues by round robin over their local numbers.
+The picker chooses the first pending queue at or after its pointer, counting
+up and wrapping from 255 to 0, and reset sets the pointer to 0. When a take
+issues, the pointer becomes the local number of the taken queue plus one (255
+is followed by 0), so a take that finds its queue idle moves the pointer too.
+A flush leaves the pointer where it is, so the next take is chosen from the
+same pointer.
 
 The round-robin picker takes two cycles. In the first, the group of 16 that
-holds the next pending queue after the pointer is chosen and registered. In
-the second, the queue inside that group is chosen from the current flags and
-registered as the candidate. The candidate is dropped for one cycle after any
-take or flush issues, so the next candidate comes from flags that already
-show the clear. A bank therefore issues at most one take every two cycles.
+holds the first pending queue at or after the pointer is chosen and
+registered. In the second, the queue inside that group is chosen from the
+current flags and registered as the candidate. A flag set in another group
+after the group is chosen waits for a later pick, even when it lies nearer
+the pointer. The candidate is dropped for one cycle after any take or flush
+issues, so the next candidate comes from flags that already show the clear. A
+bank therefore issues at most one take every two cycles.
 
 A lookup checked before a take can still set its queue's flag after the
 take's issue, when it is one or two operations ahead of the take. The take
@@ -1090,7 +1100,12 @@ credit.
 Each counterexample is a testbench case: the forwarding run sends the opening
 A, X, B and same-word pairs one and two cycles apart, and the revoke run
 revokes a queue that is idle and one whose doorbell waits in the egress stage.
-No directed testbench case covers the input closure after a command yet.
+The keys run follows the trace of the input closed one cycle after a command.
+A doorbell of a pair waits at the bank input while the pair's install enters.
+It must enter on the third edge after the install, the edge of the key write,
+read the set one edge later and get the verdict new. With one closed edge it
+enters on the second edge and reads the set on the write edge, which returns
+the old set, so it gets no entry.
 
 
 Verification
