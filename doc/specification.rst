@@ -333,15 +333,25 @@ Drain
 Each bank keeps its 256 pending flags in flip-flops as well as in the RAM, in
 16 groups of 16 behind their own clock gates. A flag is set when an accepted
 lookup writes in cycle 5 and cleared when a take or flush of its queue is
-issued. When both fall on one edge the clear wins, because the take issued on
-that edge reads the lookup's word and takes its doorbell.
+issued. When both fall on one edge the clear wins, because the take or flush
+issued on that edge reads the lookup's word and takes its doorbell.
+
+A bank drains its pending queues by round robin over their local numbers.
+The picker chooses the first pending queue at or after its pointer, counting
+up and wrapping from 255 to 0, and reset sets the pointer to 0. When a take
+issues, the pointer becomes the local number of the taken queue plus one (255
+is followed by 0), so a take that finds its queue idle moves the pointer too.
+A flush leaves the pointer where it is, so the next take is chosen from the
+same pointer.
 
 The round-robin picker takes two cycles. In the first, the group of 16 that
-holds the next pending queue after the pointer is chosen and registered. In
-the second, the queue inside that group is chosen from the current flags and
-registered as the candidate. The candidate is dropped for one cycle after any
-take or flush issues, so the next candidate comes from flags that already
-show the clear. A bank therefore issues at most one take every two cycles.
+holds the first pending queue at or after the pointer is chosen and
+registered. In the second, the queue inside that group is chosen from the
+current flags and registered as the candidate. A flag set in another group
+after the group is chosen waits for a later pick, even when it lies nearer
+the pointer. The candidate is dropped for one cycle after any take or flush
+issues, so the next candidate comes from flags that already show the clear. A
+bank therefore issues at most one take every two cycles.
 
 A lookup checked before a take can still set its queue's flag after the
 take's issue, when it is one or two operations ahead of the take. The take
@@ -1013,22 +1023,22 @@ Earlier designs are kept as cases that must fail with the expected error.
      - Result
    * - messages
      - 3,072,419
-     - 82 s
+     - 40 s
      - no error, liveness holds
    * - messages, marker completes on arrival
      - 44,645
-     - 0 s
+     - 1 s
      - ``reg_ack`` before an earlier doorbell of the queue left egress
    * - messages, no marker when the queue is idle
      - 578,840
-     - 6 s
+     - 3 s
      - deadlock
    * - pipeline
-     - 222,883
-     - 33 s
+     - 217,713
+     - 19 s
      - no error, liveness holds
    * - pipeline, one forwarding source
-     - 57,101
+     - 57,049
      - 1 s
      - second doorbell of a queue gets verdict new, the first is lost
    * - pipeline, one source, one doorbell a queue
@@ -1040,23 +1050,23 @@ Earlier designs are kept as cases that must fail with the expected error.
      - 0 s
      - state word written with a stale half
    * - pipeline, opening A, X, B
-     - 36,124
-     - 5 s
+     - 35,210
+     - 3 s
      - no error
    * - pipeline, input closed one cycle after a command
      - 327
      - 0 s
      - key RAM read and written on one edge
    * - pipeline, takes against the drain buffer's ready
-     - 32,435
-     - 2 s
+     - 31,518
+     - 1 s
      - push into a full drain buffer
    * - pipeline, no marker when the queue is idle
-     - 149,755
-     - 44 s
+     - 145,885
+     - 27 s
      - liveness violated
 
-All 11 cases give their expected result in one run of 4 minutes 33 seconds on
+All 11 cases give their expected result in one run of 2 minutes 11 seconds on
 two threads. The models fixed these points of the design:
 
 * A take or flush writes its word even when the queue is idle.
@@ -1070,9 +1080,9 @@ two threads. The models fixed these points of the design:
   waiting for the scheduler's ready.
 * A state read on the edge of a write to the same word may return any word.
 
-The pipeline model lets the set of a pending flag win over a clear on the
-same edge, and only that order was checked. The RTL lets the clear win
-(section Drain), which was reasoned to be safe but not model-checked.
+When a merge sets a pending flag on the edge on which a take or flush of the
+same queue issues, the pipeline model lets the clear win, as the RTL does
+(section Drain).
 
 The message model merges in one step, with one bank, two queues and three
 doorbells a queue, a drain buffer of two, and readies reduced to a check for
@@ -1090,7 +1100,12 @@ credit.
 Each counterexample is a testbench case: the forwarding run sends the opening
 A, X, B and same-word pairs one and two cycles apart, and the revoke run
 revokes a queue that is idle and one whose doorbell waits in the egress stage.
-No directed testbench case covers the input closure after a command yet.
+The keys run follows the trace of the input closed one cycle after a command.
+A doorbell of a pair waits at the bank input while the pair's install enters.
+It must enter on the third edge after the install, the edge of the key write,
+read the set one edge later and get the verdict new. With one closed edge it
+enters on the second edge and reads the set on the write edge, which returns
+the old set, so it gets no entry.
 
 
 Verification
