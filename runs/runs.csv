@@ -32,3 +32,5 @@ top_signoff,inkberry_dbc,signoff,-98.0,-1462,8.3,,0,4339.6,26997,whole run 2 on 
 top_ir,inkberry_dbc,signoff,,,,,,,,power and drop fed from a 50 um bump array: VDD 3.49% VSS 2.40% (share 1.5%)
 bank_budgets_second,dbc_bank,final,6.8,0,11.9,,0,809.3,5644,measured budgets again; 29.808 um bank; flow figures
 bank_budgets_second,dbc_bank,signoff,17.8,0,9.7,,0,809.3,5644,whole run: SIGNOFF PASS (27 checks); mutants 28/30 and 20/20; IR 0.89%
+top_grid_drop,inkberry_dbc,final,21.5,0,7.9,,0,,,M8/M9 2.0 um every 6.0 um; eco stage; signoff --only slack electrical routing pass
+top_grid_drop,inkberry_dbc,signoff,,,,,,,,drop with 17.17 mW a bank from 50 um bumps: check 5.47% VDD 6.63% VSS (tool: bank current at its centre row); estimate 1.79% and 1.49%

@@ -274,5 +274,27 @@ check-ci-steps-fault:
 	$(call expect_failure,STEP_SCRIPT=$(CI_STEPS_WORK)/step.sh $(PROJECT_ROOT)/tests/ci/step_test.sh,\
 	    $(CI_STEPS_WORK)/run.log,check-ci-steps-fault,cases not as due)
 
-checks: check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-ci-steps-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+# the flow's static drop estimate of the final top, the banks at their own runs' power and the cells at the
+# workload's, against the top's share; it stands in for the sign-off drop check, whose row in signoff/pending says why
+DROP_WORK = $(CHECKS_WORK)/drop
+DROP_POWER ?= $(PROJECT_ROOT)/build/signoff/inkberry_dbc/power/instances.tsv
+DROP_LIMIT = 2.0
+drop_estimate = $(MAKE) --no-print-directory top-drop DROP_STAGE=../eco/6_final TOP_DROP_DIR=$(DROP_WORK)/$(1) \
+    INSTANCE_POWER=$(DROP_POWER) $(2) && cp $(TOP_LOGS)/supply_drop.log $(DROP_WORK)/$(1).log
+
+.PHONY: check-drop check-drop-fault
+check-drop:
+	@test -s $(DROP_POWER) || { echo "check-drop: no instance powers in $(DROP_POWER)"; exit 1; }
+	@mkdir -p $(DROP_WORK)
+	$(call drop_estimate,final)
+	python3 $(PROJECT_ROOT)/scripts/drop_limit.py --log $(DROP_WORK)/final.log --limit $(DROP_LIMIT)
+
+check-drop-fault:
+	@test -s $(DROP_POWER) || { echo "check-drop-fault: no instance powers in $(DROP_POWER)"; exit 1; }
+	@mkdir -p $(DROP_WORK)
+	$(call drop_estimate,heavy,BANK_POWER_MW=40)
+	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/drop_limit.py --log $(DROP_WORK)/heavy.log --limit $(DROP_LIMIT),\
+	    $(DROP_WORK)/heavy_limit.log,check-drop-fault,over its limit)
+
+checks: check-drop check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
+check-faults: check-drop-fault check-ci-steps-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault

@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch, um")
 parser.add_argument("--pad", type=float, default=16.0, help="pad width, um")
+parser.add_argument("--step", type=float, default=2.0, help="spacing of the points along a strap under a pad, um")
 parser.add_argument("--layer", default="M9")
 args = parser.parse_args()
 
@@ -28,11 +29,13 @@ for record in section.split(";"):
 if set(straps) != {"VDD", "VSS"}:
     sys.exit(f"feed points: expected vertical {args.layer} straps of VDD and VSS, found {sorted(straps)}")
 
-# bumps on a square grid centred on the die, the rails alternating like a checkerboard
-columns = int((die[2] - die[0]) // args.pitch)
-rows = int((die[3] - die[1]) // args.pitch)
-x0 = die[0] + ((die[2] - die[0]) - (columns - 1) * args.pitch) / 2
-y0 = die[1] + ((die[3] - die[1]) - (rows - 1) * args.pitch) / 2
+# bumps on a square grid centred on the die, each pad inside it, the rails alternating like a checkerboard
+width = die[2] - die[0]
+height = die[3] - die[1]
+columns = int((width - args.pad) // args.pitch) + 1
+rows = int((height - args.pad) // args.pitch) + 1
+x0 = die[0] + (width - (columns - 1) * args.pitch) / 2
+y0 = die[1] + (height - (rows - 1) * args.pitch) / 2
 points = {"VDD": [], "VSS": []}
 for row in range(rows):
     for column in range(columns):
@@ -42,7 +45,9 @@ for row in range(rows):
         under = [s for s in sorted(straps[net]) if abs(s - x) <= args.pad / 2]
         if not under:
             sys.exit(f"feed points: no {net} strap under the bump at ({x:.1f}, {y:.1f})")
-        points[net] += [[args.layer, s, round(y, 3)] for s in under]
+        # the pad meets each strap along its whole width, so the strap is fed at points along that length
+        offsets = [args.step / 2 - args.pad / 2 + k * args.step for k in range(int(args.pad / args.step))]
+        points[net] += [[args.layer, s, round(y + offset, 3)] for s in under for offset in offsets]
 
 for net, values in points.items():
     print(f"sources.{net} = [" + ", ".join(f'["{l}", {x:.3f}, {y:.3f}]' for l, x, y in values) + "]")

@@ -75,6 +75,16 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # the crossbar wires that climb over the banks a ninth more M7 tracks for 0.15% more drop.
 export TOP_GRID_STRAP_PITCH = 5.4
 export TOP_GRID_M7_WIDTH = 0.288
+# M8 and M9 carry only power: the deck's widest strap (2.0 um) at its wide-metal spacing (1.0 um). The offset puts
+# a VDD and a VSS strap on M8 over each strip.
+export TOP_GRID_UPPER_WIDTH = 2.0
+export TOP_GRID_UPPER_PITCH = 6.0
+export TOP_GRID_UPPER_OFFSET = 1.5
+# the chip's bumps, and each bank's power from its whole sign-off run, for the flow's own drop estimate
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+export BUMP_FEED_STEP = 2
+export BANK_POWER_MW = 17.17
 
 # placement
 export PLACE_DENSITY = 0.62

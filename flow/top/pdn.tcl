@@ -12,10 +12,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 set strap_width $::env(TOP_GRID_M7_WIDTH)
 add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch -offset 2.7 \
   -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch [expr {2 * $strap_pitch}] -offset 3.0 \
-  -spacing [expr {$strap_pitch - 1.6}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch [expr {2 * $strap_pitch}] -offset 3.0 \
-  -spacing [expr {$strap_pitch - 1.6}]
+set upper_width $::env(TOP_GRID_UPPER_WIDTH)
+set upper_pitch $::env(TOP_GRID_UPPER_PITCH)
+add_pdn_stripe -grid top -layer M8 -width $upper_width -pitch $upper_pitch -offset $::env(TOP_GRID_UPPER_OFFSET) \
+  -spacing [expr {$upper_pitch / 2.0 - $upper_width}]
+add_pdn_stripe -grid top -layer M9 -width $upper_width -pitch $upper_pitch -offset $::env(TOP_GRID_UPPER_OFFSET) \
+  -spacing [expr {$upper_pitch / 2.0 - $upper_width}]
 add_pdn_connect -grid top -layers {M1 M2}
 # the default cut arrays break the via spacing rule on V6 and V8
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
