@@ -200,8 +200,99 @@ level rest on stand-in bank views and estimated wires, so they are estimates.
      - Run passes. Simulation of the RTL gives ``ing_ready`` low from cycle
        r + 3 and the logic behind it in reset from r + 4.
 
-Three changes made after the review alter the architecture: 12 banks in two
-rows of 6, the pending picker over two cycles, and drain groups by column
-pair with ``qlocal`` computed at the top. They have not yet had the same
-review, and that review is open. The models' input-closure case has no
-directed testbench case yet.
+Review of the changes after the plan
+=====================================
+
+Five changes made after the plan's review alter the architecture: 12 banks in
+two rows of 6 with ``qlocal`` computed at the top, the pending picker over two
+cycles, the drain groups by column pair, the receive stage in a channel between
+bank columns 2 and 3 with its pins on every fourth M6 track, and the bank's port
+budgets measured on the routed top. They were reviewed from the requirements
+and the Inkberry-DBC Specification alone, by working concrete cases through
+them. Rows T1 to T5 are its faults. The reviewer did not read the RTL, the
+testbench or the run records, so each row's result was checked here against
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 19 18 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - Queue 3,500 maps to bank 8 with ``qlocal`` 291, which does not fit in
+       8 bits, so queues 3,072 to 4,095 are rejected although the chip's
+       instance is to cover 4,096 queues. The Size section's 12-bank row
+       rests on the routed bank from before the divider was removed.
+     - serious
+     - None in the design. The requirements accept 8 to 16 banks and let
+       capacity scale with the count, and 12 banks were chosen at RTL freeze
+       with the outline that the specification's limits now fix. The Size
+       section names the layout that its counts come from.
+     - testbench's malformed doorbells (queue numbers 3,072 to 4,095)
+     - Runs pass. A doorbell above queue 3,071 is malformed, and the register
+       port rejects such a queue. The Chip Integration document must give
+       3,072 queues to the chip team.
+   * - T2
+     - The picker's second stage was not said to honour the pointer. With
+       local queues 0 and 5 pending and the pointer at 1, a lowest-first
+       choice inside group 0 takes queue 0 whenever its flag is set again,
+       and queue 5 starves. Takes across groups come every third cycle, not
+       every second.
+     - serious
+     - The RTL masks the pointer's group from the pointer's bit
+       (``pick_mask``), so the case does not occur in the design. The
+       specification now states the pointer rule exactly: first pending
+       queue at or after the pointer, the pointer set to the taken queue plus
+       one, unmoved by a flush.
+     - ``workload`` run's take-order check against the reference model's
+       round robin
+     - Run passes. Two picker mutants (a flush that moves the pointer) fail
+       it, one of which the earlier check missed. No directed hot-queue case
+       and no rate measurement across groups were added.
+   * - T3
+     - ``rst_n`` low for one cycle: the AND of the banks' ``init_done`` is
+       cleared from stage B only, loads a bank's stale 1 a cycle later, and
+       ``ing_ready`` rises while the banks initialise.
+     - serious
+     - None needed. The RTL clears that register while stage B or the
+       spine's stage C is low, which covers the case. The specification's
+       Reset and init section said stage B only.
+     - ``reset`` run (one-cycle reset, ``ing_ready`` held low until init can
+       have finished), four-state reset check
+     - Run passes. The specification's wording is open.
+   * - T4
+     - The bank's port budgets were said to be measured on a routed top, but
+       the Size section dates the only routed bank before the
+       ``req_qlocal`` port existed. The maximums carry no margin for the
+       bank's insertion moving between layouts, and the drain rows do not
+       match the registered ready of the Drain section.
+     - serious
+     - The budgets were measured again on a routed top with the current
+       bank (run record "Bank port budgets from the routed top, second pass") and the bank
+       re-signed off on them. Its flow keeps 15 ps of setup margin.
+     - bank's whole sign-off run, flat timing of both levels
+     - Bank sign-off passes (setup +17.8 ps, hold +9.7 ps). Flat timing on
+       the current layout was not run again. The drain rows' wording is open.
+   * - T5
+     - The floorplan's region stack adds to 1,126 rows (304.02 um), the die
+       height, while the core holds 1,118. The receive channel is given as
+       476 rows where a bank row has 472, and as 5.4 um where its sites and
+       gaps give 5.508 um.
+     - minor
+     - None in the layout, whose strips are 20 core rows each and whose
+       channel is 81 sites between two 0.594 um gaps. The specification's
+       table counts the strips from the die edge.
+     - floorplan check of the placed top
+     - Check passes on the layout. The specification's table is open.
+
+The models' input-closure case is now a directed case of the ``keys`` run
+with the model's timing: a command write first sampled in cycle m, the
+doorbell of cycle m entering on the bank's fourth edge with the verdict new,
+and the doorbell of cycle m - 1 getting no entry. It fails on a copy of the
+RTL with one closed edge after the command, which the sign-off run's fault
+list keeps.
