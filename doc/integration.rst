@@ -452,9 +452,15 @@ Interface. The chip must meet the following.
 * The block uses every routing layer, with signals up to M7 and its power
   mesh on M8 and M9, so chip signals do not cross it. The M9 straps are the
   block's supply pins.
-* The static IR-drop limit of 3% is split inside the block into 1.5% for the
-  top grid and 1.5% for each bank. The chip's drop up to the block's M9 mesh
+* The static IR-drop limit of 3% is split inside the block into 2.0% for the
+  top grid and 1.0% for each bank. The chip's drop up to the block's M9 mesh
   is outside that limit.
+* The block draws 228.5 mW in the workload run, 206 mW of it in the banks.
+  It requires VDD and VSS bumps in a checkerboard at a pitch of 50 um,
+  centred on the outline, with 16 um pads on its M9 straps: 4 columns at
+  x = 20.04 to 170.04 um and 6 rows at y = 27.01 to 277.01 um, the bump at
+  the south-west corner on VDD (Inkberry-DBC Specification, section Power
+  grid and IR drop).
 
 
 Hand-off views
