@@ -44,6 +44,7 @@ signoff: bench
 	$(SIGNOFF) run signoff/dbc_bank.toml -j 8 --out build/signoff/dbc_bank
 	$(SIGNOFF) run signoff/inkberry_dbc.toml -j 8 --out build/signoff/inkberry_dbc
 	$(MAKE) equiv checks check-faults check-flow-gate top-check
+	$(MAKE) views views-checks
 
 # pin order tables of the Chip Integration document, from the hand-off abstract
 PIN_TABLES_LEF ?= $(VIEWS_DIR)/inkberry_dbc.lef

@@ -12,109 +12,6 @@ items. The hand-off views are built by ``make views`` from the final layouts
 of both levels and their sign-off runs.
 
 
-Bank places
-===========
-
-Each bank is an instance of ``dbc_bank`` in a frame of 30.672 x 127.44 um.
-The table gives the lower-left corner of each bank's frame in block
-coordinates, as placed in the routed top. North row banks have their pins on their south edge and south
-row banks on their north edge, both facing the spine.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 12 14 14 14 38
-
-   * - Bank
-     - Row
-     - x (um)
-     - y (um)
-     - Orientation
-     - Verdict latency (cycles), latency run
-   * - 0
-     - north
-     - 1.680
-     - 170.10
-     - R0
-     - 7
-   * - 1
-     - north
-     - 32.880
-     - 170.10
-     - R0
-     - 7
-   * - 2
-     - north
-     - 64.128
-     - 170.10
-     - R0
-     - 7
-   * - 3
-     - north
-     - 95.328
-     - 170.10
-     - R0
-     - 7
-   * - 4
-     - north
-     - 126.576
-     - 170.10
-     - R0
-     - 7
-   * - 5
-     - north
-     - 157.776
-     - 170.10
-     - R0
-     - 7
-   * - 6
-     - south
-     - 1.680
-     - 6.48
-     - MX
-     - 7
-   * - 7
-     - south
-     - 32.880
-     - 6.48
-     - MX
-     - 7
-   * - 8
-     - south
-     - 64.128
-     - 6.48
-     - MX
-     - 7
-   * - 9
-     - south
-     - 95.328
-     - 6.48
-     - MX
-     - 7
-   * - 10
-     - south
-     - 126.576
-     - 6.48
-     - MX
-     - 7
-   * - 11
-     - south
-     - 157.776
-     - 6.48
-     - MX
-     - 7
-
-The places follow from the floorplan rule (six banks a row with equal gaps of
-0.37 um), and the placer aligns each to its grid, which moved the banks of the
-first top placement by up to 0.04 um. The spine lies between y 133.92 and
-170.10 um, with the FIFOs, arbiters and drain root at its centre.
-
-The verdict latency is counted from the ingress register to the verdict
-register, without bank contention. It is the same for every bank because
-every bank has the same pipeline depth, and the limit is 12. The latency run
-of the testbench prints it by bank, and the figures above are from commit
-2a9537f.
-
-
 Pins
 ====
 
@@ -157,7 +54,7 @@ Pin order
 
 The tables in this section are generated from the LEF abstract of
 ``inkberry_dbc`` by ``make pin-tables`` and are not edited by hand. This
-version was written from the abstract whose SHA-256 begins 950869ef7ff521a3,
+version was written from the abstract whose SHA-256 begins b72906592965133c,
 as ``make views`` lists it. Coordinates are pin centres from the lower left
 corner of the block, which is 190.080 x 304.020 um. Rows follow the edge, and
 the bit order is read in the same direction.
@@ -422,16 +319,16 @@ Supply pins
      - Pitch (um)
    * - ``VDD``
      - M9
-     - 17
-     - 9.480
-     - 182.280
-     - 10.800
+     - 31
+     - 5.580
+     - 185.580
+     - 6.000
    * - ``VSS``
      - M9
-     - 18
-     - 4.080
-     - 187.680
-     - 10.800
+     - 32
+     - 2.580
+     - 188.580
+     - 6.000
 
 
 Boundary conditions
@@ -441,8 +338,7 @@ The port budgets, protocols and reset behaviour are those of the Inkberry-DBC
 Interface. The chip must meet the following.
 
 * ``clk`` is the only clock, 709 ps in functional mode and 10 ns in scan
-  shift. The block's clock insertion delay will be taken from its routed
-  database and has not been measured yet.
+  shift. Its insertion delay at the registers is given in section Floorplan.
 * ``rst_n`` is synchronous to ``clk``. A low level of one cycle resets the
   block. The NIC resets the parser and DMA together with this block, because
   receive beats presented during reset are lost.
@@ -461,6 +357,346 @@ Interface. The chip must meet the following.
   x = 20.04 to 170.04 um and 6 rows at y = 27.01 to 277.01 um, the bump at
   the south-west corner on VDD (Inkberry-DBC Specification, section Power
   grid and IR drop).
+
+
+Floorplan
+=========
+
+The block is 190.08 x 304.02 um. Positions in this section are in um from
+its lower-left corner and are read from the final layout of the top, the DEF
+that ``make top-eco`` writes from the layout scripts of commit 8b220b4, unless
+another source is named. The picture shows that layout, with the north
+edge at the top.
+
+.. image:: images/inkberry_dbc.png
+   :width: 240
+   :alt: final top layout, banks 0 to 5 in the north row and 6 to 11 in the south row, the spine between them and the receive channel in the middle of both rows
+
+Regions
+-------
+
+The strips are 6.48 um deep from the die edges, of which the outer 1.08 um
+is the core margin. The bank rows follow from the bank's height, and the
+spine takes what remains between them. The receive channel runs north to
+south through both bank rows, between bank columns 2 and 3, 81 sites wide
+(x = 92.880 to 97.254 um, as the floorplan's row step of the final top
+reports). Rows lie only in the strips, the spine and the channel, so no top
+cell stands over a bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Region
+     - y (um)
+     - Rows
+     - Contents
+   * - south strip
+     - 0 to 6.48
+     - 18
+     - egress stage, register port registers, reset stage A, clock entry
+   * - south bank row
+     - 6.48 to 133.92
+     -
+     - banks 6 to 11, west to east
+   * - spine
+     - 133.92 to 170.10
+     - 130
+     - FIFOs and arbiters at the centre, both crossbars, drain group stages
+       and root, register port control, reset stage B
+   * - north bank row
+     - 170.10 to 297.54
+     -
+     - banks 0 to 5, west to east
+   * - north strip
+     - 297.54 to 304.02
+     - 18
+     - ingress and verdict registers, credit counts
+   * - receive channel
+     - 5.94 to 134.46 and 169.56 to 298.08
+     - 476 and 476
+     - the receive stage, in rows of 81 sites
+
+Row counts are those of the final DEF. Rows are removed over each bank row
+and 0.54 um beyond it (the bank halo), and the channel keeps its stretch of
+every removed row, so its rows reach 0.54 um past each bank row.
+
+Banks
+-----
+
+Each bank is an instance of ``dbc_bank``, whose abstract is 29.808 x
+127.44 um. The origin is the lower-left corner of the placed frame. North
+row banks are placed N (R0) with their pins on their south edge, and south
+row banks FS (mirrored about the x axis, MX) with their pins on their north
+edge, so that every bank faces the spine. Neighbouring frames are 0.576 to
+0.624 um apart, and columns 2 and 3 are 5.520 um apart around the receive
+channel.
+
+Queue q is served by bank q mod 12 under the local number q / 12, so bank b
+holds the 256 queues b, b + 12, ... b + 3,060. The verdict latency, from the
+ingress register to the verdict register without bank contention, is that
+of the testbench's latency run (test ``latency``, seed 1, 16 doorbells a
+bank) in the bench check of the sign-off command on the RTL and testbench of
+commit d99881c. Its minimum and maximum are 7 cycles in every bank, against
+the limit of 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 24 18
+
+   * - Instance
+     - x (um)
+     - y (um)
+     - Orient.
+     - Queues
+     - Latency (cycles)
+   * - ``g_bank[0].u_bank``
+     - 1.680
+     - 170.100
+     - N
+     - 0, 12, ... 3,060
+     - 7
+   * - ``g_bank[1].u_bank``
+     - 32.112
+     - 170.100
+     - N
+     - 1, 13, ... 3,061
+     - 7
+   * - ``g_bank[2].u_bank``
+     - 62.496
+     - 170.100
+     - N
+     - 2, 14, ... 3,062
+     - 7
+   * - ``g_bank[3].u_bank``
+     - 97.824
+     - 170.100
+     - N
+     - 3, 15, ... 3,063
+     - 7
+   * - ``g_bank[4].u_bank``
+     - 128.208
+     - 170.100
+     - N
+     - 4, 16, ... 3,064
+     - 7
+   * - ``g_bank[5].u_bank``
+     - 158.640
+     - 170.100
+     - N
+     - 5, 17, ... 3,065
+     - 7
+   * - ``g_bank[6].u_bank``
+     - 1.680
+     - 6.480
+     - FS
+     - 6, 18, ... 3,066
+     - 7
+   * - ``g_bank[7].u_bank``
+     - 32.112
+     - 6.480
+     - FS
+     - 7, 19, ... 3,067
+     - 7
+   * - ``g_bank[8].u_bank``
+     - 62.496
+     - 6.480
+     - FS
+     - 8, 20, ... 3,068
+     - 7
+   * - ``g_bank[9].u_bank``
+     - 97.824
+     - 6.480
+     - FS
+     - 9, 21, ... 3,069
+     - 7
+   * - ``g_bank[10].u_bank``
+     - 128.208
+     - 6.480
+     - FS
+     - 10, 22, ... 3,070
+     - 7
+   * - ``g_bank[11].u_bank``
+     - 158.640
+     - 6.480
+     - FS
+     - 11, 23, ... 3,071
+     - 7
+
+Receive path
+------------
+
+The receive bus has one register stage, in the receive channel. Bits 0 to
+287 and ``rx_in_valid`` enter over the south bank row (pins at 7.5 to
+93.1 um) and bits 288 to 575 over the north row (211.9 to 296.5 um), on every
+fourth free M6 track, and bit i leaves on the east edge at the height at
+which it enters. Each bit's input buffer, flip-flop, output inverter and
+output buffer stand in the channel row at the height of its pins, or in the
+nearest row with room. The placement of the final top put all 577 bits in
+the channel, 231 of them outside their own row.
+
+The channel is the only repeater site of the bus, because the bank rows hold
+no placement rows. No bit has more than 97 um of wire on either side of it.
+The Inkberry-DBC Specification, section Receive path, shows from the wire as
+extracted on the routed top that one site every 95 um serves every bit
+(86 to 106 ps of slew and 13 to 14 ps of wire delay at 94 um).
+
+Clock
+-----
+
+``clk`` enters on M5 at x = 95.052 um on the south edge, the middle of the
+edge. The tree runs from there to the middle of the spine and on to the 12
+bank clock pins and the top registers. The insertion delay below is the
+clock arrival at the register clock pins, counted from the ``clk`` pin, in
+the ``func`` mode. It comes from the project's own clock tree check on the
+final netlists of both levels with the parasitics of the sign-off run
+``build/signoff_runs/top_slack_new`` (top) and of the bank's whole sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 14 14 14
+
+   * - Corner
+     - Registers
+     - Min (ps)
+     - Max (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - SS
+     - 17,878
+     - 286.4
+     - 312.7
+     - 298.2
+     - 26.3
+   * - FF
+     - 17,878
+     - 176.6
+     - 198.2
+     - 185.2
+     - 21.6
+
+The port delays of the constraints count from the mean arrival. The top's
+port registers lie within 8.4 ps of it at SS and 7.7 ps at FF. The RAM clock
+pins inside the banks see 296.3 to 314.0 ps at SS.
+
+Reset and init
+--------------
+
+``rst_n`` is registered three times on its way to the logic (stages A, B and
+C of the Inkberry-DBC Specification, section Reset and init). Cycle r is the
+first with ``rst_n`` low and cycle q the first with it high again. A reset of
+one cycle is enough. The counts below are those of the Inkberry-DBC
+Interface, section Reset, measured in simulation of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - r + 1
+     - ``rx_out_valid`` low, taken from the pins
+   * - r + 3
+     - ``ing_ready`` and ``reg_ack`` low, stage C asserted
+   * - r + 4
+     - the logic behind the ports is in its reset state
+   * - q + 3
+     - stage C released, followed by the banks' init of 256 cycles
+   * - q + 260
+     - the top's registered AND of the 12 ``init_done`` is high
+   * - q + 261
+     - ``ing_ready`` high, first register acknowledge
+
+The block therefore takes ingress traffic from cycle q + 261.
+
+Scan
+----
+
+The 20 chains below were traced from ``scan_in`` to ``scan_out`` through
+the final netlists of both levels by the chain tracer of ``make check-scan``.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. An inverting chain
+delivers the complement of the shifted-in bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Chain
+     - Through
+     - Flip-flops
+     - Inverting
+   * - 0 to 11
+     - bank i, ``g_bank[i].u_bank``
+     - 987 each
+     - yes
+   * - 12
+     - top registers
+     - 776
+     - no
+   * - 13
+     - top registers
+     - 760
+     - no
+   * - 14
+     - top registers
+     - 752
+     - no
+   * - 15
+     - top registers
+     - 749
+     - yes
+   * - 16
+     - top registers
+     - 794
+     - no
+   * - 17
+     - top registers
+     - 816
+     - no
+   * - 18
+     - top registers
+     - 771
+     - yes
+   * - 19
+     - top registers
+     - 616
+     - no
+
+The chains hold 17,878 flip-flops. The shift-mode constraints clock
+``core_clk`` at 10 ns, hold ``scan_en`` high by case analysis, which opens
+every clock gate, and set an external delay of 3.0 ns at most and 0 ps at
+least on every port from the mean clock arrival, with the functional
+uncertainties of 21 ps and 8 ps.
+
+Supply
+------
+
+The block draws 228.5 mW in the workload run at the TT corner, 206.0 mW of it
+in the 12 banks, as the sign-off power check of run
+``build/signoff_runs/top_ir_new`` reports. At 0.7 V that is 326 mA through
+each of ``VDD`` and ``VSS``. The static IR-drop limit of 3% per rail is split
+into 2.0% for the top grid and 1.0% inside each bank. The bumps the block
+requires are given under Boundary conditions.
+
+The top's share is not signed off. The sign-off drop check of the same run
+gives 5.47% on ``VDD`` and 6.63% on ``VSS``, and stands open with the reason
+that the README gives in its section Status. The project's own check
+``make check-drop``, the flow's estimate on the final layout, gives 1.79% and
+1.49%.
+
+Port budgets
+------------
+
+The bank's port budgets are those of the Inkberry-DBC Specification, section
+Bank port budgets, which the bank's whole sign-off run passed (run record
+"Bank port budgets from the routed top, second pass"). The top's functional
+constraints set maximum external delays of 285 ps on the ingress and verdict
+ports, 355 ps on the egress port, 250 ps on the register port and 390 ps on
+the receive bus, ``rst_n``, ``scan_en`` and the scan ports, and a minimum of
+0 ps on every port, all from the mean clock arrival. The top's timing passes
+on them in run ``build/signoff_runs/top_slack_new``, but the top is not
+signed off.
 
 
 Hand-off views

@@ -753,7 +753,7 @@ RAM, near its read and write data pins. The bank's 169 pins lie on its south
 edge on M5.
 
 The top's place for each bank and the pin order at the die edge are given in
-the Inkberry-DBC Chip Integration, sections Bank places and Pins.
+the Inkberry-DBC Chip Integration, sections Floorplan and Pins.
 
 
 Receive path

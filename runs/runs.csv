@@ -34,3 +34,4 @@ bank_budgets_second,dbc_bank,final,6.8,0,11.9,,0,809.3,5644,measured budgets aga
 bank_budgets_second,dbc_bank,signoff,17.8,0,9.7,,0,809.3,5644,whole run: SIGNOFF PASS (27 checks); mutants 28/30 and 20/20; IR 0.89%
 top_grid_drop,inkberry_dbc,final,21.5,0,7.9,,0,,,M8/M9 2.0 um every 6.0 um; eco stage; signoff --only slack electrical routing pass
 top_grid_drop,inkberry_dbc,signoff,,,,,,,,drop with 17.17 mW a bank from 50 um bumps: check 5.47% VDD 6.63% VSS (tool: bank current at its centre row); estimate 1.79% and 1.49%
+top_nodrc,inkberry_dbc,signoff,21.5,0,7.9,,0,4204.8,,every check but drc and record: 28 passed; ir open (tool); drc alone passed (top_drc)
