@@ -75,7 +75,7 @@ read_timing_views = READ_CELL_LIBS="$(call cell_libs,$(call kit_corner,$(lastwor
     READ_TOP=inkberry_dbc READ_BANK=dbc_bank READ_NETLISTS="$(VIEWS_DIR)/inkberry_dbc.v $(VIEWS_DIR)/dbc_bank.v" \
     READ_VIEW_LIBS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/inkberry_dbc_$(corner).lib)" \
     READ_SDC=$(VIEWS_DIR)/inkberry_dbc.$(firstword $(1)).sdc READ_TOP_SPEF=$(VIEWS_DIR)/inkberry_dbc_$(lastword $(1)).spef \
-    READ_BANK_SPEF=$(VIEWS_DIR)/dbc_bank_$(lastword $(1)).spef sta -no_splash -exit $(PROJECT_ROOT)/scripts/read_timing_views.tcl
+    READ_BANK_SPEF=$(VIEWS_DIR)/dbc_bank_$(lastword $(1)).spef READ_WORK=$(VIEWS_WORK) READ_SESSION=$(subst $(space),_,$(1)) sta -no_splash -exit $(PROJECT_ROOT)/scripts/read_timing_views.tcl
 
 # the cell libraries warn in their own right, so only what follows the marker counts
 views-read:
