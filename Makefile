@@ -53,4 +53,4 @@ pin-tables:
 
 # the hand-off netlists in the own checks, and each check of the views on its bad input
 views-checks: check-reset-x-views check-scan-views equiv-views check-views-gds-fault check-views-lef-fault \
-    check-views-timing-fault check-pin-tables-fault
+    check-views-timing-fault check-views-spef-fault check-pin-tables-fault

@@ -222,7 +222,8 @@ check-scan-views:
 	    SCAN_NETLISTS="$(VIEWS_NETLISTS)" SCAN_WORK=$(CHECKS_WORK)/scan_views
 
 # the views' own checks on a bad input each: a bank without its wires against the top's GDS, a pin of the
-# abstract on another layer, a timing view with an input turned output, and receive bits swapped on the east edge.
+# abstract on another layer, a timing view with an input turned output, the top's clock root without parasitics,
+# and receive bits swapped on the east edge.
 # The inputs of the views come from tools/views.mk.
 VIEWS_FAULT_WORK = $(CHECKS_WORK)/views_fault
 # $(1) copy, $(2) fault, $(3) view; the copy links every file but the edited one
@@ -233,7 +234,7 @@ views_fault_copy = rm -rf $(VIEWS_FAULT_WORK)/$(1) $(VIEWS_FAULT_WORK)/$(1).work
 views_fault_read = $(MAKE) --no-print-directory -f $(TOOLS_DIR)/views.mk views-read VIEWS_DIR=$(VIEWS_FAULT_WORK)/$(1) \
     VIEWS_WORK=$(VIEWS_FAULT_WORK)/$(1).work VIEWS_TOP_RESULTS=$(VIEWS_TOP_RESULTS) VIEWS_BANK_VIEWS=$(VIEWS_BANK_VIEWS)
 
-.PHONY: check-views-gds-fault check-views-lef-fault check-views-timing-fault check-pin-tables-fault
+.PHONY: check-views-gds-fault check-views-lef-fault check-views-timing-fault check-views-spef-fault check-pin-tables-fault
 check-views-gds-fault:
 	@mkdir -p $(VIEWS_FAULT_WORK)
 	strm2gdstxt $(VIEWS_BANK_VIEWS)/6_final.gds $(VIEWS_FAULT_WORK)/dbc_bank.txt
@@ -251,6 +252,10 @@ check-views-lef-fault:
 check-views-timing-fault:
 	$(call views_fault_copy,timing,timing_view_direction.sed,inkberry_dbc_slow.lib)
 	$(call expect_failure,$(call views_fault_read,timing),$(VIEWS_FAULT_WORK)/timing.log,check-views-timing-fault,is output in)
+
+check-views-spef-fault:
+	$(call views_fault_copy,spef,spef_clock_root_dropped.sed,inkberry_dbc_slow.spef)
+	$(call expect_failure,$(call views_fault_read,spef),$(VIEWS_FAULT_WORK)/spef.log,check-views-spef-fault,has no parasitics)
 
 check-pin-tables-fault:
 	@mkdir -p $(VIEWS_FAULT_WORK)
@@ -279,6 +284,7 @@ check-ci-steps-fault:
 DROP_WORK = $(CHECKS_WORK)/drop
 DROP_POWER ?= $(PROJECT_ROOT)/build/signoff/inkberry_dbc/power/instances.tsv
 DROP_LIMIT = 2.0
+DROP_BANK_REPORT ?= $(PROJECT_ROOT)/build/signoff/dbc_bank/report.json
 drop_estimate = $(MAKE) --no-print-directory top-drop DROP_STAGE=../eco/6_final TOP_DROP_DIR=$(DROP_WORK)/$(1) \
     INSTANCE_POWER=$(DROP_POWER) $(2) && cp $(TOP_LOGS)/supply_drop.log $(DROP_WORK)/$(1).log
 
@@ -287,7 +293,8 @@ check-drop:
 	@test -s $(DROP_POWER) || { echo "check-drop: no instance powers in $(DROP_POWER)"; exit 1; }
 	@mkdir -p $(DROP_WORK)
 	$(call drop_estimate,final)
-	python3 $(PROJECT_ROOT)/scripts/drop_limit.py --log $(DROP_WORK)/final.log --limit $(DROP_LIMIT)
+	python3 $(PROJECT_ROOT)/scripts/drop_limit.py --log $(DROP_WORK)/final.log --limit $(DROP_LIMIT) \
+	    --voltages $(DROP_WORK)/final --bank-report $(DROP_BANK_REPORT)
 
 check-drop-fault:
 	@test -s $(DROP_POWER) || { echo "check-drop-fault: no instance powers in $(DROP_POWER)"; exit 1; }
@@ -295,6 +302,12 @@ check-drop-fault:
 	$(call drop_estimate,heavy,BANK_POWER_MW=40)
 	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/drop_limit.py --log $(DROP_WORK)/heavy.log --limit $(DROP_LIMIT),\
 	    $(DROP_WORK)/heavy_limit.log,check-drop-fault,over its limit)
+	$(call drop_estimate,final)
+	sed -f $(FAULTS)/bank_drop_high.sed $(DROP_BANK_REPORT) > $(DROP_WORK)/bank_drop_high.json
+	! cmp -s $(DROP_BANK_REPORT) $(DROP_WORK)/bank_drop_high.json
+	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/drop_limit.py --log $(DROP_WORK)/final.log --limit $(DROP_LIMIT) \
+	    --voltages $(DROP_WORK)/final --bank-report $(DROP_WORK)/bank_drop_high.json,\
+	    $(DROP_WORK)/bank_drop_high.log,check-drop-fault,both levels.*over its limit)
 
 checks: check-drop check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
 check-faults: check-drop-fault check-ci-steps-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault

@@ -54,4 +54,37 @@ foreach bank $banks {
 }
 puts "parasitics: $::env(READ_TOP_SPEF), $::env(READ_BANK_SPEF) at [llength $banks] instances"
 report_parasitic_annotation
+
+# A driver without parasitics must have no load, such as a full adder's unused carry, which gets no wire. Any
+# other driver without them is a routed net that the SPEF lost.
+set unannotated_report [file join $::env(READ_WORK) unannotated_$::env(READ_SESSION).txt]
+report_parasitic_annotation -report_unannotated > $unannotated_report
+set report [open $unannotated_report]
+set unloaded 0
+set counted 0
+while {[gets $report line] >= 0} {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> found]} {
+        set counted $found
+        continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set pin [get_pins [string map {\\ {}} $name]]
+    if {[llength $pin] != 1} {
+        error "unannotated driver $name is not a pin of the netlist"
+    }
+    set net [get_nets -of_objects $pin]
+    set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads != 0} {
+        error "net [get_full_name $net] drives $loads loads and has no parasitics"
+    }
+    incr unloaded
+}
+close $report
+if {$unloaded != $counted} {
+    error "read $unloaded of the $counted unannotated drivers in $unannotated_report"
+}
+puts "parasitics: $unloaded drivers without parasitics, none with a load"
 puts "READ VIEWS PASS"

@@ -1,4 +1,4 @@
-# deliberate bad input: the bank's clock root net (clknet_0_clk) loses its parasitics
+# deliberate bad input: the clock root net (clknet_0_clk) loses its parasitics
 /^\*[0-9][0-9]* clknet_0_clk$/{
   h
   x
