@@ -264,7 +264,10 @@ them.
        Reset and init section said stage B only.
      - ``reset`` run (one-cycle reset, ``ing_ready`` held low until init can
        have finished), four-state reset check
-     - Run passes. The specification's wording is open.
+     - Run passes. The specification's Reset and init section now says
+       what the RTL does: the register is cleared while stage B or the
+       spine's stage C is low, and each bank's stage C clears its
+       ``init_done`` on the edge on which the spine's stage C rises.
    * - T4
      - The bank's port budgets were said to be measured on a routed top, but
        the Size section dates the only routed bank before the

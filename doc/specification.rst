@@ -474,9 +474,12 @@ After reset ends each bank writes zeros to its 256 key sets and 128 state
 words in parallel, which takes 256 cycles with ``req_ready`` low, and then
 raises ``init_done``. The top registers the AND of the 12 ``init_done``
 signals and clears that register while stage B or the spine's stage C is low.
-A one-cycle reset therefore can't pass on a bank's stale ``init_done``, because
-the banks are in reset by the time stage C rises. ``ing_ready`` stays low and no register
-request is acknowledged until it is high.
+Each bank's own stage C is loaded from stage B on the same edge as the spine's,
+so every bank clears its ``init_done`` on the edge on which the spine's stage C
+rises, and the register's first load after that edge sees it low. A clear from
+stage B alone would free the register one edge earlier, when a bank can still
+hold a stale ``init_done`` after a one-cycle reset. ``ing_ready`` stays low and
+no register request is acknowledged until the register is high.
 
 The receive stage takes ``rx_out_valid`` from ``rx_in_valid`` and ``rst_n``
 at the pins in every cycle, so it leaves reset in the same cycle as the
