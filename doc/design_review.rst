@@ -280,7 +280,10 @@ them.
        re-signed off on them. Its flow keeps 15 ps of setup margin.
      - bank's whole sign-off run, flat timing of both levels
      - Bank sign-off passes (setup +17.8 ps, hold +9.7 ps). Flat timing on
-       the current layout was not run again. The drain rows' wording is open.
+       the current layout was not run again. The specification's drain rows
+       now name the bank's drain stage, whose registered ready drives
+       ``drn_ready`` into the bank and whose entries capture ``drn_valid``
+       and ``drn_data``, with the figures of run record "Bank port budgets".
    * - T5
      - The floorplan's region stack adds to 1,126 rows (304.02 um), the die
        height, while the core holds 1,118. The receive channel is given as

@@ -888,7 +888,7 @@ that split.
    * - ``drn_ready``
      - 0
      - 350
-     - drain group stage
+     - ready register of the bank's drain stage
    * - ``rst_n``
      - 70
      - 400
@@ -912,7 +912,7 @@ that split.
    * - ``drn_valid``, ``drn_data`` (out)
      - -50
      - 300
-     - drain group stage
+     - entries of the bank's drain stage and their clock gates
    * - ``init_done`` (out)
      - 20
      - 465
@@ -928,6 +928,20 @@ keeps 0 and 300 ps. The shift mode gives every port 3.0 ns and the same
 minimums, because hold does not depend on the period. A minimum of 0 ps on the
 request inputs made the bank pad them with about 250 hold buffers, and flat
 timing into the banks then missed setup by 52 ps.
+
+The bank's drain port meets the bank stage of the drain arbiter (section
+Drain), not a group stage. ``drn_ready`` is that stage's registered ready. It
+enters the bank from a register at the top and reaches the drain buffer's read
+pointer and valid bits and the bank's drain credit count. ``drn_valid`` and
+``drn_data`` leave the bank from the drain buffer's entries through the read
+pointer's multiplexer, with no register at the pin, and the stage captures
+them in its entries and in the enables of their clock gates. Both drain
+maximums are those of the first split, which exceed the measured 236.5 ps at
+``drn_ready`` and 279.3 ps at the outputs.
+
+The values in the table are those of run record "Bank port budgets". The bank
+took them again in run record "Bank port budgets from the routed top, second
+pass", whose whole sign-off run passed on them.
 
 
 Layers
