@@ -294,7 +294,12 @@ them.
        channel is 81 sites between two 0.594 um gaps. The specification's
        table counts the strips from the die edge.
      - floorplan check of the placed top
-     - Check passes on the layout. The specification's table is open.
+     - Check passes on the layout. The specification's region table now
+       counts rows in the core (strips 20, bank rows 472, spine 134, 1,118
+       in all), and gives the channel as 81 sites (x = 92.880 to 97.254 um)
+       in a gap of 5.520 um between banks 2 and 3, with 476 rows a half
+       (the bank row's 472 and two in the halo at each end), as the placed
+       DEF has them.
 
 The models' input-closure case is now a directed case of the ``keys`` run
 with the model's timing: a command write first sampled in cycle m, the

@@ -695,10 +695,12 @@ routes, the outline is 190.08 x 304.02 um, a core of 187.92 x 301.86 um at
 
 The 84 um key RAM sets the structure, because the die height allows only one
 row of banks on each side of a central spine. The strips hold only the port
-registers and take 6.48 um each. Strips of 12 um, as first planned, left the
+registers and reach 6.48 um in from the die edge, which leaves 20 rows (5.4 um)
+inside the core margin of 1.08 um. Strips of 12 um, as first planned, left the
 spine overfull, and placement then pushed crossbar and FIFO logic into the
 strips, where paths crossed a bank row twice. The banks take 127.44 um each
-and the spine takes the remaining 36.18 um.
+and the spine takes the remaining 36.18 um. The table counts rows in the
+core, which begins 1.08 um inside the die edge and holds 1,118 rows of 0.27 um.
 
 .. list-table::
    :header-rows: 1
@@ -709,8 +711,8 @@ and the spine takes the remaining 36.18 um.
      - Height (um)
      - Contents
    * - south strip
-     - 24
-     - 6.48
+     - 20
+     - 5.40
      - egress stage, register port registers, reset stage A, clock entry
    * - south bank row
      - 472
@@ -728,24 +730,25 @@ and the spine takes the remaining 36.18 um.
      - banks 0 to 5, west to east, R0, pins on their south edge, and the
        receive channel between banks 2 and 3
    * - north strip
-     - 24
-     - 6.48
+     - 20
+     - 5.40
      - ingress and verdict registers, credit counts
    * - total
-     - 1,126
-     - 304.02
+     - 1,118
+     - 301.86
      -
 
-A bank's frame is 29.808 x 127.44 um (552 sites by 472 rows), on the site
-and M5 grid. Three banks stand west of the middle of the die and three east of
-it, with 0.594 um between neighbours and at the core edges, and the receive
-channel of 5.4 um (section Receive path) between the third and the fourth
-column. The height stacks the key RAM, a gap of 0.576 um and the state RAM
-(118.18 um) above about 8 um of rows at the pin edge. The RAMs stand flush
-with the bank's east edge, and the logic column beside them is 11.6 um wide,
-about twice the column of the 25 um bank of the plan, whose first layout
-failed global routing on that column (run record Bank layout, first routed
-run).
+A bank's frame is 29.808 x 127.44 um (552 sites by 472 rows), on the site and
+M5 grid. Three banks stand west of the middle of the die and three east of it.
+In the placed DEF of the top, from the layout scripts of commit 8b220b4,
+neighbouring frames and the core edges are 0.552 to 0.624 um apart, and the
+third and the fourth column are 5.520 um apart around the receive channel
+(section Receive path), whose rows are 81 sites wide. The height stacks the key
+RAM, a gap of 0.576 um and the state RAM (118.18 um) above about 8 um of rows
+at the pin edge. The RAMs stand flush with the bank's east edge, and the logic
+column beside them is 11.6 um wide, about twice the column of the 25 um bank of
+the plan, whose first layout failed global routing on that column (run record
+Bank layout, first routed run).
 
 Inside the bank, in its R0 frame with the pins on the south edge, the key RAM
 lies at the spine end so that its read data pins face the lookup logic near
@@ -765,11 +768,11 @@ Receive path
 The receive bus crosses the die from west to east, and its one stage belongs
 where both halves of each bit are shortest, in the middle of the die. The banks
 leave no placement sites over their rows, so the stage stands in the receive
-channel, a column of rows 4.37 um wide between bank columns 2 and 3 that runs
-through both bank rows. Each bit's pins lie at one height on both edges, over
-the outer part of a bank row, and its input buffer, flip-flop, output inverter
-and output buffer stand in the channel at that height. No bit has more than
-97 um of wire between the channel and a pin.
+channel, a column of rows 81 sites (4.374 um) wide between bank columns 2 and
+3 that runs through both bank rows. Each bit's pins lie at one height on both
+edges, over the outer part of a bank row, and its input buffer, flip-flop,
+output inverter and output buffer stand in the channel at that height. No bit
+has more than 97 um of wire between the channel and a pin.
 
 .. list-table::
    :header-rows: 1
@@ -788,8 +791,16 @@ and output buffer stand in the channel at that height. No bit has more than
      - every fourth free track
      - every fourth free track
    * - channel rows
-     - 476 rows of 81 sites, x = 92.880 to 97.254 um
-     - the same
+     - 476 rows of 81 sites, x = 92.880 to 97.254 um, y = 5.94 to 134.46 um
+     - 476 rows of 81 sites, x = 92.880 to 97.254 um, y = 169.56 to
+       298.08 um
+
+The channel's rows of each half are the 472 of the bank row and two at each
+end, in the bank halo of 0.54 um, where the rows of the strip and the spine
+stop short of the banks. Banks 2 and 3 stand 5.520 um apart (x = 92.304 to
+97.824 um), and the channel keeps the halo on both sides, rounded inward to
+the site grid. The layout setting ``RECEIVE_CHANNEL_WIDTH`` of 5.4 um only
+spaces the bank columns, and the channel's rows follow from the placed banks.
 
 The spacing of the repeater sites follows from the M6 wire as extracted at SS
 on the routed top (run record Top level, receive path). At every fourth track
