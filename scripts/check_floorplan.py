@@ -172,6 +172,7 @@ def main():
         target = float(top["OUTLINE_UTILIZATION"])
         tolerance = float(top["OUTLINE_UTILIZATION_TOLERANCE"])
         aspect = float(top["OUTLINE_ASPECT"])
+        margin = float(top["EDGE_MARGIN"])
     except (OSError, KeyError, ValueError, IndexError) as error:
         failures.result("inputs", False, f"cannot read the inputs ({error})")
         return 1
@@ -277,6 +278,50 @@ def main():
     failures.result("keep-outs", not overlaps and row_hits == 0 and not cell_hits,
                     f"halo {halo} um around each bank: {row_hits} rows and {len(cell_hits)} cells inside"
                     + (f" (such as {cell_hits[0]})" if cell_hits else "") + ("; " + "; ".join(overlaps) if overlaps else ""))
+
+    # reset stages in their regions
+    reset_plan = {"stage_a_n": "south strip", "stage_b_n": "spine", "north_q": "spine", "spine_q": "spine",
+                  "south_q": "spine", "init_done_q": "spine"}
+    regions = []
+    if order_ok:
+        south_low, south_high = south[0][1], south[0][3]
+        north_low, north_high = north[0][1], north[0][3]
+        regions = [("south strip", y0 + margin, south_low), ("south bank row", south_low, south_high),
+                   ("spine", south_high, north_low), ("north bank row", north_low, north_high),
+                   ("north strip", north_high, y1 - margin)]
+
+    def region_of(left, low, right, high):
+        if left < x0 + margin - 1e-6 or right > x1 - margin + 1e-6:
+            return "outside the core"
+        for name, bottom, top_edge in regions:
+            if low >= bottom - 1e-6 and high <= top_edge + 1e-6:
+                return name
+        return "across a region edge"
+
+    reset_found = {}
+    reset_misses = []
+    for name, (master, place) in components.items():
+        match = re.match(r"u_reset_pipe\.(\w+?)\$", name)
+        if not match or not master.startswith(("SDFH", "DFF")):
+            continue
+        register = match.group(1)
+        if register not in reset_plan:
+            reset_misses.append(f"{name} is not in the plan")
+            continue
+        if place is None or master not in sizes:
+            reset_misses.append(f"{name} has no place or size")
+            continue
+        left, low = place[1] / dbu, place[2] / dbu
+        region = region_of(left, low, left + sizes[master][0], low + sizes[master][1])
+        reset_found[register] = region
+        if region != reset_plan[register]:
+            reset_misses.append(f"{name} at ({left:.3f}, {low:.3f}) um is in the {region}, planned in the "
+                                f"{reset_plan[register]}")
+    reset_misses += [f"u_reset_pipe.{register} not found" for register in reset_plan if register not in reset_found]
+    failures.result("reset stages", bool(regions) and not reset_misses,
+                    "stage A in the south strip, stages B and C and the init register in the spine"
+                    + ("" if regions else "; regions unknown, since the bank rows are not as planned")
+                    + ("; " + "; ".join(reset_misses) if reset_misses else ""))
 
     # pins: edges and order
     tolerance_edge = 0.5

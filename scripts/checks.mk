@@ -137,6 +137,17 @@ check-flow-gate-fault:
 	$(call expect_failure,$(call flow_gate,dbc_bank,$(BANK_LOGS),$(CHECKS_WORK)/flow_gate/unrouted.def),\
 	    $(CHECKS_WORK)/flow_gate/fault.log,check-flow-gate-fault,1 unrouted nets)
 
+# the floorplan check on the placed top with a reset stage out of its region
+FLOORPLAN_FAULT_WORK = $(CHECKS_WORK)/floorplan_fault
+
+.PHONY: check-floorplan-fault
+check-floorplan-fault:
+	@mkdir -p $(FLOORPLAN_FAULT_WORK)
+	sed -f $(FAULTS)/reset_stage_north.sed $(TOP_RESULTS)/3_place.def > $(FLOORPLAN_FAULT_WORK)/3_place.def
+	! cmp -s $(TOP_RESULTS)/3_place.def $(FLOORPLAN_FAULT_WORK)/3_place.def
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) top-check TOP_RESULTS=$(FLOORPLAN_FAULT_WORK),\
+	    $(FLOORPLAN_FAULT_WORK)/check.log,check-floorplan-fault,FAIL reset stages)
+
 # flat timing and clock tree across both levels, one session a mode and corner
 FLAT_WORK = $(CHECKS_WORK)/flat
 FLAT_MODES ?= func shift
@@ -310,4 +321,4 @@ check-drop-fault:
 	    $(DROP_WORK)/bank_drop_high.log,check-drop-fault,both levels.*over its limit)
 
 checks: check-drop check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-drop-fault check-ci-steps-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+check-faults: check-drop-fault check-ci-steps-fault check-floorplan-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
