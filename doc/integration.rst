@@ -403,7 +403,7 @@ cell stands over a bank.
      - 133.92 to 170.10
      - 130
      - FIFOs and arbiters at the centre, both crossbars, drain group stages
-       and root, register port control, reset stage B
+       and root, register port control, reset stages B and C
    * - north bank row
      - 170.10 to 297.54
      -

@@ -459,13 +459,16 @@ Reset and init
 ==============
 
 Flip-flop resets are synchronous, because ASAP7 has no scan flip-flop with an
-asynchronous reset. ``rst_n`` is registered at the south edge (stage A), at
-the spine centre (stage B) and once in each region (stage C: the north strip,
-the spine, the south strip and inside each bank from its ``rst_n`` pin, which
-the top drives from stage B). ``ing_ready``, ``reg_ack`` and the bank's
-``req_ready`` take their reset one stage ahead of the logic behind them, so
-they are low in every cycle at whose end that logic is reset. The cycle
-counts are given in the Inkberry-DBC Interface, section Reset.
+asynchronous reset. ``rst_n`` is registered at the south edge (stage A), in the
+spine (stage B) and once more for each region (stage C). Stage C has a register
+each for the north strip, the spine and the south strip, and one inside each
+bank from its ``rst_n`` pin, which the top drives from stage B. The top's
+registers of stages B and C are placed in the spine, where the floorplan check
+of the placed top holds them, so the stage C of each strip drives its strip
+across a bank row. ``ing_ready``, ``reg_ack`` and the bank's ``req_ready`` take
+their reset one stage ahead of the logic behind them, so they are low in every
+cycle at whose end that logic is reset. The cycle counts are given in the
+Inkberry-DBC Interface, section Reset.
 
 Every clock gate's enable includes the reset, so gated registers, valid bits,
 pending flags and staging registers are reset too.
@@ -723,7 +726,8 @@ core, which begins 1.08 um inside the die edge and holds 1,118 rows of 0.27 um.
      - 134
      - 36.18
      - FIFOs and arbiters at the centre, both crossbars, drain group stages
-       and root, register-port control, reset stage B
+       and root, register-port control, reset stages B and C with the AND of
+       ``init_done``
    * - north bank row
      - 472
      - 127.44
