@@ -736,6 +736,11 @@ The timing views carry no driving cell at the ports, because the model would
 count it into every arc, the clock's included. The port budgets in the SDC
 count from the mean clock arrival at the block's registers, so the SDC names
 one register clock pin of the netlist as the reference of every port delay.
-ASAP7 has one set of extraction rules, so the slow and fast SPEF of a level
-hold the same parasitics. The RAM macros inside the banks are empty cells in
-the GDS, because the kit's RAM abstracts come without a layout.
+
+The kit gives one set of extraction rules, so the slow and fast SPEF of a level
+come from the same extraction and hold the same parasitics. Only the Liberty
+timing views differ by corner (slow, typical and fast). The netlists, the LEF,
+the GDS, the SPEF and the SDC are the same for every corner.
+
+The RAM macros inside the banks are empty cells in the GDS, because the kit's
+RAM abstracts come without a layout.
