@@ -35,3 +35,5 @@ bank_budgets_second,dbc_bank,signoff,17.8,0,9.7,,0,809.3,5644,whole run: SIGNOFF
 top_grid_drop,inkberry_dbc,final,21.5,0,7.9,,0,,,M8/M9 2.0 um every 6.0 um; eco stage; signoff --only slack electrical routing pass
 top_grid_drop,inkberry_dbc,signoff,,,,,,,,drop with 17.17 mW a bank from 50 um bumps: check 5.47% VDD 6.63% VSS (tool: bank current at its centre row); estimate 1.79% and 1.49%
 top_nodrc,inkberry_dbc,signoff,21.5,0,7.9,,0,4204.8,,every check but drc and record: 28 passed; ir open (tool); drc alone passed (top_drc)
+top_whole_run,dbc_bank,signoff,17.8,0,9.7,,0,809.3,5644,clean rebuild; whole run: SIGNOFF PASS (27 checks); IR 0.88% VDD 0.89% VSS
+top_whole_run,inkberry_dbc,signoff,21.5,0,7.9,,0,4204.8,25195,clean rebuild; whole run in one piece with drc: SIGNOFF OPEN (29 passed; ir open as the tool's); 19 min at 8 workers

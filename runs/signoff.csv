@@ -21,15 +21,15 @@ inkberry_dbc,bench_doorbells_per_kcycle,3509
 inkberry_dbc,bench_verdict_latency_cycles,7
 inkberry_dbc,bench_workload_window_end_ns,43736.1
 inkberry_dbc,bench_workload_window_start_ns,37928
-inkberry_dbc,cell_area_um2,4312.37
+inkberry_dbc,cell_area_um2,4204.8
 inkberry_dbc,core_area_um2,56725.5
 inkberry_dbc,die_area_um2,57788.1
 inkberry_dbc,excepted_endpoints,20
 inkberry_dbc,exceptions,3
-inkberry_dbc,hold_slack_ns,0.00834
+inkberry_dbc,hold_slack_ns,0.007858
 inkberry_dbc,period_ns,0.709
-inkberry_dbc,power_mw,27.7755
-inkberry_dbc,setup_slack_ns,-0.09802
-inkberry_dbc,synth_cells,16304
+inkberry_dbc,power_mw,228.479
+inkberry_dbc,setup_slack_ns,0.021547
+inkberry_dbc,synth_cells,16223
 inkberry_dbc,timed_endpoints,28130
-inkberry_dbc,wire_length_um,626417
+inkberry_dbc,wire_length_um,513473
