@@ -549,9 +549,8 @@ edge. The tree runs from there to the middle of the spine and on to the 12
 bank clock pins and the top registers. The insertion delay below is the
 clock arrival at the register clock pins, counted from the ``clk`` pin, in
 the ``func`` mode. It comes from the project's own clock tree check on the
-final netlists of both levels with the parasitics of the sign-off run
-``build/signoff_runs/top_slack_new`` (top) and of the bank's whole sign-off
-run.
+final netlists of both levels with the parasitics of the whole sign-off runs
+of both levels (run record "Top level, whole run in one piece").
 
 .. list-table::
    :header-rows: 1
@@ -673,8 +672,8 @@ Supply
 ------
 
 The block draws 228.5 mW in the workload run at the TT corner, 206.0 mW of it
-in the 12 banks, as the sign-off power check of run
-``build/signoff_runs/top_ir_new`` reports. At 0.7 V that is 326 mA through
+in the 12 banks, as the sign-off power check of the top's whole run reports
+(run record "Top level, whole run in one piece"). At 0.7 V that is 326 mA through
 each of ``VDD`` and ``VSS``. The static IR-drop limit of 3% per rail is split
 into 2.0% for the top grid and 1.0% inside each bank. The bumps the block
 requires are given under Boundary conditions.
@@ -682,8 +681,32 @@ requires are given under Boundary conditions.
 The top's share is not signed off. The sign-off drop check of the same run
 gives 5.47% on ``VDD`` and 6.63% on ``VSS``, and stands open with the reason
 that the README gives in its section Status. The project's own check
-``make check-drop``, the flow's estimate on the final layout, gives 1.79% and
-1.49%.
+``make check-drop`` stands in. It runs the flow's estimate on the final layout
+with the cell powers of the same run, and adds the bank's own drop to the
+top's drop at the bank's supply pins. The two levels add up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bank's own drop
+     - Top's drop at the bank's pins
+     - Sum
+     - Limit
+   * - ``VDD``
+     - 0.88%
+     - 1.79% (``g_bank[11]``)
+     - 2.66%
+     - 3%
+   * - ``VSS``
+     - 0.89%
+     - 1.49% (``g_bank[5]``)
+     - 2.38%
+     - 3%
+
+The bank's figures come from its whole sign-off run, the top's from
+``make check-drop`` on the top's whole run (run record "Top level, whole run
+in one piece").
 
 Port budgets
 ------------
@@ -695,8 +718,8 @@ constraints set maximum external delays of 285 ps on the ingress and verdict
 ports, 355 ps on the egress port, 250 ps on the register port and 390 ps on
 the receive bus, ``rst_n``, ``scan_en`` and the scan ports, and a minimum of
 0 ps on every port, all from the mean clock arrival. The top's timing passes
-on them in run ``build/signoff_runs/top_slack_new``, but the top is not
-signed off.
+on them in its whole sign-off run, but the top is not signed off, because its
+drop rows are open.
 
 
 Hand-off views
@@ -741,6 +764,11 @@ The kit gives one set of extraction rules, so the slow and fast SPEF of a level
 come from the same extraction and hold the same parasitics. Only the Liberty
 timing views differ by corner (slow, typical and fast). The netlists, the LEF,
 the GDS, the SPEF and the SDC are the same for every corner.
+
+Every driver with a load has parasitics in the SPEF, and the read-back fails
+otherwise. The 28 drivers without them are unused carry outputs of full adders
+(``CON`` of ``FAx1``), 4 at the top and 2 in each bank, which drive no load
+and so get no wire.
 
 The RAM macros inside the banks are empty cells in the GDS, because the kit's
 RAM abstracts come without a layout.
