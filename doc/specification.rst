@@ -64,7 +64,7 @@ has the local number ``qlocal = q / 12`` (8 bits) there. Queues 3,072 to
    * - ``dbc_drain_arbiter``
      - 1
      - spine
-     - a stage beside each bank, three group stages and the root (section
+     - a stage for each bank, three group stages and the root (section
        Drain)
    * - ``dbc_egress_port``
      - 1
@@ -393,7 +393,7 @@ workload a bank needs 1/12 of the egress rate, and at 3 doorbells a cycle
 (a quarter of a lookup a cycle per bank) three cycles in four are free for
 takes, so takes seldom need a forced slot.
 
-The drain arbiter collects the 12 drain buffers through a stage beside each
+The drain arbiter collects the 12 drain buffers through a stage for each
 bank, a stage for each group of four banks and a root arbiter that feeds the
 egress stage. Every stage is valid/ready with a registered ready and two
 entries, so each sustains one word a cycle.
@@ -406,10 +406,10 @@ entries, so each sustains one word a cycle.
      - Place
      - Work
    * - bank stage
-     - beside each bank
+     - in the spine, near its group's arbiter
      - takes the head of the bank's drain buffer
    * - group stage
-     - between the group's four banks
+     - in the spine
      - group g holds north banks 2g and 2g + 1 and south banks 6 + 2g and
        7 + 2g. A 4:1 round robin chooses a bank, and the bank number is
        added to form the queue (``qlocal`` x 12 + bank) ahead of the
@@ -419,8 +419,13 @@ entries, so each sustains one word a cycle.
      - 3:1 round robin over the group stages, no register, into the egress
        stage in the south strip
 
-Grouping by column pair keeps each group stage among its own banks, so only
-three 43-bit group outputs run along the spine to the root. The egress stage
+Grouping by column pair was planned to keep each group stage among its own
+banks, so that only three 43-bit group outputs run along the spine to the
+root. The drain arbiter has no region, and the placer puts the arbiters of
+groups 0, 1 and 2 at x = 21, 30 and 164 um and the root at x = 63 um in the
+final top, with each bank's stage near its group's arbiter, so group 1 sits
+at the west end of the spine beside group 0 rather than among its banks
+(banks 2, 3, 8 and 9, x = 62 to 128 um). Timing closes with these places. The egress stage
 drives ``egr_valid`` from its oldest entry. Entries of one bank keep their
 order through the tree, and the order among banks is free.
 
