@@ -57,7 +57,9 @@
       "+test=reset",
       "+test=rxbus",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=hotqueue",
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",
