@@ -353,6 +353,15 @@ the pointer. The candidate is dropped for one cycle after any take or flush
 issues, so the next candidate comes from flags that already show the clear. A
 bank therefore issues at most one take every two cycles.
 
+That rate needs the next pending queue in the same group. The group
+registered on the edge of an issue is that of the taken queue, so when no
+later queue of that group is pending, the cycle after the issue finds no
+candidate and only chooses the next group. A take of a queue in another group
+therefore comes three cycles after the one before it, and a bank whose
+pending queues each lie in a group of their own drains one word every three
+cycles (333 words per 1,000 cycles). The ``drain`` run of the testbench
+measures this rate and fails below it.
+
 A lookup checked before a take can still set its queue's flag after the
 take's issue, when it is one or two operations ahead of the take. The take
 includes that doorbell through forwarding, and the picker may then issue a
@@ -386,10 +395,11 @@ one credit is 5 cycles:
      - next take on the same credit
 
 With 4 entries the credit loop would allow 0.8 words a cycle from one bank, so
-the picker's one take in two cycles sets a bank's drain rate at 0.5 words a
-cycle. The egress port carries one word a cycle for all banks, so two banks
-with pending queues are needed to fill it. Under the even spread of the
-workload a bank needs 1/12 of the egress rate, and at 3 doorbells a cycle
+the picker limits a bank's drain rate to 0.5 words a cycle within a group and
+to one word in three cycles across groups. The egress port carries one word a
+cycle for all banks, so two or three banks with pending queues are needed to
+fill it. Under the even spread of the workload a bank needs 1/12 of the
+egress rate, and at 3 doorbells a cycle
 (a quarter of a lookup a cycle per bank) three cycles in four are free for
 takes, so takes seldom need a forced slot.
 
