@@ -64,3 +64,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/key_ram_short_close.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/picker_group_late.patch"
+fails = "bench"
