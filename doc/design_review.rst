@@ -252,8 +252,15 @@ them.
      - ``workload`` run's take-order check against the reference model's
        round robin
      - Run passes. Two picker mutants (a flush that moves the pointer) fail
-       it, one of which the earlier check missed. No directed hot-queue case
-       and no rate measurement across groups were added.
+       it, one of which the earlier check missed. The ``hotqueue`` run sends
+       one queue's doorbells from all four ports for 470 cycles with a
+       revoke in the middle, and checks every verdict, each egress word's
+       coalesced doorbells and producer index, and the flush before the
+       acknowledge. The ``drain`` run gives ``FIGURE
+       cross_group_drain_words_per_kcycle 333`` (takes across groups three
+       cycles apart) and fails below it. Both pass under the sign-off
+       command's bench, and the fault with a picker one cycle slower across
+       groups fails the ``drain`` run at 250.
    * - T3
      - ``rst_n`` low for one cycle: the AND of the banks' ``init_done`` is
        cleared from stage B only, loads a bank's stale 1 a cycle later, and
