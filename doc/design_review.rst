@@ -250,7 +250,7 @@ them.
        queue at or after the pointer, the pointer set to the taken queue plus
        one, unmoved by a flush.
      - ``workload`` run's take-order check against the reference model's
-       round robin
+       round robin, ``hotqueue`` and ``drain`` runs
      - Run passes. Two picker mutants (a flush that moves the pointer) fail
        it, one of which the earlier check missed. The ``hotqueue`` run sends
        one queue's doorbells from all four ports for 470 cycles with a

@@ -1195,8 +1195,8 @@ egress word, register read and acknowledge with it. Where the order of a
 doorbell and a command is free, the model accepts either outcome within the
 window stated in the Inkberry-DBC Interface, section Ordering and conflicts.
 
-The self-checking top-level testbench has ten runs. All pass on commit
-2a9537f under the sign-off command's bench.
+The self-checking top-level testbench has twelve runs. All pass under the
+sign-off command's bench (run record "Top level, test gaps").
 
 .. list-table::
    :header-rows: 1
@@ -1234,6 +1234,16 @@ The self-checking top-level testbench has ten runs. All pass on commit
    * - ``rxbus``
      - receive stage with idle gaps and resets of one to six cycles, a beat in
        the first cycle after each reset
+   * - ``hotqueue``
+     - all four ports on one queue back to back for 470 cycles with a revoke
+       under back-pressure in the middle and the key installed again after
+       it: each verdict, each egress word's coalesced doorbells and producer
+       index, and every pending doorbell flushed before the acknowledge
+   * - ``drain``
+     - pending queues of one bank in different picker groups, prints
+       ``FIGURE cross_group_drain_words_per_kcycle`` and fails below 333 or
+       with two takes across groups more than three cycles apart, and a flush
+       in a group that has no other gate enable in its cycle
    * - ``random`` (seeds 1 and 2)
      - every kind of traffic, command and back-pressure at once
 
@@ -1244,6 +1254,8 @@ assertion inside the RTL checks drain-buffer overflow, so an overflow is seen
 only as a lost doorbell.
 
 The project's own checks cover a four-state reset simulation, the scan shift
-through every chain, the SLVT share and the verdict latency table. The first
-mutant draw, on the 16-bank RTL, caught 23 of 30 mutants, and the 7
-survivors are open.
+through every chain, the SLVT share and the verdict latency table. The
+top's mutant draw catches 30 of 30 mutants and 19 of 20 in the control logic.
+The control survivor (the ``stage3_kind`` term of the state RAM's read
+enable) and the bank's two survivors change nothing at the ports, for the
+reasons given in run record "Top level, test gaps".
