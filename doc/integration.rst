@@ -419,7 +419,10 @@ cell stands over a bank.
 
 Row counts are those of the final DEF. Rows are removed over each bank row
 and 0.54 um beyond it (the bank halo), and the channel keeps its stretch of
-every removed row, so its rows reach 0.54 um past each bank row.
+every removed row, so its rows reach 0.54 um past each bank row. The
+Inkberry-DBC Specification, section Floorplan, counts each region's height in
+rows instead (20, 472, 134, 472 and 20), of which the two rows next to each
+bank row lie in the halo.
 
 Banks
 -----
