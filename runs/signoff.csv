@@ -1,4 +1,5 @@
 name,figure,value
+dbc_bank,bench_cross_group_drain_words_per_kcycle,333
 dbc_bank,bench_cycles,83181
 dbc_bank,bench_doorbells_per_kcycle,3509
 dbc_bank,bench_verdict_latency_cycles,7
@@ -16,6 +17,7 @@ dbc_bank,setup_slack_ns,0.017811
 dbc_bank,synth_cells,4130
 dbc_bank,timed_endpoints,4570
 dbc_bank,wire_length_um,40738.9
+inkberry_dbc,bench_cross_group_drain_words_per_kcycle,333
 inkberry_dbc,bench_cycles,83181
 inkberry_dbc,bench_doorbells_per_kcycle,3509
 inkberry_dbc,bench_verdict_latency_cycles,7
