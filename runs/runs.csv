@@ -38,3 +38,5 @@ top_nodrc,inkberry_dbc,signoff,21.5,0,7.9,,0,4204.8,,every check but drc and rec
 top_whole_run,dbc_bank,signoff,17.8,0,9.7,,0,809.3,5644,clean rebuild; whole run: SIGNOFF PASS (27 checks); IR 0.88% VDD 0.89% VSS
 top_whole_run,inkberry_dbc,signoff,21.5,0,7.9,,0,4204.8,25195,clean rebuild; whole run in one piece with drc: SIGNOFF OPEN (29 passed; ir open as the tool's); 19 min at 8 workers
 top_test_gaps,inkberry_dbc,signoff,21.5,0,7.9,,0,4204.8,25195,twelve bench runs with hotqueue and drain: SIGNOFF OPEN (29 passed; ir open as the tool's); mutants 30/30 and 19/20; faults 3/3
+release_1_0,dbc_bank,signoff,17.8,0,9.7,,0,809.3,5644,release run on 99210c6 from a fresh clone: SIGNOFF PASS (28 checks)
+release_1_0,inkberry_dbc,signoff,21.5,0,7.9,,0,4204.8,25195,release run on 99210c6 from a fresh clone: SIGNOFF OPEN (30 passed; ir open as the tool's); own checks and views pass; 2284 s
