@@ -4,7 +4,7 @@ Own checks on the frozen design
 The project's own checks were run on the routed layouts of the frozen RTL (commit ``d64daef``): the bank
 of the whole sign-off run that passed and the top that CI builds, with the parasitics that the whole
 sign-off runs extracted (``build/signoff/NAME/parasitics``). Each check was also seen to fail on its
-deliberate bad input in ``tests/faults/`` (``make check-faults``).
+deliberate bad input in ``tests/cases/`` (``make check-faults``).
 
 =============================  ===========================================================  =========
 Check                          Result                                                       Verdict

@@ -36,7 +36,7 @@ longer moves the round-robin pointer past that queue.
 
 Each new check was seen to fail. A copy of the RTL whose picker registers its group and mask twice
 gives 250 and fails ``drain`` while ``workload`` passes; it is kept as a fault of the sign-off
-configuration (``tests/faults/picker_group_late.patch``), and the faults check passes 3 of 3. A copy with the
+configuration (``tests/cases/picker_group_late.patch``), and the faults check passes 3 of 3. A copy with the
 flush term removed for group 14 failed ``drain`` with take-order errors in banks 0 and 11. A copy that treats
 every flush as a marker alone failed ``hotqueue``'s coalescing and producer-index checks (33 errors); that
 copy was not kept.

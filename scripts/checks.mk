@@ -4,9 +4,9 @@ endif
 include $(TOOLS_DIR)/sim.mk
 
 CHECKS_WORK = $(BUILD)/checks
-SIM_MODELS = $(PROJECT_ROOT)/tests/models/icg_cell.sv $(sort $(wildcard $(PROJECT_ROOT)/rtl/macros/*.sv))
+SIM_MODELS = $(PROJECT_ROOT)/tests/cases/icg_cell.sv $(sort $(wildcard $(PROJECT_ROOT)/rtl/macros/*.sv))
 CELL_MODELS = $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v))
-FAULTS = $(PROJECT_ROOT)/tests/faults
+FAULTS = $(PROJECT_ROOT)/tests/cases
 TOP_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/base
 # the top's final layout is the one after its timing eco
 TOP_FINAL_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/eco

@@ -58,13 +58,13 @@ sources.VDD = [["M9", 17.580, 20.010], ["M9", 17.580, 22.010], ["M9", 17.580, 24
 sources.VSS = [["M9", 62.580, 20.010], ["M9", 62.580, 22.010], ["M9", 62.580, 24.010], ["M9", 62.580, 26.010], ["M9", 62.580, 28.010], ["M9", 62.580, 30.010], ["M9", 62.580, 32.010], ["M9", 62.580, 34.010], ["M9", 68.580, 20.010], ["M9", 68.580, 22.010], ["M9", 68.580, 24.010], ["M9", 68.580, 26.010], ["M9", 68.580, 28.010], ["M9", 68.580, 30.010], ["M9", 68.580, 32.010], ["M9", 68.580, 34.010], ["M9", 74.580, 20.010], ["M9", 74.580, 22.010], ["M9", 74.580, 24.010], ["M9", 74.580, 26.010], ["M9", 74.580, 28.010], ["M9", 74.580, 30.010], ["M9", 74.580, 32.010], ["M9", 74.580, 34.010], ["M9", 164.580, 20.010], ["M9", 164.580, 22.010], ["M9", 164.580, 24.010], ["M9", 164.580, 26.010], ["M9", 164.580, 28.010], ["M9", 164.580, 30.010], ["M9", 164.580, 32.010], ["M9", 164.580, 34.010], ["M9", 170.580, 20.010], ["M9", 170.580, 22.010], ["M9", 170.580, 24.010], ["M9", 170.580, 26.010], ["M9", 170.580, 28.010], ["M9", 170.580, 30.010], ["M9", 170.580, 32.010], ["M9", 170.580, 34.010], ["M9", 176.580, 20.010], ["M9", 176.580, 22.010], ["M9", 176.580, 24.010], ["M9", 176.580, 26.010], ["M9", 176.580, 28.010], ["M9", 176.580, 30.010], ["M9", 176.580, 32.010], ["M9", 176.580, 34.010], ["M9", 14.580, 70.010], ["M9", 14.580, 72.010], ["M9", 14.580, 74.010], ["M9", 14.580, 76.010], ["M9", 14.580, 78.010], ["M9", 14.580, 80.010], ["M9", 14.580, 82.010], ["M9", 14.580, 84.010], ["M9", 20.580, 70.010], ["M9", 20.580, 72.010], ["M9", 20.580, 74.010], ["M9", 20.580, 76.010], ["M9", 20.580, 78.010], ["M9", 20.580, 80.010], ["M9", 20.580, 82.010], ["M9", 20.580, 84.010], ["M9", 26.580, 70.010], ["M9", 26.580, 72.010], ["M9", 26.580, 74.010], ["M9", 26.580, 76.010], ["M9", 26.580, 78.010], ["M9", 26.580, 80.010], ["M9", 26.580, 82.010], ["M9", 26.580, 84.010], ["M9", 116.580, 70.010], ["M9", 116.580, 72.010], ["M9", 116.580, 74.010], ["M9", 116.580, 76.010], ["M9", 116.580, 78.010], ["M9", 116.580, 80.010], ["M9", 116.580, 82.010], ["M9", 116.580, 84.010], ["M9", 122.580, 70.010], ["M9", 122.580, 72.010], ["M9", 122.580, 74.010], ["M9", 122.580, 76.010], ["M9", 122.580, 78.010], ["M9", 122.580, 80.010], ["M9", 122.580, 82.010], ["M9", 122.580, 84.010], ["M9", 62.580, 120.010], ["M9", 62.580, 122.010], ["M9", 62.580, 124.010], ["M9", 62.580, 126.010], ["M9", 62.580, 128.010], ["M9", 62.580, 130.010], ["M9", 62.580, 132.010], ["M9", 62.580, 134.010], ["M9", 68.580, 120.010], ["M9", 68.580, 122.010], ["M9", 68.580, 124.010], ["M9", 68.580, 126.010], ["M9", 68.580, 128.010], ["M9", 68.580, 130.010], ["M9", 68.580, 132.010], ["M9", 68.580, 134.010], ["M9", 74.580, 120.010], ["M9", 74.580, 122.010], ["M9", 74.580, 124.010], ["M9", 74.580, 126.010], ["M9", 74.580, 128.010], ["M9", 74.580, 130.010], ["M9", 74.580, 132.010], ["M9", 74.580, 134.010], ["M9", 164.580, 120.010], ["M9", 164.580, 122.010], ["M9", 164.580, 124.010], ["M9", 164.580, 126.010], ["M9", 164.580, 128.010], ["M9", 164.580, 130.010], ["M9", 164.580, 132.010], ["M9", 164.580, 134.010], ["M9", 170.580, 120.010], ["M9", 170.580, 122.010], ["M9", 170.580, 124.010], ["M9", 170.580, 126.010], ["M9", 170.580, 128.010], ["M9", 170.580, 130.010], ["M9", 170.580, 132.010], ["M9", 170.580, 134.010], ["M9", 176.580, 120.010], ["M9", 176.580, 122.010], ["M9", 176.580, 124.010], ["M9", 176.580, 126.010], ["M9", 176.580, 128.010], ["M9", 176.580, 130.010], ["M9", 176.580, 132.010], ["M9", 176.580, 134.010], ["M9", 14.580, 170.010], ["M9", 14.580, 172.010], ["M9", 14.580, 174.010], ["M9", 14.580, 176.010], ["M9", 14.580, 178.010], ["M9", 14.580, 180.010], ["M9", 14.580, 182.010], ["M9", 14.580, 184.010], ["M9", 20.580, 170.010], ["M9", 20.580, 172.010], ["M9", 20.580, 174.010], ["M9", 20.580, 176.010], ["M9", 20.580, 178.010], ["M9", 20.580, 180.010], ["M9", 20.580, 182.010], ["M9", 20.580, 184.010], ["M9", 26.580, 170.010], ["M9", 26.580, 172.010], ["M9", 26.580, 174.010], ["M9", 26.580, 176.010], ["M9", 26.580, 178.010], ["M9", 26.580, 180.010], ["M9", 26.580, 182.010], ["M9", 26.580, 184.010], ["M9", 116.580, 170.010], ["M9", 116.580, 172.010], ["M9", 116.580, 174.010], ["M9", 116.580, 176.010], ["M9", 116.580, 178.010], ["M9", 116.580, 180.010], ["M9", 116.580, 182.010], ["M9", 116.580, 184.010], ["M9", 122.580, 170.010], ["M9", 122.580, 172.010], ["M9", 122.580, 174.010], ["M9", 122.580, 176.010], ["M9", 122.580, 178.010], ["M9", 122.580, 180.010], ["M9", 122.580, 182.010], ["M9", 122.580, 184.010], ["M9", 62.580, 220.010], ["M9", 62.580, 222.010], ["M9", 62.580, 224.010], ["M9", 62.580, 226.010], ["M9", 62.580, 228.010], ["M9", 62.580, 230.010], ["M9", 62.580, 232.010], ["M9", 62.580, 234.010], ["M9", 68.580, 220.010], ["M9", 68.580, 222.010], ["M9", 68.580, 224.010], ["M9", 68.580, 226.010], ["M9", 68.580, 228.010], ["M9", 68.580, 230.010], ["M9", 68.580, 232.010], ["M9", 68.580, 234.010], ["M9", 74.580, 220.010], ["M9", 74.580, 222.010], ["M9", 74.580, 224.010], ["M9", 74.580, 226.010], ["M9", 74.580, 228.010], ["M9", 74.580, 230.010], ["M9", 74.580, 232.010], ["M9", 74.580, 234.010], ["M9", 164.580, 220.010], ["M9", 164.580, 222.010], ["M9", 164.580, 224.010], ["M9", 164.580, 226.010], ["M9", 164.580, 228.010], ["M9", 164.580, 230.010], ["M9", 164.580, 232.010], ["M9", 164.580, 234.010], ["M9", 170.580, 220.010], ["M9", 170.580, 222.010], ["M9", 170.580, 224.010], ["M9", 170.580, 226.010], ["M9", 170.580, 228.010], ["M9", 170.580, 230.010], ["M9", 170.580, 232.010], ["M9", 170.580, 234.010], ["M9", 176.580, 220.010], ["M9", 176.580, 222.010], ["M9", 176.580, 224.010], ["M9", 176.580, 226.010], ["M9", 176.580, 228.010], ["M9", 176.580, 230.010], ["M9", 176.580, 232.010], ["M9", 176.580, 234.010], ["M9", 14.580, 270.010], ["M9", 14.580, 272.010], ["M9", 14.580, 274.010], ["M9", 14.580, 276.010], ["M9", 14.580, 278.010], ["M9", 14.580, 280.010], ["M9", 14.580, 282.010], ["M9", 14.580, 284.010], ["M9", 20.580, 270.010], ["M9", 20.580, 272.010], ["M9", 20.580, 274.010], ["M9", 20.580, 276.010], ["M9", 20.580, 278.010], ["M9", 20.580, 280.010], ["M9", 20.580, 282.010], ["M9", 20.580, 284.010], ["M9", 26.580, 270.010], ["M9", 26.580, 272.010], ["M9", 26.580, 274.010], ["M9", 26.580, 276.010], ["M9", 26.580, 278.010], ["M9", 26.580, 280.010], ["M9", 26.580, 282.010], ["M9", 26.580, 284.010], ["M9", 116.580, 270.010], ["M9", 116.580, 272.010], ["M9", 116.580, 274.010], ["M9", 116.580, 276.010], ["M9", 116.580, 278.010], ["M9", 116.580, 280.010], ["M9", 116.580, 282.010], ["M9", 116.580, 284.010], ["M9", 122.580, 270.010], ["M9", 122.580, 272.010], ["M9", 122.580, 274.010], ["M9", 122.580, 276.010], ["M9", 122.580, 278.010], ["M9", 122.580, 280.010], ["M9", 122.580, 282.010], ["M9", 122.580, 284.010]]
 
 [[fault]]
-patch = "tests/faults/drain_credit_extra.patch"
+patch = "tests/cases/drain_credit_extra.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/key_ram_short_close.patch"
+patch = "tests/cases/key_ram_short_close.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/picker_group_late.patch"
+patch = "tests/cases/picker_group_late.patch"
 fails = "bench"
