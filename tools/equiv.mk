@@ -58,7 +58,7 @@ equiv-views:
 	$(call equiv_run,inkberry_dbc,$(EQUIV_TOP_SOURCES),$(VIEWS_DIR)/inkberry_dbc.v,dbc_bank,$(EQUIV_WORK)/views/inkberry_dbc)
 
 # the bank netlist with one gate changed must end not equivalent (exit 1), and nothing else
-EQUIV_FAULT = $(PROJECT_ROOT)/tests/faults/equiv_gate_swap.sed
+EQUIV_FAULT = $(PROJECT_ROOT)/tests/cases/equiv_gate_swap.sed
 equiv-fault:
 	@if $(MAKE) --no-print-directory -f $(TOOLS_DIR)/equiv.mk equiv-bank NETLIST_EDIT=$(EQUIV_FAULT) \
 	    EQUIV_WORK=$(EQUIV_WORK)/fault; then \
