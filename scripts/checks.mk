@@ -207,6 +207,46 @@ check-clock-tree-fault:
 	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank.v),\
 	    $(FLAT_FAULT_WORK)/clock_tree.log,check-clock-tree-fault,port registers more than)
 
+# hold slack of each bank endpoint alone and in flat timing, at the fast corner in both modes: what the bank loses
+# across the levels is the hold margin that its own repair must keep
+HOLD_MARGIN_WORK = $(CHECKS_WORK)/hold_margin
+HOLD_MARGIN_MODES ?= func shift
+# $(1) mode, $(2) level (alone or flat)
+hold_slack_session = mkdir -p $(HOLD_MARGIN_WORK)/$(2); \
+    HOLD_LEVEL=$(2) FLAT_TOP=inkberry_dbc FLAT_BANK=dbc_bank FLAT_MODE=$(1) FLAT_CORNER=fast \
+    FLAT_REPORTS=$(HOLD_MARGIN_WORK)/$(2)/$(1)_fast FLAT_LIBS="$(call flat_libs,fast)" \
+    FLAT_SDC=$(PROJECT_ROOT)/constraints/$(if $(filter flat,$(2)),inkberry_dbc,dbc_bank).$(1).sdc \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_fast) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_fast) \
+    $(STA_SHELL) -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/hold_slacks.tcl > $(HOLD_MARGIN_WORK)/$(2)/$(1).log 2>&1
+
+# the bank's own repair keeps this margin, so no endpoint may lose more in flat timing
+BANK_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(PROJECT_ROOT)/flow/bank/cts.mk)
+HOLD_MARGIN_FLAT ?= $(HOLD_MARGIN_WORK)/flat
+
+.PHONY: hold-slacks check-hold-margin check-hold-margin-fault
+hold-slacks:
+	@failed=; \
+	$(foreach mode,$(HOLD_MARGIN_MODES),$(foreach level,alone flat,\
+	    { $(call hold_slack_session,$(mode),$(level)) \
+	    || { tail -5 $(HOLD_MARGIN_WORK)/$(level)/$(mode).log; failed="$$failed $(level)/$(mode)"; }; };)) \
+	test -z "$$failed" || { echo "hold slacks failed in$$failed"; exit 1; }
+
+check-hold-margin: hold-slacks
+	$(foreach mode,$(HOLD_MARGIN_MODES),python3 $(PROJECT_ROOT)/scripts/hold_margin.py --label "$(mode) fast" \
+	    --margin $(BANK_HOLD_MARGIN) --alone $(HOLD_MARGIN_WORK)/alone/$(mode)_fast/hold_slacks.tsv \
+	    --flat $(HOLD_MARGIN_FLAT)/$(mode)_fast/hold_slacks.tsv | tee $(HOLD_MARGIN_WORK)/$(mode)_fast.txt;)
+
+# one endpoint of bank 3 six ps worse in flat timing than alone
+check-hold-margin-fault: hold-slacks
+	@mkdir -p $(HOLD_MARGIN_WORK)/fault/func_fast
+	sed -f $(FAULTS)/hold_slack_lowered.sed $(HOLD_MARGIN_WORK)/flat/func_fast/hold_slacks.tsv \
+	    > $(HOLD_MARGIN_WORK)/fault/func_fast/hold_slacks.tsv
+	! cmp -s $(HOLD_MARGIN_WORK)/flat/func_fast/hold_slacks.tsv $(HOLD_MARGIN_WORK)/fault/func_fast/hold_slacks.tsv
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk check-hold-margin \
+	    HOLD_MARGIN_MODES=func HOLD_MARGIN_FLAT=$(HOLD_MARGIN_WORK)/fault,$(HOLD_MARGIN_WORK)/fault.log,\
+	    check-hold-margin-fault,over the margin)
+
 # the top's supply feed points for the sign-off configuration, from its routed DEF
 .PHONY: feed-points check-feed-points-fault
 feed-points:
@@ -320,5 +360,5 @@ check-drop-fault:
 	    --voltages $(DROP_WORK)/final --bank-report $(DROP_WORK)/bank_drop_high.json,\
 	    $(DROP_WORK)/bank_drop_high.log,check-drop-fault,both levels.*over its limit)
 
-checks: check-drop check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-drop-fault check-ci-steps-fault check-floorplan-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+checks: check-hold-margin check-drop check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
+check-faults: check-hold-margin-fault check-drop-fault check-ci-steps-fault check-floorplan-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault

@@ -99,13 +99,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# the RAMs have a typical view only, as in the bank's own constraints
-set ram_views [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}]
-if {[llength $ram_views] != 2} {
-    flat_fail [list "the RAMs' Liberty views were not read"]
-}
-set_timing_derate -early -cell_delay 0.90 $ram_views
-set_timing_derate -late -cell_delay 1.10 $ram_views
+source [file join [file dirname [info script]] ram_derates.tcl]
 
 # The top's SPEF is read once more because the SDC's output loads, set after the first read, are timed wrongly
 # until the parasitics are read again.
