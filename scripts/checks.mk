@@ -320,5 +320,44 @@ check-drop-fault:
 	    --voltages $(DROP_WORK)/final --bank-report $(DROP_WORK)/bank_drop_high.json,\
 	    $(DROP_WORK)/bank_drop_high.log,check-drop-fault,both levels.*over its limit)
 
+# hold buffers of both final layouts, classed by the pin that each chain ends at
+HOLD_WORK = $(CHECKS_WORK)/hold_buffers
+HOLD_BANK_DEF ?= $(BANK_RESULTS)/6_final.def
+HOLD_TOP_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
+HOLD_BANK_VIEWS ?= $(BUILD)/views/dbc_bank
+HOLD_CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+HOLD_BANK_LEFS = $(HOLD_CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+HOLD_TOP_LEFS = $(HOLD_CELL_LEFS) $(HOLD_BANK_VIEWS)/dbc_bank.lef
+# no limit by default; the hold work aims at 450 in the bank and 1,500 at the top
+HOLD_BANK_MAX ?=
+HOLD_TOP_MAX ?=
+HOLD_BANK_TARGET = 450
+HOLD_TOP_TARGET = 1500
+# $(1) DEF, $(2) LEF files, $(3) limit or empty, $(4) further options
+hold_chains = python3 $(PROJECT_ROOT)/scripts/hold_chains.py --def $(1) $(addprefix --lef ,$(2)) $(if $(3),--max $(3)) $(4)
+
+.PHONY: hold-buffers check-hold-buffers-fault
+hold-buffers:
+	@mkdir -p $(HOLD_WORK)
+	@failed=; \
+	$(call hold_chains,$(HOLD_BANK_DEF),$(HOLD_BANK_LEFS),$(HOLD_BANK_MAX),--table $(HOLD_WORK)/dbc_bank.txt \
+	    --chains $(HOLD_WORK)/dbc_bank_chains.tsv) || failed="$$failed dbc_bank"; \
+	$(call hold_chains,$(HOLD_TOP_DEF),$(HOLD_TOP_LEFS),$(HOLD_TOP_MAX),--table $(HOLD_WORK)/inkberry_dbc.txt \
+	    --chains $(HOLD_WORK)/inkberry_dbc_chains.tsv) || failed="$$failed inkberry_dbc"; \
+	test -z "$$failed" || { echo "hold-buffers failed in$$failed"; exit 1; }
+
+# both final layouts with a hold buffer before every scan input, against the targets
+HOLD_FAULT_WORK = $(HOLD_WORK)/fault
+check-hold-buffers-fault:
+	@mkdir -p $(HOLD_FAULT_WORK)
+	sed -f $(FAULTS)/hold_buffer_every_scan_input.sed $(HOLD_BANK_DEF) > $(HOLD_FAULT_WORK)/dbc_bank.def
+	! cmp -s $(HOLD_BANK_DEF) $(HOLD_FAULT_WORK)/dbc_bank.def
+	$(call expect_failure,$(call hold_chains,$(HOLD_FAULT_WORK)/dbc_bank.def,$(HOLD_BANK_LEFS),$(HOLD_BANK_TARGET)),\
+	    $(HOLD_FAULT_WORK)/dbc_bank.log,check-hold-buffers-fault,more than $(HOLD_BANK_TARGET))
+	sed -f $(FAULTS)/hold_buffer_every_scan_input.sed $(HOLD_TOP_DEF) > $(HOLD_FAULT_WORK)/inkberry_dbc.def
+	! cmp -s $(HOLD_TOP_DEF) $(HOLD_FAULT_WORK)/inkberry_dbc.def
+	$(call expect_failure,$(call hold_chains,$(HOLD_FAULT_WORK)/inkberry_dbc.def,$(HOLD_TOP_LEFS),$(HOLD_TOP_TARGET)),\
+	    $(HOLD_FAULT_WORK)/inkberry_dbc.log,check-hold-buffers-fault,more than $(HOLD_TOP_TARGET))
+
 checks: check-drop check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-drop-fault check-ci-steps-fault check-floorplan-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+check-faults: check-drop-fault check-ci-steps-fault check-hold-buffers-fault check-floorplan-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
