@@ -346,6 +346,53 @@ hold-buffers:
 	    --chains $(HOLD_WORK)/inkberry_dbc_chains.tsv) || failed="$$failed inkberry_dbc"; \
 	test -z "$$failed" || { echo "hold-buffers failed in$$failed"; exit 1; }
 
+# why the chains were needed: each chain end timed with the sign-off parasitics and scan_en free, at the fast
+# corner unless HOLD_CORNER names the slow one
+HOLD_STA ?= sta
+HOLD_CORNER ?= fast
+HOLD_CAUSES_WORK = $(HOLD_WORK)/causes_$(HOLD_CORNER)
+HOLD_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
+HOLD_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+HOLD_CORNER_LIBS = $(call cell_libs,$(if $(filter slow,$(HOLD_CORNER)),SS,FF),LVT SLVT)
+HOLD_BANK_SPEF ?= $(FLAT_BANK_SPEF_$(HOLD_CORNER))
+HOLD_TOP_SPEF ?= $(FLAT_TOP_SPEF_$(HOLD_CORNER))
+hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(1))
+HOLD_BANK_MARGIN ?= $(call hold_margin,$(PROJECT_ROOT)/flow/bank/cts.mk)
+HOLD_TOP_MARGIN ?= $(call hold_margin,$(PROJECT_ROOT)/flow/top/config.mk)
+# each candidate's delay at the corner (hold-cells) less the 5% early derate, with 1 ps of wire
+HOLD_COUNT_CELLS_fast = BUFx2_ASAP7_75t_L=10.5 HB4xp67_ASAP7_75t_L=30.2
+HOLD_COUNT_CELLS_slow = BUFx2_ASAP7_75t_L=18.0 HB4xp67_ASAP7_75t_L=53.2
+# $(1) level, $(2) libraries, $(3) netlist, $(4) parasitics, $(5) margin
+hold_causes = HOLD_TOP=$(1) HOLD_LIBS="$(2)" HOLD_NETLIST=$(3) HOLD_SPEF=$(4) \
+    HOLD_SDC=$(PROJECT_ROOT)/constraints/$(1).func.sdc HOLD_CHAINS=$(HOLD_WORK)/$(1)_chains.tsv \
+    HOLD_REPORTS=$(HOLD_CAUSES_WORK)/$(1) $(HOLD_STA) -no_splash -threads $(THREADS) -exit \
+    $(PROJECT_ROOT)/scripts/hold_causes.tcl > $(HOLD_CAUSES_WORK)/$(1).log 2>&1 \
+    || { tail -20 $(HOLD_CAUSES_WORK)/$(1).log; exit 1; }; \
+    python3 $(PROJECT_ROOT)/scripts/hold_causes.py --chains $(HOLD_WORK)/$(1)_chains.tsv \
+    --reports $(HOLD_CAUSES_WORK)/$(1) --margin $(5) $(addprefix --cell ,$(HOLD_COUNT_CELLS_$(HOLD_CORNER))) \
+    --paths $(HOLD_CAUSES_WORK)/$(1)_paths.tsv | tee $(HOLD_CAUSES_WORK)/$(1).txt
+
+.PHONY: hold-causes hold-cells
+hold-causes: hold-buffers
+	@mkdir -p $(HOLD_CAUSES_WORK)
+	$(call hold_causes,dbc_bank,$(HOLD_CORNER_LIBS) $(MACRO_LIBS),$(HOLD_BANK_NETLIST),$(HOLD_BANK_SPEF),$(HOLD_BANK_MARGIN))
+	$(call hold_causes,inkberry_dbc,$(HOLD_CORNER_LIBS) $(HOLD_BANK_VIEWS)/dbc_bank_$(HOLD_CORNER).lib,$(HOLD_TOP_NETLIST),$(HOLD_TOP_SPEF),$(HOLD_TOP_MARGIN))
+
+# delay, area and power of the cells that can pad a hold path, each driving a flip-flop's D pin and a short wire
+HOLD_CANDIDATES = $(foreach cell,BUFx2 BUFx3 BUFx4 HB1xp67 HB2xp67 HB3xp67 HB4xp67,$(cell)_ASAP7_75t_L) \
+    $(foreach cell,BUFx2 HB1xp67 HB4xp67,$(cell)_ASAP7_75t_SL $(cell)_ASAP7_75t_R)
+HOLD_CELL_WIRE = 0.1
+hold_cell_libs = $(foreach vt,LVT SLVT RVT,$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz) \
+    $(NLDM)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
+hold-cells:
+	@mkdir -p $(HOLD_WORK)/cells
+	@for corner in FF SS; do \
+	    HOLD_CELL_LIBS="$(call hold_cell_libs,$${corner})" HOLD_CELLS="$(HOLD_CANDIDATES)" HOLD_CELL_WIRE=$(HOLD_CELL_WIRE) \
+	        HOLD_CELL_OUT=$(HOLD_WORK)/cells/$$corner.tsv $(HOLD_STA) -no_splash -exit $(PROJECT_ROOT)/scripts/hold_cells.tcl \
+	        > $(HOLD_WORK)/cells/$$corner.log 2>&1 || { tail -20 $(HOLD_WORK)/cells/$$corner.log; exit 1; }; \
+	    echo "$$corner"; column -t $(HOLD_WORK)/cells/$$corner.tsv; \
+	done
+
 # both final layouts with a hold buffer before every scan input, against the targets
 HOLD_FAULT_WORK = $(HOLD_WORK)/fault
 check-hold-buffers-fault:
