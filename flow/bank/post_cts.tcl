@@ -4,6 +4,14 @@ source $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the chain again, in the order of the built tree's arrivals
+source [file join $::env(COMMON_FLOW_DIR) scan_stitch.tcl]
+restitch_chain scan_in scan_out $::env(SCAN_ARRIVAL_BIN)
+estimate_parasitics -placement
+
+# the RAMs ahead of their registers
+source [file join $::env(BANK_FLOW_DIR) ram_clocks.tcl]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
