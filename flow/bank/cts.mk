@@ -6,6 +6,9 @@ export POST_CTS_TCL = $(BANK_FLOW)/post_cts.tcl
 # repair's estimate and the sign-off extraction, under 1 ps with a margin of 5 ps.
 export HOLD_SLACK_MARGIN = 2
 
+# delay cells that hold repair may use
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # setup is repaired to the margin that the bank keeps at sign-off
 export SETUP_SLACK_MARGIN = 15
 

@@ -12,6 +12,13 @@ estimate_parasitics -placement
 # the RAMs ahead of their registers
 source [file join $::env(BANK_FLOW_DIR) ram_clocks.tcl]
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair may use the kit's delay cells, barred elsewhere: a delay cell gives 1.6 to 2.2 times a buffer's
+# delay for the same area at under half its power (run record "Hold buffers").
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
 detailed_placement
 check_placement -verbose
