@@ -93,11 +93,12 @@ bank-place: bank-floorplan
 
 bank-cts: bank-place
 	$(call stage,$(BANK_STAMPS)/cts.stamp,$(BANK_RESULTS)/3_place.odb $(PROJECT_ROOT)/constraints/dbc_bank.func.sdc \
-	    $(BANK_SETTINGS) $(BANK_FLOW)/cts.mk $(BANK_FLOW)/post_cts.tcl,$(THREADS),\
+	    $(BANK_SETTINGS) $(BANK_FLOW)/cts.mk $(BANK_FLOW)/pre_cts.tcl $(BANK_FLOW)/post_cts.tcl $(BANK_FLOW)/ram_clocks.tcl \
+	    $(COMMON_FLOW)/scan_stitch.tcl,$(THREADS),\
 	    $(BANK_ORFS) do-cts && $(call bank_def,4_cts))
 
 bank-route: bank-cts
-	$(call stage,$(BANK_STAMPS)/route.stamp,$(BANK_RESULTS)/4_cts.odb $(BANK_SETTINGS),$(THREADS),\
+	$(call stage,$(BANK_STAMPS)/route.stamp,$(BANK_RESULTS)/4_cts.odb $(BANK_SETTINGS) $(BANK_FLOW)/cts.mk,$(THREADS),\
 	    $(BANK_ORFS) do-route && $(call bank_def,5_route))
 
 bank-final: bank-route
