@@ -67,6 +67,7 @@ module dbc_bank_lookup
 
   dbc_key_ram u_key_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(key_enable),
     .write(key_we),
     .address(key_address),

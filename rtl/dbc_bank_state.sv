@@ -79,6 +79,7 @@ module dbc_bank_state
 
   dbc_state_ram u_state_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(stage3_reads),
     .read_address(stage3_address),
     .read_data(read_word),

@@ -1,5 +1,6 @@
 module dbc_state_ram (
   input  logic clk,
+  input  logic scan_en,
   input  logic read_enable,
   input  logic [6:0] read_address,
   output logic [63:0] read_data,
@@ -7,6 +8,24 @@ module dbc_state_ram (
   input  logic [6:0] write_address,
   input  logic [63:0] write_data
 );
+
+  logic read_clk;
+  logic write_clk;
+
+  // a gate for each clock pin, on that port's own enable and without the reset
+  dbc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  dbc_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
 
   fakeregfile_128x64 u_macro (
     .rdata_out(read_data),
@@ -16,8 +35,8 @@ module dbc_state_ram (
     .wmask_in({64{1'b1}}),
     .wen_in(write_enable),
     .ren_in(read_enable),
-    .wclk(clk),
-    .rclk(clk)
+    .wclk(write_clk),
+    .rclk(read_clk)
   );
 
 endmodule
