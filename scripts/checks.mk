@@ -53,6 +53,28 @@ check-reset-x-fault:
 	$(call expect_failure,$(call reset_x_command,$(subst $(PROJECT_ROOT)/rtl/dbc_rx_stage.sv,$(RESET_X_FAULT_RTL),$(RESET_X_SOURCES))),\
 	    $(RESET_X_WORK)/fault/run.log,check-reset-x-fault,rx_out_valid is unknown)
 
+# RAM clock gates against the wrappers of release 1.0, on the same random inputs
+RAM_GATES_WORK = $(CHECKS_WORK)/ram_gates
+RAM_GATES_RTL = $(addprefix $(PROJECT_ROOT)/rtl/,dbc_clock_gate.sv dbc_key_ram.sv dbc_state_ram.sv)
+RAM_GATES_SOURCES = $(RAM_GATES_RTL) $(SIM_MODELS) $(PROJECT_ROOT)/tb/dbc_ram_gates_tb.sv
+ram_gates_command = cd $(1) && $(call sim_run,dbc_ram_gates_tb,$(2))
+
+.PHONY: check-ram-gates check-ram-gates-fault
+check-ram-gates:
+	@mkdir -p $(RAM_GATES_WORK)
+	$(call ram_gates_command,$(RAM_GATES_WORK),$(RAM_GATES_SOURCES)) > $(RAM_GATES_WORK)/run.log 2>&1 \
+	    || { tail -30 $(RAM_GATES_WORK)/run.log; exit 1; }
+	@sed -n '/ key writes$$/,$$p' $(RAM_GATES_WORK)/run.log
+	@grep -q "RAM GATES PASS" $(RAM_GATES_WORK)/run.log
+
+RAM_GATES_FAULT_RTL = $(RAM_GATES_WORK)/fault/dbc_state_ram.sv
+check-ram-gates-fault:
+	@mkdir -p $(dir $(RAM_GATES_FAULT_RTL))
+	sed -f $(FAULTS)/state_read_gate_on_write.sed $(PROJECT_ROOT)/rtl/dbc_state_ram.sv > $(RAM_GATES_FAULT_RTL)
+	! cmp -s $(PROJECT_ROOT)/rtl/dbc_state_ram.sv $(RAM_GATES_FAULT_RTL)
+	$(call expect_failure,$(call ram_gates_command,$(RAM_GATES_WORK)/fault,$(subst $(PROJECT_ROOT)/rtl/dbc_state_ram.sv,$(RAM_GATES_FAULT_RTL),$(RAM_GATES_SOURCES))),\
+	    $(RAM_GATES_WORK)/fault/run.log,check-ram-gates-fault,state read data)
+
 # scan shift through every chain of the flat netlist
 SCAN_WORK = $(CHECKS_WORK)/scan
 SCAN_TOP ?= inkberry_dbc
@@ -320,5 +342,5 @@ check-drop-fault:
 	    --voltages $(DROP_WORK)/final --bank-report $(DROP_WORK)/bank_drop_high.json,\
 	    $(DROP_WORK)/bank_drop_high.log,check-drop-fault,both levels.*over its limit)
 
-checks: check-drop check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-drop-fault check-ci-steps-fault check-floorplan-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+checks: check-drop check-ram-gates check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
+check-faults: check-drop-fault check-ci-steps-fault check-floorplan-fault check-feed-points-fault check-ram-gates-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
