@@ -103,7 +103,8 @@ has the local number ``qlocal = q / 12`` (8 bits) there. Queues 3,072 to
    * - ``dbc_key_ram``, ``dbc_state_ram``
      - 12 each
      - bank
-     - wrappers of the two SRAM macros
+     - wrappers of the two SRAM macros, with a clock gate on each macro
+       clock pin
    * - ``dbc_clock_gate``
      - many
      - both levels
@@ -485,8 +486,9 @@ their reset one stage ahead of the logic behind them, so they are low in every
 cycle at whose end that logic is reset. The cycle counts are given in the
 Inkberry-DBC Interface, section Reset.
 
-Every clock gate's enable includes the reset, so gated registers, valid bits,
-pending flags and staging registers are reset too.
+Every clock gate in front of registers includes the reset in its enable, so
+gated registers, valid bits, pending flags and staging registers are reset
+too. The gates of the RAM clock pins leave it out (section Memories).
 
 After reset ends each bank writes zeros to its 256 key sets and 128 state
 words in parallel, which takes 256 cycles with ``req_ready`` low, and then
@@ -580,6 +582,176 @@ both ways and the status priority. The forwarding loop of cycle 5 and the
 pending picker are the other critical paths. The macro inputs' hold time of
 55 ps at the fast corner is repaired with hold buffers that synthesis does not
 count (section Size).
+
+RAM clock gates
+---------------
+
+The kit's Liberty views charge 1.345 pJ on each edge of every RAM clock pin,
+whether the port is enabled or not, and at the workload a bank uses each port
+in about one cycle in three. Each clock pin therefore takes ``clk`` through a
+clock gate of its own inside the RAM's wrapper, which passes the edge only in
+the cycles that access that port. The macros' own enables stay connected as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 20 38
+
+   * - Gate
+     - Pin
+     - Enable
+     - High for
+   * - ``u_lookup.u_key_ram.u_gate``
+     - ``clk``
+     - ``ce_in`` of the key RAM
+     - an init write, a lookup that is not malformed or a command in cycle
+       3, a command's second read in cycle 4, an install or revoke write in
+       cycle 5
+   * - ``u_state.u_state_ram.u_read_gate``
+     - ``rclk``
+     - ``ren_in`` of the state RAM
+     - a lookup that is not malformed, a take or a flush in cycle 3
+   * - ``u_state.u_state_ram.u_write_gate``
+     - ``wclk``
+     - ``wen_in`` of the state RAM
+     - an init write, an accepted lookup, a take or a flush in cycle 5
+
+Each gate is a ``dbc_clock_gate`` with its test enable on ``scan_en``. Unlike
+the gates in front of registers, these leave the reset out of their enables,
+because a macro holds nothing that a reset loads.
+
+A gate samples its enable at its own clock pin, which the tree reaches before
+the macro's pin by the gate's delay and the gated net. The enable must
+therefore meet the gate's setup of about 70 to 77 ps at SS at an earlier
+point than the macro's own 55 ps setup of the same net. The enables are a few
+gates behind the stage registers, so the gating check holds with a wide
+margin. The slack below is from the partial sign-off run of the gated layout
+(power, slack and clocks, folder ``build/signoff_runs/gates``), read at the
+gates' enable pins with that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Gate
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Worst setup path from
+   * - key RAM
+     - 256.5
+     - 64.4
+     - ``stage5_kind`` through the install and revoke write
+   * - state RAM read
+     - 318.7
+     - 88.8
+     - ``stage3_malformed``
+   * - state RAM write
+     - 273.8
+     - 109.7
+     - ``stage5_kind``
+
+Behaviour against ungated clock pins
+------------------------------------
+
+The RAMs' outputs and contents are in every cycle those of release 1.0
+(commit 99210c6), whose three clock pins took ``clk`` directly. The argument
+rests on two properties.
+
+1. A macro changes state only on a rising edge of a clock pin at which that
+   port's enable is high. On such an edge the key RAM writes the addressed set
+   if ``we_in`` is high and loads ``rd_out`` with the set as it was before the
+   edge. The state RAM writes the addressed word on ``wclk`` if ``wen_in`` is
+   high and loads ``rdata_out`` on ``rclk`` if ``ren_in`` is high. On an edge
+   with the enable low, the contents and the output hold. The project's macro
+   models behave so.
+2. A gate passes the rising edge at the end of a cycle exactly when its enable
+   or ``scan_en`` is high at that edge. Its latch is transparent while the
+   clock is low and closed while it is high, so it holds the value that the
+   enable has at the edge, and the macro samples the same net on the same
+   edge. The enables come from registers of ``clk`` and settle within the
+   cycle, which the gating check above covers.
+
+On each edge there are then three cases. With the enable high, both designs
+clock the macro with the same inputs, because no logic in front of the
+wrappers changed. With the enable and ``scan_en`` low, release 1.0 clocked a
+disabled macro, which changed nothing, and the gated design does not clock it.
+With ``scan_en`` high, both clock it. The contents after every edge and the
+outputs in every cycle are therefore equal. The uses that depend on them work
+out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Behaviour of the gated RAMs
+   * - lookup or take read
+     - The enable is high in cycle 3 and the gate passes the edge at its end.
+       The output holds the set or word in cycle 4 and until the next enabled
+       edge.
+   * - idle cycles
+     - No edge reaches the pin, and the output holds the last word read, as
+       it did under edges that the disabled macro ignored. No use reads an
+       idle output, and an install reads its set again in cycle 4 so as not
+       to depend on one (section Key table).
+   * - read in the cycle after a write
+     - Both edges are enabled and pass. The word is written on the first and
+       read on the second, as before. On the key RAM this is the first
+       lookup or command after a command (section Pipeline). On the state RAM
+       it is the operation three behind a writer, which relies on the RAM's
+       word (section Forwarding).
+   * - state read and write of one word on one edge
+     - Both enables are high, both gates pass, and the macro sees ``wen_in``
+       high with equal addresses, as before. The macro leaves this read
+       undefined and forwarding never uses it. With one port disabled its pin
+       gets no edge. A read with ``wen_in`` low meets no write, and a write
+       alone loads no output, in both designs.
+   * - scan shift
+     - ``scan_en`` opens the three gates, so the pins see every edge as
+       before. The enables and addresses come from chain flip-flops that
+       shift, and the macros read and write whatever they present, as in
+       release 1.0.
+   * - capture
+     - ``scan_en`` is low on the capture edge and the gates follow their
+       enables as in functional operation.
+   * - ``scan_en`` unknown
+     - The four-state simulation of the RTL leaves ``scan_en`` unknown. An
+       enabled edge passes. A disabled edge reaches the pin as an unknown
+       edge, on which the macro changes nothing because its enable is low.
+   * - reset
+     - The enables come from the stage valid bits, ``init_write`` and the
+       command registers, which did not change. A stage still valid on the
+       first reset edge accesses its RAM on that edge in both designs. That
+       edge clears the valid bits, and ``init_write`` stays low while the
+       bank's reset register is low, so the enables stay low for the rest of
+       the reset.
+   * - init
+     - ``init_write`` is high in each of the 256 cycles of the sweep, so the
+       key RAM gate and the write gate pass each of its edges and the zeros
+       are written as before. The read gate follows its enable as in any
+       other cycle.
+   * - first access after each reset
+     - The first access is the init write in the first cycle after the
+       bank's reset register rises. The gate's latch takes the enable in the
+       low phase of that cycle, so the edge at its end passes. A gate holds
+       nothing from one cycle to the next, because its latch is loaded in
+       every low phase. The first lookup after init meets its gate in the
+       same way.
+   * - power-up
+     - A gate's latch is unknown until the clock's first low phase. The
+       contents are undefined until the init sweep in both designs.
+
+The RAM gate check (``make check-ram-gates``) runs the gated wrappers and
+those of release 1.0, renamed, side by side on the same random inputs for
+18,034 cycles. Its phases are reset and init twice, the workload's rate,
+dense traffic on four addresses, idle gaps of up to 40 cycles, shift,
+``scan_en`` toggling and ``scan_en`` unknown. It compares the read data of
+both RAMs in every cycle and their contents at the end. It also counts reads
+of the word being written, reads of the set or word written one cycle before,
+accesses after ten idle cycles, reads during init and idle edges with
+``scan_en`` high or unknown, and fails if any of them never occurs. It fails
+with the state RAM's read gate on the write enable (``make
+check-ram-gates-fault``).
 
 
 Latency and throughput
@@ -999,11 +1171,55 @@ their drops add: 2.0% for the top grid (bumps to the bank supply pins and the
 top's own cells) and 1.0% inside a bank. The split follows the bank's measured
 drop, 0.89% in its whole sign-off run.
 
-The macros are taken at 2.0 mW (key RAM) and 1.2 mW (state RAM) at full rate.
-These are estimates, because the macros carry no power data. With the
-workload run's activity a bank draws 17.17 mW (24.5 mA) in its whole sign-off
-run, and the block draws 228.5 mW, of which the 12 banks take 206 mW. At about
-4 W/mm2 the block needs the chip's bumps directly above it.
+The sign-off power check counts the RAMs' power in two parts. The kit's
+Liberty views give each RAM clock pin an internal energy of 1.345 pJ on each
+edge, each RAM input pin 0.013 pJ a transition and each macro 128.9 uW of
+leakage, and the check counts these with the workload run's activity as it
+does for the cells. The sign-off configuration then adds the estimates of
+2.0 mW (key RAM) and 1.2 mW (state RAM) a macro at full rate on top. The RAMs'
+power in the check is therefore above the estimate alone. It is still an
+estimate, because the clock energy is the same whether a port is enabled or
+not, and no figure of the views depends on whether the macro reads or writes.
+Before the RAM clock gates (section Memories), the three RAM clock pins of a
+bank toggled in every cycle and took 3 x 2 x 1.345 pJ x 1.41 GHz = 11.4 mW of
+the bank's power on their own.
+
+.. list-table:: Bank power at the workload (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Release 1.0
+     - Gated RAM clocks
+   * - RAMs
+     - 14.88
+     - 7.48
+   * - clock network
+     - 0.88
+     - 0.84
+   * - sequential
+     - 0.95
+     - 0.95
+   * - combinational
+     - 0.46
+     - 0.49
+   * - bank
+     - 17.17
+     - 9.75
+   * - leakage, included above
+     - 0.28
+     - 0.28
+
+The release 1.0 figures are those of its whole sign-off run, whose total the
+same checks gave again on its layout with their parts (folder
+``build/signoff_runs/release_1_0``). The gated figures are from the partial
+sign-off run of the gated layout (power, slack and clocks, folder
+``build/signoff_runs/gates``). With release 1.0 the block draws 228.5 mW in
+its whole sign-off run, of which the 12 banks take 206 mW at 17.17 mW
+(24.5 mA) each. At about 4 W/mm2 the block needs the chip's bumps directly
+above it. The block's power, the bank's drop and the top's drop in this
+section are release 1.0's and have not been measured with the gated RAM
+clocks.
 
 The block requires of the chip a checkerboard of VDD and VSS bumps at a pitch
 of 50 um, centred on the outline, with 16 um pads landing on the block's M9
@@ -1061,6 +1277,81 @@ Clock gates are ICG cells behind ``dbc_clock_gate``, with their test enable on
 pending flags, staging registers, drain buffers and drain stages. The receive
 stage and the forwarding registers are not gated.
 
+The three RAM clock pins of a bank are gated too, each by a gate of its own in
+the RAM's wrapper (section Memories). The key RAM's gate opens in the cycles
+that access the key RAM, the state RAM's read gate in those that read it and
+its write gate in those that write it, each with the macro's own enable of
+that port and without the reset. Their test enable is ``scan_en`` as for every
+other gate, so in shift the RAM pins see every edge.
+
+The gated pins are sinks of the bank's tree like the registers, and the tree
+builder places each gate early in the tree to make up part of the gate's
+delay. The arrivals below are from the partial sign-off run of the gated
+layout (folder ``build/signoff_runs/gates``) and, for release 1.0, from the
+same checks on its layout (folder ``build/signoff_runs/release_1_0``), read
+with each run's parasitics.
+
+.. list-table:: Clock arrival in the bank (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Pin or registers
+     - SS, gated
+     - FF, gated
+     - SS, 1.0
+     - FF, 1.0
+   * - key RAM ``clk``
+     - 174.0
+     - 105.1
+     - 164.6
+     - 100.1
+   * - state RAM ``rclk``
+     - 192.1
+     - 132.8
+     - 175.2
+     - 114.9
+   * - state RAM ``wclk``
+     - 190.9
+     - 131.5
+     - 176.7
+     - 116.7
+   * - stage 3 registers, which feed both RAMs' addresses
+     - 159.9 to 172.7
+     - 95.3 to 104.5
+     - 161.3 to 175.0
+     - 98.6 to 105.8
+   * - stage 5 registers, which feed the writes
+     - 155.9 to 164.2
+     - 91.7 to 99.5
+     - 160.6 to 174.2
+     - 97.8 to 110.5
+   * - lookup status registers, which take the key RAM's data
+     - 160.7 to 166.0
+     - 96.0 to 99.7
+     - 159.8 to 162.5
+     - 95.1 to 97.8
+   * - read data register, which takes the state RAM's data
+     - 162.8 to 168.4
+     - 101.0 to 110.4
+     - 154.2 to 162.1
+     - 97.7 to 102.8
+   * - all 987 flip-flops
+     - 155.9 to 179.9
+     - 91.7 to 110.4
+     - 153.9 to 175.0
+     - 93.7 to 110.5
+
+The key RAM's pin lies within the spread of the registers that feed and take
+its data, 8 ps (SS) and 4 ps (FF) after the mean flip-flop. The state RAM's
+pins are not balanced with theirs. They arrive 21 to 32 ps after the read
+data register and 11 to 22 ps after the latest flip-flop, 14 to 18 ps later
+than in release 1.0, where they were already 11 to 16 ps after the mean. The
+tree builder put a root buffer behind each state RAM gate and a wire of about
+24 ps (SS) from it to the macro pin. The difference moves time from the state
+RAM's read path to its write path and to the hold of its inputs. The sign-off
+timing of both modes includes it and passes, and the RAM paths keep at least
+33 ps of setup slack at SS.
+
 
 Scan and test
 =============
@@ -1070,6 +1361,18 @@ through bank b, and chains 12 to 19 run through the top registers, stitched by
 location. A bank chain holds the bank's 987 flip-flops and a top chain about
 720. ``scan_out`` is tied low in the RTL and driven by the chains after
 stitching.
+
+In shift ``scan_en`` opens every clock gate, the three RAM clock gates of each
+bank included, so the RAM clock pins see every shift edge as they did before
+they were gated. The RAMs are in no chain. Their enables, addresses and write
+data come from chain flip-flops and change as the chains shift, so the RAMs
+may read and write during shift, and their contents are undefined after a
+test until the init sweep that follows the next reset. In the capture cycle
+``scan_en`` is low and the RAM gates follow their enables as in functional
+operation. The RAM gates' test enables could be tied low without a change in
+what the RAMs hold or return, because a macro ignores an edge with its enable
+low. They follow ``scan_en`` so that every gated clock of the block runs
+freely in shift.
 
 LVT is the default threshold. SLVT is used only where a path needs it, at
 most 25% of the cells of each level, and is expected on the forwarding loop,
@@ -1254,7 +1557,8 @@ assertion inside the RTL checks drain-buffer overflow, so an overflow is seen
 only as a lost doorbell.
 
 The project's own checks cover a four-state reset simulation, the scan shift
-through every chain, the SLVT share and the verdict latency table. The
+through every chain, the SLVT share, the verdict latency table and the RAM
+clock gates against the ungated wrappers of release 1.0 (section Memories). The
 top's mutant draw catches 30 of 30 mutants and 19 of 20 in the control logic.
 The control survivor (the ``stage3_kind`` term of the state RAM's read
 enable) and the bank's two survivors change nothing at the ports, for the
