@@ -67,13 +67,19 @@ check-ram-gates:
 	@sed -n '/ key writes$$/,$$p' $(RAM_GATES_WORK)/run.log
 	@grep -q "RAM GATES PASS" $(RAM_GATES_WORK)/run.log
 
-RAM_GATES_FAULT_RTL = $(RAM_GATES_WORK)/fault/dbc_state_ram.sv
+# two bad inputs: the state RAM's read gate on the write enable, and the key RAM's gate tied open
+RAM_GATES_READ_FAULT_RTL = $(RAM_GATES_WORK)/fault/dbc_state_ram.sv
+RAM_GATES_OPEN_FAULT_RTL = $(RAM_GATES_WORK)/fault_open/dbc_key_ram.sv
 check-ram-gates-fault:
-	@mkdir -p $(dir $(RAM_GATES_FAULT_RTL))
-	sed -f $(FAULTS)/state_read_gate_on_write.sed $(PROJECT_ROOT)/rtl/dbc_state_ram.sv > $(RAM_GATES_FAULT_RTL)
-	! cmp -s $(PROJECT_ROOT)/rtl/dbc_state_ram.sv $(RAM_GATES_FAULT_RTL)
-	$(call expect_failure,$(call ram_gates_command,$(RAM_GATES_WORK)/fault,$(subst $(PROJECT_ROOT)/rtl/dbc_state_ram.sv,$(RAM_GATES_FAULT_RTL),$(RAM_GATES_SOURCES))),\
-	    $(RAM_GATES_WORK)/fault/run.log,check-ram-gates-fault,state read data)
+	@mkdir -p $(dir $(RAM_GATES_READ_FAULT_RTL)) $(dir $(RAM_GATES_OPEN_FAULT_RTL))
+	sed -f $(FAULTS)/state_read_gate_on_write.sed $(PROJECT_ROOT)/rtl/dbc_state_ram.sv > $(RAM_GATES_READ_FAULT_RTL)
+	! cmp -s $(PROJECT_ROOT)/rtl/dbc_state_ram.sv $(RAM_GATES_READ_FAULT_RTL)
+	$(call expect_failure,$(call ram_gates_command,$(dir $(RAM_GATES_READ_FAULT_RTL)),$(subst $(PROJECT_ROOT)/rtl/dbc_state_ram.sv,$(RAM_GATES_READ_FAULT_RTL),$(RAM_GATES_SOURCES))),\
+	    $(dir $(RAM_GATES_READ_FAULT_RTL))run.log,check-ram-gates-fault (read gate on the write enable),state read data)
+	sed -f $(FAULTS)/key_ram_gate_open.sed $(PROJECT_ROOT)/rtl/dbc_key_ram.sv > $(RAM_GATES_OPEN_FAULT_RTL)
+	! cmp -s $(PROJECT_ROOT)/rtl/dbc_key_ram.sv $(RAM_GATES_OPEN_FAULT_RTL)
+	$(call expect_failure,$(call ram_gates_command,$(dir $(RAM_GATES_OPEN_FAULT_RTL)),$(subst $(PROJECT_ROOT)/rtl/dbc_key_ram.sv,$(RAM_GATES_OPEN_FAULT_RTL),$(RAM_GATES_SOURCES))),\
+	    $(dir $(RAM_GATES_OPEN_FAULT_RTL))run.log,check-ram-gates-fault (key RAM gate tied open),key RAM clk got 1 edges .* gate closed)
 
 # scan shift through every chain of the flat netlist
 SCAN_WORK = $(CHECKS_WORK)/scan

@@ -9,17 +9,17 @@ module dbc_ram_gates_tb;
 
   // phases
   typedef enum int {
-    PHASE_RESET,
-    PHASE_INIT,
+    PHASE_QUIET,
+    PHASE_SWEEP,
     PHASE_WORKLOAD,
     PHASE_DENSE,
     PHASE_IDLE_GAPS,
     PHASE_SHIFT,
     PHASE_SCAN_TOGGLE,
     PHASE_SCAN_UNKNOWN,
-    PHASE_RESET_AGAIN,
-    PHASE_INIT_AGAIN,
-    PHASE_AFTER_INIT,
+    PHASE_QUIET_AGAIN,
+    PHASE_SWEEP_AGAIN,
+    PHASE_AFTER_SWEEP,
     PHASE_DONE
   } phase_t;
 
@@ -86,10 +86,10 @@ module dbc_ram_gates_tb;
   // stimulus
   // Inputs change on the rising edge through nonblocking assignments, as the bank's registers
   // drive them, so every gate sees its enable settle while the clock is low.
-  phase_t phase = PHASE_RESET;
+  phase_t phase = PHASE_QUIET;
   int phase_cycle = 0;
   int idle_left = 0;
-  int init_step = 0;
+  int sweep_step = 0;
 
   function automatic logic chance(int percent);
     return ($urandom % 100) < percent;
@@ -127,8 +127,9 @@ module dbc_ram_gates_tb;
     state_write_data <= random_word();
   endtask
 
-  // the bank's init sweep: zero sets and words in parallel, and a read of each word's neighbour
-  task automatic drive_init(int step);
+  // The bank's init sweep writes zero to every set and word in parallel. The reads of the word
+  // being written are added for collisions, because the bank makes no state read during init.
+  task automatic drive_sweep(int step);
     key_enable <= 1'b1;
     key_write <= 1'b1;
     key_address <= 8'(step);
@@ -159,22 +160,22 @@ module dbc_ram_gates_tb;
     next_phase = phase;
     phase_cycle <= phase_cycle + 1;
     case (phase)
-      PHASE_RESET, PHASE_RESET_AGAIN: begin
+      PHASE_QUIET, PHASE_QUIET_AGAIN: begin
         scan_en <= 1'b0;
         drive_idle();
         if (phase_cycle == 9) begin
           next_phase = phase_t'(phase + 1);
         end
       end
-      PHASE_INIT, PHASE_INIT_AGAIN: begin
+      PHASE_SWEEP, PHASE_SWEEP_AGAIN: begin
         scan_en <= 1'b0;
-        drive_init(init_step);
-        init_step <= init_step + 1;
-        if (init_step == KEY_SETS - 1) begin
+        drive_sweep(sweep_step);
+        sweep_step <= sweep_step + 1;
+        if (sweep_step == KEY_SETS - 1) begin
           next_phase = phase_t'(phase + 1);
         end
       end
-      PHASE_WORKLOAD, PHASE_AFTER_INIT: begin
+      PHASE_WORKLOAD, PHASE_AFTER_SWEEP: begin
         scan_en <= 1'b0;
         drive_random(33, KEY_SETS);
       end
@@ -216,7 +217,7 @@ module dbc_ram_gates_tb;
     if (next_phase != phase) begin
       phase <= next_phase;
       phase_cycle <= 0;
-      init_step <= 0;
+      sweep_step <= 0;
       idle_left <= 0;
     end
   end
@@ -231,7 +232,7 @@ module dbc_ram_gates_tb;
   int state_first_after_idle = 0;
   int scan_idle_edges = 0;
   int scan_unknown_idle_edges = 0;
-  int init_reads = 0;
+  int sweep_reads = 0;
 
   logic key_wrote_previous = 1'b0;
   logic [7:0] key_written_previous;
@@ -264,8 +265,8 @@ module dbc_ram_gates_tb;
       if (state_idle_run >= 10) begin
         state_first_after_idle++;
       end
-      if (phase == PHASE_INIT || phase == PHASE_INIT_AGAIN) begin
-        init_reads++;
+      if (phase == PHASE_SWEEP || phase == PHASE_SWEEP_AGAIN) begin
+        sweep_reads++;
       end
     end
     if (scan_en === 1'b1 && key_enable === 1'b0 && state_read_enable === 1'b0 && state_write_enable === 1'b0) begin
@@ -282,22 +283,111 @@ module dbc_ram_gates_tb;
     state_idle_run <= state_read_enable === 1'b1 ? 0 : state_idle_run + 1;
   end
 
-  // read data in the middle of every cycle
+  // failures, up to ten lines of each kind
   int cycle = 0;
   int errors = 0;
+  int shown [string];
 
+  function automatic void fail(string kind, string text);
+    errors++;
+    if (!shown.exists(kind)) begin
+      shown[kind] = 0;
+    end
+    shown[kind]++;
+    if (shown[kind] <= 10) begin
+      $display("RAM GATES FAIL cycle %0d (%s): %s", cycle, phase.name(), text);
+    end
+  endfunction
+
+  // read data in the middle of every cycle
   always @(negedge clk) begin
     cycle++;
     if (key_read_gated !== key_read_release) begin
-      errors++;
-      if (errors <= 10) begin
-        $display("RAM GATES FAIL cycle %0d (%s): key read data %h, release 1.0 %h", cycle, phase.name(), key_read_gated, key_read_release);
-      end
+      fail("key data", $sformatf("key read data %h, release 1.0 %h", key_read_gated, key_read_release));
     end
     if (state_read_gated !== state_read_release) begin
-      errors++;
-      if (errors <= 10) begin
-        $display("RAM GATES FAIL cycle %0d (%s): state read data %h, release 1.0 %h", cycle, phase.name(), state_read_gated, state_read_release);
+      fail("state data", $sformatf("state read data %h, release 1.0 %h", state_read_gated, state_read_release));
+    end
+  end
+
+  // rising edges at the macro clock pins
+  localparam int PINS = 3;
+
+  typedef enum int {
+    GATE_CLOSED,
+    GATE_ENABLED,
+    GATE_SCAN,
+    GATE_UNKNOWN
+  } gate_t;
+
+  string pin_names [PINS] = '{"key RAM clk", "state RAM rclk", "state RAM wclk"};
+  logic [PINS-1:0] pin_clock;
+  logic [PINS-1:0] pin_enable;
+  int edges [PINS] = '{default: 0};
+  int unknown_edges [PINS] = '{default: 0};
+  int edges_checked [PINS] = '{default: 0};
+  int unknown_checked [PINS] = '{default: 0};
+  gate_t gate_state [PINS] = '{default: GATE_CLOSED};
+  int gate_cycles [PINS][4] = '{default: 0};
+
+  function automatic string gate_text(gate_t state);
+    case (state)
+      GATE_ENABLED: return "enabled";
+      GATE_SCAN: return "opened by scan_en";
+      GATE_CLOSED: return "closed";
+      default: return "closed and scan_en unknown";
+    endcase
+  endfunction
+
+  assign pin_clock = {u_state_gated.write_clk, u_state_gated.read_clk, u_key_gated.macro_clk};
+  assign pin_enable = {state_write_enable, state_read_enable, key_enable};
+
+  for (genvar pin = 0; pin < PINS; pin++) begin : g_pin
+    always @(posedge pin_clock[pin]) begin
+      if (pin_clock[pin] === 1'b1) begin
+        edges[pin]++;
+      end else begin
+        unknown_edges[pin]++;
+      end
+    end
+  end
+
+  // what each gate must do with the edge that ends the cycle, from the values before it
+  always @(posedge clk) begin
+    for (int pin = 0; pin < PINS; pin++) begin
+      if (pin_enable[pin] === 1'b1) begin
+        gate_state[pin] = GATE_ENABLED;
+      end else if (scan_en === 1'b1) begin
+        gate_state[pin] = GATE_SCAN;
+      end else if (pin_enable[pin] === 1'b0 && scan_en === 1'b0) begin
+        gate_state[pin] = GATE_CLOSED;
+      end else begin
+        gate_state[pin] = GATE_UNKNOWN;
+      end
+    end
+  end
+
+  // A closed gate with scan_en unknown may pass an unknown edge, which the macro ignores
+  // because its enable is low. Any other cycle needs exactly one edge if open and none if closed.
+  always @(negedge clk) begin
+    for (int pin = 0; pin < PINS; pin++) begin
+      int rising;
+      int unknown;
+      logic right;
+
+      rising = edges[pin] - edges_checked[pin];
+      unknown = unknown_edges[pin] - unknown_checked[pin];
+      edges_checked[pin] = edges[pin];
+      unknown_checked[pin] = unknown_edges[pin];
+      case (gate_state[pin])
+        GATE_ENABLED, GATE_SCAN: right = rising == 1 && unknown == 0;
+        GATE_CLOSED: right = rising == 0 && unknown == 0;
+        default: right = rising == 0 && unknown <= 1;
+      endcase
+      gate_cycles[pin][gate_state[pin]]++;
+      if (!right) begin
+        fail(pin_names[pin], $sformatf("%s got %0d edges and %0d unknown edges with the gate %s", pin_names[pin], rising, unknown,
+                                       gate_text(gate_state[pin])));
       end
     end
   end
@@ -313,6 +403,7 @@ module dbc_ram_gates_tb;
   initial begin
     wait (phase == PHASE_DONE);
     repeat (4) @(negedge clk);
+    #0.1;
 
     // contents at the end
     for (int set = 0; set < KEY_SETS; set++) begin
@@ -335,14 +426,26 @@ module dbc_ram_gates_tb;
     expect_seen("state reads of the word being written", state_collisions);
     expect_seen("state reads of the word just written", state_read_after_write);
     expect_seen("state reads after 10 idle cycles", state_first_after_idle);
-    expect_seen("state reads during init", init_reads);
+    expect_seen("state reads during the sweep", sweep_reads);
     expect_seen("idle edges with scan_en high", scan_idle_edges);
     expect_seen("idle edges with scan_en unknown", scan_unknown_idle_edges);
+
+    $display("  edges  enabled  scan_en only  closed  scan_en unknown  unknown edges  pin");
+    for (int pin = 0; pin < PINS; pin++) begin
+      $display("%7d %8d %13d %7d %16d %14d  %s", edges[pin], gate_cycles[pin][GATE_ENABLED], gate_cycles[pin][GATE_SCAN],
+               gate_cycles[pin][GATE_CLOSED], gate_cycles[pin][GATE_UNKNOWN], unknown_edges[pin], pin_names[pin]);
+      for (int state = GATE_CLOSED; state <= GATE_UNKNOWN; state++) begin
+        if (gate_cycles[pin][state] == 0) begin
+          errors++;
+          $display("RAM GATES FAIL: no cycle at the %s with the gate %s", pin_names[pin], gate_text(gate_t'(state)));
+        end
+      end
+    end
 
     if (errors != 0) begin
       $error("RAM GATES FAIL: %0d differences in %0d cycles", errors, cycle);
     end else begin
-      $display("RAM GATES PASS: read data and contents equal to release 1.0 in %0d cycles", cycle);
+      $display("RAM GATES PASS: read data and contents equal to release 1.0, and each macro clock pin clocked exactly in its open cycles, in %0d cycles", cycle);
     end
     $finish;
   end
