@@ -21,7 +21,9 @@ module fakeregfile_128x64 (
 
   // the macro leaves a read of the word written on the same edge undefined. Such a
   // read returns the old word inverted, so that a missing bypass shows up as wrong
-  // data rather than X. The check assumes that rclk and wclk are the same clock.
+  // data rather than X. The check takes wen_in at a read edge as a write on that edge,
+  // which holds because rclk and wclk are gated copies of one clock and the write gate
+  // passes every edge at which wen_in is high.
   assign collision = wen_in & (waddr_in == raddr_in);
 
   always_ff @(posedge rclk) begin
