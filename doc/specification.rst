@@ -221,6 +221,12 @@ in cycle 5. Its status returns to the register port on ``cmd_done`` and
 issues a flush (see Revoke). Keys are never readable through the register
 port.
 
+Every command, install or revoke, reads its set a second time in cycle 4,
+when the request refused after it leaves the key RAM free, and the write in
+cycle 5 merges the new or cleared way into that second read. The write
+therefore takes the set from the read on the edge just before it and never
+from a macro output held over an edge without a read.
+
 
 Queue state
 ===========
@@ -668,8 +674,10 @@ rests on two properties.
    or ``scan_en`` is high at that edge. Its latch is transparent while the
    clock is low and closed while it is high, so it holds the value that the
    enable has at the edge, and the macro samples the same net on the same
-   edge. The enables come from registers of ``clk`` and settle within the
-   cycle, which the gating check above covers.
+   edge. The enables are decoded from registers on ``clk`` or on gated copies
+   of it (``stage3_malformed``, which feeds the read enables, is on the gated
+   stage-3 clock), so they change only after a rising edge of ``clk`` and
+   settle within the cycle, which the gating check above covers.
 
 On each edge there are then three cases. With the enable high, both designs
 clock the macro with the same inputs, because no logic in front of the
@@ -692,8 +700,9 @@ out as follows.
    * - idle cycles
      - No edge reaches the pin, and the output holds the last word read, as
        it did under edges that the disabled macro ignored. No use reads an
-       idle output, and an install reads its set again in cycle 4 so as not
-       to depend on one (section Key table).
+       idle output. Every command, install or revoke, reads its set again in
+       cycle 4 so that its write does not depend on one (section Key
+       table).
    * - read in the cycle after a write
      - Both edges are enabled and pass. The word is written on the first and
        read on the second, as before. On the key RAM this is the first
