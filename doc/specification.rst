@@ -752,15 +752,44 @@ out as follows.
 
 The RAM gate check (``make check-ram-gates``) runs the gated wrappers and
 those of release 1.0, renamed, side by side on the same random inputs for
-18,034 cycles. Its phases are reset and init twice, the workload's rate,
-dense traffic on four addresses, idle gaps of up to 40 cycles, shift,
-``scan_en`` toggling and ``scan_en`` unknown. It compares the read data of
-both RAMs in every cycle and their contents at the end. It also counts reads
-of the word being written, reads of the set or word written one cycle before,
-accesses after ten idle cycles, reads during init and idle edges with
-``scan_en`` high or unknown, and fails if any of them never occurs. It fails
-with the state RAM's read gate on the write enable (``make
-check-ram-gates-fault``).
+18,035 cycles. The wrappers have no reset input, so the check drives their
+ports alone and contains no reset. It runs these phases in order:
+
+* ten quiet cycles with every enable low,
+* a sweep that writes zeros to every set and word in parallel, as the init
+  sweep does, with a read of the word being written in about three cycles in
+  ten (the bank makes no state read during init, so these reads only add
+  same-word collisions),
+* the workload's rate on all addresses, dense traffic on four addresses and
+  idle gaps of up to 40 cycles,
+* shift with ``scan_en`` high, ``scan_en`` toggling and ``scan_en``
+  unknown,
+* the quiet cycles and the sweep again, then the workload's rate.
+
+It compares the read data of both RAMs in every cycle and their contents at
+the end. It counts the rising edges at each macro clock pin and requires one
+edge in each cycle whose port enable or ``scan_en`` is high at the edge that
+ends it, and none in any other cycle. The one exception is a gate whose
+enable is low while ``scan_en`` is unknown, which may pass an unknown edge
+and nothing else (case ``scan_en`` unknown). It prints the edges of each pin
+with its cycles enabled, opened by ``scan_en`` alone, closed, and closed with
+``scan_en`` unknown. It also counts reads of the word being written, reads of
+the set or word written one cycle before, accesses after ten idle cycles,
+reads during the sweep and idle edges with ``scan_en`` high or unknown, and
+fails if any of these, or any of the four gate states at a pin, never occurs.
+``make check-ram-gates-fault`` runs it on two bad inputs, the state RAM's read
+gate on the write enable and the key RAM's gate tied open, and requires both
+to fail.
+
+The check does not cover the rows reset (a reset in mid-traffic included),
+first access after each reset and power-up of the table above. These rest on
+the argument above, on the top-level testbench's ``reset`` run (a reset
+alone, a reset in mid-traffic and accesses in the first cycle after it) and
+on the four-state reset simulation, both of which pass with the gated
+wrappers (the sign-off command's bench in folder
+``build/signoff_runs/gates_check_bench``, and ``make check-reset-x``). The
+sweep drives the RAMs as the init row describes, but the bank's own
+``init_write`` is exercised only by the top-level testbench.
 
 
 Latency and throughput
@@ -1566,9 +1595,10 @@ assertion inside the RTL checks drain-buffer overflow, so an overflow is seen
 only as a lost doorbell.
 
 The project's own checks cover a four-state reset simulation, the scan shift
-through every chain, the SLVT share, the verdict latency table and the RAM
-clock gates against the ungated wrappers of release 1.0 (section Memories). The
-top's mutant draw catches 30 of 30 mutants and 19 of 20 in the control logic.
+through every chain, the SLVT share, the verdict latency table, and the RAM
+clock gates against their enables and the ungated wrappers of release 1.0
+(section Memories). The top's mutant draw catches 30 of 30 mutants and 19 of
+20 in the control logic.
 The control survivor (the ``stage3_kind`` term of the state RAM's read
 enable) and the bank's two survivors change nothing at the ports, for the
 reasons given in run record "Top level, test gaps".
