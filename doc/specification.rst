@@ -631,9 +631,11 @@ the macro's pin by the gate's delay and the gated net. The enable must
 therefore meet the gate's setup of about 70 to 77 ps at SS at an earlier
 point than the macro's own 55 ps setup of the same net. The enables are a few
 gates behind the stage registers, so the gating check holds with a wide
-margin. The slack below is from the partial sign-off run of the gated layout
-(power, slack and clocks, folder ``build/signoff_runs/gates``), read at the
-gates' enable pins with that run's parasitics.
+margin. The slack below is from the partial sign-off run of the first gated
+layout (power, slack and clocks, folder ``build/signoff_runs/gates``), read
+at the gates' enable pins with that run's parasitics. It depends on where
+the layout places each gate, so the next whole sign-off run of the gated
+design must give it again.
 
 .. list-table::
    :header-rows: 1
@@ -1251,8 +1253,9 @@ the bank's power on their own.
 The release 1.0 figures are those of its whole sign-off run, whose total the
 same checks gave again on its layout with their parts (folder
 ``build/signoff_runs/release_1_0``). The gated figures are from the partial
-sign-off run of the gated layout (power, slack and clocks, folder
-``build/signoff_runs/gates``). With release 1.0 the block draws 228.5 mW in
+sign-off run of the first gated layout (power, slack and clocks, folder
+``build/signoff_runs/gates``), and the next whole sign-off run of the gated
+design must give them again. With release 1.0 the block draws 228.5 mW in
 its whole sign-off run, of which the 12 banks take 206 mW at 17.17 mW
 (24.5 mA) each. At about 4 W/mm2 the block needs the chip's bumps directly
 above it. The block's power, the bank's drop and the top's drop in this
@@ -1322,73 +1325,11 @@ its write gate in those that write it, each with the macro's own enable of
 that port and without the reset. Their test enable is ``scan_en`` as for every
 other gate, so in shift the RAM pins see every edge.
 
-The gated pins are sinks of the bank's tree like the registers, and the tree
-builder places each gate early in the tree to make up part of the gate's
-delay. The arrivals below are from the partial sign-off run of the gated
-layout (folder ``build/signoff_runs/gates``) and, for release 1.0, from the
-same checks on its layout (folder ``build/signoff_runs/release_1_0``), read
-with each run's parasitics.
-
-.. list-table:: Clock arrival in the bank (ps)
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - Pin or registers
-     - SS, gated
-     - FF, gated
-     - SS, 1.0
-     - FF, 1.0
-   * - key RAM ``clk``
-     - 174.0
-     - 105.1
-     - 164.6
-     - 100.1
-   * - state RAM ``rclk``
-     - 192.1
-     - 132.8
-     - 175.2
-     - 114.9
-   * - state RAM ``wclk``
-     - 190.9
-     - 131.5
-     - 176.7
-     - 116.7
-   * - stage 3 registers, which feed both RAMs' addresses
-     - 159.9 to 172.7
-     - 95.3 to 104.5
-     - 161.3 to 175.0
-     - 98.6 to 105.8
-   * - stage 5 registers, which feed the writes
-     - 155.9 to 164.2
-     - 91.7 to 99.5
-     - 160.6 to 174.2
-     - 97.8 to 110.5
-   * - lookup status registers, which take the key RAM's data
-     - 160.7 to 166.0
-     - 96.0 to 99.7
-     - 159.8 to 162.5
-     - 95.1 to 97.8
-   * - read data register, which takes the state RAM's data
-     - 162.8 to 168.4
-     - 101.0 to 110.4
-     - 154.2 to 162.1
-     - 97.7 to 102.8
-   * - all 987 flip-flops
-     - 155.9 to 179.9
-     - 91.7 to 110.4
-     - 153.9 to 175.0
-     - 93.7 to 110.5
-
-The key RAM's pin lies within the spread of the registers that feed and take
-its data, 8 ps (SS) and 4 ps (FF) after the mean flip-flop. The state RAM's
-pins are not balanced with theirs. They arrive 21 to 32 ps after the read
-data register and 11 to 22 ps after the latest flip-flop, 14 to 18 ps later
-than in release 1.0, where they were already 11 to 16 ps after the mean. The
-tree builder put a root buffer behind each state RAM gate and a wire of about
-24 ps (SS) from it to the macro pin. The difference moves time from the state
-RAM's read path to its write path and to the hold of its inputs. The sign-off
-timing of both modes includes it and passes, and the RAM paths keep at least
-33 ps of setup slack at SS.
+The gated pins are sinks of the bank's clock tree like the registers. The
+arrival at a RAM pin against the registers that feed and take its data moves
+time between the RAM's read path, its write path and the hold of its inputs,
+and the sign-off timing of both modes includes it. The arrivals depend on the
+layout and are not given here.
 
 
 Scan and test
