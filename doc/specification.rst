@@ -103,7 +103,8 @@ has the local number ``qlocal = q / 12`` (8 bits) there. Queues 3,072 to
    * - ``dbc_key_ram``, ``dbc_state_ram``
      - 12 each
      - bank
-     - wrappers of the two SRAM macros
+     - wrappers of the two SRAM macros, with a clock gate on each macro
+       clock pin
    * - ``dbc_clock_gate``
      - many
      - both levels
@@ -219,6 +220,12 @@ in cycle 5. Its status returns to the register port on ``cmd_done`` and
 ``cmd_status``. A revoke invalidates the matching way in the same way and then
 issues a flush (see Revoke). Keys are never readable through the register
 port.
+
+Every command, install or revoke, reads its set a second time in cycle 4,
+when the request refused after it leaves the key RAM free, and the write in
+cycle 5 merges the new or cleared way into that second read. The write
+therefore takes the set from the read on the edge just before it and never
+from a macro output held over an edge without a read.
 
 
 Queue state
@@ -485,8 +492,9 @@ their reset one stage ahead of the logic behind them, so they are low in every
 cycle at whose end that logic is reset. The cycle counts are given in the
 Inkberry-DBC Interface, section Reset.
 
-Every clock gate's enable includes the reset, so gated registers, valid bits,
-pending flags and staging registers are reset too.
+Every clock gate in front of registers includes the reset in its enable, so
+gated registers, valid bits, pending flags and staging registers are reset
+too. The gates of the RAM clock pins leave it out (section Memories).
 
 After reset ends each bank writes zeros to its 256 key sets and 128 state
 words in parallel, which takes 256 cycles with ``req_ready`` low, and then
@@ -580,6 +588,210 @@ both ways and the status priority. The forwarding loop of cycle 5 and the
 pending picker are the other critical paths. The macro inputs' hold time of
 55 ps at the fast corner is repaired with hold buffers that synthesis does not
 count (section Size).
+
+RAM clock gates
+---------------
+
+The kit's Liberty views charge 1.345 pJ on each edge of every RAM clock pin,
+whether the port is enabled or not, and at the workload a bank uses each port
+in about one cycle in three. Each clock pin therefore takes ``clk`` through a
+clock gate of its own inside the RAM's wrapper, which passes the edge only in
+the cycles that access that port. The macros' own enables stay connected as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 20 38
+
+   * - Gate
+     - Pin
+     - Enable
+     - High for
+   * - ``u_lookup.u_key_ram.u_gate``
+     - ``clk``
+     - ``ce_in`` of the key RAM
+     - an init write, a lookup that is not malformed or a command in cycle
+       3, a command's second read in cycle 4, an install or revoke write in
+       cycle 5
+   * - ``u_state.u_state_ram.u_read_gate``
+     - ``rclk``
+     - ``ren_in`` of the state RAM
+     - a lookup that is not malformed, a take or a flush in cycle 3
+   * - ``u_state.u_state_ram.u_write_gate``
+     - ``wclk``
+     - ``wen_in`` of the state RAM
+     - an init write, an accepted lookup, a take or a flush in cycle 5
+
+Each gate is a ``dbc_clock_gate`` with its test enable on ``scan_en``. Unlike
+the gates in front of registers, these leave the reset out of their enables,
+because a macro holds nothing that a reset loads.
+
+A gate samples its enable at its own clock pin, which the tree reaches before
+the macro's pin by the gate's delay and the gated net. The enable must
+therefore meet the gate's setup of about 70 to 77 ps at SS at an earlier
+point than the macro's own 55 ps setup of the same net. The enables are a few
+gates behind the stage registers, so the gating check holds with a wide
+margin. The slack below is from the partial sign-off run of the first gated
+layout (power, slack and clocks, folder ``build/signoff_runs/gates``), read
+at the gates' enable pins with that run's parasitics. It depends on where
+the layout places each gate, so the next whole sign-off run of the gated
+design must give it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Gate
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Worst setup path from
+   * - key RAM
+     - 256.5
+     - 64.4
+     - ``stage5_kind`` through the install and revoke write
+   * - state RAM read
+     - 318.7
+     - 88.8
+     - ``stage3_malformed``
+   * - state RAM write
+     - 273.8
+     - 109.7
+     - ``stage5_kind``
+
+Behaviour against ungated clock pins
+------------------------------------
+
+The RAMs' outputs and contents are in every cycle those of release 1.0
+(commit 99210c6), whose three clock pins took ``clk`` directly. The argument
+rests on two properties.
+
+1. A macro changes state only on a rising edge of a clock pin at which that
+   port's enable is high. On such an edge the key RAM writes the addressed set
+   if ``we_in`` is high and loads ``rd_out`` with the set as it was before the
+   edge. The state RAM writes the addressed word on ``wclk`` if ``wen_in`` is
+   high and loads ``rdata_out`` on ``rclk`` if ``ren_in`` is high. On an edge
+   with the enable low, the contents and the output hold. The project's macro
+   models behave so.
+2. A gate passes the rising edge at the end of a cycle exactly when its enable
+   or ``scan_en`` is high at that edge. Its latch is transparent while the
+   clock is low and closed while it is high, so it holds the value that the
+   enable has at the edge, and the macro samples the same net on the same
+   edge. The enables are decoded from registers on ``clk`` or on gated copies
+   of it (``stage3_malformed``, which feeds the read enables, is on the gated
+   stage-3 clock), so they change only after a rising edge of ``clk`` and
+   settle within the cycle, which the gating check above covers.
+
+On each edge there are then three cases. With the enable high, both designs
+clock the macro with the same inputs, because no logic in front of the
+wrappers changed. With the enable and ``scan_en`` low, release 1.0 clocked a
+disabled macro, which changed nothing, and the gated design does not clock it.
+With ``scan_en`` high, both clock it. The contents after every edge and the
+outputs in every cycle are therefore equal. The uses that depend on them work
+out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Behaviour of the gated RAMs
+   * - lookup or take read
+     - The enable is high in cycle 3 and the gate passes the edge at its end.
+       The output holds the set or word in cycle 4 and until the next enabled
+       edge.
+   * - idle cycles
+     - No edge reaches the pin, and the output holds the last word read, as
+       it did under edges that the disabled macro ignored. No use reads an
+       idle output. Every command, install or revoke, reads its set again in
+       cycle 4 so that its write does not depend on one (section Key
+       table).
+   * - read in the cycle after a write
+     - Both edges are enabled and pass. The word is written on the first and
+       read on the second, as before. On the key RAM this is the first
+       lookup or command after a command (section Pipeline). On the state RAM
+       it is the operation three behind a writer, which relies on the RAM's
+       word (section Forwarding).
+   * - state read and write of one word on one edge
+     - Both enables are high, both gates pass, and the macro sees ``wen_in``
+       high with equal addresses, as before. The macro leaves this read
+       undefined and forwarding never uses it. With one port disabled its pin
+       gets no edge. A read with ``wen_in`` low meets no write, and a write
+       alone loads no output, in both designs.
+   * - scan shift
+     - ``scan_en`` opens the three gates, so the pins see every edge as
+       before. The enables and addresses come from chain flip-flops that
+       shift, and the macros read and write whatever they present, as in
+       release 1.0.
+   * - capture
+     - ``scan_en`` is low on the capture edge and the gates follow their
+       enables as in functional operation.
+   * - ``scan_en`` unknown
+     - The four-state simulation of the RTL leaves ``scan_en`` unknown. An
+       enabled edge passes. A disabled edge reaches the pin as an unknown
+       edge, on which the macro changes nothing because its enable is low.
+   * - reset
+     - The enables come from the stage valid bits, ``init_write`` and the
+       command registers, which did not change. A stage still valid on the
+       first reset edge accesses its RAM on that edge in both designs. That
+       edge clears the valid bits, and ``init_write`` stays low while the
+       bank's reset register is low, so the enables stay low for the rest of
+       the reset.
+   * - init
+     - ``init_write`` is high in each of the 256 cycles of the sweep, so the
+       key RAM gate and the write gate pass each of its edges and the zeros
+       are written as before. The read gate follows its enable as in any
+       other cycle.
+   * - first access after each reset
+     - The first access is the init write in the first cycle after the
+       bank's reset register rises. The gate's latch takes the enable in the
+       low phase of that cycle, so the edge at its end passes. A gate holds
+       nothing from one cycle to the next, because its latch is loaded in
+       every low phase. The first lookup after init meets its gate in the
+       same way.
+   * - power-up
+     - A gate's latch is unknown until the clock's first low phase. The
+       contents are undefined until the init sweep in both designs.
+
+The RAM gate check (``make check-ram-gates``) runs the gated wrappers and
+those of release 1.0, renamed, side by side on the same random inputs for
+18,035 cycles. The wrappers have no reset input, so the check drives their
+ports alone and contains no reset. It runs these phases in order:
+
+* ten quiet cycles with every enable low,
+* a sweep that writes zeros to every set and word in parallel, as the init
+  sweep does, with a read of the word being written in about three cycles in
+  ten (the bank makes no state read during init, so these reads only add
+  same-word collisions),
+* the workload's rate on all addresses, dense traffic on four addresses and
+  idle gaps of up to 40 cycles,
+* shift with ``scan_en`` high, ``scan_en`` toggling and ``scan_en``
+  unknown,
+* the quiet cycles and the sweep again, then the workload's rate.
+
+It compares the read data of both RAMs in every cycle and their contents at
+the end. It counts the rising edges at each macro clock pin and requires one
+edge in each cycle whose port enable or ``scan_en`` is high at the edge that
+ends it, and none in any other cycle. The one exception is a gate whose
+enable is low while ``scan_en`` is unknown, which may pass an unknown edge
+and nothing else (case ``scan_en`` unknown). It prints the edges of each pin
+with its cycles enabled, opened by ``scan_en`` alone, closed, and closed with
+``scan_en`` unknown. It also counts reads of the word being written, reads of
+the set or word written one cycle before, accesses after ten idle cycles,
+reads during the sweep and idle edges with ``scan_en`` high or unknown, and
+fails if any of these, or any of the four gate states at a pin, never occurs.
+``make check-ram-gates-fault`` runs it on two bad inputs, the state RAM's read
+gate on the write enable and the key RAM's gate tied open, and requires both
+to fail.
+
+The check does not cover the rows reset (a reset in mid-traffic included),
+first access after each reset and power-up of the table above. These rest on
+the argument above, on the top-level testbench's ``reset`` run (a reset
+alone, a reset in mid-traffic and accesses in the first cycle after it) and
+on the four-state reset simulation, both of which pass with the gated
+wrappers (the sign-off command's bench in folder
+``build/signoff_runs/gates_check_bench``, and ``make check-reset-x``). The
+sweep drives the RAMs as the init row describes, but the bank's own
+``init_write`` is exercised only by the top-level testbench.
 
 
 Latency and throughput
@@ -999,11 +1211,56 @@ their drops add: 2.0% for the top grid (bumps to the bank supply pins and the
 top's own cells) and 1.0% inside a bank. The split follows the bank's measured
 drop, 0.89% in its whole sign-off run.
 
-The macros are taken at 2.0 mW (key RAM) and 1.2 mW (state RAM) at full rate.
-These are estimates, because the macros carry no power data. With the
-workload run's activity a bank draws 17.17 mW (24.5 mA) in its whole sign-off
-run, and the block draws 228.5 mW, of which the 12 banks take 206 mW. At about
-4 W/mm2 the block needs the chip's bumps directly above it.
+The sign-off power check counts the RAMs' power in two parts. The kit's
+Liberty views give each RAM clock pin an internal energy of 1.345 pJ on each
+edge, each RAM input pin 0.013 pJ a transition and each macro 128.9 uW of
+leakage, and the check counts these with the workload run's activity as it
+does for the cells. The sign-off configuration then adds the estimates of
+2.0 mW (key RAM) and 1.2 mW (state RAM) a macro at full rate on top. The RAMs'
+power in the check is therefore above the estimate alone. It is still an
+estimate, because the clock energy is the same whether a port is enabled or
+not, and no figure of the views depends on whether the macro reads or writes.
+Before the RAM clock gates (section Memories), the three RAM clock pins of a
+bank toggled in every cycle and took 3 x 2 x 1.345 pJ x 1.41 GHz = 11.4 mW of
+the bank's power on their own.
+
+.. list-table:: Bank power at the workload (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Release 1.0
+     - Gated RAM clocks
+   * - RAMs
+     - 14.88
+     - 7.48
+   * - clock network
+     - 0.88
+     - 0.84
+   * - sequential
+     - 0.95
+     - 0.95
+   * - combinational
+     - 0.46
+     - 0.49
+   * - bank
+     - 17.17
+     - 9.75
+   * - leakage, included above
+     - 0.28
+     - 0.28
+
+The release 1.0 figures are those of its whole sign-off run, whose total the
+same checks gave again on its layout with their parts (folder
+``build/signoff_runs/release_1_0``). The gated figures are from the partial
+sign-off run of the first gated layout (power, slack and clocks, folder
+``build/signoff_runs/gates``), and the next whole sign-off run of the gated
+design must give them again. With release 1.0 the block draws 228.5 mW in
+its whole sign-off run, of which the 12 banks take 206 mW at 17.17 mW
+(24.5 mA) each. At about 4 W/mm2 the block needs the chip's bumps directly
+above it. The block's power, the bank's drop and the top's drop in this
+section are release 1.0's and have not been measured with the gated RAM
+clocks.
 
 The block requires of the chip a checkerboard of VDD and VSS bumps at a pitch
 of 50 um, centred on the outline, with 16 um pads landing on the block's M9
@@ -1061,6 +1318,19 @@ Clock gates are ICG cells behind ``dbc_clock_gate``, with their test enable on
 pending flags, staging registers, drain buffers and drain stages. The receive
 stage and the forwarding registers are not gated.
 
+The three RAM clock pins of a bank are gated too, each by a gate of its own in
+the RAM's wrapper (section Memories). The key RAM's gate opens in the cycles
+that access the key RAM, the state RAM's read gate in those that read it and
+its write gate in those that write it, each with the macro's own enable of
+that port and without the reset. Their test enable is ``scan_en`` as for every
+other gate, so in shift the RAM pins see every edge.
+
+The gated pins are sinks of the bank's clock tree like the registers. The
+arrival at a RAM pin against the registers that feed and take its data moves
+time between the RAM's read path, its write path and the hold of its inputs,
+and the sign-off timing of both modes includes it. The arrivals depend on the
+layout and are not given here.
+
 
 Scan and test
 =============
@@ -1070,6 +1340,18 @@ through bank b, and chains 12 to 19 run through the top registers, stitched by
 location. A bank chain holds the bank's 987 flip-flops and a top chain about
 720. ``scan_out`` is tied low in the RTL and driven by the chains after
 stitching.
+
+In shift ``scan_en`` opens every clock gate, the three RAM clock gates of each
+bank included, so the RAM clock pins see every shift edge as they did before
+they were gated. The RAMs are in no chain. Their enables, addresses and write
+data come from chain flip-flops and change as the chains shift, so the RAMs
+may read and write during shift, and their contents are undefined after a
+test until the init sweep that follows the next reset. In the capture cycle
+``scan_en`` is low and the RAM gates follow their enables as in functional
+operation. The RAM gates' test enables could be tied low without a change in
+what the RAMs hold or return, because a macro ignores an edge with its enable
+low. They follow ``scan_en`` so that every gated clock of the block runs
+freely in shift.
 
 LVT is the default threshold. SLVT is used only where a path needs it, at
 most 25% of the cells of each level, and is expected on the forwarding loop,
@@ -1254,8 +1536,10 @@ assertion inside the RTL checks drain-buffer overflow, so an overflow is seen
 only as a lost doorbell.
 
 The project's own checks cover a four-state reset simulation, the scan shift
-through every chain, the SLVT share and the verdict latency table. The
-top's mutant draw catches 30 of 30 mutants and 19 of 20 in the control logic.
+through every chain, the SLVT share, the verdict latency table, and the RAM
+clock gates against their enables and the ungated wrappers of release 1.0
+(section Memories). The top's mutant draw catches 30 of 30 mutants and 19 of
+20 in the control logic.
 The control survivor (the ``stage3_kind`` term of the state RAM's read
 enable) and the bank's two survivors change nothing at the ports, for the
 reasons given in run record "Top level, test gaps".

@@ -53,6 +53,34 @@ check-reset-x-fault:
 	$(call expect_failure,$(call reset_x_command,$(subst $(PROJECT_ROOT)/rtl/dbc_rx_stage.sv,$(RESET_X_FAULT_RTL),$(RESET_X_SOURCES))),\
 	    $(RESET_X_WORK)/fault/run.log,check-reset-x-fault,rx_out_valid is unknown)
 
+# RAM clock gates against the wrappers of release 1.0, on the same random inputs
+RAM_GATES_WORK = $(CHECKS_WORK)/ram_gates
+RAM_GATES_RTL = $(addprefix $(PROJECT_ROOT)/rtl/,dbc_clock_gate.sv dbc_key_ram.sv dbc_state_ram.sv)
+RAM_GATES_SOURCES = $(RAM_GATES_RTL) $(SIM_MODELS) $(PROJECT_ROOT)/tb/dbc_ram_gates_tb.sv
+ram_gates_command = cd $(1) && $(call sim_run,dbc_ram_gates_tb,$(2))
+
+.PHONY: check-ram-gates check-ram-gates-fault
+check-ram-gates:
+	@mkdir -p $(RAM_GATES_WORK)
+	$(call ram_gates_command,$(RAM_GATES_WORK),$(RAM_GATES_SOURCES)) > $(RAM_GATES_WORK)/run.log 2>&1 \
+	    || { tail -30 $(RAM_GATES_WORK)/run.log; exit 1; }
+	@sed -n '/ key writes$$/,$$p' $(RAM_GATES_WORK)/run.log
+	@grep -q "RAM GATES PASS" $(RAM_GATES_WORK)/run.log
+
+# two bad inputs: the state RAM's read gate on the write enable, and the key RAM's gate tied open
+RAM_GATES_READ_FAULT_RTL = $(RAM_GATES_WORK)/fault/dbc_state_ram.sv
+RAM_GATES_OPEN_FAULT_RTL = $(RAM_GATES_WORK)/fault_open/dbc_key_ram.sv
+check-ram-gates-fault:
+	@mkdir -p $(dir $(RAM_GATES_READ_FAULT_RTL)) $(dir $(RAM_GATES_OPEN_FAULT_RTL))
+	sed -f $(FAULTS)/state_read_gate_on_write.sed $(PROJECT_ROOT)/rtl/dbc_state_ram.sv > $(RAM_GATES_READ_FAULT_RTL)
+	! cmp -s $(PROJECT_ROOT)/rtl/dbc_state_ram.sv $(RAM_GATES_READ_FAULT_RTL)
+	$(call expect_failure,$(call ram_gates_command,$(dir $(RAM_GATES_READ_FAULT_RTL)),$(subst $(PROJECT_ROOT)/rtl/dbc_state_ram.sv,$(RAM_GATES_READ_FAULT_RTL),$(RAM_GATES_SOURCES))),\
+	    $(dir $(RAM_GATES_READ_FAULT_RTL))run.log,check-ram-gates-fault (read gate on the write enable),state read data)
+	sed -f $(FAULTS)/key_ram_gate_open.sed $(PROJECT_ROOT)/rtl/dbc_key_ram.sv > $(RAM_GATES_OPEN_FAULT_RTL)
+	! cmp -s $(PROJECT_ROOT)/rtl/dbc_key_ram.sv $(RAM_GATES_OPEN_FAULT_RTL)
+	$(call expect_failure,$(call ram_gates_command,$(dir $(RAM_GATES_OPEN_FAULT_RTL)),$(subst $(PROJECT_ROOT)/rtl/dbc_key_ram.sv,$(RAM_GATES_OPEN_FAULT_RTL),$(RAM_GATES_SOURCES))),\
+	    $(dir $(RAM_GATES_OPEN_FAULT_RTL))run.log,check-ram-gates-fault (key RAM gate tied open),key RAM clk got 1 edges .* gate closed)
+
 # scan shift through every chain of the flat netlist
 SCAN_WORK = $(CHECKS_WORK)/scan
 SCAN_TOP ?= inkberry_dbc
@@ -446,5 +474,5 @@ check-hold-buffers-fault:
 	$(call expect_failure,$(call hold_chains,$(HOLD_FAULT_WORK)/inkberry_dbc.def,$(HOLD_TOP_LEFS),$(HOLD_TOP_TARGET)),\
 	    $(HOLD_FAULT_WORK)/inkberry_dbc.log,check-hold-buffers-fault,more than $(HOLD_TOP_TARGET))
 
-checks: check-hold-margin check-drop check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-hold-margin-fault check-drop-fault check-ci-steps-fault check-hold-buffers-fault check-floorplan-fault check-feed-points-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+checks: check-hold-margin check-drop check-ram-gates check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
+check-faults: check-hold-margin-fault check-drop-fault check-ci-steps-fault check-hold-buffers-fault check-floorplan-fault check-feed-points-fault check-ram-gates-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
