@@ -314,3 +314,110 @@ doorbell of cycle m entering on the bank's fourth edge with the verdict new,
 and the doorbell of cycle m - 1 getting no entry. It fails on a copy of the
 RTL with one closed edge after the command, which the sign-off run's fault
 list keeps.
+
+Review of the RAM clock gates
+=============================
+
+The gates on the RAMs' clock pins (section Memories of the Inkberry-DBC
+Specification) change the RTL after its freeze, so the change was reviewed
+before it was merged, from the specification and the change alone, by working
+concrete cases through it cycle by cycle and in side-by-side simulations of
+the release 1.0 bank and the gated bank. Rows U1 to U7 are its faults. None
+is a functional or timing fault of the gated design. The cases that showed no
+fault follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 19 18 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - U1
+     - With all three gate enables tied high, or the test enable tied high,
+       the RAM gate check still passed, because it compared only read data
+       and contents. A change that reopens the gates would go unnoticed.
+     - minor
+     - The check counts the rising edges at each macro clock pin and
+       requires one in exactly the cycles with that port's enable or
+       ``scan_en`` high.
+     - ``make check-ram-gates``, its bad inputs (key RAM gate tied open,
+       state read gate on the write enable)
+     - Check passes. Both bad inputs fail it.
+   * - U2
+     - Row R6 of this document says that every clock gate's enable includes
+       the reset, which the RAM gates do not.
+     - minor
+     - The specification's Reset and init section says that the gates in
+       front of registers include the reset and the RAM gates leave it out,
+       because a RAM holds nothing that a reset loads. Row R6 stands for the
+       register gates.
+     - ``reset`` run, four-state reset check
+     - Run and check pass.
+   * - U3
+     - The Chip Integration document gave release 1.0's clock arrivals at the
+       RAM pins and the insertion at the bank pins, which the gated bank
+       moves.
+     - minor
+     - The document gives the figures of the release 1.1 runs.
+     - whole sign-off runs of both levels, flat timing
+     - See run record "Release 1.1 run".
+   * - U4
+     - The idle-cycles case cited the Key table section for a cycle-4 re-read
+       of an install, which that section did not describe. Every command,
+       revokes included, reads its set again in cycle 4.
+     - minor
+     - The Key table section states the re-read of every command.
+     - ``keys`` run
+     - Run passes.
+   * - U5
+     - The RAM gate check was said to run reset and init, but the wrappers
+       have no reset and the check's init phase reads the state RAM, which
+       the bank never does in init.
+     - minor
+     - The specification describes the phases as they run and names the
+       reset, mid-traffic reset and first-access cases as resting on the
+       argument, the ``reset`` run and the four-state reset check.
+     - ``reset`` run, four-state reset check
+     - Run and check pass.
+   * - U6
+     - The enables were said to come from registers of ``clk``, while
+       ``stage3_malformed`` is on the gated stage-3 clock.
+     - minor
+     - Wording corrected. The gating check times every enable.
+     - sign-off slack (gating)
+     - Passes.
+   * - U7
+     - The state macro model's comment assumed that ``rclk`` and ``wclk`` are
+       one clock. They are two gated copies of it.
+     - minor
+     - Comment reworded. The collision rule stays right because the write
+       gate opens whenever ``wen_in`` is high.
+     - ``make check-ram-gates`` (reads of the word being written)
+     - Check passes.
+
+The cases that showed no fault were a key and a state RAM read in the cycle
+after a write to the same word, a state read and write of one word on one
+edge (the inverted word never used), a flush during a lookup, scan shift and
+capture with ``scan_en`` high and unknown, a reset in mid-traffic and the
+first access after it (11 resets met a valid stage 3 or 5), the init sweep,
+the ICG's latch and glitch freedom and its enable timing, power-up with
+unknown values, the read data held while disabled, the wrappers' equality
+with release 1.0's, and test coverage, which the gates leave about as it
+was. The side-by-side simulation of the two banks passed on three seeds in
+the simulator and from four random start states in Verilator, about 27,000
+cycles each, and the equivalence, scan-shift and four-state reset checks
+passed on the gated netlists. No ATPG, timing-annotated simulation or
+top-level rebuild was part of the review.
+
+The review also found that after a one-cycle reset at a bank's own ``rst_n``
+the bank can show ``req_ready`` high in the first init cycle and take a
+lookup while the init sweep writes the key RAM (the lookup gets the verdict
+"no entry"). This is so in release 1.0 too. It cannot happen in the block,
+because the top resets the ingress FIFOs and the register port on the same
+edge as the bank's reset register, so no request is presented in that cycle.
+The specification's Reset and init section states the 256 cycles with
+``req_ready`` low for the block, not for a bank driven alone.

@@ -497,8 +497,12 @@ gated registers, valid bits, pending flags and staging registers are reset
 too. The gates of the RAM clock pins leave it out (section Memories).
 
 After reset ends each bank writes zeros to its 256 key sets and 128 state
-words in parallel, which takes 256 cycles with ``req_ready`` low, and then
-raises ``init_done``. The top registers the AND of the 12 ``init_done``
+words in parallel, which takes 256 cycles with ``req_ready`` low in the
+block, and then raises ``init_done``. A bank driven alone after a one-cycle
+reset at its own ``rst_n`` can show ``req_ready`` high in the first init cycle,
+because its ready logic reads ``init_done`` a cycle late. In the block the
+ingress FIFOs and the register port leave reset on the same edge as the
+bank's reset register, so no request is presented in that cycle. The top registers the AND of the 12 ``init_done``
 signals and clears that register while stage B or the spine's stage C is low.
 Each bank's own stage C is loaded from stage B on the same edge as the spine's,
 so every bank clears its ``init_done`` on the edge on which the spine's stage C
@@ -1325,21 +1329,41 @@ its write gate in those that write it, each with the macro's own enable of
 that port and without the reset. Their test enable is ``scan_en`` as for every
 other gate, so in shift the RAM pins see every edge.
 
-The gated pins are sinks of the bank's clock tree like the registers. The
-arrival at a RAM pin against the registers that feed and take its data moves
-time between the RAM's read path, its write path and the hold of its inputs,
-and the sign-off timing of both modes includes it. The arrivals depend on the
-layout and are not given here.
+Each RAM clock gate stands beside its RAM's clock pin, so the gated net is a
+short wire, and takes its clock through a buffer of its own. That buffer is
+tapped from the level of the built tree that brings the RAM's clock pin
+closest to 50 ps at SS ahead of the median arrival at the bank's registers,
+the clock port's own net excluded. A RAM clocked that much ahead of the
+registers that feed it meets its 50 ps input hold time (55 ps derated)
+without hold buffers, because the launching register's clock-to-output time
+and the uncertainty then cover it. The read data, 218 ps after the RAM's
+clock, leaves earlier, and only the paths into the RAM's inputs, which have
+633 ps of the cycle (section Memories), give up the lead. The bank's layout
+flow places the gates before the tree is built and taps them after it
+(``flow/bank/pre_cts.tcl``, ``flow/bank/ram_clocks.tcl``), and its log gives
+each pin's arrival against the target.
 
 
 Scan and test
 =============
 
 Scan uses ASAP7's ``SDFH`` flip-flops in 20 chains. Chain b of 0 to 11 runs
-through bank b, and chains 12 to 19 run through the top registers, stitched by
-location. A bank chain holds the bank's 987 flip-flops and a top chain about
-720. ``scan_out`` is tied low in the RTL and driven by the chains after
-stitching.
+through bank b, and chains 12 to 19 run through the top registers. A bank
+chain holds the bank's 987 flip-flops and a top chain about 720. ``scan_out``
+is tied low in the RTL and driven by the chains after stitching.
+
+A link from one flip-flop's ``QN`` to the next one's ``SI`` has only the
+clock-to-output time against the hold time, the 8 ps uncertainty and the
+skew between the two clocks, so a link that captures on a later clock than
+launched it needs hold delay. The chains are first stitched by location after
+global placement and ordered again once the clock tree is built, by this
+rule. Flip-flops on one leaf clock net stay together. The groups run from the
+latest clock arrival to the earliest, in bins of 3 ps, so that no link
+captures more than one bin later than it launched. Within a bin the next
+group, and within a group the next flip-flop, is the nearest one, and the
+last bin ends next to the chain's ``scan_out`` pin. Buffers and inverter
+pairs that timing repair put between two links are taken out with the old
+links.
 
 In shift ``scan_en`` opens every clock gate, the three RAM clock gates of each
 bank included, so the RAM clock pins see every shift edge as they did before
