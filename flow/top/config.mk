@@ -18,6 +18,16 @@ export TOP_SDC = $(SDC_FILE)
 # LVT first, so flip-flops, the tree and filler stay LVT; repair may swap critical cells to SLVT
 export ASAP7_USE_VT = LVT SLVT
 include $(COMMON_FLOW)/cells.mk
+# HB3xp67 and HB4xp67 are freed here for hold repair: HB4xp67 gives 33 to 38 ps at FF for the leakage of half a
+# BUFx2, where repair strung up to four BUFx2 and BUFx4. HB1xp67 and HB2xp67 stay out with every other cell with
+# "xp" in its name, because the smallest of them took the place of BUFx2 in every kind of buffering.
+override export DONT_USE_CELLS := $(filter-out *xp*_ASAP7*,$(DONT_USE_CELLS)) \
+    $(foreach prefix,A HA HB1 HB2 I M N O X,$(prefix)*xp*_ASAP7*)
+# Until the tree is built the two are kept out again, so that placement and the tree come out as they did
+# without them: placement's own repairs took them up and moved cells enough to change the tree.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/no_delay_cells.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/no_delay_cells.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/no_delay_cells.tcl
 
 # banks
 export BANK_MASTER = dbc_bank
@@ -105,6 +115,10 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+# Registers behind inputs whose least delay is 0 ps are clocked ahead of the mean, by this much at SS on the tree
+# as built. Routing and the move of the mean took up to 9 ps more, and sign-off allows 35.45 ps.
+export EARLY_CLOCK_REGISTERS = u_rx_stage.* g_port*.u_ingress_port.push_doorbell*
+export EARLY_CLOCK_LEAD = 24
 export HOLD_SLACK_MARGIN = 10
 
 # routing and final views
