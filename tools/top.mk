@@ -14,14 +14,14 @@ TOP_SDC ?= $(PROJECT_ROOT)/constraints/inkberry_dbc.func.sdc
 TOP_BANK_VIEWS ?= $(BUILD)/views/dbc_bank
 TOP_BANK = BANK_LEF=$(TOP_BANK_VIEWS)/dbc_bank.lef BANK_LIB_SLOW=$(TOP_BANK_VIEWS)/dbc_bank_slow.lib \
     BANK_LIB_FAST=$(TOP_BANK_VIEWS)/dbc_bank_fast.lib BANK_GDS=$(TOP_BANK_VIEWS)/6_final.gds
-TOP_SETTINGS = $(TOP_FLOW)/config.mk $(COMMON_FLOW)/cells.mk $(TOP_FLOW)/geometry.tcl
+TOP_SETTINGS = $(TOP_FLOW)/config.mk $(COMMON_FLOW)/cells.mk $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/no_delay_cells.tcl
 # The repairs' cures of nets that neighbours may throw are turned off before global routing (top_routing.tcl):
 # after the tree they put 11,153 buffers on wires into and over the banks, none for a limit that sign-off holds,
 # and global routing then failed in the south strip.
 TOP_ORFS = cd $(TOP_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) $(TOP_BANK) \
-    PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/top_routing.tcl
+    PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/top_routing.tcl HOLD_REPAIR_OPTIONS=-hold_missed_only
 top_def = DATABASE=$(TOP_RESULTS)/$(1).odb DEF=$(TOP_RESULTS)/$(1).def $(LAYPNR) -exit $(COMMON_FLOW)/write_def.tcl \
     > $(TOP_LOGS)/$(1)_def.log 2>&1
 
@@ -42,7 +42,7 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(call stage,$(TOP_STAMPS)/cts.stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_FLOW)/pre_cts.tcl \
-	    $(TOP_FLOW)/cts.tcl,\
+	    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/early_clock.tcl,\
 	    $(THREADS) $(TOP_BANK),\
 	    $(TOP_ORFS) do-cts && $(call top_def,4_cts))
 
@@ -61,16 +61,18 @@ top-final: top-route
 # finishing steps once more in a flow variant of its own
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/inkberry_dbc/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/inkberry_dbc/eco
-TOP_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=9
 top_eco_def = DATABASE=$(TOP_ECO_RESULTS)/$(1).odb DEF=$(TOP_ECO_RESULTS)/$(1).def $(LAYPNR) -exit $(COMMON_FLOW)/write_def.tcl \
     > $(TOP_ECO_LOGS)/$(1)_def.log 2>&1
 .PHONY: top-eco
 top-eco: top-final
 	$(call stage,$(TOP_STAMPS)/eco.stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_route.sdc \
-	    $(TOP_SETTINGS) $(COMMON_FLOW)/eco.tcl $(TOP_FLOW)/final_report.tcl $(TOP_BANK_VIEWS)/6_final.gds,\
+	    $(TOP_SETTINGS) $(COMMON_FLOW)/eco.tcl $(TOOLS_DIR)/top_eco.tcl $(TOP_FLOW)/final_report.tcl \
+	    $(TOP_BANK_VIEWS)/6_final.gds,\
 	    $(THREADS) $(TOP_BANK) $(TOP_ECO_MARGINS),\
 	    mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && rm -f $(TOP_ECO_LOGS)/5_4_eco_drc.rpt && cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc \
-	    && $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    && $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOOLS_DIR)/top_eco.tcl ECO_SCRIPT=$(COMMON_FLOW)/eco.tcl \
+	        RUN_LOG_NAME_STEM=5_4_eco \
 	        ECO_DATABASE=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(TOP_RESULTS)/5_route.sdc \
 	        RC_SETTINGS=$(ASAP7)/setRC.tcl ECO_OUT=$(TOP_ECO_RESULTS)/5_route.odb ECO_DRC_REPORT=$(TOP_ECO_LOGS)/5_4_eco_drc.rpt \
 	        ECO_METRICS=$(TOP_ECO_LOGS)/5_4_eco.json \
