@@ -116,10 +116,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 # Registers behind inputs whose least delay is 0 ps are clocked ahead of the mean, by this much at SS on the tree
-# as built. Routing and the move of the mean took up to 9 ps more, and sign-off allows 35.45 ps.
+# as built. On the routed top the receive stage led the mean by 19 to 28 ps at SS, where sign-off allows 35.45.
 export EARLY_CLOCK_REGISTERS = u_rx_stage.* g_port*.u_ingress_port.push_doorbell*
 export EARLY_CLOCK_LEAD = 24
-export HOLD_SLACK_MARGIN = 10
+# On the same endpoints at FF, sign-off read hold up to 5.2 ps below the flow's own final figure, and flat timing
+# across both levels up to 7.9 ps, at the 47 ends that repair left under 11 ps (most of them receive inputs).
+# Over every end within 30 ps the gap reached 11.0 ps, at the north strip's inputs, which keep 26 ps or more
+# (run record "Top level, hold buffers"). The tree's hold repair and the eco keep 10 ps. The repair after global
+# routing mends only ends that fail: given a margin, it pads every end near it by some ps more as well, which
+# took 700 buffers there.
+export TREE_HOLD_MARGIN = 10
+export HOLD_SLACK_MARGIN = -1
 
 # routing and final views
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
