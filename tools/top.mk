@@ -61,7 +61,7 @@ top-final: top-route
 # finishing steps once more in a flow variant of its own
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/inkberry_dbc/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/inkberry_dbc/eco
-TOP_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=9
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=10
 top_eco_def = DATABASE=$(TOP_ECO_RESULTS)/$(1).odb DEF=$(TOP_ECO_RESULTS)/$(1).def $(LAYPNR) -exit $(COMMON_FLOW)/write_def.tcl \
     > $(TOP_ECO_LOGS)/$(1)_def.log 2>&1
 .PHONY: top-eco
