@@ -552,8 +552,8 @@ edge. The tree runs from there to the middle of the spine and on to the 12
 bank clock pins and the top registers. The insertion delay below is the
 clock arrival at the register clock pins, counted from the ``clk`` pin, in
 the ``func`` mode. It comes from the project's own clock tree check on the
-final netlists of both levels with the parasitics of the whole sign-off runs
-of both levels (run record "Top level, whole run in one piece").
+final netlists of both levels, with the top's parasitics of the sign-off run
+of run record "Top level, hold buffers" and the bank's of its whole run.
 
 .. list-table::
    :header-rows: 1
@@ -567,20 +567,71 @@ of both levels (run record "Top level, whole run in one piece").
      - Skew (ps)
    * - SS
      - 17,878
-     - 286.4
-     - 312.7
-     - 298.2
-     - 26.3
+     - 275.1
+     - 313.4
+     - 297.9
+     - 38.3
    * - FF
      - 17,878
-     - 176.6
-     - 198.2
-     - 185.2
-     - 21.6
+     - 168.9
+     - 199.0
+     - 185.7
+     - 30.1
 
-The port delays of the constraints count from the mean arrival. The top's
-port registers lie within 8.4 ps of it at SS and 7.7 ps at FF. The RAM clock
-pins inside the banks see 296.3 to 314.0 ps at SS.
+The port delays of the constraints count from the mean arrival at the top's
+own 6,034 registers, 297.5 ps at SS and 184.8 ps at FF in this check. The
+chip's tree is balanced to that mean. The receive stage and the ingress
+doorbell registers are clocked ahead of it on purpose (Inkberry-DBC
+Specification, section Clock), and their inputs still take a minimum delay of
+0 ps from the mean, so they ask nothing more of the chip. The insertion at
+the registers on port paths is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 29 29
+
+   * - Port registers
+     - Count
+     - SS (ps)
+     - FF (ps)
+   * - receive stage
+     - 577
+     - 275.1 to 288.3
+     - 168.9 to 180.2
+   * - ingress doorbell (``push_doorbell``)
+     - 332
+     - 278.5 to 289.3
+     - 169.8 to 177.6
+   * - ingress valid, ready and credits
+     - 24
+     - 298.8 to 307.1
+     - 184.4 to 186.4
+   * - verdicts
+     - 68
+     - 298.6 to 307.2
+     - 183.0 to 186.2
+   * - egress
+     - 46
+     - 295.3 to 297.9
+     - 187.4 to 189.6
+   * - register port
+     - 71
+     - 299.2 to 306.9
+     - 182.5 to 189.7
+   * - reset stage A
+     - 1
+     - 297.9
+     - 189.6
+   * - last registers of top scan chains
+     - 7
+     - 292.1 to 299.9
+     - 182.6 to 186.0
+
+Every port register lies within 22.8 ps of the mean at SS and 16.8 ps at FF
+in this check. Sign-off's clock check, which takes the banks by their
+Liberty view, reads the receive stage up to 27.9 ps ahead of the mean at SS,
+against its limit of 35.45 ps. The RAM clock pins inside the banks see 296.5
+to 314.7 ps at SS.
 
 Reset and init
 --------------

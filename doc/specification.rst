@@ -1056,6 +1056,21 @@ against the bank's own insertion delay, which flat timing of both levels
 checks. The register port is synchronous to ``clk``, so there are no
 asynchronous crossings.
 
+Port budgets count from the mean clock arrival at the top's 6,034 registers
+(section Port timing), each arrival taken midway between its early and late
+value. Every register on a port path must lie within 35.45 ps of that mean at
+SS, TT and FF, the larger of 5% of the period and 30 ps. The registers behind
+inputs whose minimum delay is 0 ps, the receive stage and the ingress doorbell
+registers (``push_doorbell``), are clocked ahead of the mean, so that part of
+their hold time at FF comes from the clock rather than from delay cells. Their
+branches of the tree take the clock from higher up than the tree builder put
+them, skipping the stages whose delay comes nearest 24 ps at SS. A clock gate
+is never sized, so a gated group skips only stages within 3 ps of that. SS
+binds the window, because the lead grows with the tree's delay, and the move
+takes the mean about 3 ps earlier with it. Routing added up to 7 ps to the
+lead on the tree as built. What hold still needs comes from one delay cell or
+buffer on most of these inputs.
+
 Clock gates are ICG cells behind ``dbc_clock_gate``, with their test enable on
 ``scan_en``. Gated registers include the bank pipeline stages, FIFO entries,
 pending flags, staging registers, drain buffers and drain stages. The receive
