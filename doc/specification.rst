@@ -1370,11 +1370,15 @@ is tied low in the RTL and driven by the chains after stitching.
 A link from one flip-flop's ``QN`` to the next one's ``SI`` has only the
 clock-to-output time against the hold time, the 8 ps uncertainty and the
 skew between the two clocks, so a link that captures on a later clock than
-launched it needs hold delay. The chains are first stitched by location after
-global placement and ordered again once the clock tree is built, by this
-rule. Flip-flops on one leaf clock net stay together. The groups run from the
-latest clock arrival to the earliest, in bins of 3 ps, so that no link
-captures more than one bin later than it launched. Within a bin the next
+launched it needs hold delay. Every chain is first stitched by location after
+global placement. The bank's chain is ordered again once its clock tree is
+built, by the rule below. The top's chains stay as stitched, since only 63
+of the top's hold buffers end at a scan input in release 1.1 (run record
+"Hold buffers").
+
+In the bank's chain, flip-flops on one leaf clock net stay together. The
+groups run from the latest clock arrival to the earliest, in bins of 3 ps,
+so that no link captures more than one bin later than it launched. Within a bin the next
 group, and within a group the next flip-flop, is the nearest one, and the
 last bin ends next to the chain's ``scan_out`` pin. Buffers and inverter
 pairs that timing repair put between two links are taken out with the old

@@ -364,8 +364,9 @@ DROP_WORK = $(CHECKS_WORK)/drop
 DROP_POWER ?= $(PROJECT_ROOT)/build/signoff/inkberry_dbc/power/instances.tsv
 DROP_LIMIT = 2.0
 DROP_BANK_REPORT ?= $(PROJECT_ROOT)/build/signoff/dbc_bank/report.json
+DROP_BANK_POWER = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(DROP_BANK_REPORT))
 drop_estimate = $(MAKE) --no-print-directory top-drop DROP_STAGE=../eco/6_final TOP_DROP_DIR=$(DROP_WORK)/$(1) \
-    INSTANCE_POWER=$(DROP_POWER) $(2) && cp $(TOP_LOGS)/supply_drop.log $(DROP_WORK)/$(1).log
+    INSTANCE_POWER=$(DROP_POWER) BANK_POWER_MW=$(DROP_BANK_POWER) $(2) && cp $(TOP_LOGS)/supply_drop.log $(DROP_WORK)/$(1).log
 
 .PHONY: check-drop check-drop-fault
 check-drop:

@@ -90,11 +90,11 @@ export TOP_GRID_M7_WIDTH = 0.288
 export TOP_GRID_UPPER_WIDTH = 2.0
 export TOP_GRID_UPPER_PITCH = 6.0
 export TOP_GRID_UPPER_OFFSET = 1.5
-# the chip's bumps, and each bank's power from its whole sign-off run, for the flow's own drop estimate
+# the chip's bumps for the flow's own drop estimate, which takes each bank's power from the bank's whole sign-off
+# run (make check-drop)
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
 export BUMP_FEED_STEP = 2
-export BANK_POWER_MW = 17.17
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -58,7 +58,8 @@ proc copy_clock_cell {cell tap loads} {
   set block [ord::get_db_block]
   set name "[$cell getName]_early"
   set copy [odb::dbInst_create $block [$cell getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  # a net of its own name, since a net and a cell of one name break the netlist for other tools
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [clock_input $copy] connect $tap
   [clock_output $copy] connect $net
