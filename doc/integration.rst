@@ -351,7 +351,7 @@ Interface. The chip must meet the following.
 * The static IR-drop limit of 3% is split inside the block into 2.0% for the
   top grid and 1.0% for each bank. The chip's drop up to the block's M9 mesh
   is outside that limit.
-* The block draws 228.5 mW in the workload run, 206 mW of it in the banks.
+* The block draws 137.3 mW in the workload run, 115.8 mW of it in the banks.
   It requires VDD and VSS bumps in a checkerboard at a pitch of 50 um,
   centred on the outline, with 16 um pads on its M9 straps: 4 columns at
   x = 20.04 to 170.04 um and 6 rows at y = 27.01 to 277.01 um, the bump at
@@ -552,8 +552,8 @@ edge. The tree runs from there to the middle of the spine and on to the 12
 bank clock pins and the top registers. The insertion delay below is the
 clock arrival at the register clock pins, counted from the ``clk`` pin, in
 the ``func`` mode. It comes from the project's own clock tree check on the
-final netlists of both levels, with the top's parasitics of the sign-off run
-of run record "Top level, hold buffers" and the bank's of its whole run.
+final netlists of both levels of release 1.1, with the parasitics of the two
+levels' whole sign-off runs (run record "Release 1.1 run").
 
 .. list-table::
    :header-rows: 1
@@ -567,19 +567,19 @@ of run record "Top level, hold buffers" and the bank's of its whole run.
      - Skew (ps)
    * - SS
      - 17,878
-     - 275.1
-     - 313.4
-     - 297.9
-     - 38.3
+     - 304.2
+     - 342.3
+     - 323.8
+     - 38.1
    * - FF
      - 17,878
-     - 168.9
-     - 199.0
-     - 185.7
-     - 30.1
+     - 180.8
+     - 213.7
+     - 201.9
+     - 32.9
 
 The port delays of the constraints count from the mean arrival at the top's
-own 6,034 registers, 297.5 ps at SS and 184.8 ps at FF in this check. The
+own 6,034 registers, 331.1 ps at SS and 204.8 ps at FF in this check. The
 chip's tree is balanced to that mean. The receive stage and the ingress
 doorbell registers are clocked ahead of it on purpose (Inkberry-DBC
 Specification, section Clock), and their inputs still take a minimum delay of
@@ -596,42 +596,47 @@ the registers on port paths is as follows.
      - FF (ps)
    * - receive stage
      - 577
-     - 275.1 to 288.3
-     - 168.9 to 180.2
+     - 304.9 to 319.4
+     - 180.8 to 200.9
    * - ingress doorbell (``push_doorbell``)
      - 332
-     - 278.5 to 289.3
-     - 169.8 to 177.6
+     - 304.2 to 319.2
+     - 186.5 to 195.2
    * - ingress valid, ready and credits
-     - 24
-     - 298.8 to 307.1
-     - 184.4 to 186.4
+     - 25
+     - 325.8 to 337.6
+     - 198.9 to 211.8
    * - verdicts
      - 68
-     - 298.6 to 307.2
-     - 183.0 to 186.2
+     - 325.8 to 332.7
+     - 199.5 to 205.9
    * - egress
      - 46
-     - 295.3 to 297.9
-     - 187.4 to 189.6
+     - 331.5 to 333.7
+     - 198.7 to 200.6
    * - register port
-     - 71
-     - 299.2 to 306.9
-     - 182.5 to 189.7
-   * - reset stage A
-     - 1
-     - 297.9
-     - 189.6
+     - 72
+     - 331.0 to 340.3
+     - 199.2 to 212.4
+   * - reset stage A and the south strip reset
+     - 2
+     - 333.7 to 338.9
+     - 200.7 to 211.1
+   * - bank registers at the scan ports
+     - 24
+     - 307.3 to 326.1
+     - 193.2 to 204.8
    * - last registers of top scan chains
      - 7
-     - 292.1 to 299.9
-     - 182.6 to 186.0
+     - 331.1 to 338.3
+     - 200.0 to 209.5
 
-Every port register lies within 22.8 ps of the mean at SS and 16.8 ps at FF
-in this check. Sign-off's clock check, which takes the banks by their
-Liberty view, reads the receive stage up to 27.9 ps ahead of the mean at SS,
-against its limit of 35.45 ps. The RAM clock pins inside the banks see 296.5
-to 314.7 ps at SS.
+Every port register lies within 19.5 ps of the mean at SS and 21.1 ps at FF
+in this check, against the limit of 35.45 ps. Sign-off's clock check, which
+takes the banks by their Liberty view, gives 26.9 ps as the widest port
+register's distance from the mean. The RAM clock pins inside the banks are
+tapped ahead of the bank's registers (Inkberry-DBC Specification, section
+Clock) and see 263.4 to 287.5 ps at SS and 166.0 to 178.5 ps at FF.
 
 Reset and init
 --------------
@@ -725,19 +730,28 @@ uncertainties of 21 ps and 8 ps.
 Supply
 ------
 
-The block draws 228.5 mW in the workload run at the TT corner, 206.0 mW of it
-in the 12 banks, as the sign-off power check of the top's whole run reports
-(run record "Top level, whole run in one piece"). At 0.7 V that is 326 mA through
-each of ``VDD`` and ``VSS``. The static IR-drop limit of 3% per rail is split
-into 2.0% for the top grid and 1.0% inside each bank. The bumps the block
-requires are given under Boundary conditions.
+The block draws 137.3 mW in the workload run at the TT corner, 115.8 mW of it
+in the 12 banks at 9.65 mW each, as the sign-off power check of the top's whole
+run reports (run record "Release 1.1 run"). At 0.7 V that is 196 mA through
+each of ``VDD`` and ``VSS``. Each bank's power includes its two RAMs at the
+energies of the kit's Liberty views, 1.27 mW and 3.01 mW at the workload, and
+on top of these the estimates of 2.0 mW and 1.2 mW that the sign-off
+configuration adds to each macro, so the RAMs are counted above the
+specification's estimate alone (Inkberry-DBC Specification, section Power grid
+and IR drop). The RAMs' clock pins are gated, so the figure holds at the
+workload's access rate, and a chip that accesses the banks more often draws
+more. The static IR-drop limit of 3% per rail is split into 2.0% for the top
+grid and 1.0% inside each bank. The bumps the block requires are given under
+Boundary conditions.
 
 The top's share is not signed off. The sign-off drop check of the same run
-gives 5.47% on ``VDD`` and 6.63% on ``VSS``, and stands open with the reason
+gives 3.09% on ``VDD`` and 3.76% on ``VSS``, and stands open with the reason
 that the README gives in its section Status. The project's own check
 ``make check-drop`` stands in. It runs the flow's estimate on the final layout
-with the cell powers of the same run, and adds the bank's own drop to the
-top's drop at the bank's supply pins. The two levels add up as follows.
+with the cell powers of the same run and each bank at its own run's power,
+which gives 1.41% on ``VDD`` and 1.08% on ``VSS`` for the top, and adds the
+bank's own drop to the top's drop at the bank's supply pins. The two levels
+add up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -748,19 +762,18 @@ top's drop at the bank's supply pins. The two levels add up as follows.
      - Sum
      - Limit
    * - ``VDD``
-     - 0.88%
-     - 1.79% (``g_bank[11]``)
-     - 2.66%
+     - 0.65%
+     - 1.01% (``g_bank[11]``)
+     - 1.66%
      - 3%
    * - ``VSS``
-     - 0.89%
-     - 1.49% (``g_bank[5]``)
-     - 2.38%
+     - 0.73%
+     - 0.86% (``g_bank[5]``)
+     - 1.60%
      - 3%
 
 The bank's figures come from its whole sign-off run, the top's from
-``make check-drop`` on the top's whole run (run record "Top level, whole run
-in one piece").
+``make check-drop`` on the top's whole run (run record "Release 1.1 run").
 
 Port budgets
 ------------

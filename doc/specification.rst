@@ -635,11 +635,10 @@ the macro's pin by the gate's delay and the gated net. The enable must
 therefore meet the gate's setup of about 70 to 77 ps at SS at an earlier
 point than the macro's own 55 ps setup of the same net. The enables are a few
 gates behind the stage registers, so the gating check holds with a wide
-margin. The slack below is from the partial sign-off run of the first gated
-layout (power, slack and clocks, folder ``build/signoff_runs/gates``), read
-at the gates' enable pins with that run's parasitics. It depends on where
-the layout places each gate, so the next whole sign-off run of the gated
-design must give it again.
+margin. The slack below was read at the gates' enable pins in OpenSTA on the
+bank's final netlist of release 1.1 with the parasitics of its whole sign-off
+run (run record "RAM clock gates and power"). It depends on where the layout
+places each gate and how far ahead of the registers it clocks the RAM.
 
 .. list-table::
    :header-rows: 1
@@ -650,17 +649,17 @@ design must give it again.
      - Hold, FF (ps)
      - Worst setup path from
    * - key RAM
-     - 256.5
-     - 64.4
-     - ``stage5_kind`` through the install and revoke write
+     - 172.1
+     - 102.6
+     - ``stage5_op``
    * - state RAM read
-     - 318.7
-     - 88.8
+     - 214.2
+     - 122.2
      - ``stage3_malformed``
    * - state RAM write
-     - 273.8
-     - 109.7
-     - ``stage5_kind``
+     - 209.0
+     - 140.6
+     - ``u_lookup.stage5_accept``
 
 Behaviour against ungated clock pins
 ------------------------------------
@@ -792,8 +791,8 @@ first access after each reset and power-up of the table above. These rest on
 the argument above, on the top-level testbench's ``reset`` run (a reset
 alone, a reset in mid-traffic and accesses in the first cycle after it) and
 on the four-state reset simulation, both of which pass with the gated
-wrappers (the sign-off command's bench in folder
-``build/signoff_runs/gates_check_bench``, and ``make check-reset-x``). The
+wrappers (the bench of the top's whole sign-off run of release 1.1, and
+``make check-reset-x``). The
 sweep drives the RAMs as the init row describes, but the bank's own
 ``init_write`` is exercised only by the top-level testbench.
 
@@ -1212,8 +1211,9 @@ Power grid and IR drop
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add: 2.0% for the top grid (bumps to the bank supply pins and the
-top's own cells) and 1.0% inside a bank. The split follows the bank's measured
-drop, 0.89% in its whole sign-off run.
+top's own cells) and 1.0% inside a bank. The split followed the bank's measured
+drop of release 1.0, 0.89% in its whole sign-off run, and the bank of release
+1.1 drops 0.73%.
 
 The sign-off power check counts the RAMs' power in two parts. The kit's
 Liberty views give each RAM clock pin an internal energy of 1.345 pJ on each
@@ -1234,37 +1234,33 @@ the bank's power on their own.
 
    * - Part
      - Release 1.0
-     - Gated RAM clocks
+     - Release 1.1, gated RAM clocks
    * - RAMs
      - 14.88
      - 7.48
    * - clock network
      - 0.88
-     - 0.84
+     - 0.82
    * - sequential
      - 0.95
      - 0.95
    * - combinational
      - 0.46
-     - 0.49
+     - 0.40
    * - bank
      - 17.17
-     - 9.75
+     - 9.65
    * - leakage, included above
      - 0.28
-     - 0.28
+     - 0.27
 
-The release 1.0 figures are those of its whole sign-off run, whose total the
-same checks gave again on its layout with their parts (folder
-``build/signoff_runs/release_1_0``). The gated figures are from the partial
-sign-off run of the first gated layout (power, slack and clocks, folder
-``build/signoff_runs/gates``), and the next whole sign-off run of the gated
-design must give them again. With release 1.0 the block draws 228.5 mW in
-its whole sign-off run, of which the 12 banks take 206 mW at 17.17 mW
-(24.5 mA) each. At about 4 W/mm2 the block needs the chip's bumps directly
-above it. The block's power, the bank's drop and the top's drop in this
-section are release 1.0's and have not been measured with the gated RAM
-clocks.
+Both columns are those of whole sign-off runs of the bank (run record "RAM
+clock gates and power"). In release 1.1 the key RAM takes 1.27 mW and the
+state RAM 3.01 mW of the kit's energies at the workload, before the added
+estimates. The block draws 137.3 mW in the top's whole sign-off run of release
+1.1, of which the 12 banks take 115.8 mW at 9.65 mW (13.8 mA) each, against
+228.5 mW in release 1.0. At about 2.4 W/mm2 the block needs the chip's bumps
+directly above it.
 
 The block requires of the chip a checkerboard of VDD and VSS bumps at a pitch
 of 50 um, centred on the outline, with 16 um pads landing on the block's M9
@@ -1291,16 +1287,21 @@ with 0.114 um, because the default via arrays break the deck's spacing rules.
    * - M8 and M9 1.6 um every 10.8 um, 3 bump columns, one point a strap
      - 11.99% VDD, 15.79% VSS
      - 6.53% VDD, 6.73% VSS
-   * - M8 and M9 2.0 um every 6.0 um, 4 bump columns, points along the pads
+   * - M8 and M9 2.0 um every 6.0 um, 4 bump columns, points along the pads,
+       banks at 17.17 mW (release 1.0)
      - 5.47% VDD, 6.63% VSS
      - 1.79% VDD, 1.49% VSS
+   * - the same grid, banks at 9.65 mW (release 1.1)
+     - 3.09% VDD, 3.76% VSS
+     - 1.41% VDD, 1.08% VSS
 
 The estimate spreads each bank's current over its M5 straps, while the
 sign-off check puts it into the grid at the via row nearest the bank's
 centre, so the two differ most at the banks. The estimate on the final layout
-with the workload's cell powers (``make check-drop``) gives 1.79% at bank 11's
-supply pins, which with the bank's own 0.89% makes 2.68% of the 3% per rail.
-Run record "Top supply grid and drop" gives the runs.
+with the workload's cell powers (``make check-drop``) gives 1.01% on VDD at
+bank 11's supply pins and 0.86% on VSS at bank 5's, which with the bank's own
+0.65% and 0.73% make 1.66% and 1.60% of the 3% per rail. Run records "Top
+supply grid and drop" and "Release 1.1 run" give the runs.
 
 
 Clock

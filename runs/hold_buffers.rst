@@ -41,22 +41,22 @@ Bank, repair margin 15 ps:
 Class                   Buffers  After  Ends  Slack without   Slack  Needed at      Cause
                         (1.0)                 chain, FF / SS  now    0 / 5 / 15
 ======================  =======  =====  ====  ==============  =====  =============  ================================
-scan hop                494             476   +9.8 / +29.1    +23.2  15 / 77 / 499  the margin alone; 338 of the
+scan hop                494      30     476   +9.8 / +29.1    +23.2  15 / 77 / 499  the margin alone; 338 of the
                                                                                     hops cross clock-gate groups
-RAM pin                 234             89    -9.2 / +49.3    +31.2  98 / 129 /     50 ps RAM hold time; RAM clock
+RAM pin                 234      2      89    -9.2 / +49.3    +31.2  98 / 129 /     50 ps RAM hold time; RAM clock
                                                                      191            16 ps after the launch
-logic to logic          48              37    +1.2 / +71.9    +35.4  20 / 26 / 50   as RAM pin; gates ahead of RAM
+logic to logic          48       6      37    +1.2 / +71.9    +35.4  20 / 26 / 50   as RAM pin; gates ahead of RAM
                                                                                     pins (25), ports (8) and
                                                                                     registers (4)
-logic to output port    113             39    +8.6 / +72.9    +50.0  0 / 5 / 39     drain outputs; -50 ps minimum
+logic to output port    113      41     39    +8.6 / +72.9    +50.0  0 / 5 / 39     drain outputs; -50 ps minimum
                                                                                     output budget, then the margin
-register to logic       27              43    +6.4 / +52.7    +35.6  3 / 19 / 56    the margin; drain outputs (21),
+register to logic       27       60     43    +6.4 / +52.7    +35.6  3 / 19 / 56    the margin; drain outputs (21),
                                                                                     registers (17), RAM pins (5)
                                                                                     behind gates
-logic to register data  17              15    +3.4 / +30.8    +26.1  3 / 9 / 23     the margin
-shared                  22                                                          by a scan hop and a register
+logic to register data  17       15     15    +3.4 / +30.8    +26.1  3 / 9 / 23     the margin
+shared                  22       1                                                  by a scan hop and a register
                                                                                     to logic chain
-all                     955             699                          139 / 265 /
+all                     955      155    699                          139 / 265 /
                                                                      858
 ======================  =======  =====  ====  ==============  =====  =============  ================================
 
@@ -66,19 +66,19 @@ Top, repair margin 10 ps (5 ps in the ECO):
 Class                      Buffers  After  Ends   Slack without   Slack  Needed at      Cause
                            (1.0)                  chain, FF / SS  now    0 / 5 / 10
 =========================  =======  =====  =====  ==============  =====  =============  ==============================
-scan hop                   110             79     +8.2 / +27.4    +23.9  16 / 32 / 63   the margin; 73 of the hops
+scan hop                   110      63     79     +8.2 / +27.4    +23.9  16 / 32 / 63   the margin; 73 of the hops
                                                                                         cross leaf nets
-port register              2,696           923    -11.0 / -7.1    +21.1  1,451 / 1,909  minimum input delay 0
+port register              2,696    1,012  923    -11.0 / -7.1    +21.1  1,451 / 1,909  minimum input delay 0
                                                                          / 2,263        against 25.5 ps of skew
                                                                                         with no credit
-partition port             0               0
-logic to register data     177             157    +15.3 / +45.9   +27.2  4 / 13 / 18    the margin; 128 ends are
+partition port             0        0      0
+logic to register data     177      9      157    +15.3 / +45.9   +27.2  4 / 13 / 18    the margin; 128 ends are
                                                                                         drain arbiter stages
-logic to output port       66              65     +40.1 / +87.4   +54.2  0 / 0 / 0      none at the final extraction
-input port to scan enable  7               15     +35.5 / +47.1   +78.6  4 / 5 / 5      none at the median
-other                      5               4                                            logic to logic (3), scan_out
+logic to output port       66       0      65     +40.1 / +87.4   +54.2  0 / 0 / 0      none at the final extraction
+input port to scan enable  7        15     15     +35.5 / +47.1   +78.6  4 / 5 / 5      none at the median
+other                      5        3      4                                            logic to logic (3), scan_out
                                                                                         (1), shared (1)
-all                        3,061           1,243                         1,477 / 1,961
+all                        3,061    1,102  1,243                         1,477 / 1,961
                                                                          / 2,352
 =========================  =======  =====  =====  ==============  =====  =============  ==============================
 
