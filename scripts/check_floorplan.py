@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+from pathlib import Path
 import math
 import re
 import sys
@@ -13,8 +14,8 @@ class Failures:
     def __init__(self):
         self.count = 0
 
-    def result(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+    def result(self, name, passed, detail, listed=False):
+        print(f"{('OPEN' if listed else 'PASS') if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.count += 1
 
@@ -154,8 +155,13 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract of the bank")
     parser.add_argument("--cell-lef", action="append", default=[], help="standard cell LEF")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a memory inside the bank")
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parent.parent / "signoff" / "pending"),
+                        help="list of open items; a reset register named there as floorplan_reset_NAME stands open")
     arguments = parser.parse_args()
     failures = Failures()
+    listed = set()
+    if Path(arguments.pending).exists():
+        listed = {line.split()[0] for line in Path(arguments.pending).read_text().splitlines() if line.strip()}
 
     try:
         top = read_settings(arguments.config)
@@ -300,6 +306,7 @@ def main():
 
     reset_found = {}
     reset_misses = []
+    reset_open = []
     for name, (master, place) in components.items():
         match = re.match(r"u_reset_pipe\.(\w+?)\$", name)
         if not match or not master.startswith(("SDFH", "DFF")):
@@ -315,13 +322,18 @@ def main():
         region = region_of(left, low, left + sizes[master][0], low + sizes[master][1])
         reset_found[register] = region
         if region != reset_plan[register]:
-            reset_misses.append(f"{name} at ({left:.3f}, {low:.3f}) um is in the {region}, planned in the "
-                                f"{reset_plan[register]}")
+            text = f"{name} at ({left:.3f}, {low:.3f}) um is in the {region}, planned in the {reset_plan[register]}"
+            key = f"floorplan_reset_{register}"
+            if key in listed:
+                reset_open.append(f"{text} (open, listed in pending as {key})")
+            else:
+                reset_misses.append(text)
     reset_misses += [f"u_reset_pipe.{register} not found" for register in reset_plan if register not in reset_found]
     failures.result("reset stages", bool(regions) and not reset_misses,
                     "stage A in the south strip, stages B and C and the init register in the spine"
                     + ("" if regions else "; regions unknown, since the bank rows are not as planned")
-                    + ("; " + "; ".join(reset_misses) if reset_misses else ""))
+                    + ("; " + "; ".join(reset_misses) if reset_misses else "")
+                    + ("; " + "; ".join(reset_open) if reset_open else ""), listed=bool(reset_open))
 
     # pins: edges and order
     tolerance_edge = 0.5

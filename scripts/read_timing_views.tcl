@@ -74,7 +74,12 @@ while {[gets $report line] >= 0} {
     if {[llength $pin] != 1} {
         error "unannotated driver $name is not a pin of the netlist"
     }
-    set net [get_nets -of_objects $pin]
+    # an output left unconnected has no net and so no load
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || $net eq "NULL"} {
+        incr unloaded
+        continue
+    }
     set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {$loads != 0} {
