@@ -485,9 +485,12 @@ asynchronous reset. ``rst_n`` is registered at the south edge (stage A), in the
 spine (stage B) and once more for each region (stage C). Stage C has a register
 each for the north strip, the spine and the south strip, and one inside each
 bank from its ``rst_n`` pin, which the top drives from stage B. The top's
-registers of stages B and C are placed in the spine, where the floorplan check
+registers of stages B and C are planned in the spine, where the floorplan check
 of the placed top holds them, so the stage C of each strip drives its strip
-across a bank row. ``ing_ready``, ``reg_ack`` and the bank's ``req_ready`` take
+across a bank row. In the release 1.1 layout the placer put the north strip's
+stage C in the north strip instead, which the check shows as an open item.
+The placement changes no reset timing, because the three copies of stage C
+load from stage B on the same edge wherever they stand. ``ing_ready``, ``reg_ack`` and the bank's ``req_ready`` take
 their reset one stage ahead of the logic behind them, so they are low in every
 cycle at whose end that logic is reset. The cycle counts are given in the
 Inkberry-DBC Interface, section Reset.

@@ -1,19 +1,17 @@
-Hold buffers of release 1.0
-===========================
+Hold buffers
+============
 
 The final bank of release 1.0 holds 955 hold buffers among 5,644 placed standard cells, and the final top
 3,061 among 25,195. This record classes them by the pin that each chain ends at, measures why each chain
-was needed, and measures the cells that could pad a hold path instead. The columns headed "after" are
-left for the run that cuts the count to the targets of 450 in the bank and 1,500 at the top.
+was needed, and measures the cells that could pad a hold path instead. The columns headed "After" give
+the layouts of release 1.1 (commit ``14b3271``), which hold 155 hold buffers in the bank and 1,102 at the
+top, against the targets of 450 and 1,500.
 
-Every figure was measured on the release 1.0 databases kept read-only in ``/var/cache/inkberry/rel10``
-(final DEF, final netlist and the sign-off extraction ``FF.spef`` of each level), with the bank's LEF
-abstract and fast and slow timing views of the build whose final DEFs are identical to the release's::
+Every release 1.0 figure was measured on the release 1.0 databases (commit ``99210c6``, final DEF, final
+netlist and the sign-off extraction of each level) with the bank's LEF abstract and fast and slow timing
+views of the same build::
 
-  make hold-buffers check-hold-buffers-fault hold-causes hold-cells THREADS=2 \
-      BANK_RESULTS=/var/cache/inkberry/rel10/bank TOP_FINAL_RESULTS=/var/cache/inkberry/rel10/top \
-      HOLD_BANK_VIEWS=<copy of the bank views> HOLD_BANK_SPEF=.../bank/FF.spef HOLD_TOP_SPEF=.../top/FF.spef
-  make hold-causes HOLD_CORNER=slow ...   (the same settings)
+  make hold-buffers check-hold-buffers-fault hold-causes hold-cells THREADS=2
 
 ``hold-buffers`` follows every chain of ``hold*`` buffers through the DEF's connections from the first
 driver ahead of it that is no buffer to the pins it ends at, passing through buffers of other names.
@@ -22,9 +20,21 @@ with the kit's Liberty (LVT and SLVT), the RAMs' Liberty, the bank's timing view
 extraction and the level's functional constraints with ``scan_en`` free. Its sessions give the sign-off
 figures for hold at the fast corner to the tenth of a picosecond (13.7 ps in the bank, 7.9 ps at the top),
 and took about 70 s for both levels. ``check-hold-buffers-fault`` put a hold buffer before every scan input
-and saw the targets fail with 1,942 buffers in the bank and 9,095 at the top. On a new build,
-``make hold-buffers HOLD_BANK_MAX=450 HOLD_TOP_MAX=1500`` holds the counts to the targets and fills the
-columns headed "after", and ``make hold-causes`` gives their causes.
+and saw the targets fail with 1,942 buffers in the bank and 9,095 at the top. The "After" counts come from
+``make hold-buffers`` on the release 1.1 layouts. ``hold-causes`` was not run on them.
+
+Release 1.1 took each class at its cause. In the bank the chain is ordered again after the tree from the
+latest clock arrival to the earliest (Inkberry-DBC Specification, section Scan and test), which leaves 30
+buffers on scan hops. The RAM clock gates are tapped so that each RAM is clocked 50 ps ahead of the
+registers, which leaves two buffers on RAM pins. The repair margin went from 15 ps to 2 ps, since no bank
+endpoint loses hold slack in flat timing (``make check-hold-margin``: worst loss 0.00 ps at FF in both
+modes, on release 1.0 and on release 1.1), and the repair after the tree may use the HB delay cells. At
+the top the receive stage and the ingress doorbell registers are clocked ahead of the mean, the remaining
+delay comes from HB3xp67 and HB4xp67 (470 of the 1,012 buffers on port registers), and the repair keeps
+its measured margin of 10 ps without padding ends that already meet it (run record "Top level, hold
+buffers"). The remaining bank buffers are mostly on the drain outputs, whose -50 ps minimum output budget
+is the bank's own from the top's timing and was left as it is, and on register-to-logic paths that the
+repair after global routing pads with buffers, since the delay cells stay barred there.
 
 Classes
 -------

@@ -42,3 +42,5 @@ release_1_0,dbc_bank,signoff,17.8,0,9.7,,0,809.3,5644,release run on 99210c6 fro
 release_1_0,inkberry_dbc,signoff,21.5,0,7.9,,0,4204.8,25195,release run on 99210c6 from a fresh clone: SIGNOFF OPEN (30 passed; ir open as the tool's); own checks and views pass; 2284 s
 top_hold,inkberry_dbc,final,12.6,0,10.0,,0,,22329,early clocks at the receive stage and ingress doorbell registers; HB3/HB4 for hold; margin 10 ps without padding; 931 hold buffers (3061 before); flow final report
 top_hold,inkberry_dbc,signoff,23.3,0,4.0,,,,22329,--only slack clocks electrical: all pass; receive stage 27.9 ps ahead of the mean at SS (window 35.45); flat hold +2.8 ps at FF
+release_1_1,dbc_bank,signoff,6.5,0,9.7,,0,743.0,4827,release run on 0dc48b8 from a fresh clone: SIGNOFF PASS (28 checks); 9.65 mW; 155 hold buffers
+release_1_1,inkberry_dbc,signoff,18.7,0,8.6,,0,4063.2,23321,release run on 0dc48b8 from a fresh clone: SIGNOFF OPEN (30 passed; ir open as the tool's); 137.3 mW; 1102 hold buffers; own checks and views pass; 2309 s
