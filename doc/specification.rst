@@ -1405,6 +1405,192 @@ most 25% of the cells of each level, and is expected on the forwarding loop,
 the picker, the key compare and the grant and pop path.
 
 
+Spare cells and metal-only changes
+==================================
+
+Both levels hold spare cells in their base layers, so that a late change of
+function can be made in the wiring alone, on the masks above the cells, while
+every cell, fill cell and supply shape stays where it is. Spares stand in
+groups, each group a fixed set of LVT cells with its own tie cells, placed
+after global placement beside the logic that a late change would most likely
+touch and then wherever else a cell would otherwise lie too far from one.
+
+Spare group
+-----------
+
+Each group holds the 16 cells below. The kinds follow the logic that late
+changes of this design would touch: compares and selects in the lookup and
+state units, the drain arbiter's grant conditions, the register port's
+decode and the verdict codes. The register is the scan flip-flop that every
+register of the design becomes at scan insertion. Every spare is LVT, so the
+share of SLVT cells is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a change
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - enables, compares, an inverter with one input tied high
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - enables, compares
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - a compare bit, a parity or a polarity select
+   * - ``xnor2``
+     - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - an equality bit
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - AND-OR, with an inverter a two-way select
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - AND-OR, a set or hold term
+   * - ``oa22``
+     - ``OA22x2_ASAP7_75t_L``
+     - 1
+     - OR-AND
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - OR-AND, a clear term
+   * - ``buf``
+     - ``BUFx8_ASAP7_75t_L``
+     - 1
+     - a long wire to a distant load
+   * - ``reg``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a new state bit
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every spare input of the group
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant 1 for a change inside the group
+
+Every spare is named with the prefix ``spare_``, then its group and kind
+(``spare_state_loop_nand2_0``, ``spare_state_loop_reg_1``,
+``spare_state_loop_tielo``), so that scripts and the sign-off configuration
+find spares by query. A group's tie net is ``spare_GROUP_lo``.
+
+Places
+------
+
+Each level's flow places its groups after global placement, once the scan
+chains are stitched, at points found from the placed cells. A named group
+stands at the median of the placed cells of the unit it serves, counted only
+inside that group's region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Level
+     - Group
+     - Beside
+   * - bank
+     - ``key_compare``
+     - the key read and tag compare (``u_lookup``)
+   * - bank
+     - ``state_loop``
+     - the queue-state read-modify-write loop and its forwarding
+       (``u_state``)
+   * - bank
+     - ``drain``
+     - the drain buffers and their credit (``u_drain``)
+   * - bank
+     - ``admin``
+     - the admin port of installs and revokes (``u_admin``)
+   * - top
+     - ``spine_request_xbar``, ``spine_response_xbar``
+     - the two crossbars in the spine
+   * - top
+     - ``receive_south``, ``receive_north``
+     - the receive stage, one group in each half of the receive channel
+   * - top
+     - ``north_ingress``, ``north_verdict``
+     - the ingress and verdict ports in the north strip
+   * - top
+     - ``south_drain``, ``south_reg_port``
+     - the drain arbiter's egress side and the register port in the south
+       strip
+
+Every standard cell of a level must lie within 25 um of a group's point,
+measured as Manhattan distance from the cell's centre, taps, fill and decap
+cells aside. Where the named groups leave a cell farther than that, the flow
+adds a cover group (``cover_0``, ``cover_1``, and on) at the uncovered cell
+with the most uncovered cells near it, until none is left. It covers to
+22 um, so that the cells that the clock tree and repair add later, and the
+legalisation of the spares themselves, stay inside 25 um.
+
+The distance follows from the wire that a change adds. A spare that is put
+into a path takes the path out to its group and back, at most 50 um more
+wire. At the platform's estimate for signal wires (0.173 fF/um,
+32 ohm/um) that is 8.7 fF, which costs an x1 gate at SS about 44 ps (a
+``NAND2x1`` rises 5.1 ps later for each fF) and the wire itself about 7 ps.
+A new path of a spare register, three spare gates and four such detours
+then takes about 310 ps at SS, under half of the 709 ps period, and a spare
+gate put into an existing path costs it about 60 ps. The spares are planned
+at 1 to 3% of each level's placed cells.
+
+Tie-off and state
+-----------------
+
+Every spare input is tied low by its own group's ``TIELOx1``, so that a change
+re-wires one group without touching another group's ties, and a change that
+turns a tied input into a live one moves only that pin off the tie net. The
+``TIEHIx1`` output and every spare output are left unconnected. A spare
+register has its clock, data, scan enable and scan input on the tie net, so
+it never captures and draws no clock power. Its output holds the value that
+it took at power-up, and no cell reads it.
+
+A change that takes a spare register joins its clock pin to the nearest
+leaf net of the register tree that carries the clock that the new register
+needs (an ungated leaf for a register that is clocked every cycle, the leaf
+of the unit's clock gate for one that the RTL gates), its scan enable to
+``scan_en``, and puts it into the scan chain link nearest to it: the
+previous flip-flop's ``QN`` then drives the spare's ``SI``, and the spare's
+``QN`` drives the next flip-flop's ``SI``. The chain is one flip-flop longer
+and stays complete.
+
+Protection
+----------
+
+Spares are ``dont_touch``, so no repair, sizing or buffer removal changes
+them, and the tie nets are ``dont_touch`` too, so that no repair buffers
+them. The spares are set ``FIRM`` after the first detailed placement, so
+that the clock tree, later repair and the legalisation that follows each of
+them move no spare, and the filler and decap cells fill around them. They are
+counted in each level's placed cells, leakage and SLVT share.
+
+Base layers
+-----------
+
+The base layers are the cells' own layers, including the shapes that the
+cells draw on M1, with the cells' places, the fill and decap cells and the
+supply grid, the M8 and M9 mesh included. A metal-only change alters only the
+routed signal wiring and its vias, from the cells' pins up to M5 in the bank
+and up to M7 at the top. No supply shape changes.
+
+
 Models
 ======
 
