@@ -403,7 +403,8 @@ cell stands over a bank.
      - 133.92 to 170.10
      - 130
      - FIFOs and arbiters at the centre, both crossbars, drain group stages
-       and root, register port control, reset stages B and C
+       and root, register port control, reset stage B, the spine's and the
+       south strip's stage C
    * - north bank row
      - 170.10 to 297.54
      -
@@ -411,7 +412,8 @@ cell stands over a bank.
    * - north strip
      - 297.54 to 304.02
      - 18
-     - ingress and verdict registers, credit counts
+     - ingress and verdict registers, credit counts, the north strip's reset
+       stage C
    * - receive channel
      - 5.94 to 134.46 and 169.56 to 298.08
      - 476 and 476

@@ -81,7 +81,7 @@ has the local number ``qlocal = q / 12`` (8 bits) there. Queues 3,072 to
      - receive bus register
    * - ``dbc_reset_pipe``
      - 1
-     - south edge, spine
+     - south edge, spine, north strip
      - reset stages A, B and C, registered AND of the banks' ``init_done``
    * - ``dbc_bank_lookup``
      - 12
@@ -484,13 +484,19 @@ Flip-flop resets are synchronous, because ASAP7 has no scan flip-flop with an
 asynchronous reset. ``rst_n`` is registered at the south edge (stage A), in the
 spine (stage B) and once more for each region (stage C). Stage C has a register
 each for the north strip, the spine and the south strip, and one inside each
-bank from its ``rst_n`` pin, which the top drives from stage B. The top's
-registers of stages B and C are planned in the spine, where the floorplan check
-of the placed top holds them, so the stage C of each strip drives its strip
-across a bank row. In the release 1.1 layout the placer put the north strip's
-stage C in the north strip instead, which the check shows as an open item.
-The placement changes no reset timing, because the three copies of stage C
-load from stage B on the same edge wherever they stand. ``ing_ready``, ``reg_ack`` and the bank's ``req_ready`` take
+bank from its ``rst_n`` pin, which the top drives from stage B. Stage B, the
+spine's stage C and the south strip's stage C are planned in the spine. The
+north strip's stage C is planned in the north strip, beside the ingress and
+verdict logic that it resets, so that one wire from stage B crosses the north
+bank row rather than the buffer tree to its 93 loads. Stage B already drives
+the north strip, since the ingress ports take their ready reset from it. In
+the routed top of the release 1.1 whole run the path from stage B to the north
+copy has 214.4 ps of setup slack at SS and the copy's worst path to its loads
+309.5 ps. The south strip's copy, in the spine with its loads across the
+south bank row, has 373.2 and 333.4 ps. The floorplan check of the placed top
+holds each register in its region. All copies of stage C load from stage B on
+the same edge wherever they stand, so the placement changes no reset cycle
+count. ``ing_ready``, ``reg_ack`` and the bank's ``req_ready`` take
 their reset one stage ahead of the logic behind them, so they are low in every
 cycle at whose end that logic is reset. The cycle counts are given in the
 Inkberry-DBC Interface, section Reset.
@@ -959,8 +965,8 @@ core, which begins 1.08 um inside the die edge and holds 1,118 rows of 0.27 um.
      - 134
      - 36.18
      - FIFOs and arbiters at the centre, both crossbars, drain group stages
-       and root, register-port control, reset stages B and C with the AND of
-       ``init_done``
+       and root, register-port control, reset stage B, the spine's and the
+       south strip's stage C and the AND of ``init_done``
    * - north bank row
      - 472
      - 127.44
@@ -969,7 +975,8 @@ core, which begins 1.08 um inside the die edge and holds 1,118 rows of 0.27 um.
    * - north strip
      - 20
      - 5.40
-     - ingress and verdict registers, credit counts
+     - ingress and verdict registers, credit counts, the north strip's reset
+       stage C
    * - total
      - 1,118
      - 301.86

@@ -286,7 +286,7 @@ def main():
                     + (f" (such as {cell_hits[0]})" if cell_hits else "") + ("; " + "; ".join(overlaps) if overlaps else ""))
 
     # reset stages in their regions
-    reset_plan = {"stage_a_n": "south strip", "stage_b_n": "spine", "north_q": "spine", "spine_q": "spine",
+    reset_plan = {"stage_a_n": "south strip", "stage_b_n": "spine", "north_q": "north strip", "spine_q": "spine",
                   "south_q": "spine", "init_done_q": "spine"}
     regions = []
     if order_ok:
@@ -330,7 +330,8 @@ def main():
                 reset_misses.append(text)
     reset_misses += [f"u_reset_pipe.{register} not found" for register in reset_plan if register not in reset_found]
     failures.result("reset stages", bool(regions) and not reset_misses,
-                    "stage A in the south strip, stages B and C and the init register in the spine"
+                    "stage A in the south strip, the north copy of stage C in the north strip, stage B, the other "
+                    "copies of stage C and the init register in the spine"
                     + ("" if regions else "; regions unknown, since the bank rows are not as planned")
                     + ("; " + "; ".join(reset_misses) if reset_misses else "")
                     + ("; " + "; ".join(reset_open) if reset_open else ""), listed=bool(reset_open))
