@@ -999,8 +999,11 @@ lies at the spine end so that its read data pins face the lookup logic near
 the bank pins and its address pins are at the far end. The state RAM lies
 beyond it. Both face west, where the logic fills the column. The state logic
 and its forwarding registers are kept in a region beside and above the state
-RAM, near its read and write data pins. The bank's 169 pins lie on its south
-edge on M5.
+RAM, near its read and write data pins. The ready register is kept in the
+rows below the key RAM, next to its pin, because its input ``req_valid`` enters
+at the same edge and the layout tool times the output budget stricter than
+sign-off (run record Bank flow gate on the ready output). The bank's 169 pins
+lie on its south edge on M5.
 
 The top's place for each bank and the pin order at the die edge are given in
 the Inkberry-DBC Chip Integration, sections Floorplan and Pins.

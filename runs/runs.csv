@@ -44,3 +44,5 @@ top_hold,inkberry_dbc,final,12.6,0,10.0,,0,,22329,early clocks at the receive st
 top_hold,inkberry_dbc,signoff,23.3,0,4.0,,,,22329,--only slack clocks electrical: all pass; receive stage 27.9 ps ahead of the mean at SS (window 35.45); flat hold +2.8 ps at FF
 release_1_1,dbc_bank,signoff,6.5,0,9.7,,0,743.0,4827,release run on 0dc48b8 from a fresh clone: SIGNOFF PASS (28 checks); 9.65 mW; 155 hold buffers
 release_1_1,inkberry_dbc,signoff,18.7,0,8.6,,0,4063.2,23321,release run on 0dc48b8 from a fresh clone: SIGNOFF OPEN (30 passed; ir open as the tool's); 137.3 mW; 1102 hold buffers; own checks and views pass; 2309 s
+bank_flow_gate,dbc_bank,final,9.8,0,2.3,,0,,4756,ready register held below the key RAM next to its pin; flow gate passes (final report -3.7 before); 105 hold buffers (155 before); flow final report
+bank_flow_gate,dbc_bank,signoff,8.4,0,2.0,,,,4756,--only slack clocks electrical: all pass; req_ready +41.7 ps (+17.3 before); hold +2.0 ps at FF on a scan link (+9.7 before)

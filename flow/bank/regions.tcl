@@ -30,3 +30,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts "regions.tcl: $members cells of the state unit in state_region"
+
+# the ready register stays in the rows below the key RAM, next to its pin. Placed with the admin logic it
+# drove req_ready over 87 um of wire and missed the port budget by 3.7 ps in the flow's final report.
+set ready_region [odb::dbRegion_create $block ready_region]
+$ready_region setRegionType INCLUSIVE
+odb::dbBox_create $ready_region [$core xMin] [$core yMin] [$key_box xMin] [$key_box yMin]
+set ready_group [odb::dbGroup_create $ready_region ready_group]
+$ready_group addInst [$block findInst {u_admin.req_ready$_SDFF_PP0_}]
+puts "regions.tcl: u_admin.req_ready in ready_region"
