@@ -1428,7 +1428,7 @@ touch and then wherever else a cell would otherwise lie too far from one.
 Spare group
 -----------
 
-Each group holds the 16 cells below. The kinds follow the logic that late
+Each group holds the 17 cells below. The kinds follow the logic that late
 changes of this design would touch: compares and selects in the lookup and
 state units, the drain arbiter's grant conditions, the register port's
 decode and the verdict codes. The register is the scan flip-flop that every
@@ -1540,26 +1540,37 @@ inside that group's region.
      - the ingress and verdict ports in the north strip
    * - top
      - ``south_drain``, ``south_reg_port``
-     - the drain arbiter's egress side and the register port in the south
-       strip
+     - the drain arbiter's egress side and the register port's pin buffers
+       in the south strip
+
+The register port's logic is placed in the spine, where the spine's groups
+serve it, so ``south_reg_port`` stands at the median of the cells on the
+register port's pins. ``north_verdict`` and ``north_ingress`` stand at the
+median of all four ports' cells in the north strip, and the strip's cover
+groups serve the ports farther away. Every spare's name begins with
+``spare_``, and scripts match that prefix at the start of the name only,
+since the drain stages' own second entry (``spare_data_q`` and
+``u_spare_gate`` inside ``u_drain_arbiter`` and ``u_egress_port``) carries
+the word inside its hierarchical name.
 
 Every standard cell of a level must lie within 25 um of a group's point,
 measured as Manhattan distance from the cell's centre, taps, fill and decap
-cells aside. Where the named groups leave a cell farther than that, the flow
+cells aside. A group's point is where the flow placed it, and its 17 cells
+stand in two rows of about 4.2 um either side of it. Where the named groups leave a cell farther than that, the flow
 adds a cover group (``cover_0``, ``cover_1``, and on) at the uncovered cell
 with the most uncovered cells near it, until none is left. It covers to
 22 um, so that the cells that the clock tree and repair add later, and the
 legalisation of the spares themselves, stay inside 25 um.
 
 The distance follows from the wire that a change adds. A spare that is put
-into a path takes the path out to its group and back, at most 50 um more
-wire. At the platform's estimate for signal wires (0.173 fF/um,
-32 ohm/um) that is 8.7 fF, which costs an x1 gate at SS about 44 ps (a
-``NAND2x1`` rises 5.1 ps later for each fF) and the wire itself about 7 ps.
-A new path of a spare register, three spare gates and four such detours
-then takes about 310 ps at SS, under half of the 709 ps period, and a spare
-gate put into an existing path costs it about 60 ps. The spares are planned
-at 1 to 3% of each level's placed cells.
+into a path takes the path out to its group and back, at most 2 x (25 + 4.2)
+or about 58 um more wire. At the platform's estimate for signal wires
+(0.173 fF/um, 32 ohm/um) that is 10 fF, which costs an x1 gate at SS about
+51 ps (a ``NAND2x1`` rises 5.1 ps later for each fF) and the wire itself
+about 9 ps. A new path of a spare register, three spare gates and four such
+detours then takes under 400 ps at SS, about half of the 709 ps period, and
+a spare gate put into an existing path costs it about 60 ps. The spares are
+planned at 1 to 3% of each level's placed cells.
 
 Tie-off and state
 -----------------
@@ -1579,14 +1590,31 @@ of the unit's clock gate for one that the RTL gates), its scan enable to
 ``scan_en``, and puts it into the scan chain link nearest to it: the
 previous flip-flop's ``QN`` then drives the spare's ``SI``, and the spare's
 ``QN`` drives the next flip-flop's ``SI``. The chain is one flip-flop longer
-and stays complete.
+and stays complete, and because every link inverts, the chain's inversion
+from ``scan_in`` to ``scan_out`` flips. A bank change lands in all 12 banks,
+so the Chip Integration scan table changes with it.
+
+A spare register has only ``QN`` and no reset, while every register of the
+design has a synchronous reset and most are enabled. A new state bit that is
+held, cleared and enabled like the design's own (D = not reset and, with the
+enable, the new value, otherwise the bit) takes three or four spare gates
+before any gate of its own function: a ``NOR2`` or ``INV`` for the held
+value from ``QN``, an ``AO22`` or ``AO21`` for the enable and an ``OA21`` or
+``NOR2`` for the reset. One group therefore holds one such bit with a
+function of up to about eight gates, and a second bit takes a second
+group.
 
 Protection
 ----------
 
 Spares are ``dont_touch``, so no repair, sizing or buffer removal changes
 them, and the tie nets are ``dont_touch`` too, so that no repair buffers
-them. The spares are set ``FIRM`` after the first detailed placement, so
+them. The spare registers are ``dont_touch`` as well. A ``dont_touch``
+flip-flop on a clock net stops the tree builder, but a spare register's clock
+pin is on its group's tie net, which the tree never reaches. A change clears
+``dont_touch`` on the cells and nets that it rewires, because the router
+refuses to connect a pin of a ``dont_touch`` cell or net, and sets it again
+afterwards. The spares are set ``FIRM`` after the first detailed placement, so
 that the clock tree, later repair and the legalisation that follows each of
 them move no spare, and the filler and decap cells fill around them. They are
 counted in each level's placed cells, leakage and SLVT share.
