@@ -1,3 +1,10 @@
+# spares keep the places of the first detailed placement from here on
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Each RAM clock gate stands next to its RAM's clock pin, so that the gated net is a short wire that needs no
 # buffer, and the gate's place in the tree sets the RAM's clock arrival (ram_clocks.tcl).
 set block [ord::get_db_block]

@@ -93,7 +93,7 @@ proc tap_ram_clock {gate ram_pin target} {
 set block [ord::get_db_block]
 set registers {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend registers [pin_arrival [$inst findITerm CLK]]
     }
 }

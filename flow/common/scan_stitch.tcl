@@ -1,8 +1,9 @@
 # stitch_chain links the flip-flops in a U from the scan input: north through the west half of the region in
 # bands of 8 rows, snaking in x, then south through the east half. SDFH has only QN, so every link inverts.
+# Spare registers are in no chain: their scan pins stay tied until a metal change takes them.
 proc scan_flops {} {
     lmap inst [[ord::get_db_block] getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set inst
     }
 }
@@ -145,7 +146,7 @@ proc next_link {net seen scan_out} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"
-                    && ![dict exists $seen [$inst getName]]} {
+                    && ![string match spare_* [$inst getName]] && ![dict exists $seen [$inst getName]]} {
                 return [list flop $path $inst]
             }
         }

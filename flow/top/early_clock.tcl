@@ -250,7 +250,8 @@ foreach corner {slow fast} {
   set count 0
   set offsets {}
   foreach inst [$block getInsts] {
-    if {![is_register $inst] || [[$inst getMaster] isBlock] || [clock_source $inst] eq "NULL"} {
+    if {![is_register $inst] || [[$inst getMaster] isBlock] || [clock_source $inst] eq "NULL"
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set time [clock_arrival [$inst findITerm CLK] $corner]
