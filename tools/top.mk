@@ -37,7 +37,8 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call stage,$(TOP_STAMPS)/place.stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) \
 	    $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/receive.tcl $(TOP_FLOW)/scan_stitch.tcl \
-	    $(COMMON_FLOW)/scan_stitch.tcl $(TOP_FLOW)/post_resize.tcl $(TOP_BANK_VIEWS)/dbc_bank_slow.lib,$(THREADS) $(TOP_BANK),\
+	    $(COMMON_FLOW)/scan_stitch.tcl $(TOP_FLOW)/spares.tcl $(COMMON_FLOW)/spares.tcl $(TOP_FLOW)/post_resize.tcl \
+	    $(TOP_BANK_VIEWS)/dbc_bank_slow.lib,$(THREADS) $(TOP_BANK),\
 	    $(TOP_ORFS) do-place && $(call top_def,3_place))
 
 top-cts: top-place
