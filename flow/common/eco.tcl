@@ -36,6 +36,13 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# The level's hook ahead of detailed routing runs here too, because the eco routes again. At the top it takes
+# SLVT cells with slack to spare back to LVT, since the eco's setup repair buffers with SLVT cells as well and can
+# take the share over the limit.
+if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_DETAIL_ROUTE_TCL)
+}
+
 set changed {}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -5,8 +5,11 @@
 set aim 0.235
 set margins {120 80 60 45 35}
 
-# the global routes do not stay in the database between steps, so slack is taken from the placement
-estimate_parasitics -placement
+# The global routes do not stay in the database between steps, so slack is taken from the placement. The eco
+# runs this too, with the routed layout's extraction loaded, and keeps that.
+if {![info exists ::env(ECO_SPEF)]} {
+  estimate_parasitics -placement
+}
 
 proc logic_cells {} {
   set cells {}
