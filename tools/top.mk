@@ -68,7 +68,8 @@ top_eco_def = DATABASE=$(TOP_ECO_RESULTS)/$(1).odb DEF=$(TOP_ECO_RESULTS)/$(1).d
 .PHONY: top-eco
 top-eco: top-final
 	$(call stage,$(TOP_STAMPS)/eco.stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_route.sdc \
-	    $(TOP_SETTINGS) $(COMMON_FLOW)/eco.tcl $(TOOLS_DIR)/top_eco.tcl $(TOP_FLOW)/final_report.tcl \
+	    $(TOP_SETTINGS) $(COMMON_FLOW)/eco.tcl $(TOOLS_DIR)/top_eco.tcl $(TOP_FLOW)/pre_detail_route.tcl \
+	    $(TOP_FLOW)/final_report.tcl \
 	    $(TOP_BANK_VIEWS)/6_final.gds,\
 	    $(THREADS) $(TOP_BANK) $(TOP_ECO_MARGINS),\
 	    mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && rm -f $(TOP_ECO_LOGS)/5_4_eco_drc.rpt && cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc \
