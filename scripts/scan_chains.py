@@ -7,6 +7,7 @@ from collections import defaultdict
 CELL = re.compile(r'^(\w+)_ASAP7_75t_(R|L|SL)$')
 CLOCK_GATE = re.compile(r'^ICG\w*_ASAP7_75t_(R|L|SL)$')
 CLOCK_GATE_MODEL = 'ICGx1_ASAP7_75t_L'
+FLIP_FLOP = re.compile(r'^(SDF|DFF|ASYNC_DFF)')
 
 
 class ChainError(Exception):
@@ -108,8 +109,8 @@ def connect(module, outputs, blocks):
                 module.loads[net].append((master, name, pin, pins))
 
 
-def trace(module, start, end_ports, blocks, outputs, inside):
-    """follow a chain from net start to one of end_ports: returns (port, flops, inversions)"""
+def trace(module, start, end_ports, blocks, outputs, inside, members):
+    """follow a chain from net start to one of end_ports: returns (port, flops, inversions); adds its flip-flops to members"""
     net = start
     flops = 0
     inversions = 0
@@ -123,13 +124,13 @@ def trace(module, start, end_ports, blocks, outputs, inside):
         while frontier:
             current, inverted = frontier.pop()
             if current in end_ports and current != net:
-                steps.append(('port', current, inverted, 0, 0))
+                steps.append(('port', current, inverted, 0, 0, None))
             for master, name, pin, pins in module.loads.get(current, []):
                 base = CELL.match(master).group(1) if CELL.match(master) else master
                 if master in blocks and pin == 'scan_in':
-                    steps.append(('block', pins.get('scan_out'), inverted, *inside(master)))
+                    steps.append(('block', pins.get('scan_out'), inverted, *inside(master), None))
                 elif base.startswith('SDF') and pin == 'SI':
-                    steps.append(('flop', pins.get('QN') or pins.get('Q'), inverted + ('QN' in pins), 1, 0))
+                    steps.append(('flop', pins.get('QN') or pins.get('Q'), inverted + ('QN' in pins), 1, 0, name))
                 elif pin == 'A' and (base.startswith(('BUF', 'HB', 'INV')) or master == 'assign'):
                     out = pins.get('Y')
                     if out and out not in seen:
@@ -143,7 +144,9 @@ def trace(module, start, end_ports, blocks, outputs, inside):
         if len(steps) != 1:
             what = 'ends' if not steps else f'forks into {len(steps)} paths'
             raise ChainError(f'{module.name}: chain from {start} {what} at net {net} after {flops} flip-flops')
-        kind, following, inverted, block_flops, block_inversions = steps[0]
+        kind, following, inverted, block_flops, block_inversions, flop = steps[0]
+        if flop is not None:
+            members.add(flop)
         inversions += inverted + block_inversions
         flops += block_flops
         if kind == 'port':
@@ -167,6 +170,25 @@ def tied(module, net, depth=0):
         pins = next(p for m, n, p in module.instances if n == name)
         return tied(module, pins.get('A', ''), depth + 1)
     return None
+
+
+def set_aside(module, members):
+    """count the spare registers of a module; every other flip-flop must be in a chain"""
+    spares = 0
+    unchained = []
+    for master, name, pins in module.instances:
+        match = CELL.match(master)
+        if not match or not FLIP_FLOP.match(match.group(1)) or name in members:
+            continue
+        clock = tied(module, pins.get('CLK', ''))
+        # a spare holds no state only while its clock is tied and its output unconnected
+        if name.lstrip('\\').startswith('spare_') and clock not in (None, 'undriven') and not pins.get('QN'):
+            spares += 1
+        else:
+            unchained.append(name)
+    if unchained:
+        raise ChainError(f'{module.name}: registers in no chain ({len(unchained)}), such as {" ".join(sorted(unchained)[:3])}')
+    return spares
 
 
 def main():
@@ -196,6 +218,7 @@ def main():
         return 1
 
     block_chains = {}
+    chained = {args.top: set()}
 
     def inside(name):
         if name not in block_chains:
@@ -203,8 +226,10 @@ def main():
             reason = tied(block, 'scan_out')
             if reason:
                 raise ChainError(f'chains not stitched: {name} scan_out is {reason}')
-            _, flops, inversions = trace(block, 'scan_in', {'scan_out'}, {}, outputs, None)
+            members = set()
+            _, flops, inversions = trace(block, 'scan_in', {'scan_out'}, {}, outputs, None, members)
             block_chains[name] = (flops, inversions)
+            chained[name] = members
         return block_chains[name]
 
     top = modules[args.top]
@@ -219,12 +244,15 @@ def main():
             reason = tied(top, port('scan_out', index))
             if reason:
                 raise ChainError(f'chains not stitched: {port("scan_out", index)} is {reason}')
-            end, flops, inversions = trace(top, port('scan_in', index), ends, blocks, outputs, inside)
+            end, flops, inversions = trace(top, port('scan_in', index), ends, blocks, outputs, inside, chained[args.top])
             if end != port('scan_out', index):
                 raise ChainError(f'chain from {port("scan_in", index)} ends at {end}')
             if flops == 0:
                 raise ChainError(f'chain {index} holds no flip-flop')
             chains.append((flops, inversions % 2))
+        spares = {}
+        for name, members in chained.items():
+            spares[name] = set_aside(modules[name], members)
     except ChainError as error:
         print(f'scan_chains: {error}')
         return 1
@@ -238,6 +266,8 @@ def main():
     for index, (flops, inverts) in enumerate(chains):
         print(f'{index:>5} {flops:>6} {inverts:>7}')
     print(f'{sum(c[0] for c in chains)} scan flip-flops in {len(chains)} chains')
+    for name, count in spares.items():
+        print(f'{name}: {count} spare registers set aside, in no chain and clocked by a tie cell')
     return 0
 
 
