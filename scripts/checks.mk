@@ -131,6 +131,59 @@ check-vt-fault:
 	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/vt_share.py --top inkberry_dbc=$(FAULTS)/vt_share_heavy.def \
 	    --limit $(VT_LIMIT),$(CHECKS_WORK)/vt_fault.log,check-vt-fault,30.0%  over)
 
+# spare groups of each level on its placed and its final layout. The groups, cells and distance are the flow's
+# own settings, and the planned share is the specification's (Spare cells and metal-only changes).
+SPARES_WORK = $(CHECKS_WORK)/spares
+SPARE_SHARE = 1 3
+SPARE_FLOW ?= $(PROJECT_ROOT)/flow
+SPARE_BANK_DISTANCE := $(shell sed -n 's/^export SPARE_DISTANCE = //p' $(SPARE_FLOW)/bank/place.mk)
+SPARE_TOP_DISTANCE := $(shell sed -n 's/^export SPARE_DISTANCE = //p' $(SPARE_FLOW)/top/config.mk)
+SPARE_BANK_PLACED ?= $(BANK_RESULTS)/3_place.def
+SPARE_BANK_FINAL ?= $(BANK_RESULTS)/6_final.def
+SPARE_TOP_PLACED ?= $(TOP_RESULTS)/3_place.def
+SPARE_TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.def
+SPARE_CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SPARE_BANK_LEFS = $(SPARE_CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(BUILD)/views/dbc_bank/dbc_bank.lef
+# $(1) level, $(2) placed DEF, $(3) final DEF, $(4) flow folder, $(5) distance, $(6) LEF files
+check_spares = test -n "$(5)" || { echo "check-spares: no SPARE_DISTANCE in the settings of $(SPARE_FLOW)/$(4)"; exit 1; }; \
+    python3 $(PROJECT_ROOT)/scripts/check_spares.py --level $(1) --placed $(2) --final $(3) $(addprefix --lef ,$(6)) \
+    --anchors $(SPARE_FLOW)/$(4)/spares.tcl --cells "$(SPARE_CELLS)" --tie-low "$(SPARE_TIE_LOW)" \
+    --tie-high "$(SPARE_TIE_HIGH)" --distance "$(5)" --share $(SPARE_SHARE)
+spares_bank = $(call check_spares,dbc_bank,$(1),$(2),bank,$(SPARE_BANK_DISTANCE),$(SPARE_BANK_LEFS))
+spares_top = $(call check_spares,inkberry_dbc,$(1),$(2),top,$(SPARE_TOP_DISTANCE),$(SPARE_TOP_LEFS))
+
+.PHONY: check-spares check-spares-fault
+check-spares:
+	@mkdir -p $(SPARES_WORK)
+	@failed=; \
+	{ $(call spares_bank,$(SPARE_BANK_PLACED),$(SPARE_BANK_FINAL)); } > $(SPARES_WORK)/dbc_bank.txt 2>&1 || failed="$$failed dbc_bank"; \
+	cat $(SPARES_WORK)/dbc_bank.txt; \
+	{ $(call spares_top,$(SPARE_TOP_PLACED),$(SPARE_TOP_FINAL)); } > $(SPARES_WORK)/inkberry_dbc.txt 2>&1 || failed="$$failed inkberry_dbc"; \
+	cat $(SPARES_WORK)/inkberry_dbc.txt; \
+	test -z "$$failed" || { echo "check-spares failed in$$failed"; exit 1; }
+
+# four bad inputs, each a copy of one layout: a named group of the placed top deleted, a spare of the final bank
+# removed as repair might, a spare input of the final top taken off its tie net, and a spare of the final bank
+# moved
+SPARES_FAULT_WORK = $(SPARES_WORK)/fault
+# $(1) sed script, $(2) layout, $(3) copy
+spares_fault_copy = sed -f $(FAULTS)/$(1) $(2) > $(SPARES_FAULT_WORK)/$(3) && ! cmp -s $(2) $(SPARES_FAULT_WORK)/$(3)
+check-spares-fault:
+	@mkdir -p $(SPARES_FAULT_WORK)
+	$(call spares_fault_copy,spare_group_deleted.sed,$(SPARE_TOP_PLACED),top_placed_group_deleted.def)
+	$(call expect_failure,$(call spares_top,$(SPARES_FAULT_WORK)/top_placed_group_deleted.def,$(SPARE_TOP_FINAL)),\
+	    $(SPARES_FAULT_WORK)/group_deleted.log,check-spares-fault (named group deleted),no group north_verdict)
+	$(call spares_fault_copy,spare_removed.sed,$(SPARE_BANK_FINAL),bank_final_removed.def)
+	$(call expect_failure,$(call spares_bank,$(SPARE_BANK_PLACED),$(SPARES_FAULT_WORK)/bank_final_removed.def),\
+	    $(SPARES_FAULT_WORK)/removed.log,check-spares-fault (spare removed),lost: spare_drain_buf_0)
+	$(call spares_fault_copy,spare_input_floating.sed,$(SPARE_TOP_FINAL),top_final_floating.def)
+	$(call expect_failure,$(call spares_top,$(SPARE_TOP_PLACED),$(SPARES_FAULT_WORK)/top_final_floating.def),\
+	    $(SPARES_FAULT_WORK)/floating.log,check-spares-fault (floating input),spare_south_drain_nand2_1 B floating)
+	$(call spares_fault_copy,spare_moved.sed,$(SPARE_BANK_FINAL),bank_final_moved.def)
+	$(call expect_failure,$(call spares_bank,$(SPARE_BANK_PLACED),$(SPARES_FAULT_WORK)/bank_final_moved.def),\
+	    $(SPARES_FAULT_WORK)/moved.log,check-spares-fault (spare moved),changed: spare_state_loop_reg_1)
+
 # verdict latency by bank, from the bench's latency run
 LATENCY_WORK = $(CHECKS_WORK)/latency
 LATENCY_LOG ?= $(BUILD)/signoff_runs/inkberry_dbc.bench/bench/run.test=latency.log
