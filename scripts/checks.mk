@@ -108,7 +108,7 @@ check-scan:
 	@grep "SCAN SHIFT PASS" $(SCAN_WORK)/run.log
 
 # the faults run on the bank alone, whose chain the layout stitches: a register whose scan enable is tied low,
-# and a clocked register in no chain
+# a clocked register in no chain, and a spare register on the clock
 SCAN_FAULT_NETLIST ?= $(BANK_RESULTS)/6_final.v
 scan_fault = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk check-scan SCAN_TOP=dbc_bank \
     SCAN_CHAINS=1 SCAN_NETLISTS=$(SCAN_FAULT_NETLIST) SCAN_EDIT=$(FAULTS)/$(1) SCAN_WORK=$(SCAN_WORK)_$(2)
@@ -116,6 +116,8 @@ check-scan-fault:
 	$(call expect_failure,$(call scan_fault,scan_enable_tied.sed,fault),$(SCAN_WORK)_fault.log,check-scan-fault,SCAN SHIFT FAIL)
 	$(call expect_failure,$(call scan_fault,scan_register_unchained.sed,unchained),\
 	    $(SCAN_WORK)_unchained.log,check-scan-fault (register in no chain),registers in no chain)
+	$(call expect_failure,$(call scan_fault,scan_spare_clocked.sed,spare_clocked),\
+	    $(SCAN_WORK)_spare_clocked.log,check-scan-fault (spare register clocked),such as spare_drain_reg_0)
 
 # SLVT share by level and in all; the limit is the specification's (Scan and test)
 VT_LIMIT = 25
