@@ -454,10 +454,19 @@ def main():
         index = bank_index(name)
         if [kind_what for kind_what in follow(pin_net.get((name, "scan_out"), ""), set())] != [("port", f"scan_out[{index}]")]:
             chain_notes.append(f"bank {index} does not end at scan_out[{index}]")
-    unchained = len(top_flops) - len(chained)
+
+    # spare registers hold no state: clock on a tie cell's net, output unconnected
+    def tied_low(net):
+        return any(master_of(component).startswith("TIELO") and pin == "L" for component, pin in design["nets"].get(net, []))
+
+    spare_flops = {name for name in top_flops - set(chained) if name.startswith("spare_")
+                   and tied_low(pin_net.get((name, "CLK"))) and (name, "QN") not in pin_net}
+    unchained = len(top_flops) - len(chained) - len(spare_flops)
     failures.result("scan chains", bool(top_chains) and not chain_notes and unchained == 0,
                     f"top chains {top_chains[0] if top_chains else '-'} to {top_chains[-1] if top_chains else '-'} "
-                    f"hold {len(chained)} of {len(top_flops)} scan flip-flops" + (f"; {chain_notes[0]}" if chain_notes else ""))
+                    f"hold {len(chained)} of {len(top_flops)} scan flip-flops, {len(spare_flops)} spare registers set aside"
+                    + (f"; {unchained} more flip-flops in no chain" if unchained else "")
+                    + (f"; {chain_notes[0]}" if chain_notes else ""))
 
     # routing layers from the settings, the abstract and the placed DEF
     def layer_number(name):

@@ -223,16 +223,22 @@ check-flow-gate-fault:
 	$(call expect_failure,$(call flow_gate,dbc_bank,$(BANK_LOGS),$(CHECKS_WORK)/flow_gate/unrouted.def),\
 	    $(CHECKS_WORK)/flow_gate/fault.log,check-flow-gate-fault,1 unrouted nets)
 
-# the floorplan check on the placed top with a reset stage out of its region
+# the floorplan check on the placed top with a reset stage out of its region, and with a spare register on the
+# clock outside every chain
 FLOORPLAN_FAULT_WORK = $(CHECKS_WORK)/floorplan_fault
+FLOORPLAN_SPARE_FAULT_WORK = $(CHECKS_WORK)/floorplan_spare_fault
 
 .PHONY: check-floorplan-fault
 check-floorplan-fault:
-	@mkdir -p $(FLOORPLAN_FAULT_WORK)
+	@mkdir -p $(FLOORPLAN_FAULT_WORK) $(FLOORPLAN_SPARE_FAULT_WORK)
 	sed -f $(FAULTS)/reset_stage_north.sed $(TOP_RESULTS)/3_place.def > $(FLOORPLAN_FAULT_WORK)/3_place.def
 	! cmp -s $(TOP_RESULTS)/3_place.def $(FLOORPLAN_FAULT_WORK)/3_place.def
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) top-check TOP_RESULTS=$(FLOORPLAN_FAULT_WORK),\
 	    $(FLOORPLAN_FAULT_WORK)/check.log,check-floorplan-fault,FAIL reset stages)
+	sed -f $(FAULTS)/floorplan_spare_clocked.sed $(TOP_RESULTS)/3_place.def > $(FLOORPLAN_SPARE_FAULT_WORK)/3_place.def
+	! cmp -s $(TOP_RESULTS)/3_place.def $(FLOORPLAN_SPARE_FAULT_WORK)/3_place.def
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) top-check TOP_RESULTS=$(FLOORPLAN_SPARE_FAULT_WORK),\
+	    $(FLOORPLAN_SPARE_FAULT_WORK)/check.log,check-floorplan-fault (spare register clocked),1 more flip-flops in no chain)
 
 # flat timing and clock tree across both levels, one session a mode and corner
 FLAT_WORK = $(CHECKS_WORK)/flat
