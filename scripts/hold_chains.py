@@ -248,8 +248,9 @@ class Chains:
     def loads(self, net):
         return [(i, p) for i, p in self.design.nets[net] if self.direction(i, p) == 'INPUT']
 
+    # a spare buffer's output is open, so no chain passes it
     def is_buffer(self, instance):
-        return instance != 'PIN' and self.master(instance).is_buffer()
+        return instance != 'PIN' and not instance.startswith('spare_') and self.master(instance).is_buffer()
 
     def is_hold(self, instance):
         return instance != 'PIN' and instance.startswith(self.prefix)
