@@ -539,5 +539,5 @@ check-hold-buffers-fault:
 	$(call expect_failure,$(call hold_chains,$(HOLD_FAULT_WORK)/inkberry_dbc.def,$(HOLD_TOP_LEFS),$(HOLD_TOP_TARGET)),\
 	    $(HOLD_FAULT_WORK)/inkberry_dbc.log,check-hold-buffers-fault,more than $(HOLD_TOP_TARGET))
 
-checks: check-hold-margin check-drop check-ram-gates check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-hold-margin-fault check-drop-fault check-ci-steps-fault check-hold-buffers-fault check-floorplan-fault check-feed-points-fault check-ram-gates-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+checks: check-hold-margin check-drop check-ram-gates check-reset-x check-reset-x-netlist check-scan check-vt check-spares check-latency check-flat-timing check-clock-tree
+check-faults: check-hold-margin-fault check-drop-fault check-ci-steps-fault check-hold-buffers-fault check-floorplan-fault check-feed-points-fault check-ram-gates-fault check-reset-x-fault check-scan-fault check-vt-fault check-spares-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
