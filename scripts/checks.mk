@@ -280,7 +280,8 @@ check-flat-timing:
 check-clock-tree:
 	$(call flat_runs,clock_tree,$(FLAT_CLOCK_MODES),$(FLAT_WORK))
 
-# the faults run at the slow corner in the functional mode
+# the faults run at the slow corner in the functional mode; the clock tree's second fault ties a bank register's
+# clock to a spare tie net
 FLAT_FAULT_WORK = $(FLAT_WORK)_fault
 flat_fault = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk $(1) FLAT_MODES=func FLAT_CLOCK_MODES=func \
     FLAT_CORNERS=slow FLAT_WORK=$(FLAT_FAULT_WORK) $(2)
@@ -298,6 +299,10 @@ check-clock-tree-fault:
 	! cmp -s $(FLAT_BANK_NETLIST) $(FLAT_FAULT_WORK)/dbc_bank.v
 	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank.v),\
 	    $(FLAT_FAULT_WORK)/clock_tree.log,check-clock-tree-fault,port registers more than)
+	sed -f $(FAULTS)/clock_register_tied.sed $(FLAT_BANK_NETLIST) > $(FLAT_FAULT_WORK)/dbc_bank_tied.v
+	! cmp -s $(FLAT_BANK_NETLIST) $(FLAT_FAULT_WORK)/dbc_bank_tied.v
+	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank_tied.v),\
+	    $(FLAT_FAULT_WORK)/clock_tree_tied.log,check-clock-tree-fault (register clock tied),12 clock pins see no rising edge)
 
 # hold slack of each bank endpoint alone and in flat timing, at the fast corner in both modes: what the bank loses
 # across the levels is the hold margin that its own repair must keep

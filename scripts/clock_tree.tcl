@@ -16,6 +16,19 @@ set clock [lindex $clocks 0]
 set clock_name [get_full_name $clock]
 set period [get_property $clock period]
 
+# A spare register's clock pin stays on its group's tie-low net until a metal change takes the register.
+proc tied_spare {pin} {
+    if {![regexp {(^|/)spare_[^/]*$} [get_full_name [get_cells -of_objects $pin]]]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    expr {[llength $drivers] == 1 && [string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]}
+}
+
 proc group_of {name bank_names} {
     foreach bank $bank_names {
         if {[string first "$bank/" $name] == 0} {
@@ -34,6 +47,7 @@ set clock_pins [concat [all_registers -clock_pins] [get_pins -quiet -of_objects 
 set insertion {}
 set ram_pins {}
 set unclocked {}
+set spare_clocks 0
 foreach pin $clock_pins {
     set name [get_full_name $pin]
     if {[dict exists $insertion $name] || [lsearch -exact -index 1 $ram_pins $name] >= 0} {
@@ -42,7 +56,11 @@ foreach pin $clock_pins {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
-        lappend unclocked $name
+        if {[tied_spare $pin]} {
+            incr spare_clocks
+        } else {
+            lappend unclocked $name
+        }
         continue
     }
     set group [group_of $name $bank_names]
@@ -177,6 +195,7 @@ dict for {master times} $by_master {
 }
 puts ""
 puts "ports held by case analysis: [expr {[llength $case_ports] ? [join $case_ports { }] : {none}}]"
+puts "spare registers set aside, clock on a tie-low net: $spare_clocks"
 puts [format "mean insertion %.1f ps over all registers, %.1f ps over the top's own" $mean $top_mean]
 puts [format "port registers: widest gap %.1f ps from the mean (limit %.2f ps) at %s" $worst_gap $limit $worst_name]
 puts "clock pins in full: $detail"
