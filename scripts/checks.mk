@@ -165,9 +165,9 @@ check-spares:
 	cat $(SPARES_WORK)/inkberry_dbc.txt; \
 	test -z "$$failed" || { echo "check-spares failed in$$failed"; exit 1; }
 
-# four bad inputs, each a copy of one layout: a named group of the placed top deleted, a spare of the final bank
-# removed as repair might, a spare input of the final top taken off its tie net, and a spare of the final bank
-# moved
+# bad inputs, each a copy of one layout: a named group of the placed top deleted, a spare of the final bank
+# removed as repair might, a spare input of the final top taken off its tie net, a spare of the final bank moved,
+# and the final bank cut off
 SPARES_FAULT_WORK = $(SPARES_WORK)/fault
 # $(1) sed script, $(2) layout, $(3) copy
 spares_fault_copy = sed -f $(FAULTS)/$(1) $(2) > $(SPARES_FAULT_WORK)/$(3) && ! cmp -s $(2) $(SPARES_FAULT_WORK)/$(3)
@@ -185,6 +185,9 @@ check-spares-fault:
 	$(call spares_fault_copy,spare_moved.sed,$(SPARE_BANK_FINAL),bank_final_moved.def)
 	$(call expect_failure,$(call spares_bank,$(SPARE_BANK_PLACED),$(SPARES_FAULT_WORK)/bank_final_moved.def),\
 	    $(SPARES_FAULT_WORK)/moved.log,check-spares-fault (spare moved),changed: spare_state_loop_reg_1)
+	$(call spares_fault_copy,spare_def_truncated.sed,$(SPARE_BANK_FINAL),bank_final_truncated.def)
+	$(call expect_failure,$(call spares_bank,$(SPARE_BANK_PLACED),$(SPARES_FAULT_WORK)/bank_final_truncated.def),\
+	    $(SPARES_FAULT_WORK)/truncated.log,check-spares-fault (layout cut off),no END NETS)
 
 # verdict latency by bank, from the bench's latency run
 LATENCY_WORK = $(CHECKS_WORK)/latency
