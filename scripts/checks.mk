@@ -107,12 +107,17 @@ check-scan:
 	    $(PROJECT_ROOT)/scripts/scan_shift_tb.sv) > run.log 2>&1 || { tail -20 $(SCAN_WORK)/run.log; exit 1; }
 	@grep "SCAN SHIFT PASS" $(SCAN_WORK)/run.log
 
-# the fault runs on the bank alone, whose chain the layout stitches
+# the faults run on the bank alone, whose chain the layout stitches: a register whose scan enable is tied low,
+# a clocked register in no chain, and a spare register on the clock
 SCAN_FAULT_NETLIST ?= $(BANK_RESULTS)/6_final.v
+scan_fault = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk check-scan SCAN_TOP=dbc_bank \
+    SCAN_CHAINS=1 SCAN_NETLISTS=$(SCAN_FAULT_NETLIST) SCAN_EDIT=$(FAULTS)/$(1) SCAN_WORK=$(SCAN_WORK)_$(2)
 check-scan-fault:
-	$(call expect_failure,$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk check-scan SCAN_TOP=dbc_bank \
-	    SCAN_CHAINS=1 SCAN_NETLISTS=$(SCAN_FAULT_NETLIST) SCAN_EDIT=$(FAULTS)/scan_enable_tied.sed \
-	    SCAN_WORK=$(SCAN_WORK)_fault,$(SCAN_WORK)_fault.log,check-scan-fault,SCAN SHIFT FAIL)
+	$(call expect_failure,$(call scan_fault,scan_enable_tied.sed,fault),$(SCAN_WORK)_fault.log,check-scan-fault,SCAN SHIFT FAIL)
+	$(call expect_failure,$(call scan_fault,scan_register_unchained.sed,unchained),\
+	    $(SCAN_WORK)_unchained.log,check-scan-fault (register in no chain),registers in no chain)
+	$(call expect_failure,$(call scan_fault,scan_spare_clocked.sed,spare_clocked),\
+	    $(SCAN_WORK)_spare_clocked.log,check-scan-fault (spare register clocked),such as spare_drain_reg_0)
 
 # SLVT share by level and in all; the limit is the specification's (Scan and test)
 VT_LIMIT = 25
@@ -127,6 +132,62 @@ check-vt:
 check-vt-fault:
 	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/vt_share.py --top inkberry_dbc=$(FAULTS)/vt_share_heavy.def \
 	    --limit $(VT_LIMIT),$(CHECKS_WORK)/vt_fault.log,check-vt-fault,30.0%  over)
+
+# spare groups of each level on its placed and its final layout. The groups, cells and distance are the flow's
+# own settings, and the planned share is the specification's (Spare cells and metal-only changes).
+SPARES_WORK = $(CHECKS_WORK)/spares
+SPARE_SHARE = 1 3
+SPARE_FLOW ?= $(PROJECT_ROOT)/flow
+SPARE_BANK_DISTANCE := $(shell sed -n 's/^export SPARE_DISTANCE = //p' $(SPARE_FLOW)/bank/place.mk)
+SPARE_TOP_DISTANCE := $(shell sed -n 's/^export SPARE_DISTANCE = //p' $(SPARE_FLOW)/top/config.mk)
+SPARE_BANK_PLACED ?= $(BANK_RESULTS)/3_place.def
+SPARE_BANK_FINAL ?= $(BANK_RESULTS)/6_final.def
+SPARE_TOP_PLACED ?= $(TOP_RESULTS)/3_place.def
+SPARE_TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.def
+SPARE_CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SPARE_BANK_LEFS = $(SPARE_CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(BUILD)/views/dbc_bank/dbc_bank.lef
+# $(1) level, $(2) placed DEF, $(3) final DEF, $(4) flow folder, $(5) distance, $(6) LEF files
+check_spares = test -n "$(5)" || { echo "check-spares: no SPARE_DISTANCE in the settings of $(SPARE_FLOW)/$(4)"; exit 1; }; \
+    python3 $(PROJECT_ROOT)/scripts/check_spares.py --level $(1) --placed $(2) --final $(3) $(addprefix --lef ,$(6)) \
+    --anchors $(SPARE_FLOW)/$(4)/spares.tcl --cells "$(SPARE_CELLS)" --tie-low "$(SPARE_TIE_LOW)" \
+    --tie-high "$(SPARE_TIE_HIGH)" --distance "$(5)" --share $(SPARE_SHARE)
+spares_bank = $(call check_spares,dbc_bank,$(1),$(2),bank,$(SPARE_BANK_DISTANCE),$(SPARE_BANK_LEFS))
+spares_top = $(call check_spares,inkberry_dbc,$(1),$(2),top,$(SPARE_TOP_DISTANCE),$(SPARE_TOP_LEFS))
+
+.PHONY: check-spares check-spares-fault
+check-spares:
+	@mkdir -p $(SPARES_WORK)
+	@failed=; \
+	{ $(call spares_bank,$(SPARE_BANK_PLACED),$(SPARE_BANK_FINAL)); } > $(SPARES_WORK)/dbc_bank.txt 2>&1 || failed="$$failed dbc_bank"; \
+	cat $(SPARES_WORK)/dbc_bank.txt; \
+	{ $(call spares_top,$(SPARE_TOP_PLACED),$(SPARE_TOP_FINAL)); } > $(SPARES_WORK)/inkberry_dbc.txt 2>&1 || failed="$$failed inkberry_dbc"; \
+	cat $(SPARES_WORK)/inkberry_dbc.txt; \
+	test -z "$$failed" || { echo "check-spares failed in$$failed"; exit 1; }
+
+# bad inputs, each a copy of one layout: a named group of the placed top deleted, a spare of the final bank
+# removed as repair might, a spare input of the final top taken off its tie net, a spare of the final bank moved,
+# and the final bank cut off
+SPARES_FAULT_WORK = $(SPARES_WORK)/fault
+# $(1) sed script, $(2) layout, $(3) copy
+spares_fault_copy = sed -f $(FAULTS)/$(1) $(2) > $(SPARES_FAULT_WORK)/$(3) && ! cmp -s $(2) $(SPARES_FAULT_WORK)/$(3)
+check-spares-fault:
+	@mkdir -p $(SPARES_FAULT_WORK)
+	$(call spares_fault_copy,spare_group_deleted.sed,$(SPARE_TOP_PLACED),top_placed_group_deleted.def)
+	$(call expect_failure,$(call spares_top,$(SPARES_FAULT_WORK)/top_placed_group_deleted.def,$(SPARE_TOP_FINAL)),\
+	    $(SPARES_FAULT_WORK)/group_deleted.log,check-spares-fault (named group deleted),no group north_verdict)
+	$(call spares_fault_copy,spare_removed.sed,$(SPARE_BANK_FINAL),bank_final_removed.def)
+	$(call expect_failure,$(call spares_bank,$(SPARE_BANK_PLACED),$(SPARES_FAULT_WORK)/bank_final_removed.def),\
+	    $(SPARES_FAULT_WORK)/removed.log,check-spares-fault (spare removed),lost: spare_drain_buf_0)
+	$(call spares_fault_copy,spare_input_floating.sed,$(SPARE_TOP_FINAL),top_final_floating.def)
+	$(call expect_failure,$(call spares_top,$(SPARE_TOP_PLACED),$(SPARES_FAULT_WORK)/top_final_floating.def),\
+	    $(SPARES_FAULT_WORK)/floating.log,check-spares-fault (floating input),spare_south_drain_nand2_1 B floating)
+	$(call spares_fault_copy,spare_moved.sed,$(SPARE_BANK_FINAL),bank_final_moved.def)
+	$(call expect_failure,$(call spares_bank,$(SPARE_BANK_PLACED),$(SPARES_FAULT_WORK)/bank_final_moved.def),\
+	    $(SPARES_FAULT_WORK)/moved.log,check-spares-fault (spare moved),changed: spare_state_loop_reg_1)
+	$(call spares_fault_copy,spare_def_truncated.sed,$(SPARE_BANK_FINAL),bank_final_truncated.def)
+	$(call expect_failure,$(call spares_bank,$(SPARE_BANK_PLACED),$(SPARES_FAULT_WORK)/bank_final_truncated.def),\
+	    $(SPARES_FAULT_WORK)/truncated.log,check-spares-fault (layout cut off),no END NETS)
 
 # verdict latency by bank, from the bench's latency run
 LATENCY_WORK = $(CHECKS_WORK)/latency
@@ -165,16 +226,22 @@ check-flow-gate-fault:
 	$(call expect_failure,$(call flow_gate,dbc_bank,$(BANK_LOGS),$(CHECKS_WORK)/flow_gate/unrouted.def),\
 	    $(CHECKS_WORK)/flow_gate/fault.log,check-flow-gate-fault,1 unrouted nets)
 
-# the floorplan check on the placed top with a reset stage out of its region
+# the floorplan check on the placed top with a reset stage out of its region, and with a spare register on the
+# clock outside every chain
 FLOORPLAN_FAULT_WORK = $(CHECKS_WORK)/floorplan_fault
+FLOORPLAN_SPARE_FAULT_WORK = $(CHECKS_WORK)/floorplan_spare_fault
 
 .PHONY: check-floorplan-fault
 check-floorplan-fault:
-	@mkdir -p $(FLOORPLAN_FAULT_WORK)
+	@mkdir -p $(FLOORPLAN_FAULT_WORK) $(FLOORPLAN_SPARE_FAULT_WORK)
 	sed -f $(FAULTS)/reset_stage_north.sed $(TOP_RESULTS)/3_place.def > $(FLOORPLAN_FAULT_WORK)/3_place.def
 	! cmp -s $(TOP_RESULTS)/3_place.def $(FLOORPLAN_FAULT_WORK)/3_place.def
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) top-check TOP_RESULTS=$(FLOORPLAN_FAULT_WORK),\
 	    $(FLOORPLAN_FAULT_WORK)/check.log,check-floorplan-fault,FAIL reset stages)
+	sed -f $(FAULTS)/floorplan_spare_clocked.sed $(TOP_RESULTS)/3_place.def > $(FLOORPLAN_SPARE_FAULT_WORK)/3_place.def
+	! cmp -s $(TOP_RESULTS)/3_place.def $(FLOORPLAN_SPARE_FAULT_WORK)/3_place.def
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) top-check TOP_RESULTS=$(FLOORPLAN_SPARE_FAULT_WORK),\
+	    $(FLOORPLAN_SPARE_FAULT_WORK)/check.log,check-floorplan-fault (spare register clocked),1 more flip-flops in no chain)
 
 # flat timing and clock tree across both levels, one session a mode and corner
 FLAT_WORK = $(CHECKS_WORK)/flat
@@ -216,7 +283,8 @@ check-flat-timing:
 check-clock-tree:
 	$(call flat_runs,clock_tree,$(FLAT_CLOCK_MODES),$(FLAT_WORK))
 
-# the faults run at the slow corner in the functional mode
+# the faults run at the slow corner in the functional mode; the clock tree's second fault ties a bank register's
+# clock to a spare tie net
 FLAT_FAULT_WORK = $(FLAT_WORK)_fault
 flat_fault = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk $(1) FLAT_MODES=func FLAT_CLOCK_MODES=func \
     FLAT_CORNERS=slow FLAT_WORK=$(FLAT_FAULT_WORK) $(2)
@@ -234,6 +302,10 @@ check-clock-tree-fault:
 	! cmp -s $(FLAT_BANK_NETLIST) $(FLAT_FAULT_WORK)/dbc_bank.v
 	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank.v),\
 	    $(FLAT_FAULT_WORK)/clock_tree.log,check-clock-tree-fault,port registers more than)
+	sed -f $(FAULTS)/clock_register_tied.sed $(FLAT_BANK_NETLIST) > $(FLAT_FAULT_WORK)/dbc_bank_tied.v
+	! cmp -s $(FLAT_BANK_NETLIST) $(FLAT_FAULT_WORK)/dbc_bank_tied.v
+	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank_tied.v),\
+	    $(FLAT_FAULT_WORK)/clock_tree_tied.log,check-clock-tree-fault (register clock tied),12 clock pins see no rising edge)
 
 # hold slack of each bank endpoint alone and in flat timing, at the fast corner in both modes: what the bank loses
 # across the levels is the hold margin that its own repair must keep
@@ -475,5 +547,5 @@ check-hold-buffers-fault:
 	$(call expect_failure,$(call hold_chains,$(HOLD_FAULT_WORK)/inkberry_dbc.def,$(HOLD_TOP_LEFS),$(HOLD_TOP_TARGET)),\
 	    $(HOLD_FAULT_WORK)/inkberry_dbc.log,check-hold-buffers-fault,more than $(HOLD_TOP_TARGET))
 
-checks: check-hold-margin check-drop check-ram-gates check-reset-x check-reset-x-netlist check-scan check-vt check-latency check-flat-timing check-clock-tree
-check-faults: check-hold-margin-fault check-drop-fault check-ci-steps-fault check-hold-buffers-fault check-floorplan-fault check-feed-points-fault check-ram-gates-fault check-reset-x-fault check-scan-fault check-vt-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
+checks: check-hold-margin check-drop check-ram-gates check-reset-x check-reset-x-netlist check-scan check-vt check-spares check-latency check-flat-timing check-clock-tree
+check-faults: check-hold-margin-fault check-drop-fault check-ci-steps-fault check-hold-buffers-fault check-floorplan-fault check-feed-points-fault check-ram-gates-fault check-reset-x-fault check-scan-fault check-vt-fault check-spares-fault check-latency-fault check-flow-gate-fault check-flat-timing-fault check-clock-tree-fault
