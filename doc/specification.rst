@@ -1505,7 +1505,10 @@ Places
 ------
 
 Each level's flow places its groups after global placement, once the scan
-chains are stitched, at points found from the placed cells. A named group
+chains are stitched and the placement's own repair has added its buffers, at
+points found from the placed cells. A group's point is moved to the nearest
+row where the group fits, because no row runs over a macro or between two
+banks. A named group
 stands at the median of the placed cells of the unit it serves, counted only
 inside that group's region.
 

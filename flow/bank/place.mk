@@ -1,5 +1,5 @@
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
 # spare groups: every standard cell within SPARE_DISTANCE of a group (um, Manhattan). The insertion covers to
 # SPARE_COVER_DISTANCE, so that cells of the tree and of repair, and legalisation, later stay within the rule.
 export SPARE_DISTANCE = 25

@@ -101,6 +101,27 @@ proc spares::region_group {x y} {
   return NULL
 }
 
+# The nearest point of a row where half a group fits on either side. A cell in the gap between two banks, where
+# no row runs, drew a group there that legalisation then split over 65 um.
+proc spares::row_point {x y half_width} {
+  variable block
+  set best Inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {[$box xMin] + $half_width}]
+    set right [expr {[$box xMax] - $half_width}]
+    if {$left > $right} continue
+    set row_x [expr {min(max($x, $left), $right)}]
+    set row_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($x - $row_x) + abs($y - $row_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set point [list $row_x $row_y]
+    }
+  }
+  return $point
+}
+
 # one group in two rows centred on the point: every input on the group's tie-low net, outputs left open
 proc spares::add_group {name x y} {
   variable block
@@ -137,6 +158,7 @@ proc spares::add_group {name x y} {
     lset widths $side [expr {[lindex $widths $side] + [$master getWidth]}]
   }
 
+  lassign [row_point $x $y [expr {max([lindex $widths 0], [lindex $widths 1]) / 2}]] x y
   set core [$block getCoreArea]
   set row_index [expr {max(0, ($y - $row_low) / $row_height)}]
   if {$row_low + ($row_index + 2) * $row_height > [$core yMax]} {
@@ -215,6 +237,7 @@ while {[llength $open]} {
   }
   lassign [lindex [dict get $bins $best] 0] group_x group_y
   spares::add_group cover_$cover $group_x $group_y
+  lassign [dict get $spares::points cover_$cover] group_x group_y
   incr cover
   set open [lmap cell $open {
     lassign $cell x y

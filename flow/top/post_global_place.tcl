@@ -13,8 +13,5 @@ foreach region [$block getRegions] {
 source [file join [file dirname [info script]] receive.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# spares after the chains are stitched, so that no spare register joins one
-source [file join [file dirname [info script]] spares.tcl]
-
 # the scan output buffers are new cells
 global_connect
