@@ -88,7 +88,7 @@ bank-floorplan: bank-synth
 
 bank-place: bank-floorplan
 	$(call stage,$(BANK_STAMPS)/place.stamp,$(BANK_RESULTS)/2_floorplan.odb $(BANK_SETTINGS) $(BANK_FLOW)/place.mk \
-	    $(BANK_FLOW)/post_global_place.tcl $(BANK_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_stitch.tcl \
+	    $(BANK_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_stitch.tcl \
 	    $(BANK_FLOW)/spares.tcl $(COMMON_FLOW)/spares.tcl $(BANK_FLOW)/post_resize.tcl,$(THREADS),\
 	    $(BANK_ORFS) do-place && $(call bank_def,3_place))
 
