@@ -28,26 +28,35 @@ proc spares::centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The nearest point of a row where half a group fits on either side. A cell in the gap between two banks, where
+# no row runs, drew a group there that legalisation then split over 65 um.
+proc spares::row_point {x y half_width} {
+  variable block
+  set best Inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {[$box xMin] + $half_width}]
+    set right [expr {[$box xMax] - $half_width}]
+    if {$left > $right} continue
+    set row_x [expr {min(max($x, $left), $right)}]
+    set row_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($x - $row_x) + abs($y - $row_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set point [list $row_x $row_y]
+    }
+  }
+  return $point
+}
+
 # A cell that global placement left over a macro is counted at the nearest point of a row, where legalisation
 # will take it. Counted where it stands, it drew cover groups into the banks that then reached no cell.
 proc spares::legal_centre {inst} {
-  variable block
   variable macro_boxes
   lassign [centre $inst] x y
   foreach box $macro_boxes {
     if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-    set best Inf
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      set row_x [expr {min(max($x, [$row_box xMin]), [$row_box xMax])}]
-      set row_y [expr {min(max($y, [$row_box yMin]), [$row_box yMax])}]
-      set distance [expr {abs($x - $row_x) + abs($y - $row_y)}]
-      if {$distance < $best} {
-        set best $distance
-        set point [list $row_x $row_y]
-      }
-    }
-    return $point
+    return [row_point $x $y 0]
   }
   list $x $y
 }
@@ -99,27 +108,6 @@ proc spares::region_group {x y} {
     }
   }
   return NULL
-}
-
-# The nearest point of a row where half a group fits on either side. A cell in the gap between two banks, where
-# no row runs, drew a group there that legalisation then split over 65 um.
-proc spares::row_point {x y half_width} {
-  variable block
-  set best Inf
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set left [expr {[$box xMin] + $half_width}]
-    set right [expr {[$box xMax] - $half_width}]
-    if {$left > $right} continue
-    set row_x [expr {min(max($x, $left), $right)}]
-    set row_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
-    set distance [expr {abs($x - $row_x) + abs($y - $row_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set point [list $row_x $row_y]
-    }
-  }
-  return $point
 }
 
 # one group in two rows centred on the point: every input on the group's tie-low net, outputs left open
