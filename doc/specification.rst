@@ -1394,7 +1394,13 @@ In the bank's chain, flip-flops on one leaf clock net stay together. The
 groups run from the latest clock arrival to the earliest, in bins of 3 ps,
 so that no link captures more than one bin later than it launched. Within a bin the next
 group, and within a group the next flip-flop, is the nearest one, and the
-last bin ends next to the chain's ``scan_out`` pin. Buffers and inverter
+last bin ends next to the chain's ``scan_out`` pin. The chain's last group
+is the one nearest that pin among the groups clocked within 10 ps of the
+earliest, so that the last flip-flop's path to the pin is short. Ended on the
+earliest bin alone, the chain ended 95 um from its pin, on the state unit's
+gated leaves, and missed the functional output budget of ``scan_out`` in the
+flow's own timing by 6.2 ps. Only the link into that last group can capture
+up to 10 ps later than it launched. Buffers and inverter
 pairs that timing repair put between two links are taken out with the old
 links.
 

@@ -15,6 +15,9 @@ export SETUP_SLACK_MARGIN = 15
 # the chain is ordered again after the tree, latest clock first, in bins of this width (ps)
 export COMMON_FLOW_DIR = $(COMMON_FLOW)
 export SCAN_ARRIVAL_BIN = 3
+# The chain ends on the leaf group nearest scan_out among those within this much of the earliest arrival (ps), so
+# that the output path to the pin is short. Only the link into that group captures up to this much later.
+export SCAN_END_WINDOW = 10
 
 # RAM clock pins ahead of the registers' median arrival (ps, at the slow corner)
 export BANK_FLOW_DIR = $(BANK_FLOW)

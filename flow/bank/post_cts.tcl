@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # the chain again, in the order of the built tree's arrivals
 source [file join $::env(COMMON_FLOW_DIR) scan_stitch.tcl]
-restitch_chain scan_in scan_out $::env(SCAN_ARRIVAL_BIN)
+restitch_chain scan_in scan_out $::env(SCAN_ARRIVAL_BIN) $::env(SCAN_END_WINDOW)
 estimate_parasitics -placement
 
 # the RAMs ahead of their registers

@@ -186,7 +186,7 @@ proc chain_links {scan_in scan_out} {
     }
 }
 
-proc restitch_chain {scan_in scan_out bin} {
+proc restitch_chain {scan_in scan_out bin {end_window 0}} {
     set block [ord::get_db_block]
     lassign [chain_links $scan_in $scan_out] flops buffers last_net
     set expected [llength [scan_flops]]
@@ -207,11 +207,32 @@ proc restitch_chain {scan_in scan_out bin} {
     }
     set ranked [lsort -real -decreasing -index 0 $ranked]
 
-    # bins from the latest arrival down, nearest group first within a bin
     set port [[$block findBTerm $scan_in] getBBox]
     set position [list [$port xMin] [$port yMin]]
     set port [[$block findBTerm $scan_out] getBBox]
     set out_position [list [$port xMin] [$port yMin]]
+
+    # The chain ends on the group nearest the output pin among those clocked within the window of the earliest.
+    # Ended on the earliest bin alone, the bank's chain ended 95 um from its pin and missed the output budget.
+    set end_group ""
+    if {$end_window > 0} {
+        set earliest [lindex $ranked end 0]
+        set best Inf
+        foreach entry $ranked {
+            if {[lindex $entry 0] > $earliest + $end_window} continue
+            foreach member [dict get $groups [lindex $entry 1]] {
+                lassign [lindex $member 0] x y
+                set distance [expr {abs($x - [lindex $out_position 0]) + abs($y - [lindex $out_position 1])}]
+                if {$distance < $best} {
+                    set best $distance
+                    set end_group $entry
+                }
+            }
+        }
+        set ranked [lsearch -all -inline -not -exact $ranked $end_group]
+    }
+
+    # bins from the latest arrival down, nearest group first within a bin
     set order {}
     while {[llength $ranked]} {
         set top [lindex $ranked 0 0]
@@ -246,6 +267,11 @@ proc restitch_chain {scan_in scan_out bin} {
                 lappend order [lindex $member 1]
                 set position [lindex $member 0]
             }
+        }
+    }
+    if {$end_group ne ""} {
+        foreach member [lreverse [nearest_first [dict get $groups [lindex $end_group 1]] $out_position]] {
+            lappend order [lindex $member 1]
         }
     }
 
