@@ -5,6 +5,7 @@ SHELL := bash
 include tools/tools.mk
 include tools/top.mk
 include tools/views.mk
+include tools/change.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include murphi/model.mk
@@ -23,6 +24,7 @@ help:
 	@echo "make views-checks  reset and scan simulations and equivalence on the hand-off netlists, and the views' faults"
 	@echo "make pin-tables pin order tables of doc/integration.rst from the hand-off LEF"
 	@echo "make model      the Murphi models (outside CI)"
+	@echo "make bank-change CHANGE=tests/cases/NAME  a metal-only change of the released bank, in the variant NAME"
 
 bench:
 	$(SIGNOFF) run signoff/dbc_bank.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbc_bank.bench
