@@ -12,6 +12,10 @@ CHANGE_WORK = $(BUILD)/change/$(CHANGE_NAME)
 CHANGE_RTL = $(CHANGE_WORK)/rtl
 CHANGE_SCRIPT = $(COMMON_FLOW)/metal_change.tcl
 CHANGE_PATHS = $(COMMON_FLOW)/change_paths.tcl
+CHANGE_NETS = $(CHANGE_WORK)/stage/changed_nets.txt
+CHANGE_TIMING ?= timing
+CHANGE_BASE_SPEF ?=
+CHANGE_SPEF ?=
 change_sources = $(patsubst $(PROJECT_ROOT)/rtl/%,$(CHANGE_RTL)/%,$(1))
 
 define change_check
@@ -70,34 +74,38 @@ change_stage = mkdir -p $(3) $(4) $(CHANGE_WORK)/stage \
         || { tail -20 $(4)/6_finish.log; exit 1; }; }
 
 # setup and hold of the base and the changed layout in both modes, at both corners, with the worst
-# slack through each changed net
-# $(1) results, $(2) mode, $(3) libraries of the slow corner, $(4) of the fast corner, $(5) SDC, $(6) report
-change_timing = SLOW_LIBS="$(strip $(3))" FAST_LIBS="$(strip $(4))" DATABASE=$(strip $(1))/6_final.odb SDC=$(strip $(5)) \
-    CLOCK_TREE=1 SPEF=$(strip $(1))/6_final.spef RC_SETTINGS=$(ASAP7)/setRC.tcl EXTRA_PATHS=$(CHANGE_PATHS) \
-    CHANGE_NETS=$(CHANGE_WORK)/stage/changed_nets.txt \
-    $(LAYPNR) -exit $(COMMON_FLOW)/timing.tcl > $(strip $(6)) 2>&1 || { tail -20 $(strip $(6)); exit 1; }
+# slack through each changed net and through the pins of CHANGE_PINS
+# (the flow's extraction, or CHANGE_BASE_SPEF and CHANGE_SPEF, such as a sign-off run's parasitics/SS.spef)
+# $(1) results, $(2) slow libraries, $(3) fast libraries, $(4) SDC, $(5) report, $(6) parasitics
+change_timing = SLOW_LIBS="$(strip $(2))" FAST_LIBS="$(strip $(3))" DATABASE=$(strip $(1))/6_final.odb SDC=$(strip $(4)) \
+    CLOCK_TREE=1 SPEF=$(or $(strip $(6)),$(strip $(1))/6_final.spef) RC_SETTINGS=$(ASAP7)/setRC.tcl EXTRA_PATHS=$(CHANGE_PATHS) \
+    CHANGE_NETS=$(CHANGE_NETS) CHANGE_PINS="$(CHANGE_PINS)" \
+    $(LAYPNR) -exit $(COMMON_FLOW)/timing.tcl > $(strip $(5)) 2>&1 || { tail -20 $(strip $(5)); exit 1; }
 
-# $(1) base results, $(2) variant results, $(3) level, $(4) slow libraries, $(5) fast libraries
+# $(1) level, $(2) timing folder, $(3) base results, $(4) and $(5) its slow and fast libraries, $(6) changed results,
+# $(7) and $(8) its libraries
 define change_timing_runs
-	mkdir -p $(CHANGE_WORK)/timing
-	$(foreach mode,func shift,$(foreach layout,base change,\
-	    $(call change_timing,$(if $(filter base,$(layout)),$(1),$(2)),$(mode),$(4),$(5),\
-	        $(PROJECT_ROOT)/constraints/$(3).$(mode).sdc,$(CHANGE_WORK)/timing/$(layout)_$(mode).txt)
-	))
+	mkdir -p $(2)
+	$(foreach mode,func shift,\
+	    $(call change_timing,$(3),$(4),$(5),$(PROJECT_ROOT)/constraints/$(1).$(mode).sdc,$(2)/base_$(mode).txt,$(CHANGE_BASE_SPEF))
+	    $(call change_timing,$(6),$(7),$(8),$(PROJECT_ROOT)/constraints/$(1).$(mode).sdc,$(2)/change_$(mode).txt,$(CHANGE_SPEF))
+	)
 	@for mode in func shift; do for layout in base change; do \
 	    echo "$$layout $$mode: $$(awk '/^corner/ {label = $$2 " " $$3} /^core_clk/ {printf "%s %s  ", label, $$2}' \
-	        $(CHANGE_WORK)/timing/$${layout}_$$mode.txt)"; \
+	        $(2)/$${layout}_$$mode.txt)"; \
 	done; done
-	@for mode in func shift; do echo "changed nets, $$mode: base, then change"; \
+	@for mode in func shift; do echo "changed paths, $$mode: setup and hold of the base, then of the change"; \
 	    join -a 2 -e absent -o 0,1.2,1.3,2.2,2.3 \
-	        <(sed -n '/^changed net /s/^changed net //p' $(CHANGE_WORK)/timing/base_$$mode.txt | sort) \
-	        <(sed -n '/^changed net /s/^changed net //p' $(CHANGE_WORK)/timing/change_$$mode.txt | sort) \
+	        <(sed -n '/^changed /s/^changed //p' $(2)/base_$$mode.txt | sort) \
+	        <(sed -n '/^changed /s/^changed //p' $(2)/change_$$mode.txt | sort) \
 	    | column -t; done
 endef
 
 BANK_CHANGE_RESULTS = $(BANK_WORK)/results/asap7/dbc_bank/$(CHANGE_NAME)
 BANK_CHANGE_LOGS = $(BANK_WORK)/logs/asap7/dbc_bank/$(CHANGE_NAME)
 BANK_CHANGE_VIEWS = $(BUILD)/views/dbc_bank_$(CHANGE_NAME)
+BANK_TIMING_SLOW = $(call cell_libs,SS,LVT SLVT) $(MACRO_LIBS)
+BANK_TIMING_FAST = $(call cell_libs,FF,LVT SLVT) $(MACRO_LIBS)
 
 .PHONY: bank-change bank-change-timing bank-change-views
 bank-change: bank-change-synth
@@ -106,8 +114,8 @@ bank-change: bank-change-synth
 	$(MAKE) --no-print-directory bank-change-timing bank-change-views CHANGE=$(CHANGE)
 
 bank-change-timing:
-	$(call change_timing_runs,$(BANK_RESULTS),$(BANK_CHANGE_RESULTS),dbc_bank,\
-	    $(call cell_libs,SS,LVT SLVT) $(MACRO_LIBS),$(call cell_libs,FF,LVT SLVT) $(MACRO_LIBS))
+	$(call change_timing_runs,dbc_bank,$(CHANGE_WORK)/$(CHANGE_TIMING),$(BANK_RESULTS),$(BANK_TIMING_SLOW),$(BANK_TIMING_FAST),\
+	    $(BANK_CHANGE_RESULTS),$(BANK_TIMING_SLOW),$(BANK_TIMING_FAST))
 
 # the changed bank's views, as bank-abstract writes the released bank's
 bank_change_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2) $(MACRO_LIBS)" VIEW_DATABASE=$(BANK_CHANGE_RESULTS)/6_final.odb \
@@ -123,3 +131,63 @@ bank-change-views:
 	cp $(BANK_CHANGE_RESULTS)/6_final.gds $(BANK_CHANGE_RESULTS)/6_final.v $(BANK_CHANGE_VIEWS)/
 	@diff -q <(grep -v '^ *DESIGN\|^#' $(TOP_BANK_VIEWS)/dbc_bank.lef) <(grep -v '^ *DESIGN\|^#' $(BANK_CHANGE_VIEWS)/dbc_bank.lef) \
 	    && echo "bank-change-views: abstract unchanged"
+
+# the released top with a changed bank: the top's own database as released, its GDS merged again with the
+# changed bank's, and the top timed on the changed bank's views; CHANGE names the bank's change
+TOP_CHANGE_BASE ?= $(TOP_ECO_RESULTS)
+TOP_WITH_BANK = bank_$(CHANGE_NAME)
+TOP_WITH_BANK_RESULTS = $(TOP_WORK)/results/asap7/inkberry_dbc/$(TOP_WITH_BANK)
+TOP_WITH_BANK_LOGS = $(TOP_WORK)/logs/asap7/inkberry_dbc/$(TOP_WITH_BANK)
+top_timing_libs = $(call cell_libs,$(1),LVT SLVT) $(2)/dbc_bank_$(if $(filter SS,$(1)),slow,fast).lib
+
+.PHONY: top-with-bank-change top-with-bank-change-timing top-with-bank-change-flat
+top-with-bank-change: TOP_BANK_VIEWS = $(BANK_CHANGE_VIEWS)
+top-with-bank-change:
+	$(change_check)
+	test -s $(BANK_CHANGE_VIEWS)/dbc_bank_slow.lib || { echo "top-with-bank-change: run make bank-change first"; exit 1; }
+	rm -rf $(TOP_WITH_BANK_RESULTS) $(TOP_WITH_BANK_LOGS)
+	mkdir -p $(TOP_WITH_BANK_RESULTS) $(TOP_WITH_BANK_LOGS)
+	cp -a $(addprefix $(TOP_CHANGE_BASE)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc \
+	    6_final.spef) $(TOP_WITH_BANK_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_WITH_BANK) do-gds \
+	    > $(TOP_WITH_BANK_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_WITH_BANK_LOGS)/6_gds.log; exit 1; }
+	$(MAKE) --no-print-directory top-with-bank-change-timing CHANGE=$(CHANGE)
+
+# the top's own nets are as released, so only paths through the changed bank's pins are listed
+top-with-bank-change-timing: CHANGE_NETS = /dev/null
+top-with-bank-change-timing: CHANGE_PINS ?= g_bank*/cmd_status* g_bank*/cmd_done
+top-with-bank-change-timing:
+	$(call change_timing_runs,inkberry_dbc,$(CHANGE_WORK)/top_$(CHANGE_TIMING),\
+	    $(TOP_CHANGE_BASE),$(call top_timing_libs,SS,$(TOP_BANK_VIEWS)),$(call top_timing_libs,FF,$(TOP_BANK_VIEWS)),\
+	    $(TOP_WITH_BANK_RESULTS),$(call top_timing_libs,SS,$(BANK_CHANGE_VIEWS)),$(call top_timing_libs,FF,$(BANK_CHANGE_VIEWS)))
+
+# flat timing across both levels, base and changed bank, with the parasitics of the sign-off runs
+# FLAT_BASE_TOP_RUN and FLAT_BASE_BANK_RUN (the released layouts), FLAT_TOP_RUN and FLAT_BANK_RUN (the change)
+FLAT_BASE_TOP_RUN ?= $(BUILD)/signoff/inkberry_dbc
+FLAT_BASE_BANK_RUN ?= $(BUILD)/signoff/dbc_bank
+FLAT_TOP_RUN ?= $(BUILD)/signoff_runs/$(TOP_WITH_BANK)
+FLAT_BANK_RUN ?= $(BUILD)/signoff_runs/$(CHANGE_NAME)
+flat_change = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk check-flat-timing \
+    FLAT_WORK=$(CHANGE_WORK)/flat_$(1) FLAT_TOP_NETLIST=$(2)/6_final.v FLAT_BANK_NETLIST=$(3)/6_final.v \
+    FLAT_TOP_PARASITICS=$(4)/parasitics FLAT_BANK_PARASITICS=$(5)/parasitics > $(CHANGE_WORK)/flat_$(1).log 2>&1 \
+    || { tail -30 $(CHANGE_WORK)/flat_$(1).log; exit 1; }
+top-with-bank-change-flat:
+	$(call flat_change,base,$(TOP_CHANGE_BASE),$(BANK_RESULTS),$(FLAT_BASE_TOP_RUN),$(FLAT_BASE_BANK_RUN))
+	$(call flat_change,change,$(TOP_WITH_BANK_RESULTS),$(BANK_CHANGE_RESULTS),$(FLAT_TOP_RUN),$(FLAT_BANK_RUN))
+	@for layout in base change; do echo "$$layout:"; grep -E '^(== |FLAT|setup|hold|worst)' $(CHANGE_WORK)/flat_$$layout.log; done
+
+# a metal-only change of the released top, with the released bank
+TOP_CHANGE_RESULTS = $(TOP_WORK)/results/asap7/inkberry_dbc/$(CHANGE_NAME)
+TOP_CHANGE_LOGS = $(TOP_WORK)/logs/asap7/inkberry_dbc/$(CHANGE_NAME)
+
+.PHONY: top-change top-change-timing
+top-change: top-change-synth
+	$(call stage,$(CHANGE_WORK)/top_layout.stamp,$(TOP_CHANGE_BASE)/6_final.odb $(TOP_CHANGE_BASE)/6_final.sdc $(CHANGE_FILE) \
+	    $(CHANGE_SCRIPT) $(TOP_SETTINGS) $(TOP_BANK_VIEWS)/6_final.gds,$(THREADS) $(TOP_BANK),\
+	    $(call change_stage,$(TOP_ORFS),$(TOP_CHANGE_BASE),$(TOP_CHANGE_RESULTS),$(TOP_CHANGE_LOGS)))
+	$(MAKE) --no-print-directory top-change-timing CHANGE=$(CHANGE)
+
+top-change-timing:
+	$(call change_timing_runs,inkberry_dbc,$(CHANGE_WORK)/$(CHANGE_TIMING),\
+	    $(TOP_CHANGE_BASE),$(call top_timing_libs,SS,$(TOP_BANK_VIEWS)),$(call top_timing_libs,FF,$(TOP_BANK_VIEWS)),\
+	    $(TOP_CHANGE_RESULTS),$(call top_timing_libs,SS,$(TOP_BANK_VIEWS)),$(call top_timing_libs,FF,$(TOP_BANK_VIEWS)))
