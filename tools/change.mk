@@ -42,12 +42,16 @@ define change_synth_diff
 endef
 
 .PHONY: change-rtl bank-change-synth top-change-synth
+# the copy is replaced only when its content changes, since sign-off runs read it
 change-rtl:
 	$(change_check)
-	rm -rf $(CHANGE_RTL)
-	mkdir -p $(CHANGE_WORK)
-	cp -a $(PROJECT_ROOT)/rtl $(CHANGE_RTL)
-	patch -d $(CHANGE_WORK) -p1 --no-backup-if-mismatch --quiet < $(CHANGE_PATCH)
+	rm -rf $(CHANGE_WORK)/patched
+	mkdir -p $(CHANGE_WORK)/patched
+	cp -a $(PROJECT_ROOT)/rtl $(CHANGE_WORK)/patched/rtl
+	patch -d $(CHANGE_WORK)/patched -p1 --no-backup-if-mismatch --quiet < $(CHANGE_PATCH)
+	diff -rq $(CHANGE_WORK)/patched/rtl $(CHANGE_RTL) > /dev/null 2>&1 \
+	    || { rm -rf $(CHANGE_RTL) && mv $(CHANGE_WORK)/patched/rtl $(CHANGE_RTL); }
+	rm -rf $(CHANGE_WORK)/patched
 
 bank-change-synth: change-rtl
 	$(call stage,$(CHANGE_WORK)/synth/dbc_bank.stamp,$(call change_sources,$(BANK_SOURCES)) \
@@ -122,13 +126,15 @@ bank_change_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2) $(MACRO_LIBS)" VIEW_DATABASE
     VIEW_SDC=$(PROJECT_ROOT)/constraints/dbc_bank.views.sdc VIEW_SPEF=$(BANK_CHANGE_RESULTS)/6_final.spef \
     VIEW_LIB=$(BANK_CHANGE_VIEWS)/dbc_bank_$(1).lib $(3) $(LAYPNR) -exit $(COMMON_FLOW)/views.tcl \
     > $(BANK_CHANGE_VIEWS)/$(1).log 2>&1
+bank_views_inputs = $(BANK_CHANGE_RESULTS)/6_final.odb $(BANK_CHANGE_RESULTS)/6_final.spef $(BANK_CHANGE_RESULTS)/6_final.gds \
+    $(COMMON_FLOW)/views.tcl $(PROJECT_ROOT)/constraints/dbc_bank.views.sdc
 bank-change-views:
-	rm -rf $(BANK_CHANGE_VIEWS)
-	mkdir -p $(BANK_CHANGE_VIEWS)
-	$(call bank_change_view,slow,$(call cell_libs,SS,LVT SLVT),VIEW_LEF=$(BANK_CHANGE_VIEWS)/dbc_bank.lef)
-	$(call bank_change_view,typical,$(call cell_libs,TT,LVT SLVT),)
-	$(call bank_change_view,fast,$(call cell_libs,FF,LVT SLVT),)
-	cp $(BANK_CHANGE_RESULTS)/6_final.gds $(BANK_CHANGE_RESULTS)/6_final.v $(BANK_CHANGE_VIEWS)/
+	$(call stage,$(CHANGE_WORK)/bank_views.stamp,$(bank_views_inputs),$(BANK_TIMING_SLOW),\
+	    rm -rf $(BANK_CHANGE_VIEWS) && mkdir -p $(BANK_CHANGE_VIEWS) \
+	    && $(call bank_change_view,slow,$(call cell_libs,SS,LVT SLVT),VIEW_LEF=$(BANK_CHANGE_VIEWS)/dbc_bank.lef) \
+	    && $(call bank_change_view,typical,$(call cell_libs,TT,LVT SLVT),) \
+	    && $(call bank_change_view,fast,$(call cell_libs,FF,LVT SLVT),) \
+	    && cp $(BANK_CHANGE_RESULTS)/6_final.gds $(BANK_CHANGE_RESULTS)/6_final.v $(BANK_CHANGE_VIEWS)/)
 	@diff -q <(grep -v '^ *DESIGN\|^#' $(TOP_BANK_VIEWS)/dbc_bank.lef) <(grep -v '^ *DESIGN\|^#' $(BANK_CHANGE_VIEWS)/dbc_bank.lef) \
 	    && echo "bank-change-views: abstract unchanged"
 
