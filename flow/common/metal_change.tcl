@@ -43,8 +43,8 @@ proc find_iterm {ref} {
     return $iterm
 }
 
-# The net on an output pin may have been split by buffers; the copy with a pin nearest to the
-# spare is taken, so that the new load hangs on a short wire.
+# the net on an output pin may have been split by buffers: the copy with a pin nearest to the spare
+# is taken, so that the new load hangs on a short wire
 proc copies {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -223,7 +223,7 @@ proc register {spare args} {
     }
 }
 
-# each net's wiring in DEF text, special nets under their own key
+# each net's wiring in DEF text, special nets under their own key, names without escapes
 proc wiring {file} {
     set wires [dict create]
     set stream [open $file]
@@ -287,8 +287,8 @@ foreach spare $taken {
     [$block findInst $spare] setDoNotTouch 1
 }
 
-# A net that lost a pin is routed anew. A net that only gained one keeps its wires and gets a branch,
-# so that a clock leaf keeps the arrival of its other registers.
+# a net that lost a pin is routed anew, and one that only gained a pin keeps its wires and gets a
+# branch, so that a clock leaf keeps the arrival of its other registers
 set removed 0
 foreach net [dict values $changed_nets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -314,8 +314,8 @@ close $changed_file
 set route_start [clock milliseconds]
 global_route -end_incremental
 
-# The router moves wires of neighbouring nets to make room. Every other signal net is made special for
-# the route, so that its wires stand as fixed shapes, and regular again afterwards.
+# the router moves wires of neighbouring nets to make room: every other signal net is made special for
+# the route, so that its wires stand as fixed shapes, and regular again afterwards
 set held {}
 foreach net [$block getNets] {
     if {![dict exists $changed_nets [$net getName]] && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
@@ -340,10 +340,14 @@ utl::info FLW 975 "change: routed in $route_seconds s, $markers router violation
 write_def $work/after.def
 set before [wiring $work/before.def]
 set after [wiring $work/after.def]
+set plain [dict create]
+foreach name [dict keys $changed_nets] {
+    dict set plain [string map {\\ ""} $name] 1
+}
 set moved {}
 dict for {key text} $before {
     lassign $key section name
-    if {$section eq "NETS" && [dict exists $changed_nets $name]} {
+    if {$section eq "NETS" && [dict exists $plain $name]} {
         continue
     }
     if {![dict exists $after $key] || [dict get $after $key] ne $text} {
@@ -351,7 +355,7 @@ dict for {key text} $before {
     }
 }
 dict for {key text} $after {
-    if {![dict exists $before $key] && ![dict exists $changed_nets [lindex $key 1]]} {
+    if {![dict exists $before $key] && ![dict exists $plain [lindex $key 1]]} {
         lappend moved $key
     }
 }
