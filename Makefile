@@ -25,6 +25,8 @@ help:
 	@echo "make pin-tables pin order tables of doc/integration.rst from the hand-off LEF"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make bank-change CHANGE=tests/cases/NAME  a metal-only change of the released bank, in the variant NAME"
+	@echo "make top-change CHANGE=tests/cases/NAME   a metal-only change of the released top"
+	@echo "make top-with-bank-change CHANGE=tests/cases/NAME  the released top with the bank's change NAME, timed again"
 
 bench:
 	$(SIGNOFF) run signoff/dbc_bank.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbc_bank.bench
