@@ -44,3 +44,6 @@ top_hold,inkberry_dbc,final,12.6,0,10.0,,0,,22329,early clocks at the receive st
 top_hold,inkberry_dbc,signoff,23.3,0,4.0,,,,22329,--only slack clocks electrical: all pass; receive stage 27.9 ps ahead of the mean at SS (window 35.45); flat hold +2.8 ps at FF
 release_1_1,dbc_bank,signoff,6.5,0,9.7,,0,743.0,4827,release run on 0dc48b8 from a fresh clone: SIGNOFF PASS (28 checks); 9.65 mW; 155 hold buffers
 release_1_1,inkberry_dbc,signoff,18.7,0,8.6,,0,4063.2,23321,release run on 0dc48b8 from a fresh clone: SIGNOFF OPEN (30 passed; ir open as the tool's); 137.3 mW; 1102 hold buffers; own checks and views pass; 2309 s
+metal_change_rehearsal,dbc_bank,signoff,8.3,0,7.2,,0,,5067,key refusal flag on 9 spares of cover_3 in metal alone: frozen equiv rtl routing drc lvs slack clocks electrical pass; 21 nets rerouted; no cell added or moved; stage 1.0 s
+metal_change_rehearsal,inkberry_dbc,signoff,9.3,0,8.7,,0,,24786,coalesced verdict 0x1 sent as 0x0 on 4 OA21 spares in metal alone: the same 9 checks pass; 16 nets rerouted; no cell added or moved; stage 9.2 s
+metal_change_rehearsal_bank,inkberry_dbc,signoff,9.4,0,9.1,,0,,24786,released top with the changed bank: 8 checks pass (no frozen: the top's DEF is the released one); flat +1.58 ps setup and +7.17 ps hold
