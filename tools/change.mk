@@ -111,11 +111,21 @@ BANK_CHANGE_VIEWS = $(BUILD)/views/dbc_bank_$(CHANGE_NAME)
 BANK_TIMING_SLOW = $(call cell_libs,SS,LVT SLVT) $(MACRO_LIBS)
 BANK_TIMING_FAST = $(call cell_libs,FF,LVT SLVT) $(MACRO_LIBS)
 
-.PHONY: bank-change bank-change-timing bank-change-views
+.PHONY: bank-change bank-change-timing bank-change-views bank-change-fault
 bank-change: bank-change-synth
 	$(call stage,$(CHANGE_WORK)/bank_layout.stamp,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.sdc $(CHANGE_FILE) \
 	    $(CHANGE_SCRIPT) $(BANK_SETTINGS),$(THREADS),$(call change_stage,$(BANK_ORFS),$(BANK_RESULTS),$(BANK_CHANGE_RESULTS),$(BANK_CHANGE_LOGS)))
 	$(MAKE) --no-print-directory bank-change-timing bank-change-views CHANGE=$(CHANGE)
+
+# the stage's own checks on a bad change file, which also removes an untouched net's wires and moves a spare
+BANK_CHANGE_FAULT = tests/cases/rehearsal_key_refusal
+bank-change-fault:
+	@mkdir -p $(BUILD)/change
+	@if $(MAKE) --no-print-directory bank-change CHANGE=$(BANK_CHANGE_FAULT)_fault CHANGE_PATCH=$(PROJECT_ROOT)/$(BANK_CHANGE_FAULT).patch \
+	    > $(BUILD)/change/bank_change_fault.log 2>&1; then echo "bank-change-fault: passed on a deliberate bad input"; exit 1; fi
+	@grep -m1 'FLW-0978.*1 other nets moved,.*1 cells moved' $(BUILD)/change/bank_change_fault.log \
+	    || { tail -20 $(BUILD)/change/bank_change_fault.log; echo "bank-change-fault: failed, but not on the moved net and cell"; exit 1; }
+	@echo "bank-change-fault: failed as expected"
 
 bank-change-timing:
 	$(call change_timing_runs,dbc_bank,$(CHANGE_WORK)/$(CHANGE_TIMING),$(BANK_RESULTS),$(BANK_TIMING_SLOW),$(BANK_TIMING_FAST),\
