@@ -81,7 +81,14 @@ route, which lets the router treat its wires as fixed, and regular again afterwa
 that no router violation and no new wiring fault is left, that every other net's DEF wiring and every
 supply strap is unchanged, and that no cell was added, removed or moved, and stops otherwise. It writes
 ``6_1_fill.odb`` of the variant ``NAME``, whose final report (extraction, netlist, DEF) and GDS merge are the
-flow's own.
+flow's own. ``make bank-change-fault`` runs the bank change with a bad change file
+(``rehearsal_key_refusal_fault.tcl``) that also removes the wires of an untouched net and moves an unused
+spare by one site, and sees the stage stop::
+
+  [ERROR FLW-0978] change: 3 router violations, 1 new wiring faults, 1 other nets moved, 1 cells moved
+
+The stop was moved ahead of writing the database after the sign-off runs. The stage run again on both
+released databases with that order gave the same DEF, byte for byte.
 
 ==============================  =========================  ==============================
 Figure                          Bank, key refusal          Top, coalesced verdict

@@ -375,11 +375,12 @@ dict for {inst place} $places_before {
 incr shifted [expr {[dict size $places_after] - [dict size $places_before]}]
 utl::info FLW 979 "change: $shifted cells added, removed or moved"
 
-global_connect
-check_placement
-write_db $::env(CHANGE_OUT)
 utl::info FLW 977 "change: stage took [expr {([clock milliseconds] - $stage_start) / 1000.0}] s"
 if {$markers > 0 || $faults > 0 || [llength $moved] > 0 || $shifted > 0} {
     utl::error FLW 978 "change: $markers router violations, $faults new wiring faults, [llength $moved] other nets moved,\
         $shifted cells moved"
 }
+
+global_connect
+check_placement
+write_db $::env(CHANGE_OUT)
