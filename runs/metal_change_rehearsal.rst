@@ -195,8 +195,9 @@ port 2 next bit 15 (worst)         +309.8 / +89.2    +272.2 / +92.9
 ``g_bank*/cmd_done``               +104.9 / +81.2    +102.5 / +82.2
 =================================  ================  ================
 
-The scan shift simulation of the changed bank (``check-scan`` with ``SCAN_TOP=dbc_bank``) passed with 988
-flip-flops in its chain, one more than the base.
+The scan shift simulation (``check-scan``) passed on the changed bank alone (``SCAN_TOP=dbc_bank``, 988
+flip-flops in its chain, one more than the base) and on the released top with the changed bank (20 chains,
+each bank's with 988 flip-flops, 1,920 bits shifted).
 
 What failed on the way
 ----------------------
