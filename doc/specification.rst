@@ -1565,7 +1565,8 @@ the word inside its hierarchical name.
 Every standard cell of a level must lie within 25 um of a group's point,
 measured as Manhattan distance from the cell's centre, taps, fill and decap
 cells aside. A group's point is where the flow placed it, and its 17 cells
-stand in two rows of about 4.2 um either side of it. Where the named groups leave a cell farther than that, the flow
+stand in two rows of about 4.2 um either side of it, or in four rows in the
+receive channel, whose rows are 4.4 um wide. Where the named groups leave a cell farther than that, the flow
 adds a cover group (``cover_0``, ``cover_1``, and on) at the uncovered cell
 with the most uncovered cells near it, until none is left. It covers to
 22 um, so that the cells that the clock tree and repair add later, and the

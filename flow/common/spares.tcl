@@ -28,22 +28,18 @@ proc spares::centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The nearest point of a row where half a group fits on either side. A cell in the gap between two banks, where
-# no row runs, drew a group there that legalisation then split over 65 um.
-proc spares::row_point {x y half_width} {
+# The nearest point of a row, with the left and right ends of that row.
+proc spares::row_point {x y} {
   variable block
   set best Inf
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set left [expr {[$box xMin] + $half_width}]
-    set right [expr {[$box xMax] - $half_width}]
-    if {$left > $right} continue
-    set row_x [expr {min(max($x, $left), $right)}]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
     set row_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
     set distance [expr {abs($x - $row_x) + abs($y - $row_y)}]
     if {$distance < $best} {
       set best $distance
-      set point [list $row_x $row_y]
+      set point [list $row_x $row_y [$box xMin] [$box xMax]]
     }
   }
   return $point
@@ -56,7 +52,7 @@ proc spares::legal_centre {inst} {
   lassign [centre $inst] x y
   foreach box $macro_boxes {
     if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-    return [row_point $x $y 0]
+    return [lrange [row_point $x $y] 0 1]
   }
   list $x $y
 }
@@ -110,7 +106,8 @@ proc spares::region_group {x y} {
   return NULL
 }
 
-# one group in two rows centred on the point: every input on the group's tie-low net, outputs left open
+# One group centred on the point, in two rows or in as many as the row there needs (the receive channel is
+# 4.4 um wide): every input on the group's tie-low net, outputs left open.
 proc spares::add_group {name x y} {
   variable block
   variable points
@@ -125,8 +122,8 @@ proc spares::add_group {name x y} {
   }
 
   set low [odb::dbNet_create $block spare_${name}_lo]
-  set rows [list {} {}]
-  set widths {0 0}
+  set insts {}
+  set total 0
   foreach {kind master_name} $cells {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
@@ -141,20 +138,34 @@ proc spares::add_group {name x y} {
     if {$kind eq "tielo"} {
       [$inst findITerm L] connect $low
     }
-    set side [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
-    lset rows $side [concat [lindex $rows $side] $inst]
-    lset widths $side [expr {[lindex $widths $side] + [$master getWidth]}]
+    lappend insts $inst
+    incr total [$master getWidth]
   }
 
-  lassign [row_point $x $y [expr {max([lindex $widths 0], [lindex $widths 1]) / 2}]] x y
+  lassign [row_point $x $y] x y row_left row_right
+  set count [expr {max(2, int(ceil(double($total) / ($row_right - $row_left))))}]
+  set rows [lrepeat $count {}]
+  set widths [lrepeat $count 0]
+  foreach inst $insts {
+    set side 0
+    for {set index 1} {$index < $count} {incr index} {
+      if {[lindex $widths $index] < [lindex $widths $side]} {
+        set side $index
+      }
+    }
+    lset rows $side [concat [lindex $rows $side] $inst]
+    lset widths $side [expr {[lindex $widths $side] + [[$inst getMaster] getWidth]}]
+  }
+
   set core [$block getCoreArea]
-  set row_index [expr {max(0, ($y - $row_low) / $row_height)}]
-  if {$row_low + ($row_index + 2) * $row_height > [$core yMax]} {
+  set row_index [expr {max(0, ($y - $row_low) / $row_height - ($count - 1) / 2)}]
+  while {$row_index > 0 && $row_low + ($row_index + $count) * $row_height > [$core yMax]} {
     incr row_index -1
   }
   set group [region_group $x $y]
-  foreach side {0 1} {
-    set cell_x [expr {$x - [lindex $widths $side] / 2}]
+  for {set side 0} {$side < $count} {incr side} {
+    set width [lindex $widths $side]
+    set cell_x [expr {min(max($x - $width / 2, $row_left), $row_right - $width)}]
     set cell_x [expr {[$core xMin] + $site_width * round(double($cell_x - [$core xMin]) / $site_width)}]
     set cell_y [expr {$row_low + ($row_index + $side) * $row_height}]
     foreach inst [lindex $rows $side] {
