@@ -421,3 +421,156 @@ because the top resets the ingress FIFOs and the register port on the same
 edge as the bank's reset register, so no request is presented in that cycle.
 The specification's Reset and init section states the 256 cycles with
 ``req_ready`` low for the block, not for a bank driven alone.
+
+Review of the spare cells and metal-only changes
+------------------------------------------------
+
+The spare cells and the metal-only change stage (Inkberry-DBC Specification,
+section Spare cells and metal-only changes) change the layout of both levels,
+so the plan was reviewed before the flows were changed. The review worked
+through a change of one register and three gates beside a bank's state loop,
+a change at the north strip's verdict port, a tied input made live, fill and
+decap against the spares' sites, scan, equivalence and the mutants with
+spares present, LVS and the electrical checks with tied inputs and
+unconnected outputs, a bank change under the twelve identical banks, and the
+bank's views after a bank change. Its figures were taken from the release 1.1
+layouts with their sign-off parasitics in a timing session, and from the
+flow scripts as they stood. Rows V1 to V13 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 19 18 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - V1
+     - The bank's chain is ordered again after the tree, and that step
+       compares the chain's 987 flip-flops with every ``SDFH`` cell in the
+       bank, spares included, so the flow stops there. The RAM clock target
+       takes the median of every register's arrival and would take the spare
+       registers' missing arrival too.
+     - serious
+     - Spare registers are left out of the chain scripts, the order after
+       the tree and the RAM clock target.
+     - bank layout flow, ``make check-scan``
+     - The bank flow runs through the order after the tree with 987
+       flip-flops. The scan check passes and sets aside 16 spare registers
+       a bank.
+   * - V2
+     - The floorplan check in CI counts every top ``SDFH`` cell as a chain
+       flip-flop, so the top's spare registers fail it (6,034 of 6,106).
+     - serious
+     - The check sets aside a spare register whose clock is on a tie cell
+       and whose output is open, and still fails on any other register
+       outside the chains.
+     - ``make top-check``, its bad input (a spare register on ``clk``)
+     - RESULT_V2
+   * - V3
+     - A ``dont_touch`` flip-flop stops the tree builder (ODB-0370), and
+       the plan makes every spare ``dont_touch`` before the tree is built.
+     - serious
+     - The spare registers stay ``dont_touch``, because their clock pins
+       are on the group's tie net, which the tree never reaches. The
+       specification says so.
+     - bank and top layout flows
+     - The tree builder did not stop at either level.
+   * - V4
+     - The spacing rule is set against the period, not against the slack
+       of the logic beside the groups. A spare gate costs a path about
+       60 ps at SS. On the release 1.1 layouts 292 of the state unit's 621
+       data endpoints (the pending flags, the picker and the credits, worst
+       9.1 ps) and the key compare's accept (58.0 ps) have less, the
+       forwarding loop has 75.0 ps (room for one gate), and at the top the
+       ingress ready (21.3 ps) and 422 of 1,188 bank inputs.
+     - serious
+     - The specification names the paths where no spare gate fits and what
+       a change there needs instead.
+     - specification, section Spare cells and metal-only changes; run
+       record Metal-only change rehearsal (slack of the changed paths)
+     - RESULT_V4
+   * - V5
+     - A spare register has only ``QN`` and no reset, while the design's
+       registers have a synchronous reset and most an enable, so a new bit
+       takes three or four gates before its own function.
+     - moderate
+     - The specification gives the gates that one new bit takes and how
+       many bits a group holds.
+     - bank rehearsal change (one register, its hold, clear and function)
+     - RESULT_V5
+   * - V6
+     - A bank change is also a top change, and the plan had no step for the
+       top: the top's configuration names the released bank's GDS and
+       views, and its flat hold depends on the bank's views.
+     - moderate
+     - The change stage times the top again on the changed bank's views,
+       flat too, and the top with the changed bank has a sign-off
+       configuration of its own.
+     - ``make top-with-bank-change``, its sign-off run
+     - RESULT_V6
+   * - V7
+     - The section said 16 cells a group, its table 17.
+     - minor
+     - The section says 17.
+     - ``make check-spares`` (the group's cells from the flow's list)
+     - Check passes at both levels.
+   * - V8
+     - No register port cell lies in the south strip, where
+       ``south_reg_port`` was to stand at the unit's median.
+     - minor
+     - ``south_reg_port`` stands at the median of the cells on the
+       register port's pins, and the spine's groups serve its logic.
+     - ``make check-spares``
+     - Check passes at both levels.
+   * - V9
+     - ``north_verdict`` is one point for four ports, 39 to 128 um from
+       three of them.
+     - minor
+     - The strip's cover groups serve the farther ports within the rule.
+     - ``make check-spares`` (every cell's distance to its nearest group)
+     - Check passes at both levels.
+   * - V10
+     - A group is about 8.4 um of row, so a cell 22 um from the group's
+       point can be 26 um from one of its cells, outside the bound that the
+       rule was derived from.
+     - minor
+     - The bound is derived with the group's own extent, 2 x (25 + 4.2) um.
+     - specification, section Spare cells and metal-only changes
+     - Text changed.
+   * - V11
+     - 672 functional top cells carry ``spare_`` inside their names (the
+       drain stages' second entry), which a query not anchored at the
+       start of the name would take as spares.
+     - minor
+     - Every script matches the prefix at the start of the name only.
+     - ``make check-spares``, scan and floorplan checks
+     - Checks pass and count only the inserted spares.
+   * - V12
+     - A spare register taken into a bank chain makes every bank chain one
+       flip-flop longer and flips its inversion, which the Chip Integration
+       scan table gives.
+     - minor
+     - The specification and the Chip Integration document say that a
+       change that takes a register changes the scan table.
+     - Chip Integration, section Metal-only changes
+     - Text added.
+   * - V13
+     - The router refuses to connect or disconnect a pin of a ``dont_touch``
+       cell or net, so a change cannot rewire a protected spare.
+     - minor
+     - The change stage clears ``dont_touch`` on what it rewires and sets
+       it again afterwards.
+     - ``make bank-change``, ``make top-change``
+     - RESULT_V13
+
+The cases that showed no fault were the spacing arithmetic (50 um of wire is
+8.65 fF, 5.05 to 5.09 ps/fF on a ``NAND2x1`` at SS), the planned share, the
+verdict port's output paths (179 to 293 ps of slack at SS), the scan link of a
+new register (the nearest leaf and the nearest chain link share a leaf at
+every bank group), the tie nets (37 pins and about 25 fF a group, no fanout
+or capacitance limit in the Liberty or the SDC), the router's layers (neither
+level routes M1) and fill and decap, which both levels insert after routing
+around the spares.

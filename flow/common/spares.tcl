@@ -3,15 +3,14 @@ namespace eval spares {
   variable dbu [$block getDefUnits]
   variable points [dict create]
   set row [lindex [$block getRows] 0]
-  variable row_low [lindex [$row getOrigin] 1]
   variable row_height [[$row getSite] getHeight]
   variable site_width [[$row getSite] getWidth]
-  variable macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macro_boxes [$inst getBBox]
-    }
+  variable row_spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
   }
+  variable row_low [tcl::mathfunc::min {*}[dict keys $row_spans]]
 }
 
 # standard cells that must have a group within reach: logic and tie cells, no taps, fill, decap or spares
@@ -45,16 +44,23 @@ proc spares::row_point {x y} {
   return $point
 }
 
-# A cell that global placement left over a macro is counted at the nearest point of a row, where legalisation
-# will take it. Counted where it stands, it drew cover groups into the banks that then reached no cell.
+# A cell that placement left off the rows, over a macro or in the gap between two banks, is counted at the
+# nearest point of a row, where legalisation will take it. Counted where it stood, it drew cover groups into
+# the banks that then reached no cell.
 proc spares::legal_centre {inst} {
-  variable macro_boxes
+  variable row_spans
+  variable row_low
+  variable row_height
   lassign [centre $inst] x y
-  foreach box $macro_boxes {
-    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-    return [lrange [row_point $x $y] 0 1]
+  set row_y [expr {$row_low + ($y - $row_low) / $row_height * $row_height}]
+  if {[dict exists $row_spans $row_y]} {
+    foreach span [dict get $row_spans $row_y] {
+      if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+        return [list $x $y]
+      }
+    }
   }
-  list $x $y
+  lrange [row_point $x $y] 0 1
 }
 
 proc spares::median {values} {
@@ -235,8 +241,12 @@ while {[llength $open]} {
     }
   }
   lassign [lindex [dict get $bins $best] 0] group_x group_y
+  set chosen [list $group_x $group_y]
   spares::add_group cover_$cover $group_x $group_y
   lassign [dict get $spares::points cover_$cover] group_x group_y
+  if {abs([lindex $chosen 0] - $group_x) + abs([lindex $chosen 1] - $group_y) > $reach} {
+    utl::error FLW 993 "spares: cover_$cover moved out of reach of the cell that placed it"
+  }
   incr cover
   set open [lmap cell $open {
     lassign $cell x y
