@@ -1339,8 +1339,11 @@ inputs whose minimum delay is 0 ps, the receive stage and the ingress doorbell
 registers (``push_doorbell``), are clocked ahead of the mean, so that part of
 their hold time at FF comes from the clock rather than from delay cells. Their
 branches of the tree take the clock from higher up than the tree builder put
-them, skipping the stages whose delay comes nearest 24 ps at SS. A clock gate
-is never sized, so a gated group skips only stages within 3 ps of that. SS
+them, skipping the stages whose delay comes nearest 24 ps at SS, at most 15 ps
+more, which sizing the lifted buffer takes back. A clock gate is never sized,
+so a gated group skips only stages within 8 ps of that, and a group whose
+nearest stage is longer keeps its place (in release 1.2 the data gates of
+ingress ports 0 and 1, whose common leaf's one stage above takes 38.5 ps). SS
 binds the window, because the lead grows with the tree's delay, and the move
 takes the mean about 3 ps earlier with it. Routing added up to 7 ps to the
 lead on the tree as built. What hold still needs comes from one delay cell or
@@ -1637,6 +1640,59 @@ cells draw on M1, with the cells' places, the fill and decap cells and the
 supply grid, the M8 and M9 mesh included. A metal-only change alters only the
 routed signal wiring and its vias, from the cells' pins up to M5 in the bank
 and up to M7 at the top. No supply shape changes.
+
+Metal-only changes
+------------------
+
+A change is made on the released routed database of one level, by the
+level's change stage (``make bank-change`` or ``make top-change`` with a case
+of ``tests/cases``). The case is an RTL patch and a change file. The change
+file names, for each spare that the change takes, the nets on its pins
+(``gate``), the design's pins that move to a new net (``rewire``), and the
+spare registers (``register``). The stage keeps every cell and fill cell
+where the released layout has it, clears ``dont_touch`` on what it rewires,
+connects the spares and routes the changed nets alone, with every other
+signal net held as it was. It then compares every other net's wiring, the
+supply shapes and every cell's place with the released layout, and stops if
+one differs. It extracts the changed layout and writes its DEF, netlist,
+SPEF and GDS as a flow variant of the case's name, with timing at SS and FF
+in both modes.
+
+A spare register that a change takes joins the nearest ungated leaf of the
+register tree, takes ``scan_en`` from the nearest register and goes into the
+scan chain just ahead of that register. The register keeps its spare's name,
+which the change's run record maps to the RTL register.
+
+A bank change lands in all 12 banks. The bank's views are written again from
+the changed bank, and the top is timed on them, flat across both levels too,
+with its own layout unchanged (``make top-with-bank-change``). Each changed
+layout has a sign-off configuration of its own, whose ``[frozen]`` table
+keeps the base layers, the placement, the ports, the pins, their order and
+the outline of the released layout, and whose equivalence check compares the
+layout with the changed RTL as synthesized.
+
+A change cannot be made in metal alone in these cases:
+
+* it needs more cells of one kind than the groups within 25 um of the logic
+  that it taps hold. Cells that one change takes are gone for the next
+  change on the same base layers.
+* it lies on a path with less setup slack at SS than a spare gate and its
+  detour cost (about 60 ps). In the release 1.1 layouts, read with their
+  sign-off parasitics in a timing session, 292 of the state unit's 621 data
+  endpoints had less (every pending flag, the picker and the credits, the
+  worst 9.1 ps), the forwarding loop into the state RAM's write data had
+  75.0 ps (one spare gate), the key compare's accept 58.0 ps (none), and at
+  the top the ingress ready had 21.3 ps and 422 of the 1,188 bank inputs
+  less than 60 ps. These paths use SLVT cells, and a metal-only change
+  cannot change a cell's threshold.
+* it needs a cell that no spare kind builds within the period, such as a
+  clock gate or a register with a reset of its own, or a macro pin, or a new
+  port of either level. A new bank pin changes the abstract and the top's
+  routing.
+
+Such a change needs new base layers. The level is built again from its
+changed RTL through placement and signed off as a new layout, and a change of
+the state loop closes its timing with SLVT cells as the release did.
 
 
 Models

@@ -123,9 +123,11 @@ foreach leaf [dict keys $leaves] {
 }
 
 # Each parent of member leaves takes its clock from higher up the tree, skipping the stages above it whose delay
-# comes nearest the lead aimed at, and at most 10 ps over it, which sizing takes back. A parent that also drives
+# comes nearest the lead aimed at, and at most 15 ps over it, which sizing takes back. At 10 ps the leaf above
+# two of the ingress data gates, whose one stage above takes 38.5 ps at SS, kept its place. A parent that also drives
 # other leaves keeps them, and a copy of it takes the member leaves. A gate cannot be sized, so it skips only
-# stages that stay within 3 ps of the aim.
+# stages that stay within 8 ps of the aim: held to 3 ps, three of the four ingress data gates found no stage on
+# the tree of release 1.2, and their 384 doorbell bits took two hold buffers each.
 set lead_aim $::env(EARLY_CLOCK_LEAD)
 set parents [dict create]
 foreach leaf [dict keys $leaves] {
@@ -147,7 +149,7 @@ foreach parent [dict keys $parents] {
   set stage $above
   while {[set driver [clock_source $stage]] ne "NULL"} {
     set next [expr {[dict get $built $above] - [dict get $built $driver]}]
-    if {$next > $lead_aim + ($gate ? 3.0 : 10.0) || abs($next - $lead_aim) > abs($lead - $lead_aim)} {
+    if {$next > $lead_aim + ($gate ? 8.0 : 15.0) || abs($next - $lead_aim) > abs($lead - $lead_aim)} {
       break
     }
     set tap $stage
