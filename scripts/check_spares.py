@@ -566,8 +566,9 @@ def main():
                   + (f"; lost: {some(lost)}" if lost else "") + (f"; new: {some(added)}" if added else "")
                   + (f"; changed: {some(moved)}" if moved else "") + (f"; not fixed: {some(loose)}" if loose else ""))
 
-    spares = len(placed)
-    total = results["placed"][5] + spares
+    # the share counts the final layout's cells, as the placed cells of each level are given elsewhere
+    spares = len(final)
+    total = results["final"][5] + spares
     share = 100.0 * spares / total if total else 0.0
     report.result("", "share", args.share[0] <= share <= args.share[1],
                   f"{spares} spares of {total} placed standard cells, {share:.2f}% "
