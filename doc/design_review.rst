@@ -459,7 +459,7 @@ flow scripts as they stood. Rows V1 to V13 are its faults.
      - bank layout flow, ``make check-scan``
      - The bank flow runs through the order after the tree with 987
        flip-flops. The scan check passes and sets aside 16 spare registers
-       a bank.
+       a bank and 80 at the top.
    * - V2
      - The floorplan check in CI counts every top ``SDFH`` cell as a chain
        flip-flop, so the top's spare registers fail it (6,034 of 6,106).
@@ -468,7 +468,8 @@ flow scripts as they stood. Rows V1 to V13 are its faults.
        and whose output is open, and still fails on any other register
        outside the chains.
      - ``make top-check``, its bad input (a spare register on ``clk``)
-     - RESULT_V2
+     - Check passes with the top's 80 spare registers set aside. The bad
+       input fails it.
    * - V3
      - A ``dont_touch`` flip-flop stops the tree builder (ODB-0370), and
        the plan makes every spare ``dont_touch`` before the tree is built.

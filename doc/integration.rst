@@ -841,3 +841,79 @@ and so get no wire.
 
 The RAM macros inside the banks are empty cells in the GDS, because the kit's
 RAM abstracts come without a layout.
+
+
+Metal-only changes
+==================
+
+Both levels hold spare cells in their base layers (Inkberry-DBC
+Specification, section Spare cells and metal-only changes), so that a late
+change of function can be delivered on new metal masks alone. A metal-only
+change alters the routed signal wiring and its vias of the level that it
+changes, M2 to M5 in ``dbc_bank`` and M2 to M7 at the top. The cells, the
+fill and decap cells, M1 inside the cells and every supply shape, the M8 and
+M9 mesh included, stay as released. A bank change lands in every one of the
+12 bank instances, because they share one layout, and leaves the top's own
+wiring as it was.
+
+Each change comes back with the views below, all of the changed release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - View
+     - After a bank change
+     - After a top change
+   * - GDS of the block
+     - new (the bank's wiring)
+     - new (the top's wiring)
+   * - LEF abstract
+     - unchanged
+     - unchanged
+   * - scan-inserted netlists
+     - ``dbc_bank.v`` new
+     - ``inkberry_dbc.v`` new
+   * - Liberty timing views
+     - new
+     - new
+   * - SPEF
+     - the bank's new
+     - the top's new
+   * - SDC by mode
+     - unchanged
+     - unchanged
+   * - floorplan note and pin order
+     - unchanged
+     - unchanged
+
+A change that takes a spare register puts it into the scan chain nearest to
+it, so that chain is one flip-flop longer and its inversion flips. After a
+bank change, every one of chains 0 to 11 changes so, and the scan table of
+section Boundary conditions is given again with the change. The spare keeps
+its own name in the netlist, and the change's record names the RTL register
+that it holds.
+
+The spare capacity of release 1.2 is every group whole. Each group holds
+two ``NAND2``, two ``NOR2``, an ``XOR2``, an ``XNOR2``, two inverters, one
+each of ``AO22``, ``AO21``, ``OA22`` and ``OA21``, a ``BUFx8`` and two
+``SDFHx1`` registers, all LVT, with a tie-low and a tie-high cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Groups
+     - Regions
+   * - ``dbc_bank``
+     - 8 (136 cells)
+     - key compare, state loop, drain and admin port, and four cover
+       groups along the logic column
+   * - ``inkberry_dbc``
+     - 40 (680 cells)
+     - both crossbars in the spine, the receive stage in each half of the
+       channel, the ingress and verdict ports in the north strip, the drain
+       arbiter's egress side and the register port's pins in the south
+       strip, and 32 cover groups in the spine, the strips and the
+       channel
