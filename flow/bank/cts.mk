@@ -2,9 +2,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/post_cts.tcl
 
 # No bank endpoint loses hold slack in flat timing across both levels (make hold-margin on release 1.0's
-# layouts: worst loss 0.00 ps at FF in both modes), so the margin only covers the difference between the
-# repair's estimate and the sign-off extraction, under 1 ps with a margin of 5 ps.
-export HOLD_SLACK_MARGIN = 2
+# layouts: worst loss 0.00 ps at FF in both modes), so the margin covers the difference between the flow's
+# timing and sign-off's. The flow reads paths from input ports up to 5 ps more hopeful than sign-off, because
+# it takes the budget's reference register at another arrival (run record "Bank flow gate on the ready
+# output"): at 2 ps, sign-off found scan_in to the chain's first register 0.4 ps short at FF.
+export HOLD_SLACK_MARGIN = 6
 
 # delay cells that hold repair may use
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
