@@ -148,8 +148,9 @@ bank-change-views:
 	@diff -q <(grep -v '^ *DESIGN\|^#' $(TOP_BANK_VIEWS)/dbc_bank.lef) <(grep -v '^ *DESIGN\|^#' $(BANK_CHANGE_VIEWS)/dbc_bank.lef) \
 	    && echo "bank-change-views: abstract unchanged"
 
-# the released top with a changed bank: the top's own database as released, its GDS merged again with the
-# changed bank's, and the top timed on the changed bank's views; CHANGE names the bank's change
+# the released top with a changed bank: the top's own database as released, its finishing steps run again in
+# a variant of its own (final report and DEF, and the GDS merged with the changed bank's), and the top timed on
+# the changed bank's views; CHANGE names the bank's change
 TOP_CHANGE_BASE ?= $(TOP_ECO_RESULTS)
 TOP_WITH_BANK = bank_$(CHANGE_NAME)
 TOP_WITH_BANK_RESULTS = $(TOP_WORK)/results/asap7/inkberry_dbc/$(TOP_WITH_BANK)
@@ -163,10 +164,11 @@ top-with-bank-change:
 	test -s $(BANK_CHANGE_VIEWS)/dbc_bank_slow.lib || { echo "top-with-bank-change: run make bank-change first"; exit 1; }
 	rm -rf $(TOP_WITH_BANK_RESULTS) $(TOP_WITH_BANK_LOGS)
 	mkdir -p $(TOP_WITH_BANK_RESULTS) $(TOP_WITH_BANK_LOGS)
-	cp -a $(addprefix $(TOP_CHANGE_BASE)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc \
-	    6_final.spef) $(TOP_WITH_BANK_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_WITH_BANK) do-gds \
-	    > $(TOP_WITH_BANK_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_WITH_BANK_LOGS)/6_gds.log; exit 1; }
+	cp -a $(addprefix $(TOP_CHANGE_BASE)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc) $(TOP_WITH_BANK_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_WITH_BANK) do-6_report do-gds \
+	    > $(TOP_WITH_BANK_LOGS)/6_finish.log 2>&1 || { tail -20 $(TOP_WITH_BANK_LOGS)/6_finish.log; exit 1; }
+	@diff -q <(grep -v '^#' $(TOP_CHANGE_BASE)/6_final.def) <(grep -v '^#' $(TOP_WITH_BANK_RESULTS)/6_final.def) \
+	    && echo "top-with-bank-change: DEF as released"
 	$(MAKE) --no-print-directory top-with-bank-change-timing CHANGE=$(CHANGE)
 
 # the top's own nets are as released, so only paths through the changed bank's pins are listed
