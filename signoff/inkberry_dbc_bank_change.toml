@@ -4,15 +4,18 @@ design = "designs/inkberry_dbc_bank_change.json"
 
 [vars]
 change = "rehearsal_key_refusal"
+base = "build/top/results/asap7/inkberry_dbc/eco"
 
 [files]
 synth = "build/synth/inkberry_dbc/inkberry_dbc.v"
 def = "build/top/results/asap7/inkberry_dbc/bank_$change/6_final.def"
 gds = "build/top/results/asap7/inkberry_dbc/bank_$change/6_final.gds"
 
-# The top's own layout is the released one: its DEF is the released file, copied, and only the GDS is
-# merged again with the changed bank. sign-off refuses a [frozen] start that is the final layout itself,
-# so this configuration has no [frozen] table; the bank's change is judged by its own configuration.
+# the top's own layout as released: the variant's finishing steps write its DEF again from the released
+# database, and its GDS holds the changed bank; the bank's change is judged by its own configuration
+[frozen]
+start = "$base/6_final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
