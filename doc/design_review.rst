@@ -492,7 +492,8 @@ flow scripts as they stood. Rows V1 to V13 are its faults.
        a change there needs instead.
      - specification, section Spare cells and metal-only changes; run
        record Metal-only change rehearsal (slack of the changed paths)
-     - RESULT_V4
+     - Text added. Both rehearsal changes stay off those paths, and every
+       changed path keeps positive slack at SS and FF.
    * - V5
      - A spare register has only ``QN`` and no reset, while the design's
        registers have a synchronous reset and most an enable, so a new bit
@@ -501,7 +502,8 @@ flow scripts as they stood. Rows V1 to V13 are its faults.
      - The specification gives the gates that one new bit takes and how
        many bits a group holds.
      - bank rehearsal change (one register, its hold, clear and function)
-     - RESULT_V5
+     - The bank change holds its new bit, with the bit's hold, clear and
+       function, in nine spares of one group and passes equiv and rtl.
    * - V6
      - A bank change is also a top change, and the plan had no step for the
        top: the top's configuration names the released bank's GDS and
@@ -511,7 +513,10 @@ flow scripts as they stood. Rows V1 to V13 are its faults.
        flat too, and the top with the changed bank has a sign-off
        configuration of its own.
      - ``make top-with-bank-change``, its sign-off run
-     - RESULT_V6
+     - The top with the changed bank passes its sign-off run (frozen,
+       equiv, rtl, routing, DRC, LVS, slack, clocks and electrical) and
+       flat timing, on the base of run record "Metal-only change
+       rehearsal".
    * - V7
      - The section said 16 cells a group, its table 17.
      - minor
@@ -565,7 +570,8 @@ flow scripts as they stood. Rows V1 to V13 are its faults.
      - The change stage clears ``dont_touch`` on what it rewires and sets
        it again afterwards.
      - ``make bank-change``, ``make top-change``
-     - RESULT_V13
+     - Both changes rewire protected spares, and frozen, equiv and routing
+       pass on both.
 
 The cases that showed no fault were the spacing arithmetic (50 um of wire is
 8.65 fF, 5.05 to 5.09 ps/fF on a ``NAND2x1`` at SS), the planned share, the

@@ -674,7 +674,9 @@ Scan
 ----
 
 The 20 chains below were traced from ``scan_in`` to ``scan_out`` through
-the final netlists of both levels by the chain tracer of ``make check-scan``.
+the final netlists of both levels of release 1.2 by the chain tracer of
+``make check-scan``. The spare registers (16 a bank, 80 at the top) are in no
+chain.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. An inverting chain
 delivers the complement of the shifted-in bit.
 
@@ -692,35 +694,35 @@ delivers the complement of the shifted-in bit.
      - yes
    * - 12
      - top registers
-     - 776
-     - no
+     - 785
+     - yes
    * - 13
      - top registers
-     - 760
-     - no
+     - 815
+     - yes
    * - 14
      - top registers
-     - 752
-     - no
+     - 791
+     - yes
    * - 15
      - top registers
-     - 749
-     - yes
+     - 728
+     - no
    * - 16
      - top registers
-     - 794
+     - 728
      - no
    * - 17
      - top registers
-     - 816
+     - 738
      - no
    * - 18
      - top registers
-     - 771
+     - 731
      - yes
    * - 19
      - top registers
-     - 616
+     - 718
      - no
 
 The chains hold 17,878 flip-flops. The shift-mode constraints clock

@@ -1,6 +1,10 @@
 Metal-only change rehearsal
 ===========================
 
+These runs were made on the release 1.2 layouts as they stood before commit ``143f38b``, which raised
+the bank's hold repair margin to 6 ps. The bank and the top built since then differ, and the rehearsal has
+not been repeated on them.
+
 Release 1.2 holds spare cells in the base layers of both levels: 8 groups in the bank (4 named and 4 cover
 groups, 136 cells) and 40 at the top (8 named and 32 cover groups, 680 cells). Each group has 17 cells, 15
 logic cells (two of them SDFHx1 registers) and a tie-low and a tie-high cell. This record rehearses a change in
