@@ -36,7 +36,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call stage,$(TOP_STAMPS)/place.stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) \
-	    $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/receive.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	    $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/receive.tcl $(TOP_FLOW)/reset_stages.tcl $(TOP_FLOW)/scan_stitch.tcl \
 	    $(COMMON_FLOW)/scan_stitch.tcl $(TOP_FLOW)/spares.tcl $(COMMON_FLOW)/spares.tcl $(TOP_FLOW)/post_resize.tcl \
 	    $(TOP_BANK_VIEWS)/dbc_bank_slow.lib,$(THREADS) $(TOP_BANK),\
 	    $(TOP_ORFS) do-place && $(call top_def,3_place))
@@ -62,7 +62,7 @@ top-final: top-route
 # finishing steps once more in a flow variant of its own
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/inkberry_dbc/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/inkberry_dbc/eco
-TOP_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=10
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=10 ECO_HOLD_TRIM=12 ECO_ROUNDS=5
 top_eco_def = DATABASE=$(TOP_ECO_RESULTS)/$(1).odb DEF=$(TOP_ECO_RESULTS)/$(1).def $(LAYPNR) -exit $(COMMON_FLOW)/write_def.tcl \
     > $(TOP_ECO_LOGS)/$(1)_def.log 2>&1
 .PHONY: top-eco
