@@ -493,7 +493,12 @@ the north strip, since the ingress ports take their ready reset from it. In
 the routed top of the release 1.1 whole run the path from stage B to the north
 copy has 214.4 ps of setup slack at SS and the copy's worst path to its loads
 309.5 ps. The south strip's copy, in the spine with its loads across the
-south bank row, has 373.2 and 333.4 ps. The floorplan check of the placed top
+south bank row, has 373.2 and 333.4 ps. No fence holds the reset registers
+through global placement, since a fence in the spine took the top's hold
+buffers back over their limit in release 1.1. Each register that global
+placement leaves outside its region moves straight north or south into the
+region, two rows in from its edge, before the placement's repair, which then
+buffers its wires where they stand. The floorplan check of the placed top
 holds each register in its region. All copies of stage C load from stage B on
 the same edge wherever they stand, so the placement changes no reset cycle
 count. ``ing_ready``, ``reg_ack`` and the bank's ``req_ready`` take
@@ -1572,8 +1577,11 @@ stand in two rows of about 4.2 um either side of it, or in four rows in the
 receive channel, whose rows are 4.4 um wide. Where the named groups leave a cell farther than that, the flow
 adds a cover group (``cover_0``, ``cover_1``, and on) at the uncovered cell
 with the most uncovered cells near it, until none is left. It covers to
-22 um, so that the cells that the clock tree and repair add later, and the
-legalisation of the spares themselves, stay inside 25 um.
+22 um in the bank and 23 um at the top, so that the cells that the clock
+tree and repair add later, and the legalisation of the spares themselves,
+stay inside 25 um. At the top, covering to 22 um took 43 groups, 3.00% of
+the placed cells and above the plan, while the farthest cell of the final
+layout stood 21.7 um from its group.
 
 The distance follows from the wire that a change adds. A spare that is put
 into a path takes the path out to its group and back, at most 2 x (25 + 4.2)

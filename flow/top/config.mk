@@ -107,7 +107,7 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 # spare groups, as in the bank
 export SPARE_DISTANCE = 25
-export SPARE_COVER_DISTANCE = 22
+export SPARE_COVER_DISTANCE = 23
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
 

@@ -11,6 +11,7 @@ foreach region [$block getRegions] {
 }
 
 source [file join [file dirname [info script]] receive.tcl]
+source [file join [file dirname [info script]] reset_stages.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # the scan output buffers are new cells
