@@ -94,9 +94,48 @@ if {$time_unit ne "ps"} {
     flat_fail [list "the time unit is $time_unit, not ps"]
 }
 
+# Port budgets count from the mean clock arrival at the top's registers, as in the top's own sign-off run,
+# where each bank is a block and its registers are no sinks. Linked flat, the sign-off helper would take the
+# mean over the banks' registers too, which arrive about 23 ps before the top's at SS, and time every port path
+# against that earlier reference. The mode's SDC is read with the top's registers alone behind that mean.
+proc flat_top_mean_arrival {clock} {
+    set bank_paths [lmap bank $::banks { get_full_name $bank }]
+    set off {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set top_pins {}
+        dict for {pin time} $pins {
+            if {[lindex [split [get_full_name $pin] /] 0] ni $bank_paths} {
+                dict set top_pins $pin $time
+            }
+        }
+        set mean [::clock_arrival::mean $top_pins]
+        dict for {pin time} $top_pins {
+            dict lappend off $pin [expr {abs($time - $mean)}]
+        }
+        puts "port budgets from the mean arrival at [dict size $top_pins] top registers, [format %.2f $mean] ps at $corner"
+    }
+    if {![dict size $off]} {
+        flat_fail [list "no register of the top is clocked by $clock"]
+    }
+    set ranked [lmap {pin gaps} $off { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
+    list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set references [regsub -all {\[at_mean_arrival } $text {[flat_top_mean_arrival } text]
+if {!$references} {
+    flat_fail [list "$sdc takes no port budget from at_mean_arrival"]
+}
+set flat_sdc [file join $reports [file tail $sdc]]
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+
 # constraints of the mode against the built tree
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] ram_derates.tcl]
