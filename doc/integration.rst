@@ -694,36 +694,36 @@ delivers the complement of the shifted-in bit.
      - yes
    * - 12
      - top registers
-     - 785
+     - 771
      - yes
    * - 13
      - top registers
-     - 815
-     - yes
+     - 758
+     - no
    * - 14
      - top registers
-     - 791
+     - 779
      - yes
    * - 15
      - top registers
-     - 728
-     - no
+     - 745
+     - yes
    * - 16
      - top registers
-     - 728
+     - 782
      - no
    * - 17
      - top registers
-     - 738
+     - 824
      - no
    * - 18
      - top registers
-     - 731
-     - yes
+     - 758
+     - no
    * - 19
      - top registers
-     - 718
-     - no
+     - 617
+     - yes
 
 The chains hold 17,878 flip-flops. The shift-mode constraints clock
 ``core_clk`` at 10 ns, hold ``scan_en`` high by case analysis, which opens

@@ -69,7 +69,77 @@ spine rows after global placement, the layout downstream changed, and the eco, w
 the routed extraction, ended 43.7 ps short in the flow's final report (39.8 ps with the SLVT recovery after
 its repair, 43.7 ps with it ahead). Moved at the start of the clock tree stage, the flow ended 2.4 ps short
 of setup, with 1,202 hold buffers, and the floorplan check still read the register's place in the placed
-layout. The item stands in ``signoff/pending`` as ``floorplan_reset_init_done_q``.
+layout. The item stood in ``signoff/pending`` as ``floorplan_reset_init_done_q`` until the reset registers
+were moved after global placement (section Top closure on the final bank).
+
+Top closure on the final bank
+-----------------------------
+
+Commit ``143f38b`` raised the bank's hold repair margin to 6 ps. The top rebuilt on that bank's views ended
+its eco 13.1 ps short of setup in the flow's final report, with 1,508 hold buffers and reset stage B and two
+copies of stage C outside their regions. The worst path ran from ingress port 3 through the request crossbar
+into bank 2, and 43 ps of it was one wire::
+
+  rebuffer27504/Y (INVx8_ASAP7_75t_SL)   33.76 fF   slew 136.35   wire 43.21 ps
+  g_bank[2].u_bank/req_key[22]                                     -13.13 slack (VIOLATED)
+
+The two inverters stand 23 um apart in the east half of the spine, where global routing overflowed most
+(2,086 gcell edges, 121 of them in the 10 um square at x 130, y 160), and the eco's detailed route took their
+net 30 um south over the bank row and back. The eco had repaired the path against the previous extraction,
+so it could not see the detour. Each eco round now extracts what it routed and repairs again, up to five
+rounds, until setup and hold both meet 0 ps in that extraction. On the same layout three rounds took the
+flow's final setup from -13.1 to -4.3 and then -2.6 ps.
+
+The hold buffers came mostly from the repair after global routing (669 of them), which pads paths that its
+own setup repair had just swapped to SLVT. The SLVT recovery ahead of detailed routing takes many of those
+cells back to LVT, and the paths slow again. On the layout of the second column below, 91 hold buffers kept 12 ps
+of hold slack or more without their own delay, and 41 kept 14 ps. The eco now removes every hold buffer whose path keeps 12 ps at
+FF without it (2 ps above the eco's hold margin), the most excess first, each judged on the timing that the
+last removal left, and routes the joined nets again.
+
+The reset registers now move into their regions after global placement, before the placement's repair
+(Inkberry-DBC Specification, section Reset and init). With that, the placement differs from the start, and
+covering to 22 um took 43 top groups, 731 spares or 3.00% of the placed cells, above the plan. The top's cover
+groups go to 23 um, since the farthest cell of that final layout stood 21.7 um from its group.
+
+==================================  ==============  ==============  ==============  ==============
+Top, flow's final report            143f38b         eco rounds      reset, 22 um    reset, 23 um
+==================================  ==============  ==============  ==============  ==============
+eco rounds run                      1               3               2               1
+hold buffers trimmed                -               -               189             111
+setup                               -13.1 ps        -2.6 ps         +8.3 ps         +1.5 ps
+hold                                +9.7 ps         +10.1 ps        +10.1 ps        +8.3 ps
+hold buffers                        1,508           1,513           1,088           1,106
+spare groups, share                 40, 2.70%       40, 2.70%       43, 3.00%       40, 2.87%
+reset stages outside their region   3               3               0               0
+SLVT share                          23.4%           23.4%           23.2%           22.4%
+==================================  ==============  ==============  ==============  ==============
+
+The last column is the layout of commit ``57260ce``. In the third column the first round ended at -1.2 ps
+setup and +5.4 ps hold in its own extraction, and a second round met both.
+
+Flat timing's port budgets
+--------------------------
+
+The first flat timing of that layout (``make check-flat-timing``) missed hold by 13.0 ps at SS on the
+receive stage, where the top's whole sign-off run gave +10.2 ps on the same path::
+
+  rx_in_data[469] -> u_rx_stage.rx_out_data[469]$_DFF_P_/D
+  input external delay at g_bank[3].u_bank/stage4_pidx[9]$_DFF_P_/CLK   320.39
+  slack                                                                -12.98 (VIOLATED)
+
+The sign-off run takes its port budgets from the top register nearest the mean clock arrival at the top's
+6,034 registers (``u_drain_arbiter.g_group[1].u_stage.head_data_q[30]``, 343.6 ps at SS), since each bank is
+a block there. Linked flat, the same constraints took the mean over the banks' 11,844 registers as well,
+which arrive about 23 ps earlier, and moved every port budget 23 ps ahead of the specification's reference
+(section Clock). Earlier layouts passed only because the ports' hold paths carried that much more delay.
+The flat session now reads the mode's constraints with the mean taken over the top's registers alone, and
+stops when the constraints take no budget from the mean (seen failing on a copy without it). With it, flat
+timing gives setup +7.96 ps and hold +8.98 ps at SS, hold +6.76 ps at FF.
+
+The bank's clock root is now an inverter, so the clock tree check's bad input, which turned a buffer root
+into a delay cell, no longer changed the netlist. It now also turns an inverter root into the weakest
+inverter, and the check fails on it as before.
 
 Results
 -------
@@ -77,12 +147,12 @@ Results
 ==========================  ===============  ===============  ===============  ===============
 Figure                      Bank, 1.1        Bank, 1.2        Top, 1.1         Top, 1.2
 ==========================  ===============  ===============  ===============  ===============
-placed cells                4,827            5,064            23,321           23,858
+placed cells                4,827            5,189            23,321           23,731
 spare cells                 -                136 (8 groups)   -                680 (40 groups)
-hold buffers                155              170              1,102            1,357
-setup, flow's final report  -3.7 ps          +3.4 ps          +5.5 ps          +5.4 ps
-hold, worst corner, flow    +10.8 ps (FF)    +4.2 ps (SS)     +10.3 ps         +10.1 ps
-SLVT share                  14.4%            15.6%            22.3%            19.9%
+hold buffers                155              295              1,102            1,106
+setup, flow's final report  -3.7 ps          +9.9 ps          +5.5 ps          +1.5 ps
+hold, worst corner, flow    +10.8 ps (FF)    +3.8 ps (FF)     +10.3 ps         +8.3 ps
+SLVT share                  14.4%            15.6%            22.3%            22.4%
 ==========================  ===============  ===============  ===============  ===============
 
-The sign-off figures of these layouts are in the run record "Release 1.2 run" and the README.
+Release 1.2's figures are those of the bank of commit ``143f38b`` and the top of commit ``57260ce``. The sign-off figures of these layouts are in the run record "Release 1.2 run" and the README.

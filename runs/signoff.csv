@@ -5,33 +5,33 @@ dbc_bank,bench_doorbells_per_kcycle,3509
 dbc_bank,bench_verdict_latency_cycles,7
 dbc_bank,bench_workload_window_end_ns,43736.1
 dbc_bank,bench_workload_window_start_ns,37928
-dbc_bank,cell_area_um2,768.76
+dbc_bank,cell_area_um2,779.972
 dbc_bank,core_area_um2,3657.36
 dbc_bank,die_area_um2,3798.73
 dbc_bank,excepted_endpoints,0
 dbc_bank,exceptions,2
-dbc_bank,hold_slack_ns,0.009023
+dbc_bank,hold_slack_ns,0.002024
 dbc_bank,period_ns,0.709
-dbc_bank,power_mw,9.67342
-dbc_bank,setup_slack_ns,0.012635
+dbc_bank,power_mw,9.66848
+dbc_bank,setup_slack_ns,0.013743
 dbc_bank,synth_cells,4132
 dbc_bank,timed_endpoints,4576
-dbc_bank,wire_length_um,41930.3
+dbc_bank,wire_length_um,42046.9
 inkberry_dbc,bench_cross_group_drain_words_per_kcycle,333
 inkberry_dbc,bench_cycles,83181
 inkberry_dbc,bench_doorbells_per_kcycle,3509
 inkberry_dbc,bench_verdict_latency_cycles,7
 inkberry_dbc,bench_workload_window_end_ns,43736.1
 inkberry_dbc,bench_workload_window_start_ns,37928
-inkberry_dbc,cell_area_um2,4148.49
+inkberry_dbc,cell_area_um2,4185.76
 inkberry_dbc,core_area_um2,56725.5
 inkberry_dbc,die_area_um2,57788.1
 inkberry_dbc,excepted_endpoints,20
 inkberry_dbc,exceptions,3
-inkberry_dbc,hold_slack_ns,0.004573
+inkberry_dbc,hold_slack_ns,0.006538
 inkberry_dbc,period_ns,0.709
-inkberry_dbc,power_mw,137.646
-inkberry_dbc,setup_slack_ns,0.01808
-inkberry_dbc,synth_cells,16213
+inkberry_dbc,power_mw,137.735
+inkberry_dbc,setup_slack_ns,0.008752
+inkberry_dbc,synth_cells,16174
 inkberry_dbc,timed_endpoints,28130
-inkberry_dbc,wire_length_um,507015
+inkberry_dbc,wire_length_um,501924
