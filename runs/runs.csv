@@ -49,3 +49,5 @@ bank_flow_gate,dbc_bank,signoff,8.4,0,2.0,,,,4756,--only slack clocks electrical
 metal_change_rehearsal,dbc_bank,signoff,12.0,0,8.3,,0,,5066,run signoff_runs/rehearsal_key_refusal on the final 1.2 base: key refusal flag on 4 spares of drain and 5 of cover_0 in metal alone; frozen equiv rtl routing drc lvs slack clocks electrical pass; 22 nets rerouted; no cell added or moved; stage 0.6 s
 metal_change_rehearsal,inkberry_dbc,signoff,18.1,0,4.9,,0,,23870,run signoff_runs/rehearsal_coalesced_verdict on the final 1.2 base: coalesced verdict 0x1 sent as 0x0 on the OA21 spares of cover_6 north_ingress cover_5 and cover_11; the same 9 checks pass; 16 nets rerouted; no cell added or moved; stage 7.1 s
 metal_change_rehearsal_bank,inkberry_dbc,signoff,18.1,0,4.6,,0,,23870,run signoff_runs/bank_rehearsal_key_refusal on the final 1.2 base: released top with the changed bank; the same 9 checks pass with frozen against the released DEF; flat +14.14 ps setup and +2.56 ps hold
+release_1_2,dbc_bank,signoff,13.7,0,2.0,,0,779.97,5189,release run on dcc87c9 from a fresh clone: SIGNOFF PASS (28 checks); 9.67 mW; 295 hold buffers; 136 spares
+release_1_2,inkberry_dbc,signoff,8.8,0,6.5,,0,4185.8,23731,release run on dcc87c9 from a fresh clone: SIGNOFF OPEN (30 passed; ir open as the tool's); 137.7 mW; 1106 hold buffers; 680 spares; own checks and views pass; 2008 s
