@@ -344,14 +344,14 @@ Interface. The chip must meet the following.
   receive beats presented during reset are lost.
 * ``scan_en`` is low in functional mode. Chains 0 to 11 run through one bank
   each and hold 987 flip-flops each. Chains 12 to 19 run through the top
-  registers and hold about 720 each.
+  registers and hold about 750 each.
 * The block uses every routing layer, with signals up to M7 and its power
   mesh on M8 and M9, so chip signals do not cross it. The M9 straps are the
   block's supply pins.
 * The static IR-drop limit of 3% is split inside the block into 2.0% for the
   top grid and 1.0% for each bank. The chip's drop up to the block's M9 mesh
   is outside that limit.
-* The block draws 137.3 mW in the workload run, 115.8 mW of it in the banks.
+* The block draws 137.7 mW in the workload run, 116.0 mW of it in the banks.
   It requires VDD and VSS bumps in a checkerboard at a pitch of 50 um,
   centred on the outline, with 16 um pads on its M9 straps: 4 columns at
   x = 20.04 to 170.04 um and 6 rows at y = 27.01 to 277.01 um, the bump at
@@ -554,8 +554,8 @@ edge. The tree runs from there to the middle of the spine and on to the 12
 bank clock pins and the top registers. The insertion delay below is the
 clock arrival at the register clock pins, counted from the ``clk`` pin, in
 the ``func`` mode. It comes from the project's own clock tree check on the
-final netlists of both levels of release 1.1, with the parasitics of the two
-levels' whole sign-off runs (run record "Release 1.1 run").
+final netlists of both levels of release 1.2, with the parasitics of the two
+levels' whole sign-off runs (run record "Release 1.2 run").
 
 .. list-table::
    :header-rows: 1
@@ -569,19 +569,19 @@ levels' whole sign-off runs (run record "Release 1.1 run").
      - Skew (ps)
    * - SS
      - 17,878
-     - 304.2
-     - 342.3
-     - 323.8
-     - 38.1
+     - 320.3
+     - 380.4
+     - 347.3
+     - 60.2
    * - FF
      - 17,878
-     - 180.8
-     - 213.7
-     - 201.9
-     - 32.9
+     - 197.5
+     - 233.7
+     - 213.3
+     - 36.2
 
 The port delays of the constraints count from the mean arrival at the top's
-own 6,034 registers, 331.1 ps at SS and 204.8 ps at FF in this check. The
+own 6,034 registers, 369.3 ps at SS and 221.1 ps at FF in this check. The
 chip's tree is balanced to that mean. The receive stage and the ingress
 doorbell registers are clocked ahead of it on purpose (Inkberry-DBC
 Specification, section Clock), and their inputs still take a minimum delay of
@@ -598,45 +598,45 @@ the registers on port paths is as follows.
      - FF (ps)
    * - receive stage
      - 577
-     - 304.9 to 319.4
-     - 180.8 to 200.9
+     - 342.6 to 359.4
+     - 199.4 to 221.3
    * - ingress doorbell (``push_doorbell``)
      - 332
-     - 304.2 to 319.2
-     - 186.5 to 195.2
+     - 349.3 to 358.1
+     - 203.3 to 212.1
    * - ingress valid, ready and credits
-     - 25
-     - 325.8 to 337.6
-     - 198.9 to 211.8
+     - 24
+     - 365.6 to 373.7
+     - 214.4 to 219.8
    * - verdicts
      - 68
-     - 325.8 to 332.7
-     - 199.5 to 205.9
+     - 365.8 to 373.6
+     - 213.5 to 220.3
    * - egress
      - 46
-     - 331.5 to 333.7
-     - 198.7 to 200.6
+     - 369.2 to 378.8
+     - 227.9 to 232.1
    * - register port
-     - 72
-     - 331.0 to 340.3
-     - 199.2 to 212.4
-   * - reset stage A and the south strip reset
-     - 2
-     - 333.7 to 338.9
-     - 200.7 to 211.1
+     - 71
+     - 370.0 to 371.8
+     - 220.2 to 225.0
+   * - reset stage A
+     - 1
+     - 369.2
+     - 227.9
    * - bank registers at the scan ports
      - 24
-     - 307.3 to 326.1
-     - 193.2 to 204.8
+     - 331.1 to 342.2
+     - 206.0 to 218.7
    * - last registers of top scan chains
-     - 7
-     - 331.1 to 338.3
-     - 200.0 to 209.5
+     - 11
+     - 368.4 to 375.7
+     - 219.2 to 227.1
 
-Every port register lies within 19.5 ps of the mean at SS and 21.1 ps at FF
-in this check, against the limit of 35.45 ps. Sign-off's clock check, which
-takes the banks by their Liberty view, gives 26.9 ps as the widest port
-register's distance from the mean. The RAM clock pins inside the banks are
+Every port register lies within 31.4 ps at SS and 18.7 ps at FF of the mean
+over all registers in this check, against the limit of 35.45 ps. Sign-off's
+clock check, which takes the banks by their Liberty view, gives 26.7 ps as the
+widest port register's distance from the mean at the top's registers. The RAM clock pins inside the banks are
 tapped ahead of the bank's registers (Inkberry-DBC Specification, section
 Clock) and see 263.4 to 287.5 ps at SS and 166.0 to 178.5 ps at FF.
 
@@ -734,9 +734,9 @@ uncertainties of 21 ps and 8 ps.
 Supply
 ------
 
-The block draws 137.3 mW in the workload run at the TT corner, 115.8 mW of it
-in the 12 banks at 9.65 mW each, as the sign-off power check of the top's whole
-run reports (run record "Release 1.1 run"). At 0.7 V that is 196 mA through
+The block draws 137.7 mW in the workload run at the TT corner, 116.0 mW of it
+in the 12 banks at 9.67 mW each, as the sign-off power check of the top's whole
+run reports (run record "Release 1.2 run"). At 0.7 V that is 197 mA through
 each of ``VDD`` and ``VSS``. Each bank's power includes its two RAMs at the
 energies of the kit's Liberty views, 1.27 mW and 3.01 mW at the workload, and
 on top of these the estimates of 2.0 mW and 1.2 mW that the sign-off
@@ -749,11 +749,11 @@ grid and 1.0% inside each bank. The bumps the block requires are given under
 Boundary conditions.
 
 The top's share is not signed off. The sign-off drop check of the same run
-gives 3.09% on ``VDD`` and 3.76% on ``VSS``, and stands open with the reason
+gives 3.09% on ``VDD`` and 3.77% on ``VSS``, and stands open with the reason
 that the README gives in its section Status. The project's own check
 ``make check-drop`` stands in. It runs the flow's estimate on the final layout
 with the cell powers of the same run and each bank at its own run's power,
-which gives 1.41% on ``VDD`` and 1.08% on ``VSS`` for the top, and adds the
+which gives 1.18% on ``VDD`` and 1.31% on ``VSS`` for the top, and adds the
 bank's own drop to the top's drop at the bank's supply pins. The two levels
 add up as follows.
 
@@ -766,18 +766,18 @@ add up as follows.
      - Sum
      - Limit
    * - ``VDD``
-     - 0.65%
+     - 0.58%
      - 1.01% (``g_bank[11]``)
-     - 1.66%
+     - 1.58%
      - 3%
    * - ``VSS``
-     - 0.73%
-     - 0.86% (``g_bank[5]``)
-     - 1.60%
+     - 0.54%
+     - 0.88% (``g_bank[5]``)
+     - 1.42%
      - 3%
 
 The bank's figures come from its whole sign-off run, the top's from
-``make check-drop`` on the top's whole run (run record "Release 1.1 run").
+``make check-drop`` on the top's whole run (run record "Release 1.2 run").
 
 Port budgets
 ------------
