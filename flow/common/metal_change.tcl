@@ -141,12 +141,13 @@ proc is_register {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
 }
 
-# leaf nets of the register tree that no clock gate lies ahead of
+# leaf nets of the register tree that no clock gate lies ahead of, in the clock's own phase: the tree builder
+# may drive a level with an inverter pair, so inverters are followed and counted
 proc ungated_leaves {} {
     set leaves {}
-    set front [list [[$::block findBTerm $::env(CHANGE_CLOCK)] getNet]]
+    set front [list [list [[$::block findBTerm $::env(CHANGE_CLOCK)] getNet] 0]]
     while {[llength $front]} {
-        set net [lindex $front 0]
+        lassign [lindex $front 0] net inverted
         set front [lrange $front 1 end]
         set sinks 0
         foreach iterm [$net getITerms] {
@@ -157,15 +158,22 @@ proc ungated_leaves {} {
             set master [[$inst getMaster] getName]
             if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
                 incr sinks
-            } elseif {[string match BUF* $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend front [$output getNet]
-                    }
+                continue
+            }
+            if {[string match BUF* $master]} {
+                set next $inverted
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
+                set next [expr {!$inverted}]
+            } else {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend front [list [$output getNet] $next]
                 }
             }
         }
-        if {$sinks} {
+        if {$sinks && !$inverted} {
             lappend leaves $net
         }
     }
