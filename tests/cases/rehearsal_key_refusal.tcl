@@ -5,9 +5,9 @@ gate spare_drain_nand2_1 A change_status_9_high B {u_lookup.vrd_valid$_SDFF_PP0_
 gate spare_drain_nor2_1 A change_refusal_n B change_status_6_any Y change_refusal
 
 # sticky flag, cleared by reset and by each command completion, beside the command completion registers; the
-# reset reaches this corner only through inverters, so the XOR takes the inverted copy (not reset) against the
-# next cmd_done, which is low while reset is high
-gate spare_cover_0_xor2_0 A {u_state._3248_/Y} B {u_admin.cmd_done$_SDFF_PP0_/D} Y change_refused_hold
+# reset reaches this corner only as its inverted copy, so the XOR takes that copy (not reset) against the next
+# cmd_done, which is low while reset is high
+gate spare_cover_0_xor2_0 A {rebuffer452/Y} B {u_admin.cmd_done$_SDFF_PP0_/D} Y change_refused_hold
 gate spare_cover_0_inv_0 A change_key_refused_n Y change_key_refused
 gate spare_cover_0_oa21_0 A1 change_refusal A2 change_key_refused B change_refused_hold Y change_key_refused_next
 register spare_cover_0_reg_0 D change_key_refused_next QN change_key_refused_n
