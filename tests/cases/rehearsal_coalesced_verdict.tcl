@@ -3,7 +3,7 @@
 gate spare_cover_6_oa21_0 A1 {g_port[0].u_verdict_port.vrd_data[12]$_SDFF_PP0_/D} B {g_port[0].u_verdict_port.vrd_data[15]$_SDFF_PP0_/D} Y change_verdict_0_coalesced
 rewire {g_port[0].u_verdict_port.vrd_data[12]$_SDFF_PP0_/D} change_verdict_0_coalesced
 
-gate spare_north_ingress_oa21_0 A1 {g_port[1].u_verdict_port.vrd_data[12]$_SDFF_PP0_/D} B {g_port[1].u_verdict_port.vrd_data[15]$_SDFF_PP0_/D} Y change_verdict_1_coalesced
+gate spare_north_verdict_oa21_0 A1 {g_port[1].u_verdict_port.vrd_data[12]$_SDFF_PP0_/D} B {g_port[1].u_verdict_port.vrd_data[15]$_SDFF_PP0_/D} Y change_verdict_1_coalesced
 rewire {g_port[1].u_verdict_port.vrd_data[12]$_SDFF_PP0_/D} change_verdict_1_coalesced
 
 gate spare_cover_5_oa21_0 A1 {g_port[2].u_verdict_port.vrd_data[12]$_SDFF_PP0_/D} B {g_port[2].u_verdict_port.vrd_data[15]$_SDFF_PP0_/D} Y change_verdict_2_coalesced
