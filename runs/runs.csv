@@ -46,6 +46,9 @@ release_1_1,dbc_bank,signoff,6.5,0,9.7,,0,743.0,4827,release run on 0dc48b8 from
 release_1_1,inkberry_dbc,signoff,18.7,0,8.6,,0,4063.2,23321,release run on 0dc48b8 from a fresh clone: SIGNOFF OPEN (30 passed; ir open as the tool's); 137.3 mW; 1102 hold buffers; own checks and views pass; 2309 s
 bank_flow_gate,dbc_bank,final,9.8,0,2.3,,0,,4756,ready register held below the key RAM next to its pin; flow gate passes (final report -3.7 before); 105 hold buffers (155 before); flow final report
 bank_flow_gate,dbc_bank,signoff,8.4,0,2.0,,,,4756,--only slack clocks electrical: all pass; req_ready +41.7 ps (+17.3 before); hold +2.0 ps at FF on a scan link (+9.7 before)
-metal_change_rehearsal,dbc_bank,signoff,12.0,0,8.3,,0,,5066,run signoff_runs/rehearsal_key_refusal on the final 1.2 base: key refusal flag on 4 spares of drain and 5 of cover_0 in metal alone; frozen equiv rtl routing drc lvs slack clocks electrical pass; 22 nets rerouted; no cell added or moved; stage 0.6 s
-metal_change_rehearsal,inkberry_dbc,signoff,18.1,0,4.9,,0,,23870,run signoff_runs/rehearsal_coalesced_verdict on the final 1.2 base: coalesced verdict 0x1 sent as 0x0 on the OA21 spares of cover_6 north_ingress cover_5 and cover_11; the same 9 checks pass; 16 nets rerouted; no cell added or moved; stage 7.1 s
-metal_change_rehearsal_bank,inkberry_dbc,signoff,18.1,0,4.6,,0,,23870,run signoff_runs/bank_rehearsal_key_refusal on the final 1.2 base: released top with the changed bank; the same 9 checks pass with frozen against the released DEF; flat +14.14 ps setup and +2.56 ps hold
+metal_change_rehearsal,dbc_bank,signoff,12.0,0,8.3,,0,,5066,run signoff_runs/rehearsal_key_refusal on the 1.2 layouts before 143f38b: key refusal flag on 4 spares of drain and 5 of cover_0 in metal alone; frozen equiv rtl routing drc lvs slack clocks electrical pass; 22 nets rerouted; no cell added or moved; stage 0.6 s
+metal_change_rehearsal,inkberry_dbc,signoff,18.1,0,4.9,,0,,23870,run signoff_runs/rehearsal_coalesced_verdict on the 1.2 layouts before 143f38b: coalesced verdict 0x1 sent as 0x0 on the OA21 spares of cover_6 north_ingress cover_5 and cover_11; the same 9 checks pass; 16 nets rerouted; no cell added or moved; stage 7.1 s
+metal_change_rehearsal_bank,inkberry_dbc,signoff,18.1,0,4.6,,0,,23870,run signoff_runs/bank_rehearsal_key_refusal on the 1.2 layouts before 143f38b: released top with the changed bank; the same 9 checks pass with frozen against the released DEF; flat +14.14 ps setup and +2.56 ps hold
+metal_change_rehearsal,dbc_bank,signoff,12.9,0,1.9,,0,,5189,run signoff_runs/rehearsal_key_refusal on the 57260ce base: key refusal flag on 4 spares of drain and 5 of cover_0 in metal alone; frozen equiv rtl routing drc lvs slack clocks electrical pass; 22 nets rerouted; no cell added or moved; stage 0.6 s
+metal_change_rehearsal,inkberry_dbc,signoff,8.8,0,6.5,,0,,23731,run signoff_runs/rehearsal_coalesced_verdict on the 57260ce base: coalesced verdict 0x1 sent as 0x0 on the OA21 spares of cover_6 north_verdict cover_5 and cover_11; the same 9 checks pass; 16 nets rerouted; no cell added or moved; stage 7.4 s
+metal_change_rehearsal_bank,inkberry_dbc,signoff,8.4,0,6.5,,0,,23731,run signoff_runs/bank_rehearsal_key_refusal on the 57260ce base: released top with the changed bank; the same 9 checks pass with frozen against the released DEF; flat +7.56 ps setup and +6.76 ps hold
