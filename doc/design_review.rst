@@ -503,7 +503,8 @@ flow scripts as they stood. Rows V1 to V13 are its faults.
        many bits a group holds.
      - bank rehearsal change (one register, its hold, clear and function)
      - The bank change holds its new bit, with the bit's hold, clear and
-       function, in nine spares of one group and passes equiv and rtl.
+       function, in five spares of ``cover_0`` (its decode in four of
+       ``drain``) and passes equiv and rtl.
    * - V6
      - A bank change is also a top change, and the plan had no step for the
        top: the top's configuration names the released bank's GDS and

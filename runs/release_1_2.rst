@@ -67,5 +67,10 @@ port registers from the mean, sign-off   26.7 ps               26.66 ps
 The mutant survivors are those of release 1.1: the bank's numbers 3 and 7 and the top's control number 98
 (run records "Release 1.1 run" and "Top level, test gaps").
 
-Not run: ``signoff run --release``, since the drop rows are open, and rebuilds of releases 1.0 and 1.1 from
-``99210c6`` and ``0dc48b8`` in this session.
+Release 1.1 was rebuilt the same way, ``make signoff`` on a fresh clone checked out at ``0dc48b8`` in an
+empty build folder. It ended with exit status 0 after 1,965 s, ``SIGNOFF PASS dbc_bank`` with 28 checks and
+``SIGNOFF OPEN inkberry_dbc`` with 30 passed and the drop check open, at release 1.1's figures (setup +6.5
+and +18.7 ps, hold +9.7 and +8.6 ps, 9.65 and 137.3 mW).
+
+Not run: ``signoff run --release``, since the drop rows are open, and a rebuild of release 1.0 from
+``99210c6``.
