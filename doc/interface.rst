@@ -333,9 +333,9 @@ other register request in that time.
      - [1:0] op: 1 install, 2 revoke, others a bad command
    * - 0x4
      - STATUS
-     - R, W ignored
+     - R, W1C bit 12
      - [3:0] last command status, [8] KEY staged, [9] QUEUE staged, [10] ATTR
-       staged, [31:24] ``NUM_BANKS``
+       staged, [12] key mismatch seen, [31:24] ``NUM_BANKS``
    * - 0x5 to 0xF
      -
      - R 0, W ignored
@@ -373,6 +373,44 @@ checked in the order op, staging and queue range.
    * - 0xA
      - bad command (op not 1 or 2, or queue not below ``NUM_BANKS`` x 256),
        nothing changed
+
+STATUS bit 12, key mismatch seen, is set by every verdict with status 0x9 on
+any of the four verdict ports. It is cleared by reset and by a write to STATUS
+with ``reg_wdata[12]`` high (write 1 to clear). A write with bit 12 low, and
+every read, leave it as it is, and no other bit of STATUS is written. A
+verdict with status 0x9 in the cycle in which a clearing write is taken keeps
+the bit set. A clearing write clears every mismatch of the cycles before the
+one in which it is taken, including those after the read that saw the bit
+set, so the bit tells the host that at least one mismatch came before the
+read. A host that must account for each mismatch reads the transport layer's
+verdict log up to the clearing write's acknowledge. In the table below,
+cycle v has ``vrd_valid[p]`` high with status 0x9, and cycle m is defined as
+for the acknowledge times further down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - Case
+     - Bit 12
+   * - read of STATUS with m >= v
+     - set, acknowledge in m + 2
+   * - read of STATUS with m = v - 1
+     - as before the verdict
+   * - clearing write, verdict in cycle m + 1 (the cycle the write is taken)
+     - set from cycle m + 2
+   * - clearing write, last verdict in cycle m or earlier
+     - clear from cycle m + 2; the next read sees it clear
+   * - clearing write, verdict in cycle m + 2
+     - set again from cycle m + 3
+   * - reset
+     - clear from cycle r + 4 until the first mismatch after init; a request
+       held through the reset reads it clear
+
+The bit is an internal state with no port of its own: the acknowledge of the
+first read that sees a verdict of cycle v is in cycle v + 2 at the earliest,
+and that of the first read that sees a clear in cycle m + 5 at the earliest,
+since the next request is sampled no earlier than the end of cycle m + 3.
 
 An install is acknowledged when its bank has written the set. A revoke is
 acknowledged when its end-of-revoke entry completes at egress (see Revoke

@@ -477,6 +477,51 @@ outcome at the ports, with the window for a doorbell still in the ingress
 path, is stated in the Inkberry-DBC Interface, section Ordering and conflicts.
 
 
+Key mismatch alarm
+==================
+
+STATUS bit 12 tells the host that a remote peer has presented a wrong key
+since the bit was last cleared, so that the host need not read the transport
+layer's verdict log. Each verdict port decodes its own verdict register. In
+every cycle in which ``vrd_valid[p]`` is high with status 0x9 on
+``vrd_data[16p+15:16p+12]``, its detector is high. The register port holds the
+alarm register ``mismatch_seen``, which on every edge loads
+
+.. code-block:: text
+
+   mismatch_seen <= reset ? 0 : detect | (mismatch_seen & ~clear)
+
+where ``detect`` is the OR of the four detectors and ``clear`` is high in the
+cycle in which the register port takes a write to STATUS with
+``reg_wdata[12]`` high. The register port takes a request in the cycle after
+the edge that samples it, when no command is open and init has finished. A
+mismatch in the cycle in which a clearing write is taken keeps the bit set,
+so no mismatch is lost to the race. A write with bit 12 low and every read
+leave the bit as it is.
+
+A read of STATUS returns the alarm register's value in the cycle in which the
+read is taken. The read data register loads it at the end of that cycle, with
+the other STATUS fields, and the acknowledge carries it in the next. Bit 12
+reads zero in every other register and in every acknowledge but a STATUS
+read's, and no verdict, egress word, command status or other STATUS bit
+depends on it. The cycle counts at the ports are given in the Inkberry-DBC
+Interface, section Register port.
+
+The alarm and the read data bit are reset with the register port by the
+south strip's stage C, so the bit is zero from cycle r + 4 of a reset. A verdict in
+the first cycles of a reset can set it until then, and the reset clears it on
+the same edge as the verdict registers. No doorbell is taken during init, so
+the bit stays zero until the first key mismatch after init. Both registers
+are scan flip-flops in the top's chains.
+
+Release 1.3 adds the alarm to the release 1.2 layout in metal alone (section
+Metal-only changes). The detectors stand in spare groups of the north strip
+beside each port's verdict registers, and the alarm in a spare group of the
+spine beside the register port's decode. Release 1.2's synthesis kept the read
+data register of bit 12 with a constant input, so the change drives that
+register's input and takes no spare register for it.
+
+
 Reset and init
 ==============
 
@@ -1654,7 +1699,12 @@ Metal-only changes
 
 A change is made on the released routed database of one level, by the
 level's change stage (``make bank-change`` or ``make top-change`` with a case
-of ``tests/cases``). The case is an RTL patch and a change file. The change
+of ``tests/cases`` or ``eco``). The case is an RTL patch against release
+1.2's RTL and a change file. The release change of release 1.3 is the case
+``eco/key_mismatch_alarm``. Its patch is already applied in ``rtl/``, so the
+base layouts are built from ``rtl/`` with the patch taken back, and ``make
+top-release`` runs the change on that base and checks that the patched copy
+equals ``rtl/``. The change
 file names, for each spare that the change takes, the nets on its pins
 (``gate``), the design's pins that move to a new net (``rewire``), and the
 spare registers (``register``). The stage keeps every cell and fill cell

@@ -8,7 +8,8 @@ module dbc_verdict_port
   input  logic [VRD_W-1:0] in_data,
 
   output logic             vrd_valid,
-  output logic [VRD_W-1:0] vrd_data
+  output logic [VRD_W-1:0] vrd_data,
+  output logic             key_mismatch
 );
 
   always_ff @(posedge clk) begin
@@ -20,5 +21,7 @@ module dbc_verdict_port
       vrd_data <= in_data;
     end
   end
+
+  assign key_mismatch = vrd_valid & (vrd_data[VRD_W-1 -: 4] == ST_KEY_MISMATCH);
 
 endmodule

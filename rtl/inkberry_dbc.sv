@@ -73,6 +73,7 @@ module inkberry_dbc
 
   logic [NUM_PORTS-1:0]                response_valid;
   logic [NUM_PORTS-1:0][VRD_W-1:0]     response_data;
+  logic [NUM_PORTS-1:0]                port_key_mismatch;
 
   logic                                drain_valid;
   logic                                drain_ready;
@@ -131,7 +132,8 @@ module inkberry_dbc
       .in_valid  (response_valid[p]),
       .in_data   (response_data[p]),
       .vrd_valid (vrd_valid[p]),
-      .vrd_data  (vrd_data[p*VRD_W +: VRD_W])
+      .vrd_data  (vrd_data[p*VRD_W +: VRD_W]),
+      .key_mismatch (port_key_mismatch[p])
     );
   end
 
@@ -252,7 +254,8 @@ module inkberry_dbc
     .cmd_done        (cmd_done),
     .cmd_status      (cmd_status),
     .revoke_done     (revoke_done),
-    .revoke_existed  (revoke_existed)
+    .revoke_existed  (revoke_existed),
+    .key_mismatch    (|port_key_mismatch)
   );
 
   // receive bus stage, reset from the pin
