@@ -2,8 +2,8 @@ ifndef TOP_FLOW
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/top.mk
 endif
 
-# metal-only changes on the released routed databases: CHANGE names a case in tests/cases without its
-# suffixes, CHANGE.patch against rtl/ and the change file CHANGE.tcl
+# metal-only changes on the base routed databases: CHANGE names a case without its suffixes, CHANGE.patch
+# against release 1.2's RTL and the change file CHANGE.tcl
 CHANGE ?=
 CHANGE_NAME = $(notdir $(CHANGE))
 CHANGE_PATCH = $(PROJECT_ROOT)/$(CHANGE).patch
@@ -43,11 +43,11 @@ endef
 
 .PHONY: change-rtl bank-change-synth top-change-synth
 # the copy is replaced only when its content changes, since sign-off runs read it
-change-rtl:
+change-rtl: base-rtl
 	$(change_check)
 	rm -rf $(CHANGE_WORK)/patched
 	mkdir -p $(CHANGE_WORK)/patched
-	cp -a $(PROJECT_ROOT)/rtl $(CHANGE_WORK)/patched/rtl
+	cp -a $(BASE_RTL) $(CHANGE_WORK)/patched/rtl
 	patch -d $(CHANGE_WORK)/patched -p1 --no-backup-if-mismatch --quiet < $(CHANGE_PATCH)
 	diff -rq $(CHANGE_WORK)/patched/rtl $(CHANGE_RTL) > /dev/null 2>&1 \
 	    || { rm -rf $(CHANGE_RTL) && mv $(CHANGE_WORK)/patched/rtl $(CHANGE_RTL); }
@@ -209,3 +209,10 @@ top-change-timing:
 	$(call change_timing_runs,inkberry_dbc,$(CHANGE_WORK)/$(CHANGE_TIMING),\
 	    $(TOP_CHANGE_BASE),$(call top_timing_libs,SS,$(TOP_BANK_VIEWS)),$(call top_timing_libs,FF,$(TOP_BANK_VIEWS)),\
 	    $(TOP_CHANGE_RESULTS),$(call top_timing_libs,SS,$(TOP_BANK_VIEWS)),$(call top_timing_libs,FF,$(TOP_BANK_VIEWS)))
+
+# release 1.3: the release change on the base top, whose RTL must be rtl/ as it stands
+.PHONY: top-release
+top-release:
+	$(MAKE) --no-print-directory top-change CHANGE=$(RELEASE_CHANGE)
+	diff -r $(PROJECT_ROOT)/rtl $(BUILD)/change/$(notdir $(RELEASE_CHANGE))/rtl
+	@echo "top-release: $(RELEASE_CHANGE) on the base top, its RTL equal to rtl/"

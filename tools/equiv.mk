@@ -8,10 +8,10 @@ EQUIV_CELL_LIBS = $(call cell_libs,SS,LVT SLVT) $(MACRO_LIBS)
 EQUIV_BUDGET_S ?= 1800
 EQUIV_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_RESULTS)/6_final.v) $(SYNTH_DIR)/dbc_bank/dbc_bank.v)
 EQUIV_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v)
-EQUIV_TOP_SOURCES = $(RTL_SOURCES)
+EQUIV_TOP_SOURCES = $(BASE_SOURCES)
 NETLIST_EDIT ?=
 
-# $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) work folder
+# $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) work folder, $(6) synthesis folder of the sources
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the real
 # folder with every input copied one level below.
 define equiv_run
@@ -20,7 +20,7 @@ define equiv_run
 	    --remove-port scan_out -o in/ref.v $(2) > ref.log 2>&1 || { tail -5 $(5)/ref.log; exit 1; }
 	python3 $(PROJECT_ROOT)/scripts/drop_port.py --module $(1) --port scan_out $(3) $(5)/in/net.v
 	$(if $(NETLIST_EDIT),sed -i -f $(NETLIST_EDIT) $(5)/in/net.v && ! cmp -s $(3) $(5)/in/net.v)
-	cp -r $(SYNTH_DIR)/$(1)/stages $(5)/in/stages
+	cp -r $(or $(6),$(SYNTH_DIR)/$(1))/stages $(5)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -41,12 +41,17 @@ define equiv_run
 	@test "$$(cat $(5)/exit_code)" = 0 || { echo "$(1): equivalence failed, exit $$(cat $(5)/exit_code)"; exit 1; }
 endef
 
-.PHONY: equiv-bank equiv-top equiv equiv-fault
+.PHONY: equiv-bank equiv-top equiv-release equiv equiv-fault
 equiv-bank:
 	$(call equiv_run,dbc_bank,$(BANK_SOURCES),$(EQUIV_BANK_NETLIST),,$(EQUIV_WORK)/dbc_bank)
 
-equiv-top:
+equiv-top: base-rtl
 	$(call equiv_run,inkberry_dbc,$(EQUIV_TOP_SOURCES),$(EQUIV_TOP_NETLIST),dbc_bank,$(EQUIV_WORK)/inkberry_dbc)
+
+# the released top, the base with the release change in metal, against rtl/ as it stands
+equiv-release:
+	$(call equiv_run,inkberry_dbc,$(RTL_SOURCES),$(RELEASE_TOP_RESULTS)/6_final.v,dbc_bank,$(EQUIV_WORK)/release,\
+	    $(RELEASE_WORK)/synth/inkberry_dbc)
 
 equiv: equiv-bank equiv-top
 
@@ -55,7 +60,8 @@ VIEWS_DIR ?= $(BUILD)/views/inkberry_dbc
 .PHONY: equiv-views
 equiv-views:
 	$(call equiv_run,dbc_bank,$(BANK_SOURCES),$(VIEWS_DIR)/dbc_bank.v,,$(EQUIV_WORK)/views/dbc_bank)
-	$(call equiv_run,inkberry_dbc,$(EQUIV_TOP_SOURCES),$(VIEWS_DIR)/inkberry_dbc.v,dbc_bank,$(EQUIV_WORK)/views/inkberry_dbc)
+	$(call equiv_run,inkberry_dbc,$(RTL_SOURCES),$(VIEWS_DIR)/inkberry_dbc.v,dbc_bank,$(EQUIV_WORK)/views/inkberry_dbc,\
+	    $(RELEASE_WORK)/synth/inkberry_dbc)
 
 # the bank netlist with one gate changed must end not equivalent (exit 1), and nothing else
 EQUIV_FAULT = $(PROJECT_ROOT)/tests/cases/equiv_gate_swap.sed
