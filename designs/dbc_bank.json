@@ -56,11 +56,11 @@
       "+test=backpressure",
       "+test=forwarding",
       "+test=reset",
-      "+test=rxbus",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hotqueue",
-      "+test=drain"
+      "+test=drain",
+      "+test=alarm +then=rxbus"
     ]
   },
   "spec": "doc/specification.rst",

@@ -582,3 +582,110 @@ every bank group), the tie nets (37 pins and about 25 fF a group, no fanout
 or capacitance limit in the Liberty or the SDC), the router's layers (neither
 level routes M1) and fill and decap, which both levels insert after routing
 around the spares.
+
+Review of the key mismatch alarm
+--------------------------------
+
+The key mismatch alarm of release 1.3 (Inkberry-DBC Specification, section
+Key mismatch alarm) was reviewed from its specification, the Interface's
+Register port section and its RTL patch, before its change file was built.
+The review worked cycle by cycle through a mismatch in the cycles around a
+clearing write, reads in the verdict's cycle and the one before, mismatches
+on all four ports in one cycle, a mismatch while an install is open and while
+a revoke waits on the scheduler, resets of one and three cycles in mid-traffic
+with a STATUS read raised in the first cycle after them, scan shift with the
+new state in the chains, and equivalence of the changed layout. It ran the
+RTL in a harness of its own and read the release 1.2 layout and its sign-off
+parasitics in a timing session. Rows W1 to W6 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 19 18 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - W1
+     - The mapping assumed that release 1.2's synthesis had removed the read
+       data register of bit 12. The layout holds
+       ``u_reg_port.rdata_q[12]``, an SDFHx1 with its input on a tie cell,
+       in a chain and on a clock leaf of the register port. A spare in its
+       place would leave that register with a constant input and put a new
+       port register on another leaf.
+     - serious
+     - The change drives the existing register's input and takes a spare
+       register for the alarm alone.
+     - sign-off ``equiv`` and ``rtl``, ``make equiv-release``, sign-off
+       ``clocks``
+     - All pass on the changed layout.
+   * - W2
+     - The register port has two resets beside it, stage B (for the
+       acknowledge) and the south strip's stage C. An alarm on stage B is
+       cleared at r + 2 and set again by a verdict of cycle r + 3, so a read
+       after init returns bit 12 set where the RTL returns it clear.
+     - minor
+     - The change takes the south strip's stage C, the reset of the STATUS
+       read strobe.
+     - sign-off ``equiv``, the testbench's reset and alarm runs
+     - Both pass.
+   * - W3
+     - An estimate from the release 1.2 parasitics gave the detector path
+       (verdict register, decode, the OR along the north strip and about
+       250 um of wire to the spine) about 250 ps short of the cycle at SS,
+       with spare LVT cells only.
+     - serious
+     - None was needed. Three spare BUFx8 carry the net down the receive
+       channel, and the path was timed once the change was routed.
+     - the change stage's timing, sign-off ``slack``
+     - The estimate did not hold: the worst path through a changed net has
+       142.7 ps of setup slack at SS in the flow's extraction, and the
+       top's sign-off setup slack is +8.75 ps, on a path outside the change.
+   * - W4
+     - The Interface said that a host that clears the bit after a read that
+       saw it set loses no mismatch. A mismatch after that read and before
+       the clear is taken is cleared without being returned.
+     - minor
+     - The text says that the clear covers every mismatch before the cycle
+       in which it is taken, and that a host that must account for each one
+       reads the verdict log.
+     - Inkberry-DBC Interface, section Register port; the testbench's alarm
+       run
+     - Text changed.
+   * - W5
+     - With the reference model changed, every run passed but no run took a
+       clearing write, so a design that ignored the clear or let it win
+       would have passed.
+     - serious
+     - The testbench checks bit 12 against the model on every STATUS read,
+       and a directed run ``alarm`` covers every row of this review.
+     - ``make bench``, sign-off ``bench``, ``coverage`` and ``mutants``
+     - Bench and coverage pass at both levels (top 99.7% of lines and
+       99.5% of branches). The two mutants that the sign-off command drew in
+       the new logic are caught by the alarm run, and a copy of the RTL in
+       which the clear wins fails it with four errors.
+   * - W6
+     - The alarm register lengthens one top chain by a flip-flop and flips
+       its inversion, which the Chip Integration scan table must give. A
+       metal-only change adds no hold buffer, so the new scan links' hold at
+       FF in shift rests on the wire alone.
+     - minor
+     - The scan table is given again for release 1.3, and the links are
+       timed.
+     - ``make check-scan``, sign-off ``slack`` (shift, FF), Chip Integration
+       section Scan
+     - Chain 17 has 825 flip-flops and inverts; the scan shift check passes
+       every chain, and hold in shift at FF is +6.4 ps on the whole top.
+
+The cases that showed no fault were the clearing write with a mismatch in
+cycles m - 1 to m + 3, reads with m = v - 1 and m = v, mismatches on all four
+ports in one cycle and every other status on them, a mismatch while an
+install is open and while a revoke waits 50 cycles, resets with mismatches in
+cycles r - 1 to r + 3, the STATUS read strobe that the change reuses (high
+exactly for a STATUS read taken by an idle port out of reset, 255.6 ps of
+setup slack at SS), equivalence with the new state in place, the spares that
+the change needs, and the rest of the block's outputs, which the alarm does
+not change. Each is a case of the alarm run, a figure of the change's run
+record or a check of the changed layout's sign-off.

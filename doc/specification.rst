@@ -1873,7 +1873,10 @@ doorbell and a command is free, the model accepts either outcome within the
 window stated in the Inkberry-DBC Interface, section Ordering and conflicts.
 
 The self-checking top-level testbench has twelve runs. All pass under the
-sign-off command's bench (run record "Top level, test gaps").
+sign-off command's bench (run record "Top level, test gaps"). The sign-off
+command takes at most twelve runs, so ``rxbus`` follows ``alarm`` in one
+simulation (``+test=alarm +then=rxbus``), after a fresh reset with idle
+drivers.
 
 .. list-table::
    :header-rows: 1
@@ -1911,6 +1914,15 @@ sign-off command's bench (run record "Top level, test gaps").
    * - ``rxbus``
      - receive stage with idle gaps and resets of one to six cycles, a beat in
        the first cycle after each reset
+   * - ``alarm``
+     - STATUS bit 12 around reads and clearing writes with key mismatches
+       in cycles m - 2 to m + 3 (the set-wins race in m + 1), on all four
+       ports in one cycle, every other status on every port, writes that
+       leave the bit, other registers and command acknowledges without it,
+       a mismatch during an open install and while a revoke waits on the
+       scheduler, and resets of two and four cycles with mismatches in
+       cycles r to r + 3 and a STATUS read held through the reset or raised
+       in cycle q
    * - ``hotqueue``
      - all four ports on one queue back to back for 470 cycles with a revoke
        under back-pressure in the middle and the key installed again after
@@ -1924,7 +1936,8 @@ sign-off command's bench (run record "Top level, test gaps").
    * - ``random`` (seeds 1 and 2)
      - every kind of traffic, command and back-pressure at once
 
-In every run the scoreboard rejects a lost, duplicated or wrong egress word,
+In every run the scoreboard compares every STATUS read with the model's
+alarm bit, and rejects a lost, duplicated or wrong egress word,
 a wrong verdict, an unknown control output after reset, an egress word
 withdrawn or changed before it is taken, and an acknowledge out of turn. No
 assertion inside the RTL checks drain-buffer overflow, so an overflow is seen
