@@ -19,12 +19,13 @@ help:
 	@echo "make bench      testbench runs and coverage of both levels under the sign-off command"
 	@echo "make mutants    mutant runs of both levels"
 	@echo "make early      constraints and taps of each placed level"
-	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off and the own scripts"
+	@echo "make signoff    every level from a clean checkout to GDS, the release change, then the whole sign-off and the own scripts"
+	@echo "make top-release  the release change (eco/) on the top built from release 1.2's RTL"
 	@echo "make views      hand-off views of the block from the final layouts, read back once written"
 	@echo "make views-checks  reset and scan simulations and equivalence on the hand-off netlists, and the views' faults"
 	@echo "make pin-tables pin order tables of doc/integration.rst from the hand-off LEF"
 	@echo "make model      the Murphi models (outside CI)"
-	@echo "make bank-change CHANGE=tests/cases/NAME  a metal-only change of the released bank, in the variant NAME"
+	@echo "make bank-change CHANGE=tests/cases/NAME  a metal-only change of the base bank, in the variant NAME"
 	@echo "make top-change CHANGE=tests/cases/NAME   a metal-only change of the released top"
 	@echo "make top-with-bank-change CHANGE=tests/cases/NAME  the released top with the bank's change NAME, timed again"
 
@@ -41,13 +42,15 @@ early:
 	$(SIGNOFF) run signoff/dbc_bank.toml --early $(BANK_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/dbc_bank.early
 	$(SIGNOFF) run signoff/inkberry_dbc.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/inkberry_dbc.early
 
-# every level from a clean build to GDS, then the whole sign-off, bank before top, and the own scripts
+# every level from a clean build to GDS, release 1.2's top and then the release change on it, the whole
+# sign-off, bank before top, and the own scripts
 signoff: bench
 	$(MAKE) bank-abstract
 	$(MAKE) top-eco
+	$(MAKE) top-release
 	$(SIGNOFF) run signoff/dbc_bank.toml -j 8 --out build/signoff/dbc_bank
 	$(SIGNOFF) run signoff/inkberry_dbc.toml -j 8 --out build/signoff/inkberry_dbc
-	$(MAKE) equiv checks check-faults check-flow-gate top-check
+	$(MAKE) equiv equiv-release checks check-faults check-flow-gate top-check
 	$(MAKE) views views-checks
 
 # pin order tables of the Chip Integration document, from the hand-off abstract

@@ -28,10 +28,10 @@ inkberry_dbc,core_area_um2,56725.5
 inkberry_dbc,die_area_um2,57788.1
 inkberry_dbc,excepted_endpoints,20
 inkberry_dbc,exceptions,3
-inkberry_dbc,hold_slack_ns,0.006538
+inkberry_dbc,hold_slack_ns,0.006398
 inkberry_dbc,period_ns,0.709
-inkberry_dbc,power_mw,137.735
-inkberry_dbc,setup_slack_ns,0.008752
-inkberry_dbc,synth_cells,16174
-inkberry_dbc,timed_endpoints,28130
-inkberry_dbc,wire_length_um,501924
+inkberry_dbc,power_mw,137.746
+inkberry_dbc,setup_slack_ns,0.00875
+inkberry_dbc,synth_cells,16270
+inkberry_dbc,timed_endpoints,28136
+inkberry_dbc,wire_length_um,502470

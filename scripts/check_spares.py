@@ -320,7 +320,7 @@ def outline(cells, master, place, dbu):
     return left, low, left + width, low + height
 
 
-def check_design(stage, design, cells, plan, named, distance, report):
+def check_design(stage, design, cells, plan, named, distance, report, taken=None):
     dbu = design["dbu"]
     components = design["components"]
     report.result(stage, "sections", not design["faults"],
@@ -465,21 +465,29 @@ def check_design(stage, design, cells, plan, named, distance, report):
     if len(tie_outputs) != 1:
         raise ReadError(f"the tie-low cell {tie_cell} has no single output in the LEF")
     tie_pin = tie_outputs[0]
+    taken_names = set(taken or ())
     tie_misses = []
     output_misses = []
     inputs_tied = 0
+    inputs_moved = 0
+    outputs_loaded = 0
+    used = set()
     for group, kinds in groups.items():
         low_net = f"spare_{group}_lo"
         tielo = [name for name, *rest in kinds.get("tielo", [])]
         expected = set()
+        live = set()
         for kind, members in kinds.items():
             for name, master, place, index in members:
                 inputs, outputs = signal_pins(master, cells[master])
-                expected |= {(name, pin) for pin in inputs}
+                (live if name in taken_names else expected).update((name, pin) for pin in inputs)
                 for pin in outputs:
-                    if kind == "tielo":
+                    if kind == "tielo" or (name, pin) not in pin_net:
                         continue
-                    if (name, pin) in pin_net:
+                    if name in taken_names:
+                        outputs_loaded += 1
+                        used.add(name)
+                    else:
                         output_misses.append(f"{name} {pin} on {pin_net[(name, pin)]}")
         if tielo:
             expected.add((tielo[0], tie_pin))
@@ -492,33 +500,161 @@ def check_design(stage, design, cells, plan, named, distance, report):
         for name, pin in sorted(expected - connected):
             where = pin_net.get((name, pin))
             tie_misses.append(f"{name} {pin} " + (f"on {where}" if where else "floating"))
-        tie_misses += [f"{name} {pin} on {low_net}" for name, pin in sorted(connected - expected)]
-        inputs_tied += len(expected & connected) - (1 if tielo else 0)
+
+        # a taken spare's input may stay tied or move to the change's net, but never float
+        for name, pin in sorted(live - connected):
+            if (name, pin) in pin_net:
+                inputs_moved += 1
+                used.add(name)
+            else:
+                tie_misses.append(f"{name} {pin} floating, taken")
+        tie_misses += [f"{name} {pin} on {low_net}" for name, pin in sorted(connected - expected - live)]
+        inputs_tied += len((expected | live) & connected) - (1 if tielo else 0)
     tie_misses += [f"{net_name} belongs to no group" for net_name in design["nets"]
                    if re.fullmatch(r"spare_.+_lo", net_name) and net_name[6:-3] not in groups]
     report.result(stage, "tie-off", not tie_misses and bool(groups),
                   f"{inputs_tied} spare inputs on their own group's spare_G_lo net, each net driven by its group's "
                   f"TIELO and nothing else on it" + ("" if groups else "; no spare groups")
+                  + (f"; {inputs_moved} inputs of the taken spares on the change's nets" if taken is not None else "")
                   + (f"; {'; '.join(tie_misses[:4])}" if tie_misses else "")
                   + (f" and {len(tie_misses) - 4} more" if len(tie_misses) > 4 else ""))
     report.result(stage, "outputs", not output_misses and bool(groups),
-                  "every spare output unconnected (logic outputs, registers' QN, TIEHI H)" + ("" if groups else "; no spare groups")
+                  "every spare output unconnected (logic outputs, registers' QN, TIEHI H)"
+                  + (f" but those of the taken spares, {outputs_loaded} of them on the change's nets"
+                     if taken is not None else "")
+                  + ("" if groups else "; no spare groups")
                   + (f"; connected: {some(output_misses)}" if output_misses else ""))
+
+    # every spare in the change's list exists and has left its tie net
+    if taken is not None:
+        present = {name for kinds in groups.values() for members in kinds.values() for name, *rest in members}
+        repeated = sorted({name for name in taken if taken.count(name) > 1})
+        missing = [name for name in taken_names if name not in present]
+        idle = [name for name in taken_names if name in present and name not in used]
+        report.result(stage, "taken", bool(taken) and not repeated and not missing and not idle,
+                      f"{len(taken_names)} spares taken by the change, each with an input on a net of the change "
+                      f"or an output loaded" + ("" if taken else "; the list names no spare")
+                      + (f"; named twice: {some(repeated)}" if repeated else "")
+                      + (f"; no such spare: {some(missing)}" if missing else "")
+                      + (f"; not used by the change, no input on its nets and no output connected: {some(idle)}"
+                         if idle else ""))
 
     spares = {name: entry for name, entry in components.items() if name.startswith("spare_")}
     return groups, centres, spans, covered, spares, checked
 
 
+def group_order(group):
+    return bool(COVER_GROUP.match(group)), int(group[6:]) if COVER_GROUP.match(group) else 0, group
+
+
 def print_table(label, groups, centres, spans, covered):
     print(f"{label}")
     print(f"  {'group':<22} {'cells':>5} {'centre x':>9} {'centre y':>9} {'span':>6} {'nearest':>8}")
-    for group in sorted(groups, key=lambda g: (bool(COVER_GROUP.match(g)), int(g[6:]) if COVER_GROUP.match(g) else 0, g)):
+    for group in sorted(groups, key=group_order):
         cells = sum(len(members) for members in groups[group].values())
         if group in centres:
             x, y = centres[group]
             print(f"  {group:<22} {cells:>5} {x:>9.2f} {y:>9.2f} {spans[group]:>6.2f} {covered[group]:>8}")
         else:
             print(f"  {group:<22} {cells:>5} {'-':>9} {'-':>9} {'-':>6} {'-':>8}")
+
+
+def read_taken(path):
+    names = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if words and words[0].startswith("#"):
+            continue
+        if len(words) > 1:
+            raise ReadError(f"{path}:{number}: cannot read '{line.strip()}' as the name of one spare")
+        names += words
+    return names
+
+
+def macro_rows(design, cells):
+    """y spans of the rows of macros in um, merged where they overlap, from south to north"""
+    spans = sorted(outline(cells, master, place, design["dbu"])[1::2] for master, place in design["components"].values()
+                   if place and cells[master]["class"].startswith("BLOCK"))
+    rows = []
+    for low, high in spans:
+        if rows and low < rows[-1][1]:
+            rows[-1][1] = max(rows[-1][1], high)
+        else:
+            rows.append([low, high])
+    return rows
+
+
+def region_at(y, rows):
+    if not rows:
+        return "core"
+    names = ("south", "north") if len(rows) == 2 else [f"row {number}" for number in range(1, len(rows) + 1)]
+    if y < rows[0][0]:
+        return "south strip"
+    if y >= rows[-1][1]:
+        return "north strip"
+    for number, (low, high) in enumerate(rows):
+        if y < high:
+            if y >= low:
+                return f"{names[number]} channel"
+            return "spine" if len(rows) == 2 else f"below {names[number]}"
+
+
+def anchor_region(box):
+    if not box:
+        return "core"
+    if re.fullmatch(r"\$\w+", box):
+        return box[1:].replace("_", " ")
+    return f"box {box}"
+
+
+def print_capacity(level, groups, centres, named, plan, rows, taken):
+    order = sorted(groups, key=group_order)
+    regions = {}
+    strays = []
+    for group in order:
+        place = region_at(centres[group][1], rows) if group in centres else "unplaced"
+        if group in named:
+            regions[group] = anchor_region(named[group][1])
+            if named[group][1] and place != regions[group]:
+                strays.append(f"{group} in {place}")
+        else:
+            regions[group] = place
+    taken_names = set(taken)
+    kinds = [kind for kind in plan if kind != "tielo"]
+
+    def free(members):
+        return {kind: sum(1 for name, *rest in members.get(kind, []) if name not in taken_names) for kind in kinds}
+
+    used = {group: sorted(name[len(f"spare_{group}_"):] for members in groups[group].values()
+                          for name, *rest in members if name in taken_names) for group in order}
+    print(f"{level} spares taken by the change: {len(taken_names)} in {sum(1 for names in used.values() if names)} groups")
+    for group in order:
+        if used[group]:
+            print(f"  {group:<22} {regions[group]:<14} {len(used[group]):>3}  {' '.join(used[group])}")
+
+    print(f"{level} free spares by group and kind (a named group's region is the box of its spare_anchors entry, a "
+          f"cover group's is where its centre lies against the rows of macros: north and south strip beyond them, "
+          f"spine between them, channel within a row)")
+    print(f"  named groups whose centre lies outside the region of their anchor box by that rule: "
+          f"{', '.join(strays) or 'none'}")
+    header = f"{'region':<14} " + " ".join(f"{kind:>5}" for kind in kinds) + f" {'free':>5} {'taken':>5}"
+    print(f"  {'group':<22} {header}")
+    for group in order:
+        counts = free(groups[group])
+        print(f"  {group:<22} {regions[group]:<14} " + " ".join(f"{counts[kind]:>5}" for kind in kinds)
+              + f" {sum(counts.values()):>5} {len(used[group]):>5}")
+
+    print(f"{level} free spares by region and kind")
+    print(f"  {'groups':>6} {header}")
+    region_names = ["north strip", "north channel", "spine", "south channel", "south strip"]
+    region_names += sorted(set(regions.values()) - set(region_names))
+    for region in region_names + ["all"]:
+        members = [group for group in order if region in (regions[group], "all")]
+        if not members:
+            continue
+        counts = {kind: sum(free(groups[group])[kind] for group in members) for kind in kinds}
+        print(f"  {len(members):>6} {region:<14} " + " ".join(f"{counts[kind]:>5}" for kind in kinds)
+              + f" {sum(counts.values()):>5} {sum(len(used[group]) for group in members):>5}")
 
 
 def main():
@@ -534,6 +670,8 @@ def main():
     parser.add_argument("--distance", type=float, required=True, help="largest distance to a group centre, um")
     parser.add_argument("--share", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
                         help="planned share of spares in the placed cells, percent")
+    parser.add_argument("--taken", help="spares that a metal-only change took, one a line; their new connections "
+                        "are accepted in the final layout, and the spares left are counted")
     args = parser.parse_args()
     report = Report(args.level)
     try:
@@ -542,11 +680,17 @@ def main():
         cells = {}
         for path in args.lef:
             read_lef(path, cells)
+        taken = None
+        if args.taken:
+            taken = read_taken(args.taken)
+            print(f"{args.level} taken spares: {args.taken}")
         results = {}
+        designs = {}
         for stage, path in (("placed", args.placed), ("final", args.final)):
             print(f"{args.level} {stage}: {path}")
-            results[stage] = check_design(stage, read_def(path), cells, plan, named, args.distance,
-                                          report)
+            designs[stage] = read_def(path)
+            results[stage] = check_design(stage, designs[stage], cells, plan, named, args.distance,
+                                          report, taken if stage == "final" else None)
     except (OSError, ReadError) as error:
         print(f"FAIL inputs: {error}")
         print(f"FAILED: {args.level}: the spare check could not run")
@@ -576,6 +720,9 @@ def main():
 
     print_table(f"{args.level} groups in the final layout (centre of the cells' bounding box, um; span is the "
                 f"farthest own cell centre; nearest counts the design cells nearest to it)", *results["final"][:4])
+    if taken is not None:
+        print_capacity(args.level, results["final"][0], results["final"][1], named, plan,
+                       macro_rows(designs["final"], cells), taken)
     report.summary()
     print(f"{'FAILED' if report.failed else 'PASSED'}: {args.level}: {report.failed} of the spare checks failed")
     return 1 if report.failed else 0

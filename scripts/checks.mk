@@ -8,8 +8,10 @@ SIM_MODELS = $(PROJECT_ROOT)/tests/cases/icg_cell.sv $(sort $(wildcard $(PROJECT
 CELL_MODELS = $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v))
 FAULTS = $(PROJECT_ROOT)/tests/cases
 TOP_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/base
-# the top's final layout is the one after its timing eco
-TOP_FINAL_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/eco
+# the top's final layout is the release change on the layout after its timing eco, whose flow gate the
+# eco's layout and logs give
+TOP_FINAL_RESULTS ?= $(RELEASE_TOP_RESULTS)
+TOP_ECO_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/eco
 TOP_FINAL_LOGS ?= $(BUILD)/top/logs/asap7/inkberry_dbc/eco
 BANK_RESULTS ?= $(BUILD)/flow_bank/results/asap7/dbc_bank/base
 
@@ -36,7 +38,8 @@ check-reset-x:
 	@grep "RESET X PASS\|ing_ready high from" $(RESET_X_WORK)/run.log
 
 # the same bench on the synthesized netlists, where x passes through gates as it would in silicon
-RESET_X_NETLISTS ?= $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v $(SYNTH_DIR)/dbc_bank/dbc_bank.v
+RESET_X_NETLISTS ?= $(firstword $(wildcard $(RELEASE_WORK)/synth/inkberry_dbc/inkberry_dbc.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v) \
+    $(SYNTH_DIR)/dbc_bank/dbc_bank.v
 RESET_X_OPTIONS ?=
 check-reset-x-netlist:
 	@mkdir -p $(RESET_X_WORK)/netlist
@@ -144,16 +147,18 @@ SPARE_BANK_PLACED ?= $(BANK_RESULTS)/3_place.def
 SPARE_BANK_FINAL ?= $(BANK_RESULTS)/6_final.def
 SPARE_TOP_PLACED ?= $(TOP_RESULTS)/3_place.def
 SPARE_TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.def
+# the spares that a metal-only change of the top took, one a line, given with the changed final layout
+SPARE_TOP_TAKEN ?= $(if $(filter $(RELEASE_TOP_RESULTS)/%,$(SPARE_TOP_FINAL)),$(RELEASE_WORK)/stage/taken_spares.txt)
 SPARE_CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SPARE_BANK_LEFS = $(SPARE_CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(BUILD)/views/dbc_bank/dbc_bank.lef
-# $(1) level, $(2) placed DEF, $(3) final DEF, $(4) flow folder, $(5) distance, $(6) LEF files
+# $(1) level, $(2) placed DEF, $(3) final DEF, $(4) flow folder, $(5) distance, $(6) LEF files, $(7) taken spares
 check_spares = test -n "$(5)" || { echo "check-spares: no SPARE_DISTANCE in the settings of $(SPARE_FLOW)/$(4)"; exit 1; }; \
     python3 $(PROJECT_ROOT)/scripts/check_spares.py --level $(1) --placed $(2) --final $(3) $(addprefix --lef ,$(6)) \
     --anchors $(SPARE_FLOW)/$(4)/spares.tcl --cells "$(SPARE_CELLS)" --tie-low "$(SPARE_TIE_LOW)" \
-    --tie-high "$(SPARE_TIE_HIGH)" --distance "$(5)" --share $(SPARE_SHARE)
+    --tie-high "$(SPARE_TIE_HIGH)" --distance "$(5)" --share $(SPARE_SHARE) $(if $(7),--taken $(7))
 spares_bank = $(call check_spares,dbc_bank,$(1),$(2),bank,$(SPARE_BANK_DISTANCE),$(SPARE_BANK_LEFS))
-spares_top = $(call check_spares,inkberry_dbc,$(1),$(2),top,$(SPARE_TOP_DISTANCE),$(SPARE_TOP_LEFS))
+spares_top = $(call check_spares,inkberry_dbc,$(1),$(2),top,$(SPARE_TOP_DISTANCE),$(SPARE_TOP_LEFS),$(or $(3),$(SPARE_TOP_TAKEN)))
 
 .PHONY: check-spares check-spares-fault
 check-spares:
@@ -167,7 +172,8 @@ check-spares:
 
 # bad inputs, each a copy of one layout: a named group of the placed top deleted, a spare of the final bank
 # removed as repair might, a spare input of the final top taken off its tie net, a spare of the final bank moved,
-# and the final bank cut off
+# and the final bank cut off. Two taken lists for the final top follow, the change's own list with a spare added
+# that the layout leaves on its tie net, or with a bank spare that the top lacks.
 SPARES_FAULT_WORK = $(SPARES_WORK)/fault
 # $(1) sed script, $(2) layout, $(3) copy
 spares_fault_copy = sed -f $(FAULTS)/$(1) $(2) > $(SPARES_FAULT_WORK)/$(3) && ! cmp -s $(2) $(SPARES_FAULT_WORK)/$(3)
@@ -188,6 +194,12 @@ check-spares-fault:
 	$(call spares_fault_copy,spare_def_truncated.sed,$(SPARE_BANK_FINAL),bank_final_truncated.def)
 	$(call expect_failure,$(call spares_bank,$(SPARE_BANK_PLACED),$(SPARES_FAULT_WORK)/bank_final_truncated.def),\
 	    $(SPARES_FAULT_WORK)/truncated.log,check-spares-fault (layout cut off),no END NETS)
+	cat $(SPARE_TOP_TAKEN) $(FAULTS)/spare_taken_idle.txt > $(SPARES_FAULT_WORK)/taken_idle.txt
+	$(call expect_failure,$(call spares_top,$(SPARE_TOP_PLACED),$(SPARE_TOP_FINAL),$(SPARES_FAULT_WORK)/taken_idle.txt),\
+	    $(SPARES_FAULT_WORK)/taken_idle.log,check-spares-fault (taken spare unused),no output connected: spare_north_verdict_xor2_0)
+	cat $(SPARE_TOP_TAKEN) $(FAULTS)/spare_taken_missing.txt > $(SPARES_FAULT_WORK)/taken_missing.txt
+	$(call expect_failure,$(call spares_top,$(SPARE_TOP_PLACED),$(SPARE_TOP_FINAL),$(SPARES_FAULT_WORK)/taken_missing.txt),\
+	    $(SPARES_FAULT_WORK)/taken_missing.log,check-spares-fault (taken spare missing),no such spare: spare_state_loop_nand2_0)
 
 # verdict latency by bank, from the bench's latency run
 LATENCY_WORK = $(CHECKS_WORK)/latency
@@ -218,7 +230,7 @@ flow_gate = python3 $(PROJECT_ROOT)/scripts/flow_gate.py --level $(1) --logs $(2
 .PHONY: check-flow-gate check-flow-gate-fault
 check-flow-gate:
 	$(call flow_gate,dbc_bank,$(BANK_LOGS),$(BANK_RESULTS)/6_final.def)
-	$(call flow_gate,inkberry_dbc,$(TOP_FINAL_LOGS),$(TOP_FINAL_RESULTS)/6_final.def) --route $(TOP_FINAL_LOGS)/5_4_eco.json
+	$(call flow_gate,inkberry_dbc,$(TOP_FINAL_LOGS),$(TOP_ECO_RESULTS)/6_final.def) --route $(TOP_FINAL_LOGS)/5_4_eco.json
 
 check-flow-gate-fault:
 	@mkdir -p $(CHECKS_WORK)/flow_gate
@@ -247,7 +259,10 @@ check-floorplan-fault:
 FLAT_WORK = $(CHECKS_WORK)/flat
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
-FLAT_CLOCK_MODES ?= func
+# the clock tree check runs in shift too, where the registers that func sets aside (scan ports, hold only) are timed
+FLAT_CLOCK_MODES ?= func shift
+CLOCK_TREE_CONFIG ?= $(PROJECT_ROOT)/signoff/inkberry_dbc.toml
+FLAT_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints
 FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
 FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/inkberry_dbc/parasitics
@@ -261,7 +276,7 @@ flat_libs = $(call cell_libs,$(if $(filter slow,$(1)),SS,FF),LVT SLVT) $(MACRO_L
 # $(1) script, $(2) mode, $(3) corner, $(4) work folder
 flat_session = mkdir -p $(4); \
     FLAT_TOP=inkberry_dbc FLAT_BANK=dbc_bank FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(4)/$(2)_$(3) \
-    FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(PROJECT_ROOT)/constraints/inkberry_dbc.$(2).sdc \
+    FLAT_LIBS="$(call flat_libs,$(3))" FLAT_SDC=$(FLAT_CONSTRAINTS)/inkberry_dbc.$(2).sdc \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
     FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_$(3)) \
     $(STA_SHELL) -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
@@ -280,11 +295,15 @@ endef
 check-flat-timing:
 	$(call flat_runs,flat_timing,$(FLAT_MODES),$(FLAT_WORK))
 
+# the ports inserted by scan, and the values that keep them idle, come from the sign-off configuration
+check-clock-tree: export FLAT_SIGNOFF_CONFIG = $(CLOCK_TREE_CONFIG)
 check-clock-tree:
 	$(call flat_runs,clock_tree,$(FLAT_CLOCK_MODES),$(FLAT_WORK))
 
-# the faults run at the slow corner in the functional mode; the clock tree's second fault ties a bank register's
-# clock to a spare tie net
+# the faults run at the slow corner in the functional mode. The clock tree's first fault slows a top clock leaf
+# under the register port's read data registers, its second ties a bank register's clock to a spare tie net, and
+# its third drops scan_out from the configuration's inserted ports, so that the last register of each bank chain
+# keeps its output budget and is held to the window. Each expects a failure that the release layouts do not give.
 FLAT_FAULT_WORK = $(FLAT_WORK)_fault
 flat_fault = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk $(1) FLAT_MODES=func FLAT_CLOCK_MODES=func \
     FLAT_CORNERS=slow FLAT_WORK=$(FLAT_FAULT_WORK) $(2)
@@ -298,14 +317,18 @@ check-flat-timing-fault:
 
 check-clock-tree-fault:
 	@mkdir -p $(FLAT_FAULT_WORK)
-	sed -f $(FAULTS)/clock_root_delay_cell.sed $(FLAT_BANK_NETLIST) > $(FLAT_FAULT_WORK)/dbc_bank.v
-	! cmp -s $(FLAT_BANK_NETLIST) $(FLAT_FAULT_WORK)/dbc_bank.v
-	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank.v),\
-	    $(FLAT_FAULT_WORK)/clock_tree.log,check-clock-tree-fault,port registers more than)
+	sed -f $(FAULTS)/clock_leaf_slow_cell.sed $(FLAT_TOP_NETLIST) > $(FLAT_FAULT_WORK)/inkberry_dbc_leaf.v
+	! cmp -s $(FLAT_TOP_NETLIST) $(FLAT_FAULT_WORK)/inkberry_dbc_leaf.v
+	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_TOP_NETLIST=$(FLAT_FAULT_WORK)/inkberry_dbc_leaf.v),\
+	    $(FLAT_FAULT_WORK)/clock_tree.log,check-clock-tree-fault,top: [0-9]* of [0-9]* port registers more than .*u_reg_port.rdata_q)
 	sed -f $(FAULTS)/clock_register_tied.sed $(FLAT_BANK_NETLIST) > $(FLAT_FAULT_WORK)/dbc_bank_tied.v
 	! cmp -s $(FLAT_BANK_NETLIST) $(FLAT_FAULT_WORK)/dbc_bank_tied.v
 	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank_tied.v),\
 	    $(FLAT_FAULT_WORK)/clock_tree_tied.log,check-clock-tree-fault (register clock tied),12 clock pins see no rising edge)
+	sed -f $(FAULTS)/clock_scan_out_not_inserted.sed $(CLOCK_TREE_CONFIG) > $(FLAT_FAULT_WORK)/scan_out_not_inserted.toml
+	! cmp -s $(CLOCK_TREE_CONFIG) $(FLAT_FAULT_WORK)/scan_out_not_inserted.toml
+	$(call expect_failure,$(call flat_fault,check-clock-tree,CLOCK_TREE_CONFIG=$(FLAT_FAULT_WORK)/scan_out_not_inserted.toml),\
+	    $(FLAT_FAULT_WORK)/clock_tree_scan_out.log,check-clock-tree-fault (scan_out not inserted),g_bank.8..u_bank: 1 of 1 port registers more than)
 
 # hold slack of each bank endpoint alone and in flat timing, at the fast corner in both modes: what the bank loses
 # across the levels is the hold margin that its own repair must keep

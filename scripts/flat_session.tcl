@@ -97,10 +97,11 @@ if {$time_unit ne "ps"} {
 # Port budgets count from the mean clock arrival at the top's registers, as in the top's own sign-off run,
 # where each bank is a block and its registers are no sinks. Linked flat, the sign-off helper would take the
 # mean over the banks' registers too, which arrive about 23 ps before the top's at SS, and time every port path
-# against that earlier reference. The mode's SDC is read with the top's registers alone behind that mean.
-proc flat_top_mean_arrival {clock} {
+# against that earlier reference. The mode's SDC is read with the top's registers alone behind that mean, and
+# the clock tree check measures port registers against the same one.
+proc flat_top_arrivals {clock} {
     set bank_paths [lmap bank $::banks { get_full_name $bank }]
-    set off {}
+    set arrivals {}
     dict for {corner pins} [::clock_arrival::sinks $clock] {
         set top_pins {}
         dict for {pin time} $pins {
@@ -108,6 +109,14 @@ proc flat_top_mean_arrival {clock} {
                 dict set top_pins $pin $time
             }
         }
+        dict set arrivals $corner $top_pins
+    }
+    return $arrivals
+}
+
+proc flat_top_mean_arrival {clock} {
+    set off {}
+    dict for {corner top_pins} [flat_top_arrivals $clock] {
         set mean [::clock_arrival::mean $top_pins]
         dict for {pin time} $top_pins {
             dict lappend off $pin [expr {abs($time - $mean)}]

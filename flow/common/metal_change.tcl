@@ -314,6 +314,9 @@ foreach net [dict values $changed_nets] {
     }
 }
 utl::info FLW 974 "change: [llength $taken] spares taken, [dict size $changed_nets] nets to route, $removed emptied"
+set taken_file [open $work/taken_spares.txt w]
+puts $taken_file [join [lsort $taken] "\n"]
+close $taken_file
 set changed_file [open $work/changed_nets.txt w]
 puts $changed_file [join [lsort [dict keys $changed_nets]] "\n"]
 close $changed_file
