@@ -8,7 +8,8 @@ VIEWS_WORK ?= $(VIEWS_DIR).work
 
 # each level's results folder is the one whose DEF its sign-off configuration judges
 signoff_results = $(PROJECT_ROOT)/$(patsubst %/,%,$(dir $(shell python3 -c \
-    'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' $(PROJECT_ROOT)/signoff/$(1).toml)))
+    'import sys, string, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); \
+    print(string.Template(c["files"]["def"]).substitute(c.get("vars", {})))' $(PROJECT_ROOT)/signoff/$(1).toml)))
 VIEWS_TOP_RESULTS ?= $(call signoff_results,inkberry_dbc)
 VIEWS_BANK_RESULTS ?= $(call signoff_results,dbc_bank)
 VIEWS_BANK_VIEWS ?= $(TOP_BANK_VIEWS)
