@@ -554,8 +554,8 @@ edge. The tree runs from there to the middle of the spine and on to the 12
 bank clock pins and the top registers. The insertion delay below is the
 clock arrival at the register clock pins, counted from the ``clk`` pin, in
 the ``func`` mode. It comes from the project's own clock tree check on the
-final netlists of both levels of release 1.2, with the parasitics of the two
-levels' whole sign-off runs (run record "Release 1.2 run").
+final netlists of both levels of release 1.3, with the parasitics of the two
+levels' whole sign-off runs (run record "Key mismatch alarm in metal").
 
 .. list-table::
    :header-rows: 1
@@ -568,20 +568,21 @@ levels' whole sign-off runs (run record "Release 1.2 run").
      - Mean (ps)
      - Skew (ps)
    * - SS
-     - 17,878
+     - 17,879
      - 320.3
-     - 380.4
-     - 347.3
+     - 380.5
+     - 347.4
      - 60.2
    * - FF
-     - 17,878
+     - 17,879
      - 197.5
      - 233.7
-     - 213.3
+     - 213.4
      - 36.2
 
 The port delays of the constraints count from the mean arrival at the top's
-own 6,034 registers, 369.3 ps at SS and 221.1 ps at FF in this check. The
+own 6,035 registers, 369.4 ps at SS and 221.2 ps at FF in this check, and
+the clock tree check measures the port registers against that mean. The
 chip's tree is balanced to that mean. The receive stage and the ingress
 doorbell registers are clocked ahead of it on purpose (Inkberry-DBC
 Specification, section Clock), and their inputs still take a minimum delay of
@@ -598,28 +599,28 @@ the registers on port paths is as follows.
      - FF (ps)
    * - receive stage
      - 577
-     - 342.6 to 359.4
-     - 199.4 to 221.3
+     - 342.9 to 359.4
+     - 199.6 to 221.4
    * - ingress doorbell (``push_doorbell``)
      - 332
-     - 349.3 to 358.1
-     - 203.3 to 212.1
+     - 349.6 to 358.4
+     - 203.5 to 212.2
    * - ingress valid, ready and credits
      - 24
-     - 365.6 to 373.7
-     - 214.4 to 219.8
+     - 365.9 to 374.0
+     - 214.5 to 220.0
    * - verdicts
      - 68
-     - 365.8 to 373.6
-     - 213.5 to 220.3
+     - 366.1 to 373.9
+     - 213.7 to 220.5
    * - egress
      - 46
      - 369.2 to 378.8
      - 227.9 to 232.1
    * - register port
      - 71
-     - 370.0 to 371.8
-     - 220.2 to 225.0
+     - 370.5 to 373.6
+     - 220.2 to 225.6
    * - reset stage A
      - 1
      - 369.2
@@ -630,15 +631,21 @@ the registers on port paths is as follows.
      - 206.0 to 218.7
    * - last registers of top scan chains
      - 11
-     - 368.4 to 375.7
-     - 219.2 to 227.1
+     - 368.5 to 375.7
+     - 219.2 to 227.4
 
-Every port register lies within 31.4 ps at SS and 18.7 ps at FF of the mean
-over all registers in this check, against the limit of 35.45 ps. Sign-off's
-clock check, which takes the banks by their Liberty view, gives 26.7 ps as the
-widest port register's distance from the mean at the top's registers. The RAM clock pins inside the banks are
-tapped ahead of the bank's registers (Inkberry-DBC Specification, section
-Clock) and see 263.4 to 287.5 ps at SS and 166.0 to 178.5 ps at FF.
+The functional port registers lie within 26.5 ps at SS and 21.6 ps at FF of
+the top's mean, against the limit of 35.45 ps. The 24 bank registers at the
+scan ports and the 11 last registers of the top's chains are set aside in
+the ``func`` mode, because ``scan_in`` and ``scan_out`` carry no function
+with ``scan_en`` at 0. Four of them stand outside the window at SS, the last
+register of the chains of banks 8, 2, 11 and 5 (331.1 to 332.4 ps, up to
+38.3 ps early), and the first of bank 8's (35.8 ps). In the ``shift`` mode
+every port register is held to its 500 ps window and passes. Sign-off's
+clock check, which takes the banks by their Liberty view, gives 26.5 ps as
+the widest port register's distance from the mean at the top's registers.
+The RAM clock pins, behind their gates inside the banks, see 330.8 to
+339.4 ps (key RAM) and 360.9 to 370.9 ps (state RAM) at SS in this check.
 
 Reset and init
 --------------
@@ -674,9 +681,10 @@ Scan
 ----
 
 The 20 chains below were traced from ``scan_in`` to ``scan_out`` through
-the final netlists of both levels of release 1.2 by the chain tracer of
-``make check-scan``. The spare registers (16 a bank, 80 at the top) are in no
-chain.
+the final netlists of both levels of release 1.3 by the chain tracer of
+``make check-scan``. The spare registers that no change has taken (16 a bank,
+79 at the top) are in no chain. Release 1.3's alarm register, a spare, is in
+chain 17, which is one flip-flop longer than in release 1.2 and now inverts.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. An inverting chain
 delivers the complement of the shifted-in bit.
 
@@ -714,8 +722,8 @@ delivers the complement of the shifted-in bit.
      - no
    * - 17
      - top registers
-     - 824
-     - no
+     - 825
+     - yes
    * - 18
      - top registers
      - 758
@@ -725,7 +733,7 @@ delivers the complement of the shifted-in bit.
      - 617
      - yes
 
-The chains hold 17,878 flip-flops. The shift-mode constraints clock
+The chains hold 17,879 flip-flops. The shift-mode constraints clock
 ``core_clk`` at 10 ns, hold ``scan_en`` high by case analysis, which opens
 every clock gate, and set an external delay of 3.0 ns at most and 0 ps at
 least on every port from the mean clock arrival, with the functional
@@ -736,7 +744,8 @@ Supply
 
 The block draws 137.7 mW in the workload run at the TT corner, 116.0 mW of it
 in the 12 banks at 9.67 mW each, as the sign-off power check of the top's whole
-run reports (run record "Release 1.2 run"). At 0.7 V that is 197 mA through
+run reports (run record "Key mismatch alarm in metal"; release 1.3 adds
+0.011 mW). At 0.7 V that is 197 mA through
 each of ``VDD`` and ``VSS``. Each bank's power includes its two RAMs at the
 energies of the kit's Liberty views, 1.27 mW and 3.01 mW at the workload, and
 on top of these the estimates of 2.0 mW and 1.2 mW that the sign-off
@@ -777,7 +786,8 @@ add up as follows.
      - 3%
 
 The bank's figures come from its whole sign-off run, the top's from
-``make check-drop`` on the top's whole run (run record "Release 1.2 run").
+``make check-drop`` on the top's whole run of release 1.3, which gives the
+figures of release 1.2 (run record "Key mismatch alarm in metal").
 
 Port budgets
 ------------
@@ -919,3 +929,86 @@ each of ``AO22``, ``AO21``, ``OA22`` and ``OA21``, a ``BUFx8`` and two
        arbiter's egress side and the register port's pins in the south
        strip, and 32 cover groups in the spine, the strips and the
        channel
+
+Release 1.3
+-----------
+
+Release 1.3 delivers the key mismatch alarm, STATUS bit 12 (Inkberry-DBC
+Interface, section Register port), as a metal-only change of the top on the
+release 1.2 base layers. The bank is unchanged. Its GDS, abstract, netlist,
+timing views and SPEF are release 1.2's.
+
+The masks that change are those of the top's wiring: V1 to V6 and M2 to M7,
+with M1 only where a V1 lands on a cell pin. The changed nets' wiring uses
+exactly these layers, and the frozen check of the top's sign-off run holds
+the cells, the fill and decap, V7, M8, V8 and M9 as in release 1.2. The
+top's views change as a top change gives them in the table above: the
+block's GDS, the top's netlist, timing views and SPEF are new, and the LEF
+abstract, the SDC of both modes and the pin order are as in release 1.2. The
+scan table above is release 1.3's, with chain 17 one flip-flop longer and
+inverting. The scan-in and scan-out pins, the chain count and every other
+chain are as in release 1.2.
+
+The change took 32 spares in 8 of the top's 40 groups. Those left are given
+by region below, as ``make check-spares`` reports them on the final top
+(cover groups by the region their centre lies in; the tie-low cells are not
+counted).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 8 8 8 8 36
+
+   * - Region
+     - Groups
+     - Taken
+     - Left
+     - ``NAND2``
+     - ``NOR2``
+     - ``SDFHx1``
+     - Groups with spares taken
+   * - north strip
+     - 8
+     - 19
+     - 109
+     - 8
+     - 8
+     - 16
+     - ``north_verdict`` (6), ``cover_5`` (5), ``cover_6`` (4),
+       ``cover_11`` (4)
+   * - north channel
+     - 4
+     - 3
+     - 61
+     - 8
+     - 8
+     - 8
+     - ``cover_7``, ``cover_22``, ``cover_30`` (their ``BUFx8``)
+   * - spine
+     - 18
+     - 10
+     - 278
+     - 35
+     - 34
+     - 35
+     - ``cover_8`` (10, one register among them)
+   * - south channel
+     - 4
+     - 0
+     - 64
+     - 8
+     - 8
+     - 8
+     -
+   * - south strip
+     - 6
+     - 0
+     - 96
+     - 12
+     - 12
+     - 12
+     -
+
+Every verdict port's group in the north strip has lost its ``NAND2`` and
+``NOR2`` cells, and the north channel's groups their buffers, so a later
+change at the verdict ports takes the strip's other groups (``north_ingress``,
+``cover_15``, ``cover_19``, ``cover_23``) or other kinds of cell.

@@ -54,3 +54,5 @@ metal_change_rehearsal,inkberry_dbc,signoff,8.8,0,6.5,,0,,23731,run signoff_runs
 metal_change_rehearsal_bank,inkberry_dbc,signoff,8.4,0,6.5,,0,,23731,run signoff_runs/bank_rehearsal_key_refusal on the 57260ce base: released top with the changed bank; the same 9 checks pass with frozen against the released DEF; flat +7.56 ps setup and +6.76 ps hold
 release_1_2,dbc_bank,signoff,13.7,0,2.0,,0,779.97,5189,release run on dcc87c9 from a fresh clone: SIGNOFF PASS (28 checks); 9.67 mW; 295 hold buffers; 136 spares
 release_1_2,inkberry_dbc,signoff,8.8,0,6.5,,0,4185.8,23731,release run on dcc87c9 from a fresh clone: SIGNOFF OPEN (30 passed; ir open as the tool's); 137.7 mW; 1106 hold buffers; 680 spares; own checks and views pass; 2008 s
+key_mismatch_alarm,dbc_bank,signoff,13.7,0,2.0,,0,779.97,5189,whole run with the release 1.3 testbench on 4725074 content: SIGNOFF PASS (27 checks); layout of release 1.2 unchanged; bench 15 of 15 with the alarm run; mutants 93.3% and 100%
+key_mismatch_alarm,inkberry_dbc,signoff,8.75,0,6.4,,0,4185.76,23731,whole run on 4725074 content: release change in metal on the rebuilt release 1.2 top; SIGNOFF OPEN (30 passed; ir open as the tool's); frozen 0 changes and 70 nets rerouted; equiv passes; 32 spares taken; 137.746 mW; worst changed path +150.2 ps
