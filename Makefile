@@ -7,6 +7,7 @@ include tools/top.mk
 include tools/views.mk
 include tools/change.mk
 -include tools/equiv.mk
+-include tools/mutant_proofs.mk
 -include scripts/checks.mk
 -include murphi/model.mk
 

@@ -1948,6 +1948,11 @@ through every chain, the SLVT share, the verdict latency table, and the RAM
 clock gates against their enables and the ungated wrappers of release 1.0
 (section Memories). The top's mutant draw catches 30 of 30 mutants and 19 of
 20 in the control logic.
-The control survivor (the ``stage3_kind`` term of the state RAM's read
-enable) and the bank's two survivors change nothing at the ports, for the
-reasons given in run record "Top level, test gaps".
+Of the survivors, the bank's mutant with the state RAM's read enable held
+high is proved equivalent at the bank's ports in the functional mode. The
+bank's mutant with the reset inverted in the stage-5 gate's enable and the
+top's control survivor (the ``stage3_kind`` term of the state RAM's read
+enable) change ``drn_data`` while ``drn_valid`` is low after a reset, which
+the block's ports never show, and the top's proof of the latter is
+undecided, so both stay listed as misses (run record "Mutant survivors at
+the ports").
