@@ -25,7 +25,14 @@ set boxes {}
 foreach box $::env(SYNTH_BLACKBOXES) {
     lappend boxes -blackbox $box
 }
-read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$boxes {*}$::env(SYNTH_SOURCES)
+# the derivative sets the bank count through a define
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$boxes {*}$defines {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
