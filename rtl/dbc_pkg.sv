@@ -1,13 +1,18 @@
+`ifndef DBC_NUM_BANKS
+`define DBC_NUM_BANKS 12
+`endif
+
 package dbc_pkg;
 
   // sizes
-  localparam int NUM_BANKS = 12;
+  localparam int NUM_BANKS = `DBC_NUM_BANKS;
   localparam int NUM_PORTS = 4;
   localparam int QUEUE_W = 12;
   localparam int QLOCAL_W = 8;
   localparam int NUM_QUEUES = NUM_BANKS * 256;
   localparam int BANK_W = $clog2(NUM_BANKS);
-  localparam int SCAN_CHAINS = 20;
+  // one chain a bank, and at 16 banks eight top chains, so that none is much over 800 flip-flops
+  localparam int SCAN_CHAINS = NUM_BANKS == 16 ? 24 : 20;
 
   // doorbell fields
   localparam int DB_W = 128;
