@@ -5,11 +5,15 @@ Inkberry-DBC Chip Integration
 Inkberry-DBC is placed once in the SmartNIC, between the transport layer on
 its north side, the queue scheduler and register master on its south side,
 and the receive data bus from parser to host DMA, which crosses it west to
-east. The block is 190.08 x 304.02 um, placed R0 with the long side north to
-south. The outline was fixed at RTL freeze. The bank partition is signed off;
-the top level is not, and its open items are listed in the project's open
-items. The hand-off views are built by ``make views`` from the final layouts
-of both levels and their sign-off runs.
+east. The 12-bank block is 190.08 x 304.02 um, placed R0 with the long side
+north to south. The outline was fixed at RTL freeze. The bank partition is
+signed off; the top level is not, and its open items are listed in the
+project's open items. The hand-off views are built by ``make views`` from the
+final layouts of both levels and their sign-off runs.
+
+Two products are built from the same RTL. The sections before section
+16-bank derivative describe the released 12-bank block (release 1.3), and
+that section gives the floorplan note of the 16-bank derivative.
 
 
 Pins
@@ -1012,3 +1016,330 @@ Every verdict port's group in the north strip has lost its ``NAND2`` and
 ``NOR2`` cells, and the north channel's groups their buffers, so a later
 change at the verdict ports takes the strip's other groups (``north_ingress``,
 ``cover_15``, ``cover_19``, ``cover_23``) or other kinds of cell.
+
+
+16-bank derivative
+==================
+
+The derivative ``inkberry_dbc16`` is the block with 16 banks, which covers all
+4,096 queues. It takes the place of the 12-bank block in the SmartNIC, with
+the same neighbours on each edge, placed R0 with the long side north to south.
+Its outline is set at 58% utilization and 1.6:1 from the derivative's first
+placement, about 221 x 352 um by the estimate of the Inkberry-DBC
+Specification, section 16-bank derivative, and is (figure from the first full
+pass). Neither level of the derivative is signed off yet. Positions in this
+section are in um from the block's lower-left corner, with W and H the block's
+width and height.
+
+Edges and pins
+--------------
+
+The pins follow the edges and order of the 12-bank block (section Pins). The
+north edge holds the four ingress and verdict groups in the quarters of the
+edge, port 0 at the west end. The south edge holds, west to east,
+``scan_in[23:0]``, the reset, scan enable and register port pins, ``clk`` at
+the middle of the edge, the egress pins and ``scan_out[23:0]``. The receive
+bus enters on the west edge and leaves on the east edge on M6, half over each
+bank row, bit i at the same height on both edges. The coordinates are those of
+the derivative's LEF abstract (figure from the first full pass).
+
+Chip requirements
+-----------------
+
+The boundary conditions of the 12-bank block hold, with these differences.
+
+* ``scan_en`` is low in functional mode. Chains 0 to 15 run through one bank
+  each and chains 16 to 23 through the top registers (section Scan chains
+  below).
+* The block draws about 262 mA through each of ``VDD`` and ``VSS`` at the
+  workload by the estimate of the Inkberry-DBC Specification, section 16-bank
+  derivative, 221 mA of it in the 16 banks. The power of the derivative's
+  whole run is (figure from the first full pass).
+* It requires ``VDD`` and ``VSS`` bumps in a checkerboard at a pitch of 50 um,
+  centred on the outline, with 16 um pads landing on its M9 straps, as many
+  columns and rows as fit with their pads inside the block and the bump at the
+  south-west corner on ``VDD``, by the rule of the 12-bank block. On an
+  outline of about 221 x 352 um that is 5 columns, at x = W / 2 - 100 um to
+  x = W / 2 + 100 um, and 7 rows, at y = H / 2 - 150 um to y = H / 2 + 150 um.
+  The outer columns then stand about 10 um in from the west and east edges,
+  over the corner banks. The bump coordinates on the final outline are
+  (figure from the first full pass).
+
+Die regions
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Region
+     - y (um)
+     - Contents
+   * - south strip
+     - 0 to 6.48
+     - egress stage, register port registers, reset stage A, clock entry
+   * - south bank row
+     - 6.48 to 157.68
+     - banks 8 to 15, west to east
+   * - spine
+     - 157.68 to yN, about 37 um high
+     - FIFOs and arbiters at the centre, both crossbars, drain group stages
+       and root, register port control, reset stage B, the spine's and the
+       south strip's stage C
+   * - north bank row
+     - yN to yN + 151.2
+     - banks 0 to 7, west to east
+   * - north strip
+     - H - 6.48 to H
+     - ingress and verdict registers, credit counts, the north strip's reset
+       stage C
+   * - receive channel
+     - through both bank rows
+     - the receive stage, between bank columns 3 and 4
+
+yN is H - 6.48 - 151.2 rounded down to the 0.27 um row grid. The spine's
+height, the receive channel's x range and the row counts are (figure from the
+first full pass).
+
+Bank places
+-----------
+
+Each bank is an instance of ``dbc_bank`` from the derivative's bank layout
+``dbc_bank16``, whose abstract is 25.92 x 151.2 um. North row banks are placed
+N (R0) with their pins on their south edge, and south row banks FS (MX) with
+their pins on their north edge, so that every bank faces the spine. Bank b
+stands in column b mod 8, and bank b + 8 below bank b.
+
+The column places follow the floorplan rule of the 12-bank block. The gap g
+is the largest multiple of 0.054 um that is not above
+(W - 2.16 - 8 x 25.92 - 5.4) / 8. Column 0 stands g east of the core's west
+edge at x = 1.08, columns 1 to 3 follow it at steps of 25.92 + g, and columns
+4 to 7 mirror them about the die's north-south centre line, which leaves the
+receive channel between columns 3 and 4. The south row stands at y = 6.48
+and the north row at y = yN. In the 12-bank top the placement rounded each x
+up to a multiple of 0.048 um, up to 0.042 um from the rule, so the tables
+take x and y from the routed layout of the derivative's top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Column
+     - Rule for x (um)
+     - x in the routed layout (um)
+   * - 0
+     - 1.08 + g
+     - (figure from the first full pass)
+   * - 1
+     - 1.08 + g + 1 x (25.92 + g)
+     - (figure from the first full pass)
+   * - 2
+     - 1.08 + g + 2 x (25.92 + g)
+     - (figure from the first full pass)
+   * - 3
+     - 1.08 + g + 3 x (25.92 + g)
+     - (figure from the first full pass)
+   * - 4
+     - W - x(column 3) - 25.92
+     - (figure from the first full pass)
+   * - 5
+     - W - x(column 2) - 25.92
+     - (figure from the first full pass)
+   * - 6
+     - W - x(column 1) - 25.92
+     - (figure from the first full pass)
+   * - 7
+     - W - x(column 0) - 25.92
+     - (figure from the first full pass)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 28 38
+
+   * - Instance
+     - Column
+     - Row, orientation
+     - Queues
+   * - ``g_bank[0].u_bank``
+     - 0
+     - north, N (R0)
+     - 0, 16, ... 4,080
+   * - ``g_bank[1].u_bank``
+     - 1
+     - north, N (R0)
+     - 1, 17, ... 4,081
+   * - ``g_bank[2].u_bank``
+     - 2
+     - north, N (R0)
+     - 2, 18, ... 4,082
+   * - ``g_bank[3].u_bank``
+     - 3
+     - north, N (R0)
+     - 3, 19, ... 4,083
+   * - ``g_bank[4].u_bank``
+     - 4
+     - north, N (R0)
+     - 4, 20, ... 4,084
+   * - ``g_bank[5].u_bank``
+     - 5
+     - north, N (R0)
+     - 5, 21, ... 4,085
+   * - ``g_bank[6].u_bank``
+     - 6
+     - north, N (R0)
+     - 6, 22, ... 4,086
+   * - ``g_bank[7].u_bank``
+     - 7
+     - north, N (R0)
+     - 7, 23, ... 4,087
+   * - ``g_bank[8].u_bank``
+     - 0
+     - south, FS (MX)
+     - 8, 24, ... 4,088
+   * - ``g_bank[9].u_bank``
+     - 1
+     - south, FS (MX)
+     - 9, 25, ... 4,089
+   * - ``g_bank[10].u_bank``
+     - 2
+     - south, FS (MX)
+     - 10, 26, ... 4,090
+   * - ``g_bank[11].u_bank``
+     - 3
+     - south, FS (MX)
+     - 11, 27, ... 4,091
+   * - ``g_bank[12].u_bank``
+     - 4
+     - south, FS (MX)
+     - 12, 28, ... 4,092
+   * - ``g_bank[13].u_bank``
+     - 5
+     - south, FS (MX)
+     - 13, 29, ... 4,093
+   * - ``g_bank[14].u_bank``
+     - 6
+     - south, FS (MX)
+     - 14, 30, ... 4,094
+   * - ``g_bank[15].u_bank``
+     - 7
+     - south, FS (MX)
+     - 15, 31, ... 4,095
+
+Every bank has the pipeline of the 12-bank block, so the verdict latency, from
+the ingress register to the verdict register without bank contention, is 7
+cycles in each of the 16 banks, against the limit of 12. The latency run of
+the derivative's testbench gives it by bank (figure from the first full pass).
+
+Clock tree
+----------
+
+``clk`` enters on M5 at the middle of the south edge. The tree runs from
+there to the middle of the spine and on to the 16 bank clock pins and the top
+registers, balanced against the insertion delay of the derivative's bank. The
+port delays count from the mean arrival at the top's own registers, as in the
+12-bank block, and the chip's tree is balanced to that mean. The insertion
+delays at SS and FF, the mean at the top's registers and the insertion at the
+port registers are (figure from the first full pass).
+
+Scan chains
+-----------
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths and
+inversions below are traced from the derivative's final netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 25 25
+
+   * - Chain
+     - Through
+     - Flip-flops
+     - Inverting
+   * - 0 to 15
+     - bank i, ``g_bank[i].u_bank``
+     - (figure from the first full pass)
+     - (figure from the first full pass)
+   * - 16
+     - top registers
+     - (figure from the first full pass)
+     - (figure from the first full pass)
+   * - 17
+     - top registers
+     - (figure from the first full pass)
+     - (figure from the first full pass)
+   * - 18
+     - top registers
+     - (figure from the first full pass)
+     - (figure from the first full pass)
+   * - 19
+     - top registers
+     - (figure from the first full pass)
+     - (figure from the first full pass)
+   * - 20
+     - top registers
+     - (figure from the first full pass)
+     - (figure from the first full pass)
+   * - 21
+     - top registers
+     - (figure from the first full pass)
+     - (figure from the first full pass)
+   * - 22
+     - top registers
+     - (figure from the first full pass)
+     - (figure from the first full pass)
+   * - 23
+     - top registers
+     - (figure from the first full pass)
+     - (figure from the first full pass)
+
+The shift mode is that of the 12-bank block, with ``core_clk`` at 10 ns and
+every port at 3.0 ns.
+
+Supply and drop
+---------------
+
+The static IR-drop limit of 3% per rail is split into 2.0% for the top grid,
+from the chip's bumps, and 1.0% inside each bank. The derivative's drop in its
+sign-off check and in the project's own check, with the two levels added at
+the bank's supply pins, is (figure from the first full pass). The sign-off
+drop check of the 12-bank top stands open for the reason that the README gives
+in its section Status, and the same is expected of the derivative's top until
+its whole run shows otherwise.
+
+Views
+-----
+
+The derivative hands off the views of section Hand-off views, written by the
+same recipe from the derivative's final layouts and sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``inkberry_dbc.gds``
+     - the block with the layout of ``dbc_bank16`` in each of its 16
+       instances
+   * - ``inkberry_dbc.lef``
+     - outline, pins, the M9 supply straps as ``VDD`` and ``VSS`` pins,
+       obstructions on M1 to M9
+   * - ``inkberry_dbc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing of the block in the ``func`` mode at SS, TT and FF
+   * - ``inkberry_dbc.v``, ``dbc_bank.v``
+     - scan-inserted final netlists of the top and of the derivative's bank
+   * - ``inkberry_dbc.func.sdc``, ``inkberry_dbc.shift.sdc``
+     - constraints by mode on the names of the final netlist, 24 scan ports
+       included
+   * - ``inkberry_dbc_slow.spef``, ``_fast.spef``, ``dbc_bank_slow.spef``,
+       ``dbc_bank_fast.spef``
+     - parasitics of each level, as extracted by its sign-off run
+
+The derivative's cells keep the module names ``inkberry_dbc`` and
+``dbc_bank``, so its views carry the same cell and file names as the 12-bank
+block's with a different outline, pins and layout. A chip library holds the
+views of one product only.
+
+A metal-only change of the derivative follows section Metal-only changes. A
+bank change lands in all 16 instances, and each of chains 0 to 15 then grows
+by one flip-flop.

@@ -3,12 +3,17 @@ Inkberry-DBC Interface
 ======================
 
 This document defines what is seen at the ports and registers of
-``inkberry_dbc`` and of its partition ``dbc_bank``. Every port is synchronous
-to the rising edge of ``clk``. A cycle is one clock period, and cycle n ends
-at the rising edge that samples the inputs of cycle n. A register loaded at
-the end of cycle n drives its output in cycle n + 1. A valid/ready transfer
-takes place at the end of a cycle in which both are high, and that cycle is
-the transfer's handshake cycle.
+``inkberry_dbc`` and of its partition ``dbc_bank``. Two products are built
+from the same RTL: the released block with 12 banks (release 1.3) and the
+16-bank derivative, whose levels ``inkberry_dbc16`` and ``dbc_bank16`` are
+the same two modules. The sections below describe the 12-bank block, and
+section 16-bank derivative gives what differs for a user of the derivative.
+
+Every port is synchronous to the rising edge of ``clk``. A cycle is one clock
+period, and cycle n ends at the rising edge that samples the inputs of cycle
+n. A register loaded at the end of cycle n drives its output in cycle n + 1.
+A valid/ready transfer takes place at the end of a cycle in which both are
+high, and that cycle is the transfer's handshake cycle.
 
 
 Ports
@@ -634,8 +639,8 @@ queue, including those of other peers whose entries remain.
 Bank partition
 ==============
 
-``dbc_bank`` is routed once and placed 12 times. Its 169 pins are all on its
-spine edge.
+``dbc_bank`` is routed once and placed 12 times in the 12-bank block. Its 169
+pins are all on its spine edge.
 
 .. list-table::
    :header-rows: 1
@@ -782,3 +787,78 @@ and ``drn_valid`` are low from cycle b + 2. Init writes key set k and state
 word k mod 128 at the end of cycle c + 1 + k, for k from 0 to 255, and
 ``init_done`` and ``req_ready`` are high from cycle c + 257. At the top the
 bank's ``rst_n`` follows the block's ``rst_n`` by two cycles.
+
+
+16-bank derivative
+==================
+
+The derivative has 16 banks. Its ports, field formats, verdict and command
+status codes, register map and protocols are those of the 12-bank block, the
+key mismatch alarm included. The cycle counts of sections Verdicts, Register
+port and Reset hold for it too, because the bank count adds no register to
+any of those paths, and a verdict takes 7 cycles in each of the 16 banks. The
+times given in those sections were measured in simulation of the 12-bank RTL.
+The following differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 12-bank block
+     - 16-bank derivative
+   * - ``NUM_BANKS``, STATUS bits 31:24
+     - 12 (0x0C)
+     - 16 (0x10)
+   * - queues
+     - 0 to 3,071
+     - 0 to 4,095
+   * - bank and local number of queue q
+     - q mod 12, q / 12
+     - q mod 16 (``q[3:0]``), q / 16 (``q[11:4]``)
+   * - queues of bank b
+     - b, b + 12, ... b + 3,060
+     - b, b + 16, ... b + 4,080
+   * - malformed doorbell, verdict 0xC
+     - a reserved bit set, or queue 3,072 or above
+     - a reserved bit set
+   * - COMMAND status 0xA
+     - op not 1 or 2, or queue 3,072 or above
+     - op not 1 or 2
+   * - scan ports
+     - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - scan chains
+     - 0 to 11 through one bank each, 12 to 19 through the top
+     - 0 to 15 through one bank each, 16 to 23 through the top
+   * - bank partition
+     - ``dbc_bank``, instances ``g_bank[0]`` to ``g_bank[11]``
+     - ``dbc_bank16`` (module ``dbc_bank``), instances ``g_bank[0]`` to
+       ``g_bank[15]``
+   * - ``req_qlocal`` at a bank's pins
+     - ``req_queue / 12``
+     - ``req_queue / 16``
+   * - queue of a drain entry at the top
+     - ``qlocal`` x 12 + bank
+     - ``qlocal`` x 16 + bank
+
+Every 12-bit queue exists in the derivative, so a doorbell is malformed only
+when one of its reserved bits 127:82 is set, and it then gets status 0xC as in
+the 12-bank block. The queue range check of a command cannot fail, and status
+0xA means a bad op. A doorbell to queue 4,095 is checked in bank 15 under the
+local number 255.
+
+STATUS bits 31:24 hold ``NUM_BANKS`` in both products, so software can read
+the bank count, and with it the range of queues, from the block itself.
+
+``scan_in[b]`` and ``scan_out[b]`` of b from 0 to 15 are the ends of the chain
+through bank b, and bits 16 to 23 those of the top's chains. The shift mode
+and its budgets are those of the 12-bank block. The scan ports stand on the
+south edge beside the clock, reset and register port pins (Inkberry-DBC Chip
+Integration, section 16-bank derivative).
+
+The top's registered AND covers the ``init_done`` of all 16 banks, and every
+bank runs the same init sweep of 256 cycles, so ``ing_ready`` rises in cycle
+q + 261 as in the 12-bank block. ``dbc_bank16`` has the ports and pins of
+``dbc_bank`` (section Bank partition). Its port budgets are given in the
+Inkberry-DBC Specification, section 16-bank derivative.

@@ -13,20 +13,28 @@ register port, and a revoke flushes the queue's pending doorbells to the
 scheduler before it is acknowledged. The block also carries one pipeline stage
 of the NIC's 576-bit receive data bus.
 
-The chip has one instance, which covers 3,072 queues. It is built on ASAP7
-for one core clock of 1.41 GHz (709 ps). The top level is ``inkberry_dbc``,
-and the bank is the hardened partition ``dbc_bank``, routed once and placed 12
-times. Port signals, field formats, codes and the register map are defined in
-the Inkberry-DBC Interface and are not repeated here.
+The chip has one instance, which covers 3,072 queues at 12 banks. It is
+built on ASAP7 for one core clock of 1.41 GHz (709 ps). The top level is
+``inkberry_dbc``, and the bank is the hardened partition ``dbc_bank``, routed
+once and placed 12 times. Port signals, field formats, codes and the register
+map are defined in the Inkberry-DBC Interface and are not repeated here.
+
+Two products are built from the same RTL. The released product (release 1.3)
+has 12 banks, and the 16-bank derivative, with the levels ``inkberry_dbc16``
+and ``dbc_bank16``, covers every 12-bit queue. Counts, bank numbers, places
+and measured figures in the sections before section 16-bank derivative are
+those of the 12-bank product, and that section gives what differs.
 
 
 Levels and units
 ================
 
 The number of banks is the parameter ``NUM_BANKS`` in ``dbc_pkg``. It is 12
-(section Size gives the reason). Queue ``q`` belongs to bank ``q mod 12`` and
-has the local number ``qlocal = q / 12`` (8 bits) there. Queues 3,072 to
-4,095 do not exist, and a doorbell or command that names one is rejected.
+in the released product (section Size gives the reason) and 16 in the
+derivative (section 16-bank derivative). Queue ``q`` belongs to bank ``q mod
+NUM_BANKS`` and has the local number ``qlocal = q / NUM_BANKS`` (8 bits)
+there. At 12 banks queues 3,072 to 4,095 do not exist, and a doorbell or
+command that names one is rejected. At 16 banks every queue exists.
 
 .. list-table::
    :header-rows: 1
@@ -1429,10 +1437,10 @@ each pin's arrival against the target.
 Scan and test
 =============
 
-Scan uses ASAP7's ``SDFH`` flip-flops in 20 chains. Chain b of 0 to 11 runs
-through bank b, and chains 12 to 19 run through the top registers. A bank
-chain holds the bank's 987 flip-flops and a top chain about 720. ``scan_out``
-is tied low in the RTL and driven by the chains after stitching.
+Scan uses ASAP7's ``SDFH`` flip-flops in 20 chains at 12 banks. Chain b of 0
+to 11 runs through bank b, and chains 12 to 19 run through the top registers.
+A bank chain holds the bank's 987 flip-flops and a top chain about 720.
+``scan_out`` is tied low in the RTL and driven by the chains after stitching.
 
 A link from one flip-flop's ``QN`` to the next one's ``SI`` has only the
 clock-to-output time against the hold time, the 8 ps uncertainty and the
@@ -1956,3 +1964,394 @@ enable) change ``drn_data`` while ``drn_valid`` is low after a reset, which
 the block's ports never show, and the top's proof of the latter is
 undecided, so both stay listed as misses (run record "Mutant survivors at
 the ports").
+
+
+16-bank derivative
+==================
+
+The derivative is the block with ``NUM_BANKS`` at 16, so that all 4,096
+queues of the 12-bit queue field exist. It is built from the same RTL as
+release 1.3 and laid out again at both levels in an outline of its own, while
+the 12-bank product stays as released. Its function is that of release 1.3,
+the key mismatch alarm included, except where the bank count enters. The
+differences at the ports are given in the Inkberry-DBC Interface, section
+16-bank derivative.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - 12-bank product
+     - 16-bank derivative
+   * - top level
+     - ``inkberry_dbc``
+     - ``inkberry_dbc16``, module ``inkberry_dbc``
+   * - bank partition
+     - ``dbc_bank``, placed 12 times
+     - ``dbc_bank16``, module ``dbc_bank``, placed 16 times
+   * - design files
+     - ``designs/inkberry_dbc.json``, ``designs/dbc_bank.json``
+     - ``designs/inkberry_dbc16.json``, ``designs/dbc_bank16.json``
+   * - sign-off configurations
+     - ``signoff/inkberry_dbc.toml``, ``signoff/dbc_bank.toml``
+     - ``signoff/inkberry_dbc16.toml``, ``signoff/dbc_bank16.toml``
+   * - layout settings
+     - ``flow/top``, ``flow/bank``
+     - ``flow/top16``, ``flow/bank16``
+   * - build folders
+     - ``build/top``, ``build/flow_bank``, bank views in
+       ``build/views/dbc_bank``
+     - ``build/top16``, ``build/flow_bank16``, bank views in
+       ``build/views/dbc_bank16``
+
+Each sign-off configuration includes the locked limits of its own name
+(``signoff/inkberry_dbc16.limits.toml`` and
+``signoff/dbc_bank16.limits.toml``). The clock port and clock (``clk``,
+``core_clk``), the reset, the modes ``func`` and ``shift`` and the port
+prefixes are those of the 12-bank product, so the names in the locked limits
+hold for both.
+
+Bank count
+----------
+
+``dbc_pkg`` takes ``NUM_BANKS`` from the macro ``DBC_NUM_BANKS`` and defines
+the macro as 12 only when no definition comes from outside. The derivative's
+two design files define it as 16, for synthesis and for the testbench, and the
+derivative's synthesis passes the definition to the RTL reader. Without it
+the package elaborates with 12 banks and 20 scan chains, as in release 1.3.
+``SCAN_CHAINS`` is 24 at 16 banks and 20 at any other count.
+
+The bank's RTL does not use the bank count, because its inputs carry the
+local number. ``dbc_bank16`` is therefore the unchanged module ``dbc_bank``,
+and only its layout differs. At 16 banks the bank select and the local
+number are bit fields of the queue (``q[3:0]`` and ``q[11:4]``). They stay
+behind the ingress register, so the pipeline and every cycle count of the
+12-bank product hold.
+
+Function
+--------
+
+Queue ``q`` belongs to bank ``q mod 16`` under the local number ``q / 16``,
+so bank b holds queues b, b + 16, ... b + 4,080. The range checks of the
+ingress ports and the register port compare the queue with ``NUM_BANKS`` x
+256 = 4,096, which no 12-bit queue reaches. A doorbell is therefore malformed
+only by a reserved bit, and a command gets status 0xA only for a bad op.
+STATUS bits 31:24 read 16.
+
+The request crossbar has 16 arbiters, and each FIFO entry carries a 16-bit
+one-hot bank request. The drain arbiter has 16 bank stages and four group
+stages. Group g holds north banks 2g and 2g + 1 and south banks 8 + 2g and
+9 + 2g, which are the columns 2g and 2g + 1 of both rows, and the root is a
+4:1 round robin. The egress queue is ``qlocal`` x 16 + bank. At 3 doorbells a
+cycle spread evenly, a bank takes 3/16 of a lookup a cycle, so about four
+cycles in five are free for takes, and a bank needs 1/16 of the egress rate.
+
+The key mismatch alarm is in the derivative's RTL from synthesis on. Its
+detectors and register are cells of the base layers, no spare is taken for
+it, and its register is in the top's scan chains like any other.
+
+Outline
+-------
+
+The outline is sized by the method of the 12-bank outline (section
+Floorplan): a 1.6:1 rectangle with the long side north to south, at 58%
+utilization over every standard cell and macro of both levels, on the site
+and row grid. It is computed from the derivative's first placement and fixed
+from then on. Until then it rests on an estimate from the released layouts:
+a bank as released, with about 2,465 um2 of cells and RAM, and the top's
+cells, 4,205 um2 in the 12-bank top (run record "Top level, whole run in one
+piece"), grown to about 5,000 um2 for the wider crossbars, the FIFO requests
+and the fourth drain group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Estimate (um2)
+     - First placement (um2)
+   * - top-level cells, placed
+     - about 5,000
+     - (figure from the first full pass)
+   * - bank cells and both RAMs, one bank
+     - about 2,465
+     - (figure from the first full pass)
+   * - 16 banks
+     - about 39,440
+     - (figure from the first full pass)
+   * - all cells and macros
+     - about 44,440
+     - (figure from the first full pass)
+   * - core at 58%
+     - about 76,600
+     - (figure from the first full pass)
+
+At 1.6:1 the estimated core is about 218.8 x 350.1 um, and the die with its
+1.08 um margins about 221 x 352 um. The final outline, its utilization and
+its core are (figure from the first full pass).
+
+The core width sets the bank's width. It holds eight bank columns, the
+receive channel between columns 3 and 4 (5.4 um, as in the 12-bank top) and
+eight gaps of about 0.6 um beside the banks and at the core edges. That
+leaves at most (218.8 - 5.4 - 4.8) / 8 = 26.1 um a bank, which is 25.92 um on
+the bank's 0.432 um grid. Eight banks of the next width, 26.352 um, need a die
+about 223.2 um wide, against the 221 um that the utilization gives.
+
+The core height sets the bank's height. The die holds the two strips of
+6.48 um, two bank rows and the spine. With a spine no lower than the 12-bank
+top's 36.18 um, which routes, a row gets at most (352.3 - 12.96 - 36.18) / 2 =
+151.6 um, which is 151.2 um on the bank's 2.16 um grid, and the spine about
+37 um. The spine then has about 770 M4 and 580 M6 tracks, against 753 and 565
+in the 12-bank top, for the crossbars of 16 banks.
+
+The bank's frame is 25.92 x 151.2 um (480 sites by 560 rows, 3,919 um2), 3%
+more area than the 12-bank frame of 29.808 x 127.44 um, and it holds its
+estimated 2,465 um2 at about 63%.
+
+Bank
+----
+
+Inside the frame the key RAM (16.72 x 84.0 um) and the state RAM (8.36 x
+33.6 um) stack along the bank's height, 0.576 um apart, 118.18 um in all.
+With the insets of the 12-bank bank (0.432 um at the sides, 0.54 um at the
+top and bottom) and a halo at the end of the stack, the frame leaves:
+
+* a logic column of about 7.7 um beside the key RAM, against 11.6 um in the
+  12-bank bank and the 6.8 um column of the first 25 um bank, which failed
+  global routing until the state unit had a region of its own (run record
+  "Bank layout, first routed run"),
+* about 16 um of rows beside the state RAM,
+* about 31 um of rows across the whole core width (116 rows, 31.32 um),
+  against 28 rows (7.56 um) in the 12-bank bank.
+
+The 169 pins stand on the spine-facing edge on every third M5 track, 0.144 um
+apart, and span 24.2 um of the 25.92 um edge. The places of the RAMs and of
+the state unit's region inside the frame are those of the derivative's bank
+layout (figure from the first full pass).
+
+The bank is 3.9 um narrower and 23.8 um taller than the 12-bank bank. At one
+RTL, the trial pair of run record "Bank outline for 12 banks and the qlocal
+input" lost 25.6 ps of setup going 5.6 um narrower and 10.8 um taller, and
+the 12-bank bank closes with +13.7 ps. The derivative's bank therefore starts
+near zero slack, before the longer clock tree and the farther corner banks
+take their share. A trial bank in this shape, with input budgets measured on
+a placed derivative top by the rules of section Bank port budgets, is laid
+out before the outline is fixed. If it cannot close, the bank's shape or the
+arrangement of the banks changes, not the rules of the outline. The
+derivative's bank port budgets are (figure from the first full pass).
+
+Bank rows and spine
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Region (south to north)
+     - Height (um)
+     - Contents
+   * - south strip
+     - 6.48
+     - egress stage, register port registers, clock, reset and scan pins,
+       reset stage A
+   * - south bank row
+     - 151.2
+     - banks 8 to 15, west to east, mirrored (MX), pins on their north edge,
+       and the receive channel between columns 3 and 4
+   * - spine
+     - about 37 (figure from the first full pass)
+     - FIFOs and arbiters at the centre, both crossbars, drain group stages
+       and root, register-port control, reset stage B, the spine's and the
+       south strip's stage C and the AND of ``init_done``
+   * - north bank row
+     - 151.2
+     - banks 0 to 7, west to east, R0, pins on their south edge, and the
+       receive channel between columns 3 and 4
+   * - north strip
+     - 6.48
+     - ingress and verdict registers, credit counts, the north strip's reset
+       stage C
+
+Bank b + 8 stands below bank b, so both rows share their columns, and
+columns 0 to 3 lie west of the channel and 4 to 7 east of it. The receive
+channel runs through both bank rows, as in the 12-bank top. The centres of
+the corner banks lie about 95 um from the die's north-south centre line,
+against 78 um in the 12-bank top, which lengthens the crossbar wires to the
+outer columns. The top's place for each bank is given in the Inkberry-DBC
+Chip Integration, section 16-bank derivative.
+
+Receive channel
+---------------
+
+The receive stage stands in the channel, as in the 12-bank top, with
+``rx_in_valid`` and bits 0 to 287 over the south bank row and bits 288 to 575
+over the north row, on every fourth free M6 track. A row of 151.2 um leaves
+about 111 um for a half's pins once the 40 um next to the spine are kept for
+the crossbars, and a half's pins spanned 85.6 um in the 12-bank top. A bit
+runs at most about 110 um between the channel and a pin, against 97 um in the
+12-bank top. At the slew growth of section Receive path, about 1 ps/um, a
+BUFx2 gives 102 to 122 ps of slew at that length, below the half of the
+320 ps limit that it reaches at about 150 um, so the channel still serves
+every bit. The pin heights and channel rows are (figure from the first full
+pass).
+
+Clock tree
+----------
+
+One tree runs from ``clk`` at the middle of the south edge to the middle of
+the spine, about 176 um up against 152 um in the 12-bank top, and from there
+to the 16 bank clock pins and the top's registers. It is balanced against the
+insertion delay of ``dbc_bank16``'s own timing view, which flat timing of
+both levels checks. The window of 35.45 ps around the mean arrival at the
+top's registers and the early clocks of the receive stage and the ingress
+doorbell registers are those of section Clock. The insertion delays and the
+skew are (figure from the first full pass).
+
+Supply current and drop
+-----------------------
+
+The top grid uses M6 to M9 as in the 12-bank top, and the static IR-drop
+limit of 3% a rail keeps its split: 2.0% (14 mV) for the top grid, taken from
+the chip's 50 um bumps, and 1.0% (7 mV) inside a bank.
+
+A bank of release 1.3 draws 9.67 mW at the workload, 13.8 mA at 0.7 V. The
+top's own cells draw 21.7 mW in the 12-bank top (137.7 mW less 116.0 mW in
+the banks), which scales with the bank count to about 28.9 mW, 41 mA. The
+derivative therefore draws about 16 x 13.8 + 41 = 262 mA a rail and about
+184 mW, 41 mW under its limit of 225 mW. That is about 2.4 W/mm2, as in the
+12-bank block, so the derivative needs the chip's bumps directly above it too.
+The bump array must cover the corner banks, which a 4-column array as
+required for the 12-bank block would leave outside its outer columns on a die
+220 um wide. The derivative needs about 5 columns by 7 rows at 50 um
+(Inkberry-DBC Chip Integration, section 16-bank derivative).
+
+The sign-off drop check of the 12-bank top stays open for a cause in the tool,
+which the README gives in its section Status, and the derivative's top is
+expected to show the same until its whole run shows otherwise. The project's
+own check stands in as for the 12-bank top. The derivative's drop figures are
+(figure from the first full pass).
+
+Scan chains
+-----------
+
+The derivative has 24 chains. Chain b of 0 to 15 runs through bank b and holds
+the bank's flip-flops, 987 in the synthesis of the same RTL for the 12-bank
+product, and chains 16 to 23 run through the top's registers. The derivative's
+top as synthesized by ``make top16-synth`` has 18,430 cells and 6,590
+registers, about 820 a top chain, so no chain reaches 1,000. The 12-bank top's
+chains hold 617 to 825, and the four top chains that 20 scan ports would leave
+the derivative would hold about 1,650 each and double the shift time.
+``scan_out[23:16]`` is tied low in the RTL and driven by the chains after
+stitching. The lengths and inversions of the 24 chains are (figure from the
+first full pass).
+
+Spare cells
+-----------
+
+Both levels carry spare cells by the rules of release 1.2 (section Spare
+cells and metal-only changes): groups of 17 LVT cells beside the same units,
+cover groups to 22 um in the bank and 23 um at the top, every standard cell
+within 25 um of a group, and 1 to 3% of each level's placed cells. A bank
+change lands in all 16 banks, and each of chains 0 to 15 then grows by one
+flip-flop. The groups and spare counts of both levels are (figure from the
+first full pass).
+
+Latency and rate
+----------------
+
+Every bank has the pipeline of the 12-bank product, so a verdict takes 7
+cycles in each of the 16 banks, against the limit of 12. The 5 spare cycles
+allow stages on the longer wires to the corner banks, which must be added
+equally for every bank. The latency run of the derivative's testbench
+measures the latency by bank (figure from the first full pass).
+
+With 16 banks the four FIFO heads meet on one bank less often than with 12.
+The chance that a head's bank is also wanted by one of the three other heads
+is 1 - (15/16)^3 = 18%, against 23% at 12 banks, so the sustained rate is
+expected at or above the 12-bank product's 3,509 doorbells per 1,000 cycles,
+against the target of 3,000. The workload run of the derivative's testbench
+measures it (figure from the first full pass).
+
+Targets
+-------
+
+The derivative is held to every target of the requirements in its own
+frozen outline. The power and hold-buffer limits are those of release 1.1,
+and the two that cover the whole block grow with the bank count: the block's
+170 mW becomes 225 mW and the top's 1,500 hold buffers become 2,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 30 22
+
+   * - Target
+     - Limit
+     - Basis
+     - Derivative
+   * - setup at SS, 709 ps, bank and top
+     - 0 ps or more
+     - 21 ps setup uncertainty, 5% OCV, port budgets of section Port timing
+     - (figure from the first full pass)
+   * - hold at SS and FF, bank and top
+     - 0 ps or more
+     - 8 ps hold uncertainty
+     - (figure from the first full pass)
+   * - verdict latency, every bank
+     - 12 cycles at most
+     - 7 cycles by the pipeline
+     - (figure from the first full pass)
+   * - sustained doorbells per kcycle
+     - 3,000 or more
+     - 3,509 at 12 banks
+     - (figure from the first full pass)
+   * - power at the workload, block
+     - 225 mW at most
+     - about 184 mW
+     - (figure from the first full pass)
+   * - power at the workload, bank
+     - 12.0 mW at most
+     - 9.67 mW in release 1.3
+     - (figure from the first full pass)
+   * - static IR drop, a rail
+     - 3% in all, 2.0% top, 1.0% bank
+     - about 262 mA a rail
+     - (figure from the first full pass)
+   * - SLVT share
+     - 25% at most, each level
+     - bank 15.6%, top 22.4% at 12 banks
+     - (figure from the first full pass)
+   * - hold buffers, bank
+     - 450 at most
+     - 295 in release 1.3
+     - (figure from the first full pass)
+   * - hold buffers, top
+     - 2,000 at most
+     - 1,106 at 12 banks, about 1,475 scaled to 16
+     - (figure from the first full pass)
+   * - synthesized cells, bank
+     - 8,600 at most (locked)
+     - 4,142 (section Size)
+     - (figure from the first full pass)
+   * - synthesized cells, top
+     - 42,000 at most (locked)
+     - 18,430 from ``make top16-synth``
+     - (figure from the first full pass)
+   * - signal layers
+     - M1 to M7, bank M1 to M5
+     - as the 12-bank product
+     - (figure from the first full pass)
+   * - spare cells
+     - 1 to 3% of placed cells, every cell within 25 um
+     - rules of release 1.2
+     - (figure from the first full pass)
+   * - outline
+     - 58% and 1.6:1 at the first placement
+     - core of about 76,600 um2
+     - (figure from the first full pass)
+
+The locked cell ceilings are twice the estimates of about 4,300 synthesized
+cells a bank and 21,000 at the top.
