@@ -56,3 +56,27 @@ release_1_2,dbc_bank,signoff,13.7,0,2.0,,0,779.97,5189,release run on dcc87c9 fr
 release_1_2,inkberry_dbc,signoff,8.8,0,6.5,,0,4185.8,23731,release run on dcc87c9 from a fresh clone: SIGNOFF OPEN (30 passed; ir open as the tool's); 137.7 mW; 1106 hold buffers; 680 spares; own checks and views pass; 2008 s
 key_mismatch_alarm,dbc_bank,signoff,13.7,0,2.0,,0,779.97,5189,whole run with the release 1.3 testbench on 4725074 content: SIGNOFF PASS (27 checks); layout of release 1.2 unchanged; bench 15 of 15 with the alarm run; mutants 93.3% and 100%
 key_mismatch_alarm,inkberry_dbc,signoff,8.75,0,6.4,,0,4185.76,23731,whole run on 4725074 content: release change in metal on the rebuilt release 1.2 top; SIGNOFF OPEN (30 passed; ir open as the tool's); frozen 0 changes and 70 nets rerouted; equiv passes; 32 spares taken; 137.746 mW; worst changed path +150.2 ps
+top16_floorplan,inkberry_dbc16,synth,-57.3,-7522,,,,3199.5,18431,16 banks from rtl/ with DBC_NUM_BANKS=16 and the bank's first slow view; ideal estimate (layout estimate -4 ps); top area from the black-box run; estimate
+top16_floorplan,inkberry_dbc16,place,10.8,,-5.7,2741 tracks over adjusted capacity; none short,,4355,,working outline 220.32x352.62; bank's first views; top cells and 16 x 2434 um2 of bank give the outline; estimate
+top16_floorplan,inkberry_dbc16,place,-30.2,,-4.4,2210 over; none short,,,,outline 219.456x351.27 from the first placements; scan_out[0] from bank 0 to the east end of the south edge; estimate
+top16_floorplan,inkberry_dbc16,place,-21.1,,-9.0,873 over; none short,,,,scan pins under their bank columns; estimate
+top16_floorplan,inkberry_dbc16,cts,-60.1,,6.0,,,,,same placement; chain 23 ended in the north strip; 30 receive registers 37.7 ps ahead of the mean; estimate
+top16_floorplan,inkberry_dbc16,place,60.6,0,-9.0,728 over; none short,,,,chains turned at their median; estimate
+top16_floorplan,inkberry_dbc16,eco,14.67,0,10.00,2248 over in the flow's global route; none short,0,,26540,first full pass on the bank's first views: cts +2.46/+0.87; final +1.61/+0.76; 1266 hold buffers; SLVT 21.1%; drop estimate 1.66%/1.37%
+top16_floorplan,inkberry_dbc16,signoff,20.4,,5.1,,,,,--only slack clocks electrical on the first views' eco layout: all pass (36 13 and 10 items); --early on its placement: 5 passed
+top16_floorplan,inkberry_dbc16,eco,17.47,0,3.85,1712 over in the flow's global route; none short,0,,26878,whole flow again on the bank's second views: placed +24.5; cts -4.44/+10.0; final +8.45/-5.91; 1158 hold buffers; SLVT 21.8%; drop estimate 1.54%/1.40%
+bank16_trial,dbc_bank16,synth,,,,,,2245.0,4134,derivative bank from rtl/ with DBC_NUM_BANKS=16; 987 registers; area incl. RAMs; same netlist as the released bank's
+bank16_trial_1,dbc_bank16,final,2.06,0,10.65,,0,,5195,released budgets and floorplan in 25.92x151.2; sign-off slack +3.4/+10.1 ps; 375 hold buffers; SLVT 13.0%; first views
+bank16_trial_2,dbc_bank16,final,-37.62,-6796.5,9.65,,0,,5227,budgets A from the placed derivative top (req_valid 465 data 605); req_valid to pending flags; 501 hold buffers
+bank16_trial_3,dbc_bank16,final,-29.08,-1660.2,6.58,,,,5212,budgets A; picker cone in the rows below the key RAM; stage-3 inputs pushed into the column; dropped
+bank16_trial_4,dbc_bank16,final,-8.41,-40.1,10.20,,,,5252,budgets B1 against the released top's clock-tree stage; sign-off -3.75/+8.43 ps; 452 hold buffers (402 on the drain outputs at -80 ps)
+bank16_trial_5,dbc_bank16,place,,,,,,,,budgets B1; picker region over the whole strip overlapped the ready region; DPL-0036 on 18 cells; dropped
+bank16_trial_6,dbc_bank16,final,-21.82,-501.5,6.32,,,,5249,budgets B1; picker pointer and credit registers behind own clock buffers; sign-off -13.1 ps on accept into the admin unit; dropped
+bank16_trial_7,dbc_bank16,final,-8.41,-40.1,10.20,,,,5252,budgets B1; set_wire_rc -clock -layer M5 before the tree; layout identical to run 4; dropped
+bank16_trial_8,dbc_bank16,final,-7.11,,7.02,,,,5401,budgets B1; SLVT clock buffers; sign-off -3.80/+6.66 ps; tree skew 42 ps; SLVT 18.4%; dropped
+bank16_trial_9,dbc_bank16,final,-19.92,,4.40,,,,5158,budgets B1; picker cone and ready register over the whole strip; stage-3 and verdict registers pushed into the column; dropped
+bank16_trial_10,dbc_bank16,final,-7.68,-44.9,10.54,1,0,766.4,5004,budgets B2 (released drain and init minimums); sign-off -0.97/+4.85 ps; 233 hold buffers; views used by the derivative top's routed base
+bank16_trial_11,dbc_bank16,final,-8.50,,7.82,,,,5019,budgets B2; pointer and credit cone in the lowest 8 rows of the state region; sign-off -3.01 ps on hold-padded request inputs; dropped
+bank16_trial_12,dbc_bank16,final,-0.03,-0.03,6.28,0,0,780.8,5188,budgets C from the routed derivative top; sign-off slack clocks electrical pass: +2.10/+6.11 ps; 359 hold buffers; SLVT 14.9%; final views
+top16_floorplan,inkberry_dbc16,eco,21.09,0,7.85,3080 over in the flow's global route; none short,0,,26181,whole flow again on the bank's third views: placed +48.9; cts +8.47/+6.98; final +5.89/-1.99; 1070 hold buffers; SLVT 20.9%; drop estimate 1.34%/1.21%; 48 spare groups
+top16_floorplan,inkberry_dbc16,signoff,32.7,,5.6,,,,,--only slack clocks electrical on the third views' eco layout: all pass (36 13 and 10 items); port skew 26.9 ps; --early on its placement: 5 passed

@@ -20,6 +20,15 @@ proc is_register {inst} {
   expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}
 }
 
+# the registers whose arrivals make the mean of the port budgets
+proc mean_registers {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst] || [[$inst getMaster] isBlock] || [clock_source $inst] eq "NULL"
+        || [string match spare_* [$inst getName]]} continue
+    set inst
+  }
+}
+
 proc clock_source {inst} {
   set net [[clock_input $inst] getNet]
   if {$net ne "NULL"} {
@@ -98,6 +107,14 @@ foreach inst [$block getInsts] {
 foreach inst [dict keys $members] {
   dict set built $inst [clock_arrival [$inst findITerm CLK] slow]
 }
+if {[info exists ::env(EARLY_CLOCK_MEAN_LIMIT)]} {
+  set total 0.0
+  set registers [mean_registers]
+  foreach inst $registers {
+    set total [expr {$total + [clock_arrival [$inst findITerm CLK] slow]}]
+  }
+  set built_mean [expr {$total / [llength $registers]}]
+}
 set touched [dict create]
 
 # a leaf that also clocks other registers keeps them, and a copy beside it takes the members
@@ -133,6 +150,24 @@ set parents [dict create]
 foreach leaf [dict keys $leaves] {
   dict lappend parents [clock_source $leaf] $leaf
 }
+
+# With EARLY_CLOCK_MEAN_LIMIT no member may lead the mean arrival by more than that limit, so a parent whose
+# registers already lead the mean aims at as much less. On the 16-bank tree the receive rows in the upper half of
+# the south bank row led the mean by 15 ps before the move, and 37 ps after it, outside the window of 35.45 ps.
+set aims [dict create]
+foreach parent [dict keys $parents] {
+  set aim $lead_aim
+  if {[info exists built_mean]} {
+    foreach leaf [dict get $parents $parent] {
+      foreach inst [clock_loads $leaf] {
+        if {[dict exists $members $inst]} {
+          set aim [expr {min($aim, $::env(EARLY_CLOCK_MEAN_LIMIT) + [dict get $built $inst] - $built_mean)}]
+        }
+      }
+    }
+  }
+  dict set aims $parent $aim
+}
 set plan {}
 foreach parent [dict keys $parents] {
   if {$parent eq "NULL" || [set above [clock_source $parent]] eq "NULL"} {
@@ -144,12 +179,13 @@ foreach parent [dict keys $parents] {
     utl::info FLW 966 "early clock: [$parent getName] gates other registers too and keeps its clock"
     continue
   }
+  set aim [dict get $aims $parent]
   set tap ""
   set lead 0.0
   set stage $above
   while {[set driver [clock_source $stage]] ne "NULL"} {
     set next [expr {[dict get $built $above] - [dict get $built $driver]}]
-    if {$next > $lead_aim + ($gate ? 8.0 : 15.0) || abs($next - $lead_aim) > abs($lead - $lead_aim)} {
+    if {$next > $aim + ($gate ? 8.0 : 15.0) || abs($next - $aim) > abs($lead - $aim)} {
       break
     }
     set tap $stage
@@ -158,11 +194,11 @@ foreach parent [dict keys $parents] {
     set stage $driver
   }
   if {$tap ne ""} {
-    lappend plan $parent $above $tap $tap_driver $whole $lead
+    lappend plan $parent $above $tap $tap_driver $whole $lead $aim
   }
 }
 set lifted {}
-foreach {parent above tap tap_driver whole lead} $plan {
+foreach {parent above tap tap_driver whole lead aim} $plan {
   set net [[clock_input $tap] getNet]
   set member_leaves [dict get $parents $parent]
   dict set touched $tap_driver 1
@@ -175,7 +211,7 @@ foreach {parent above tap tap_driver whole lead} $plan {
     set cell [copy_clock_cell $parent $net [lmap leaf $member_leaves { clock_input $leaf }]]
   }
   set register [lindex [clock_loads [lindex $member_leaves 0]] 0]
-  lappend lifted $cell $register [expr {min($lead, $lead_aim)}]
+  lappend lifted $cell $register [expr {min($lead, $aim)}]
   utl::info FLW 963 [format "early clock: %d leaves of %s skip %.1f ps of the tree" [llength $member_leaves] \
     [$parent getName] $lead]
 }
@@ -251,11 +287,7 @@ foreach corner {slow fast} {
   set total 0.0
   set count 0
   set offsets {}
-  foreach inst [$block getInsts] {
-    if {![is_register $inst] || [[$inst getMaster] isBlock] || [clock_source $inst] eq "NULL"
-        || [string match spare_* [$inst getName]]} {
-      continue
-    }
+  foreach inst [mean_registers] {
     set time [clock_arrival [$inst findITerm CLK] $corner]
     set total [expr {$total + $time}]
     incr count

@@ -66,8 +66,16 @@ for {set port 0} {$port < 4} {incr port} {
 # south edge, west to east: scan inputs, reset, register port, clock, egress, scan outputs
 # The clock pin sits at the middle, under the root of the tree, with the register port and the egress on either
 # side of it, because their registers talk to the spine centre in the same cycle.
-set south [concat [bus scan_in 20] rst_n scan_en reg_req reg_write [bus reg_addr 4] [bus reg_wdata 32] reg_ack \
-  [bus reg_rdata 32] clk egr_valid egr_ready [bus egr_data 64] [bus scan_out 20]]
+set scan_chains 0
+while {[$geometry::block findBTerm "scan_in\[$scan_chains\]"] ne "NULL"} {
+  incr scan_chains
+}
+set by_column [expr {[info exists ::env(SCAN_PINS_BY_COLUMN)] && $::env(SCAN_PINS_BY_COLUMN)}]
+set south [concat rst_n scan_en reg_req reg_write [bus reg_addr 4] [bus reg_wdata 32] reg_ack \
+  [bus reg_rdata 32] clk egr_valid egr_ready [bus egr_data 64]]
+if {!$by_column} {
+  set south [concat [bus scan_in $scan_chains] $south [bus scan_out $scan_chains]]
+}
 set tracks [track_list $north_south_layer x 1.0 [expr {$geometry::die_width - 1.0}]]
 set step 8
 set clock_index [lsearch -exact $south clk]
@@ -77,7 +85,34 @@ foreach track $tracks {
     incr centre
   }
 }
-place_row $south $north_south_layer south $tracks [expr {$centre - $clock_index * $step}] $step
+set first [expr {$centre - $clock_index * $step}]
+place_row $south $north_south_layer south $tracks $first $step
+
+# Scan pins by column: a bank's chain enters and leaves under its own column, and the top's chains, which take
+# the die in slices from west to east, under the column of their slice. The pins keep half a step off the
+# tracks of the group above, so the two can overlap in x.
+if {$by_column} {
+  set columns [dict create]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain < $geometry::bank_count} {
+      set column [expr {$chain % $geometry::row_banks}]
+    } else {
+      set top_chains [expr {$scan_chains - $geometry::bank_count}]
+      set column [expr {($chain - $geometry::bank_count) * $geometry::row_banks / $top_chains}]
+    }
+    dict lappend columns $column "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  dict for {column pins} $columns {
+    set middle [expr {[lindex $geometry::bank_x $column] + $geometry::bank_width / 2.0}]
+    set index 0
+    while {[lindex $tracks $index] < $middle} {
+      incr index
+    }
+    set index [expr {$index - $step * ([llength $pins] - 1) / 2}]
+    set index [expr {$index + (($first + $step / 2 - $index) % $step)}]
+    place_row $pins $north_south_layer south $tracks $index $step
+  }
+}
 
 # receive bus: bit i leaves on the east edge at the height where it enters on the west edge
 # The lower half of the bits lies over the south bank row from its foot upwards, the upper half over the north

@@ -57,6 +57,17 @@ if {[llength $chains] == 0} {
   error "scan_stitch.tcl: no scan input is free for the top's chains"
 }
 
+# The U turns halfway between the slice's ends, or, with SCAN_TURN_AT_MEDIAN, at its middle flip-flop. A slice
+# whose east half holds only north strip registers otherwise ends its chain at the north edge, far from its
+# scan_out pin.
+proc turn_x {members west east} {
+  if {[info exists ::env(SCAN_TURN_AT_MEDIAN)] && $::env(SCAN_TURN_AT_MEDIAN)} {
+    set xs [lsort -integer [lmap inst $members {lindex [flop_centre $inst] 0}]]
+    return [lindex $xs [expr {[llength $xs] / 2}]]
+  }
+  expr {($west + $east) / 2}
+}
+
 # a gated group goes whole into the slice of its middle flip-flop
 set units [dict create]
 foreach inst [scan_flops] {
@@ -88,11 +99,11 @@ foreach unit [lsort -integer -index 0 $placed] {
   set east $x
   if {[llength $members] >= $share && $part < [llength $chains] - 1} {
     set chain [lindex $chains $part]
-    stitch_chain $members "scan_in\[$chain\]" "scan_out\[$chain\]" [expr {($west + $east) / 2}]
+    stitch_chain $members "scan_in\[$chain\]" "scan_out\[$chain\]" [turn_x $members $west $east]
     set members {}
     set west ""
     incr part
   }
 }
 set chain [lindex $chains $part]
-stitch_chain $members "scan_in\[$chain\]" "scan_out\[$chain\]" [expr {($west + $east) / 2}]
+stitch_chain $members "scan_in\[$chain\]" "scan_out\[$chain\]" [turn_x $members $west $east]

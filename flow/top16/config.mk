@@ -1,0 +1,25 @@
+TOP16_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(TOP16_FLOW)/../top/config.mk
+
+# netlist and banks
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/inkberry_dbc16/inkberry_dbc.v
+export BANK_LEF = $(PROJECT_ROOT)/build/views/dbc_bank16/dbc_bank.lef
+export BANK_LIB_SLOW = $(PROJECT_ROOT)/build/views/dbc_bank16/dbc_bank_slow.lib
+export BANK_LIB_FAST = $(PROJECT_ROOT)/build/views/dbc_bank16/dbc_bank_fast.lib
+export BANK_GDS = $(PROJECT_ROOT)/build/views/dbc_bank16/6_final.gds
+
+# floorplan
+# outline from the first placements at 58%, widened to eight bank pitches and the receive channel
+export DIE_WIDTH = 219.456
+export DIE_HEIGHT = 351.27
+# each chain's scan pins under the column of its bank or slice, since bank 0's scan_out ran 340 um to the east end
+export SCAN_PINS_BY_COLUMN = 1
+
+# placement
+# The easternmost top chain's slice holds only north strip registers east of its midpoint, and its chain ended
+# at the north edge, 345 um from its scan_out pin (-60 ps after the tree).
+export SCAN_TURN_AT_MEDIAN = 1
+
+# clock tree
+# The routed 12-bank top added up to 7 ps to the lead, so 27 ps keeps the members inside the window of 35.45 ps.
+export EARLY_CLOCK_MEAN_LIMIT = 27
