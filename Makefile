@@ -7,14 +7,18 @@ include tools/top.mk
 include tools/views.mk
 include tools/change.mk
 -include tools/equiv.mk
+-include tools/equiv16.mk
 -include tools/mutant_proofs.mk
+-include tools/bank16.mk
+-include tools/top16.mk
 -include scripts/checks.mk
+-include scripts/checks16.mk
 -include murphi/model.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: help bench mutants early signoff views-checks pin-tables
+.PHONY: help bench mutants early signoff views-checks pin-tables bench16 mutants16 early16 signoff-16
 
 help:
 	@echo "make bench      testbench runs and coverage of both levels under the sign-off command"
@@ -26,6 +30,11 @@ help:
 	@echo "make views-checks  reset and scan simulations and equivalence on the hand-off netlists, and the views' faults"
 	@echo "make pin-tables pin order tables of doc/integration.rst from the hand-off LEF"
 	@echo "make model      the Murphi models (outside CI)"
+	@echo "make bench16    testbench runs and coverage of both levels of the 16-bank derivative"
+	@echo "make mutants16  mutant runs of both derivative levels"
+	@echo "make early16    constraints and taps of each placed derivative level"
+	@echo "make signoff-16 both derivative levels from a clean checkout to GDS and eco, then their whole sign-off, bank before top, and the own checks"
+	@echo "make bank16-abstract, make top16-eco  the derivative's bank to its views, its top to the eco layout"
 	@echo "make bank-change CHANGE=tests/cases/NAME  a metal-only change of the base bank, in the variant NAME"
 	@echo "make top-change CHANGE=tests/cases/NAME   a metal-only change of the released top"
 	@echo "make top-with-bank-change CHANGE=tests/cases/NAME  the released top with the bank's change NAME, timed again"
@@ -62,3 +71,25 @@ pin-tables:
 # the hand-off netlists in the own checks, and each check of the views on its bad input
 views-checks: check-reset-x-views check-scan-views equiv-views check-views-gds-fault check-views-lef-fault \
     check-views-timing-fault check-views-spef-fault check-pin-tables-fault
+
+# the 16-bank derivative
+BANK16_FINAL = build/flow_bank16/results/asap7/dbc_bank/base
+TOP16_FINAL = build/top16/results/asap7/inkberry_dbc
+bench16:
+	$(SIGNOFF) run signoff/dbc_bank16.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbc_bank16.bench
+	$(SIGNOFF) run signoff/inkberry_dbc16.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/inkberry_dbc16.bench
+
+mutants16:
+	$(SIGNOFF) run signoff/dbc_bank16.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/dbc_bank16.mutants
+	$(SIGNOFF) run signoff/inkberry_dbc16.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/inkberry_dbc16.mutants
+
+early16:
+	$(SIGNOFF) run signoff/dbc_bank16.toml --early $(BANK16_FINAL)/3_place.def --out $(SIGNOFF_OUT)/dbc_bank16.early
+	$(SIGNOFF) run signoff/inkberry_dbc16.toml --early $(TOP16_FINAL)/base/3_place.def --out $(SIGNOFF_OUT)/inkberry_dbc16.early
+
+signoff-16: bench16
+	$(MAKE) bank16-abstract
+	$(MAKE) top16-eco
+	$(SIGNOFF) run signoff/dbc_bank16.toml -j 8 --out build/signoff/dbc_bank16
+	$(SIGNOFF) run signoff/inkberry_dbc16.toml -j 8 --out build/signoff/inkberry_dbc16
+	$(MAKE) equiv16 checks16 check-faults16

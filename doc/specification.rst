@@ -871,8 +871,13 @@ The ingress register is loaded at the end of cycle 0 and the verdict register
 at the end of cycle 7, so a verdict takes 7 cycles, against the limit of 12.
 Two cycles carry the doorbell to the bank, the bank takes three and the return
 takes two. The 5 spare cycles allow pipeline stages on long wires, which must
-be added equally for every bank. The latency run measures 7 cycles for every
-bank (section Verification).
+be added equally for every bank, and only between the north strip and the
+FIFOs or on the verdict's way back. Cycle 2, from the pop to the bank input
+register, must close in one cycle: the arbiter grants against the bank's
+registered ready, which promises only the next edge, so a stage there would
+deliver doorbells on the edges at which the bank is closed for a command and
+lose them. The latency run measures 7 cycles for every bank (section
+Verification).
 
 Each port's FIFO is fed against a credit count in the north strip, and
 ``ing_ready`` is a register, so no combinational path crosses the die. The
@@ -2076,23 +2081,37 @@ and the fourth drain group.
      - First placement (um2)
    * - top-level cells, placed
      - about 5,000
-     - (figure from the first full pass)
+     - 4,355
    * - bank cells and both RAMs, one bank
      - about 2,465
-     - (figure from the first full pass)
+     - 2,434
    * - 16 banks
      - about 39,440
-     - (figure from the first full pass)
+     - 38,944
    * - all cells and macros
      - about 44,440
-     - (figure from the first full pass)
+     - 43,299
    * - core at 58%
      - about 76,600
-     - (figure from the first full pass)
+     - 74,653
 
 At 1.6:1 the estimated core is about 218.8 x 350.1 um, and the die with its
-1.08 um margins about 221 x 352 um. The final outline, its utilization and
-its core are (figure from the first full pass).
+1.08 um margins about 221 x 352 um. The first placement (run record "16-bank
+top, outline and first full pass") gives a core of 74,653 um2, 216.0 x 345.6
+um at 1.6:1. That width does not hold the bank row. Eight banks of 25.92 um,
+the receive channel of 5.4 um and a gap of one halo (0.54 um) beside each
+bank take 217.08 um of core, so the bank row sets the width, and the die
+width is rounded up to 0.432 um, where the site grid meets the M5 track grid,
+because the east half of the row mirrors the west half about the die's centre.
+The height is 1.6 times the width, rounded up to whole rows.
+
+The outline is frozen at 219.456 x 351.27 um, a die area of 77,088.3 um2,
+with a core of 217.296 x 349.11 um (1,293 rows) at 57.1% over the first
+placement's 43,299 um2 (56.2% of the die). It was frozen from the first full
+pass, which placed legally, routed with no global-route edge short of tracks
+and no router violation, and met setup and hold in the flow after the timing
+ECO (run record "16-bank top, outline and first full pass"). The spine is
+35.91 um high, 0.27 um lower than the 12-bank top's, and routes.
 
 The core width sets the bank's width. It holds eight bank columns, the
 receive channel between columns 3 and 4 (5.4 um, as in the 12-bank top) and
@@ -2105,8 +2124,10 @@ The core height sets the bank's height. The die holds the two strips of
 6.48 um, two bank rows and the spine. With a spine no lower than the 12-bank
 top's 36.18 um, which routes, a row gets at most (352.3 - 12.96 - 36.18) / 2 =
 151.6 um, which is 151.2 um on the bank's 2.16 um grid, and the spine about
-37 um. The spine then has about 770 M4 and 580 M6 tracks, against 753 and 565
-in the 12-bank top, for the crossbars of 16 banks.
+37 um on the estimated outline. In the frozen outline, 351.27 um high, the
+spine is 35.91 um, with 748 M4 and 561 M6 tracks against 753 and 565 in the
+12-bank top, for the crossbars of 16 banks. It routed in the first full pass
+with no edge short of tracks.
 
 The bank's frame is 25.92 x 151.2 um (480 sites by 560 rows, 3,919 um2), 3%
 more area than the 12-bank frame of 29.808 x 127.44 um, and it holds its
@@ -2264,9 +2285,11 @@ Latency and rate
 ----------------
 
 Every bank has the pipeline of the 12-bank product, so a verdict takes 7
-cycles in each of the 16 banks, against the limit of 12. The 5 spare cycles
-allow stages on the longer wires to the corner banks, which must be added
-equally for every bank. The latency run of the derivative's testbench
+cycles in each of the 16 banks, against the limit of 12. The longer wires to
+the corner banks can take no stage on the request side, because cycle 2 lies
+inside the grant and ready loop (section Latency and throughput), so the
+crossbar's path from the FIFO heads to the input register of banks 0, 7, 8
+and 15 must close in one cycle. The latency run of the derivative's testbench
 measures the latency by bank (figure from the first full pass).
 
 With 16 banks the four FIFO heads meet on one bank less often than with 12.

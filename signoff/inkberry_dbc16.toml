@@ -68,3 +68,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/picker_group_late.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/request_stage.patch"
+fails = "bench"

@@ -9,7 +9,8 @@ export BANK_LIB_FAST = $(PROJECT_ROOT)/build/views/dbc_bank16/dbc_bank_fast.lib
 export BANK_GDS = $(PROJECT_ROOT)/build/views/dbc_bank16/6_final.gds
 
 # floorplan
-# outline from the first placements at 58%, widened to eight bank pitches and the receive channel
+# The outline is frozen from the first full pass (77,088.3 um2 of die): the first placements at 58%, widened to
+# eight bank pitches and the receive channel.
 export DIE_WIDTH = 219.456
 export DIE_HEIGHT = 351.27
 # each chain's scan pins under the column of its bank or slice, since bank 0's scan_out ran 340 um to the east end
