@@ -11,13 +11,14 @@ EQUIV_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.v) $(SYNT
 EQUIV_TOP_SOURCES = $(BASE_SOURCES)
 NETLIST_EDIT ?=
 
-# $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) work folder, $(6) synthesis folder of the sources
+# $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) work folder, $(6) synthesis folder of the sources,
+# $(7) defines of the sources
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the real
 # folder with every input copied one level below.
 define equiv_run
 	@rm -rf $(5) && mkdir -p $(5)/in
 	cd $(5) && $(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_CELL_LIBS)) $(addprefix --blackbox ,$(4)) \
-	    --remove-port scan_out -o in/ref.v $(2) > ref.log 2>&1 || { tail -5 $(5)/ref.log; exit 1; }
+	    $(addprefix -D ,$(7)) --remove-port scan_out -o in/ref.v $(2) > ref.log 2>&1 || { tail -5 $(5)/ref.log; exit 1; }
 	python3 $(PROJECT_ROOT)/scripts/drop_port.py --module $(1) --port scan_out $(3) $(5)/in/net.v
 	$(if $(NETLIST_EDIT),sed -i -f $(NETLIST_EDIT) $(5)/in/net.v && ! cmp -s $(3) $(5)/in/net.v)
 	cp -r $(or $(6),$(SYNTH_DIR)/$(1))/stages $(5)/in/stages
