@@ -6,6 +6,12 @@ import math
 import re
 import sys
 
+from flow_settings import read_settings
+from package_sizes import Package, parse_defines
+
+TOP_SETTINGS = ["BANK_MASTER", "BANK_HALO", "DIE_WIDTH", "DIE_HEIGHT", "OUTLINE_UTILIZATION",
+                "OUTLINE_UTILIZATION_TOLERANCE", "OUTLINE_ASPECT", "EDGE_MARGIN", "MAX_ROUTING_LAYER"]
+
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 
@@ -18,15 +24,6 @@ class Failures:
         print(f"{('OPEN' if listed else 'PASS') if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.count += 1
-
-
-def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match and "$(" not in match.group(2):
-            settings[match.group(1)] = match.group(2)
-    return settings
 
 
 def read_lef(path, sizes, classes, pin_layers=None, obstruction_layers=None):
@@ -157,6 +154,9 @@ def main():
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a memory inside the bank")
     parser.add_argument("--pending", default=str(Path(__file__).resolve().parent.parent / "signoff" / "pending"),
                         help="list of open items; a reset register named there as floorplan_reset_NAME stands open")
+    parser.add_argument("--package", default=str(Path(__file__).resolve().parent.parent / "rtl" / "dbc_pkg.sv"),
+                        help="the RTL package, whose bank and chain counts the layout must have")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE", help="a define of the level's RTL")
     arguments = parser.parse_args()
     failures = Failures()
     listed = set()
@@ -164,8 +164,8 @@ def main():
         listed = {line.split()[0] for line in Path(arguments.pending).read_text().splitlines() if line.strip()}
 
     try:
-        top = read_settings(arguments.config)
-        bank_settings = read_settings(arguments.bank_config)
+        top = read_settings(arguments.config, TOP_SETTINGS)
+        bank_settings = read_settings(arguments.bank_config, ["MAX_ROUTING_LAYER"])
         sizes, classes, pin_layers, obstruction_layers = {}, {}, {}, {}
         for lef in arguments.cell_lef + arguments.macro_lef:
             read_lef(lef, sizes, classes)
@@ -179,6 +179,9 @@ def main():
         tolerance = float(top["OUTLINE_UTILIZATION_TOLERANCE"])
         aspect = float(top["OUTLINE_ASPECT"])
         margin = float(top["EDGE_MARGIN"])
+        package = Package(arguments.package, parse_defines(arguments.define))
+        planned_banks = package.value("NUM_BANKS")
+        planned_chains = package.value("SCAN_CHAINS")
     except (OSError, KeyError, ValueError, IndexError) as error:
         failures.result("inputs", False, f"cannot read the inputs ({error})")
         return 1
@@ -240,7 +243,7 @@ def main():
     failures.result("macro orientation", placement_ok and not orientation_misses,
                     f"{count} banks, north row R0 and south row MX" + (
                         "" if not orientation_misses else f"; wrong: {', '.join(orientation_misses)}"))
-    order_ok = placement_ok and len(boxes) == count
+    order_ok = placement_ok and sorted(boxes) == list(range(count))
     if order_ok:
         north = [boxes[i] for i in range(row_banks)]
         south = [boxes[i] for i in range(row_banks, count)]
@@ -249,8 +252,9 @@ def main():
                     min(b[1] for b in north) >= max(b[3] for b in south) and
                     all(abs(b[1] - north[0][1]) < 0.001 for b in north) and
                     all(abs(b[1] - south[0][1]) < 0.001 for b in south))
-    failures.result("bank rows", order_ok,
-                    f"banks 0 to {row_banks - 1} west to east in the north row, {row_banks} to {count - 1} in the south row")
+    failures.result("bank rows", order_ok and count == planned_banks,
+                    f"banks 0 to {row_banks - 1} west to east in the north row, {row_banks} to {count - 1} in the south row, "
+                    f"{count} placed and {planned_banks} in the RTL")
 
     # keep-outs: no rows and no cells within the halo of a bank, banks apart and inside the die
     overlaps = []
@@ -433,6 +437,8 @@ def main():
         chain = int(re.search(r"\d+", port).group())
         step = follow(port_net.get(port, port), set())
         if len(step) == 1 and step[0][0] == "bank":
+            if bank_index(step[0][1]) != chain:
+                chain_notes.append(f"chain {chain} enters bank {bank_index(step[0][1])}")
             continue
         top_chains.append(chain)
         length = 0
@@ -455,6 +461,12 @@ def main():
         index = bank_index(name)
         if [kind_what for kind_what in follow(pin_net.get((name, "scan_out"), ""), set())] != [("port", f"scan_out[{index}]")]:
             chain_notes.append(f"bank {index} does not end at scan_out[{index}]")
+
+    # one chain a bank, then the top's chains, as many as the RTL has scan ports
+    scan_ports = len(bus_bits(pins, "scan_in"))
+    if scan_ports != planned_chains or top_chains != list(range(planned_banks, planned_chains)):
+        chain_notes.append(f"{scan_ports} scan_in ports and top chains {top_chains[:1] + top_chains[-1:]}, where the RTL has "
+                           f"{planned_chains} chains, {planned_banks} to {planned_chains - 1} at the top")
 
     # spare registers hold no state: clock on a tie cell's net, output unconnected
     def tied_low(net):

@@ -14,6 +14,15 @@ TOP_FINAL_RESULTS ?= $(RELEASE_TOP_RESULTS)
 TOP_ECO_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/eco
 TOP_FINAL_LOGS ?= $(BUILD)/top/logs/asap7/inkberry_dbc/eco
 BANK_RESULTS ?= $(BUILD)/flow_bank/results/asap7/dbc_bank/base
+CHECKS_BANK_VIEWS ?= $(BUILD)/views/dbc_bank
+CHECKS_BANK_LEVEL ?= dbc_bank
+CHECKS_TOP_LEVEL ?= inkberry_dbc
+
+# defines of the level's RTL, such as the bank count, and the package's sizes under them
+RTL_DEFINES ?=
+rtl_define_options = $(foreach define,$(RTL_DEFINES),$(call sim_define,$(define)))
+package_size = $(shell python3 $(PROJECT_ROOT)/scripts/package_sizes.py --package $(PROJECT_ROOT)/rtl/dbc_pkg.sv \
+    $(addprefix --define ,$(RTL_DEFINES)) $(1))
 
 # $(1) command, $(2) log, $(3) name, $(4) text that the failure must print
 define expect_failure
@@ -29,7 +38,7 @@ endef
 # four-state reset
 RESET_X_WORK = $(CHECKS_WORK)/reset_x
 RESET_X_SOURCES = $(RTL_SOURCES) $(SIM_MODELS) $(PROJECT_ROOT)/scripts/reset_x_tb.sv
-reset_x_command = cd $(RESET_X_WORK) && $(call sim_run,reset_x_tb,$(1))
+reset_x_command = cd $(RESET_X_WORK) && $(call sim_run,reset_x_tb,$(rtl_define_options) $(1))
 
 .PHONY: check-reset-x check-reset-x-netlist check-reset-x-fault
 check-reset-x:
@@ -44,8 +53,9 @@ RESET_X_OPTIONS ?=
 check-reset-x-netlist:
 	@mkdir -p $(RESET_X_WORK)/netlist
 	sed -f $(PROJECT_ROOT)/scripts/cell_models.sed $(RESET_X_NETLISTS) > $(RESET_X_WORK)/netlist/netlist.v
-	cd $(RESET_X_WORK)/netlist && $(call sim_gate_run,reset_x_tb,$(RESET_X_OPTIONS) netlist.v $(CELL_MODELS) $(SIM_MODELS) \
-	    $(PROJECT_ROOT)/scripts/reset_x_tb.sv) > run.log 2>&1 || { tail -20 $(RESET_X_WORK)/netlist/run.log; exit 1; }
+	cd $(RESET_X_WORK)/netlist && $(call sim_gate_run,reset_x_tb,$(RESET_X_OPTIONS) $(rtl_define_options) netlist.v \
+	    $(CELL_MODELS) $(SIM_MODELS) $(PROJECT_ROOT)/rtl/dbc_pkg.sv $(PROJECT_ROOT)/scripts/reset_x_tb.sv) > run.log 2>&1 \
+	    || { tail -20 $(RESET_X_WORK)/netlist/run.log; exit 1; }
 	@grep "RESET X PASS\|ing_ready high from" $(RESET_X_WORK)/netlist/run.log
 
 RESET_X_FAULT_RTL = $(RESET_X_WORK)/fault/dbc_rx_stage.sv
@@ -87,7 +97,7 @@ check-ram-gates-fault:
 # scan shift through every chain of the flat netlist
 SCAN_WORK = $(CHECKS_WORK)/scan
 SCAN_TOP ?= inkberry_dbc
-SCAN_CHAINS ?= 20
+SCAN_CHAINS ?= $(call package_size,SCAN_CHAINS)
 SCAN_NETLISTS ?= $(firstword $(wildcard $(TOP_FINAL_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v) \
     $(firstword $(wildcard $(BANK_RESULTS)/6_final.v) $(SYNTH_DIR)/dbc_bank/dbc_bank.v)
 SCAN_EDIT ?=
@@ -130,7 +140,7 @@ VT_BANK ?= $(call latest_layout,$(BANK_RESULTS),$(SYNTH_DIR)/dbc_bank/dbc_bank.v
 
 .PHONY: check-vt check-vt-fault
 check-vt:
-	python3 $(PROJECT_ROOT)/scripts/vt_share.py --top inkberry_dbc=$(VT_TOP) --block dbc_bank=$(VT_BANK) --limit $(VT_LIMIT)
+	python3 $(PROJECT_ROOT)/scripts/vt_share.py --top $(CHECKS_TOP_LEVEL)=$(VT_TOP) --block dbc_bank=$(VT_BANK) --limit $(VT_LIMIT)
 
 check-vt-fault:
 	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/vt_share.py --top inkberry_dbc=$(FAULTS)/vt_share_heavy.def \
@@ -141,8 +151,12 @@ check-vt-fault:
 SPARES_WORK = $(CHECKS_WORK)/spares
 SPARE_SHARE = 1 3
 SPARE_FLOW ?= $(PROJECT_ROOT)/flow
-SPARE_BANK_DISTANCE := $(shell sed -n 's/^export SPARE_DISTANCE = //p' $(SPARE_FLOW)/bank/place.mk)
-SPARE_TOP_DISTANCE := $(shell sed -n 's/^export SPARE_DISTANCE = //p' $(SPARE_FLOW)/top/config.mk)
+SPARE_BANK_SETTINGS ?= $(SPARE_FLOW)/bank/place.mk
+SPARE_TOP_SETTINGS ?= $(SPARE_FLOW)/top/config.mk
+SPARE_BANK_ANCHORS ?= $(SPARE_FLOW)/bank/spares.tcl
+SPARE_TOP_ANCHORS ?= $(SPARE_FLOW)/top/spares.tcl
+SPARE_BANK_DISTANCE := $(shell sed -n 's/^export SPARE_DISTANCE = //p' $(SPARE_BANK_SETTINGS))
+SPARE_TOP_DISTANCE := $(shell sed -n 's/^export SPARE_DISTANCE = //p' $(SPARE_TOP_SETTINGS))
 SPARE_BANK_PLACED ?= $(BANK_RESULTS)/3_place.def
 SPARE_BANK_FINAL ?= $(BANK_RESULTS)/6_final.def
 SPARE_TOP_PLACED ?= $(TOP_RESULTS)/3_place.def
@@ -151,22 +165,27 @@ SPARE_TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.def
 SPARE_TOP_TAKEN ?= $(if $(filter $(RELEASE_TOP_RESULTS)/%,$(SPARE_TOP_FINAL)),$(RELEASE_WORK)/stage/taken_spares.txt)
 SPARE_CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SPARE_BANK_LEFS = $(SPARE_CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
-SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(BUILD)/views/dbc_bank/dbc_bank.lef
-# $(1) level, $(2) placed DEF, $(3) final DEF, $(4) flow folder, $(5) distance, $(6) LEF files, $(7) taken spares
-check_spares = test -n "$(5)" || { echo "check-spares: no SPARE_DISTANCE in the settings of $(SPARE_FLOW)/$(4)"; exit 1; }; \
-    python3 $(PROJECT_ROOT)/scripts/check_spares.py --level $(1) --placed $(2) --final $(3) $(addprefix --lef ,$(6)) \
-    --anchors $(SPARE_FLOW)/$(4)/spares.tcl --cells "$(SPARE_CELLS)" --tie-low "$(SPARE_TIE_LOW)" \
-    --tie-high "$(SPARE_TIE_HIGH)" --distance "$(5)" --share $(SPARE_SHARE) $(if $(7),--taken $(7))
-spares_bank = $(call check_spares,dbc_bank,$(1),$(2),bank,$(SPARE_BANK_DISTANCE),$(SPARE_BANK_LEFS))
-spares_top = $(call check_spares,inkberry_dbc,$(1),$(2),top,$(SPARE_TOP_DISTANCE),$(SPARE_TOP_LEFS),$(or $(3),$(SPARE_TOP_TAKEN)))
+SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(CHECKS_BANK_VIEWS)/dbc_bank.lef
+# $(1) level, $(2) placed DEF, $(3) final DEF, $(4) settings, $(5) spare script, $(6) distance, $(7) LEF files,
+# $(8) taken spares
+check_spares = test -n "$(strip $(6))" || { echo "check-spares: no SPARE_DISTANCE in $(4)"; exit 1; }; \
+    python3 $(PROJECT_ROOT)/scripts/check_spares.py --level $(1) --placed $(2) --final $(3) $(addprefix --lef ,$(7)) \
+    --anchors $(5) --cells "$(SPARE_CELLS)" --tie-low "$(SPARE_TIE_LOW)" \
+    --tie-high "$(SPARE_TIE_HIGH)" --distance "$(strip $(6))" --share $(SPARE_SHARE) $(if $(8),--taken $(8))
+spares_bank = $(call check_spares,$(CHECKS_BANK_LEVEL),$(1),$(2),$(SPARE_BANK_SETTINGS),$(SPARE_BANK_ANCHORS),\
+    $(SPARE_BANK_DISTANCE),$(SPARE_BANK_LEFS))
+spares_top = $(call check_spares,$(CHECKS_TOP_LEVEL),$(1),$(2),$(SPARE_TOP_SETTINGS),$(SPARE_TOP_ANCHORS),\
+    $(SPARE_TOP_DISTANCE),$(SPARE_TOP_LEFS),$(or $(3),$(SPARE_TOP_TAKEN)))
 
 .PHONY: check-spares check-spares-fault
 check-spares:
 	@mkdir -p $(SPARES_WORK)
 	@failed=; \
-	{ $(call spares_bank,$(SPARE_BANK_PLACED),$(SPARE_BANK_FINAL)); } > $(SPARES_WORK)/dbc_bank.txt 2>&1 || failed="$$failed dbc_bank"; \
+	{ $(call spares_bank,$(SPARE_BANK_PLACED),$(SPARE_BANK_FINAL)); } > $(SPARES_WORK)/dbc_bank.txt 2>&1 \
+	    || failed="$$failed $(CHECKS_BANK_LEVEL)"; \
 	cat $(SPARES_WORK)/dbc_bank.txt; \
-	{ $(call spares_top,$(SPARE_TOP_PLACED),$(SPARE_TOP_FINAL)); } > $(SPARES_WORK)/inkberry_dbc.txt 2>&1 || failed="$$failed inkberry_dbc"; \
+	{ $(call spares_top,$(SPARE_TOP_PLACED),$(SPARE_TOP_FINAL)); } > $(SPARES_WORK)/inkberry_dbc.txt 2>&1 \
+	    || failed="$$failed $(CHECKS_TOP_LEVEL)"; \
 	cat $(SPARES_WORK)/inkberry_dbc.txt; \
 	test -z "$$failed" || { echo "check-spares failed in$$failed"; exit 1; }
 
@@ -205,8 +224,9 @@ check-spares-fault:
 LATENCY_WORK = $(CHECKS_WORK)/latency
 LATENCY_LOG ?= $(BUILD)/signoff_runs/inkberry_dbc.bench/bench/run.test=latency.log
 LATENCY_BENCH = $(PROJECT_ROOT)/model/dbc_ref_pkg.sv $(PROJECT_ROOT)/tb/inkberry_dbc_tb.sv
+LATENCY_LIMITS ?= $(PROJECT_ROOT)/signoff/inkberry_dbc.limits.toml
 latency_table = python3 $(PROJECT_ROOT)/scripts/latency_table.py --log $(1) --package $(PROJECT_ROOT)/rtl/dbc_pkg.sv \
-    --limits $(PROJECT_ROOT)/signoff/inkberry_dbc.limits.toml
+    $(addprefix --define ,$(RTL_DEFINES)) --limits $(LATENCY_LIMITS)
 
 .PHONY: check-latency latency-run check-latency-fault
 check-latency:
@@ -214,7 +234,7 @@ check-latency:
 
 latency-run:
 	@mkdir -p $(LATENCY_WORK)
-	cd $(LATENCY_WORK) && $(call sim_run,inkberry_dbc_tb,$(RTL_SOURCES) $(SIM_MODELS) $(LATENCY_BENCH) \
+	cd $(LATENCY_WORK) && $(call sim_run,inkberry_dbc_tb,$(rtl_define_options) $(RTL_SOURCES) $(SIM_MODELS) $(LATENCY_BENCH) \
 	    $(call sim_plusarg,test=latency) $(call sim_plusarg,period_ns=0.709)) > run.test=latency.log 2>&1 \
 	    || { tail -20 '$(LATENCY_WORK)/run.test=latency.log'; exit 1; }
 	$(call latency_table,'$(LATENCY_WORK)/run.test=latency.log')
@@ -229,8 +249,11 @@ flow_gate = python3 $(PROJECT_ROOT)/scripts/flow_gate.py --level $(1) --logs $(2
 
 .PHONY: check-flow-gate check-flow-gate-fault
 check-flow-gate:
-	$(call flow_gate,dbc_bank,$(BANK_LOGS),$(BANK_RESULTS)/6_final.def)
-	$(call flow_gate,inkberry_dbc,$(TOP_FINAL_LOGS),$(TOP_ECO_RESULTS)/6_final.def) --route $(TOP_FINAL_LOGS)/5_4_eco.json
+	@failed=; \
+	$(call flow_gate,$(CHECKS_BANK_LEVEL),$(BANK_LOGS),$(BANK_RESULTS)/6_final.def) || failed="$$failed $(CHECKS_BANK_LEVEL)"; \
+	$(call flow_gate,$(CHECKS_TOP_LEVEL),$(TOP_FINAL_LOGS),$(TOP_ECO_RESULTS)/6_final.def) \
+	    --route $(TOP_FINAL_LOGS)/5_4_eco.json || failed="$$failed $(CHECKS_TOP_LEVEL)"; \
+	test -z "$$failed" || { echo "check-flow-gate failed in$$failed"; exit 1; }
 
 check-flow-gate-fault:
 	@mkdir -p $(CHECKS_WORK)/flow_gate
@@ -305,6 +328,8 @@ check-clock-tree:
 # its third drops scan_out from the configuration's inserted ports, so that the last register of each bank chain
 # keeps its output budget and is held to the window. Each expects a failure that the release layouts do not give.
 FLAT_FAULT_WORK = $(FLAT_WORK)_fault
+# the tied register's clock pin in every bank
+CLOCK_TREE_TIED_MISS = $(call package_size,NUM_BANKS) clock pins see no rising edge
 flat_fault = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk $(1) FLAT_MODES=func FLAT_CLOCK_MODES=func \
     FLAT_CORNERS=slow FLAT_WORK=$(FLAT_FAULT_WORK) $(2)
 
@@ -315,16 +340,26 @@ check-flat-timing-fault:
 	$(call expect_failure,$(call flat_fault,check-flat-timing,FLAT_BANK_SPEF_slow=$(FLAT_FAULT_WORK)/dbc_bank.spef),\
 	    $(FLAT_FAULT_WORK)/flat_timing.log,check-flat-timing-fault,drivers without parasitics)
 
-check-clock-tree-fault:
+check-clock-tree-fault: check-clock-tree-leaf-fault check-clock-tree-tied-fault check-clock-tree-scan-out-fault
+
+# the leaf's name and the chain ends' gaps are the release layouts'
+.PHONY: check-clock-tree-leaf-fault check-clock-tree-tied-fault check-clock-tree-scan-out-fault
+check-clock-tree-leaf-fault:
 	@mkdir -p $(FLAT_FAULT_WORK)
 	sed -f $(FAULTS)/clock_leaf_slow_cell.sed $(FLAT_TOP_NETLIST) > $(FLAT_FAULT_WORK)/inkberry_dbc_leaf.v
 	! cmp -s $(FLAT_TOP_NETLIST) $(FLAT_FAULT_WORK)/inkberry_dbc_leaf.v
 	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_TOP_NETLIST=$(FLAT_FAULT_WORK)/inkberry_dbc_leaf.v),\
 	    $(FLAT_FAULT_WORK)/clock_tree.log,check-clock-tree-fault,top: [0-9]* of [0-9]* port registers more than .*u_reg_port.rdata_q)
+
+check-clock-tree-tied-fault:
+	@mkdir -p $(FLAT_FAULT_WORK)
 	sed -f $(FAULTS)/clock_register_tied.sed $(FLAT_BANK_NETLIST) > $(FLAT_FAULT_WORK)/dbc_bank_tied.v
 	! cmp -s $(FLAT_BANK_NETLIST) $(FLAT_FAULT_WORK)/dbc_bank_tied.v
 	$(call expect_failure,$(call flat_fault,check-clock-tree,FLAT_BANK_NETLIST=$(FLAT_FAULT_WORK)/dbc_bank_tied.v),\
-	    $(FLAT_FAULT_WORK)/clock_tree_tied.log,check-clock-tree-fault (register clock tied),12 clock pins see no rising edge)
+	    $(FLAT_FAULT_WORK)/clock_tree_tied.log,check-clock-tree-fault (register clock tied),$(CLOCK_TREE_TIED_MISS))
+
+check-clock-tree-scan-out-fault:
+	@mkdir -p $(FLAT_FAULT_WORK)
 	sed -f $(FAULTS)/clock_scan_out_not_inserted.sed $(CLOCK_TREE_CONFIG) > $(FLAT_FAULT_WORK)/scan_out_not_inserted.toml
 	! cmp -s $(CLOCK_TREE_CONFIG) $(FLAT_FAULT_WORK)/scan_out_not_inserted.toml
 	$(call expect_failure,$(call flat_fault,check-clock-tree,CLOCK_TREE_CONFIG=$(FLAT_FAULT_WORK)/scan_out_not_inserted.toml),\
@@ -334,11 +369,12 @@ check-clock-tree-fault:
 # across the levels is the hold margin that its own repair must keep
 HOLD_MARGIN_WORK = $(CHECKS_WORK)/hold_margin
 HOLD_MARGIN_MODES ?= func shift
+HOLD_MARGIN_BANK_SDC ?= dbc_bank
 # $(1) mode, $(2) level (alone or flat)
 hold_slack_session = mkdir -p $(HOLD_MARGIN_WORK)/$(2); \
     HOLD_LEVEL=$(2) FLAT_TOP=inkberry_dbc FLAT_BANK=dbc_bank FLAT_MODE=$(1) FLAT_CORNER=fast \
     FLAT_REPORTS=$(HOLD_MARGIN_WORK)/$(2)/$(1)_fast FLAT_LIBS="$(call flat_libs,fast)" \
-    FLAT_SDC=$(PROJECT_ROOT)/constraints/$(if $(filter flat,$(2)),inkberry_dbc,dbc_bank).$(1).sdc \
+    FLAT_SDC=$(PROJECT_ROOT)/constraints/$(if $(filter flat,$(2)),inkberry_dbc,$(HOLD_MARGIN_BANK_SDC)).$(1).sdc \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
     FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_fast) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_fast) \
     $(STA_SHELL) -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/hold_slacks.tcl > $(HOLD_MARGIN_WORK)/$(2)/$(1).log 2>&1
@@ -488,7 +524,7 @@ check-drop-fault:
 HOLD_WORK = $(CHECKS_WORK)/hold_buffers
 HOLD_BANK_DEF ?= $(BANK_RESULTS)/6_final.def
 HOLD_TOP_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
-HOLD_BANK_VIEWS ?= $(BUILD)/views/dbc_bank
+HOLD_BANK_VIEWS ?= $(CHECKS_BANK_VIEWS)
 HOLD_CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 HOLD_BANK_LEFS = $(HOLD_CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 HOLD_TOP_LEFS = $(HOLD_CELL_LEFS) $(HOLD_BANK_VIEWS)/dbc_bank.lef
@@ -505,9 +541,9 @@ hold-buffers:
 	@mkdir -p $(HOLD_WORK)
 	@failed=; \
 	$(call hold_chains,$(HOLD_BANK_DEF),$(HOLD_BANK_LEFS),$(HOLD_BANK_MAX),--table $(HOLD_WORK)/dbc_bank.txt \
-	    --chains $(HOLD_WORK)/dbc_bank_chains.tsv) || failed="$$failed dbc_bank"; \
+	    --chains $(HOLD_WORK)/dbc_bank_chains.tsv) || failed="$$failed $(CHECKS_BANK_LEVEL)"; \
 	$(call hold_chains,$(HOLD_TOP_DEF),$(HOLD_TOP_LEFS),$(HOLD_TOP_MAX),--table $(HOLD_WORK)/inkberry_dbc.txt \
-	    --chains $(HOLD_WORK)/inkberry_dbc_chains.tsv) || failed="$$failed inkberry_dbc"; \
+	    --chains $(HOLD_WORK)/inkberry_dbc_chains.tsv) || failed="$$failed $(CHECKS_TOP_LEVEL)"; \
 	test -z "$$failed" || { echo "hold-buffers failed in$$failed"; exit 1; }
 
 # why the chains were needed: each chain end timed with the sign-off parasitics and scan_en free, at the fast

@@ -4,13 +4,7 @@ import re
 import sys
 import tomllib
 
-
-def bank_count(package):
-    with open(package) as source:
-        match = re.search(r'localparam\s+int\s+NUM_BANKS\s*=\s*(\d+)\s*;', source.read())
-    if not match:
-        raise ValueError(f'{package}: no NUM_BANKS')
-    return int(match.group(1))
+from package_sizes import Package, parse_defines
 
 
 def latency_limit(limits):
@@ -56,11 +50,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--log', required=True)
     parser.add_argument('--package', required=True)
+    parser.add_argument('--define', action='append', default=[], metavar='NAME=VALUE', help='a define of the run')
     parser.add_argument('--limits', required=True)
     args = parser.parse_args()
 
     try:
-        expected = bank_count(args.package)
+        expected = Package(args.package, parse_defines(args.define)).value('NUM_BANKS')
         limit = latency_limit(args.limits)
         banks, rows, passed = read_log(args.log)
     except (OSError, ValueError) as error:

@@ -25,7 +25,7 @@ module reset_x_tb;
 `else
   logic scan_en = 1'bx;
 `endif
-  logic [19:0] scan_in = 'x;
+  logic [dbc_pkg::SCAN_CHAINS-1:0] scan_in = 'x;
   logic [3:0] ing_valid = 'x;
   logic [511:0] ing_data = 'x;
   logic egr_ready = 1'bx;
@@ -36,7 +36,7 @@ module reset_x_tb;
   logic rx_in_valid = 1'bx;
   logic [575:0] rx_in_data = 'x;
 
-  logic [19:0] scan_out;
+  logic [dbc_pkg::SCAN_CHAINS-1:0] scan_out;
   logic [3:0] ing_ready;
   logic [3:0] vrd_valid;
   logic [63:0] vrd_data;
@@ -102,7 +102,8 @@ module reset_x_tb;
       errors++;
       $error("ing_ready not high %0d cycles after reset ended", INIT_LIMIT);
     end else begin
-      $display("rst_n high from cycle %0d, ing_ready high from cycle %0d", RESET_CYCLES, ready_cycle);
+      $display("rst_n high from cycle %0d, ing_ready high from cycle %0d, package of %0d banks and %0d scan chains",
+               RESET_CYCLES, ready_cycle, dbc_pkg::NUM_BANKS, dbc_pkg::SCAN_CHAINS);
     end
 
     if (errors != 0)
