@@ -689,3 +689,149 @@ setup slack at SS), equivalence with the new state in place, the spares that
 the change needs, and the rest of the block's outputs, which the alarm does
 not change. Each is a case of the alarm run, a figure of the change's run
 record or a check of the changed layout's sign-off.
+
+
+Review of the 16-bank derivative
+--------------------------------
+
+The derivative (Inkberry-DBC Specification, section 16-bank derivative) was
+reviewed twice. Rows D1 to D5 are the faults that the review of its plan
+found, before any of its layout existed. Rows E1 to E3 are the faults of a
+second review, of its specification, the Interface's and Chip Integration's
+sections on it, and its RTL at 16 banks. That review worked doorbells on
+queues 3,072 to 4,095 and on 4,095, all four ports to one bank and to the
+corner banks 0, 7, 8 and 15, a revoke of a bank 15 queue while egress is held
+off, a reset in mid-traffic with an access in the first cycle after it, the
+scan chains, the latency from the farthest bank, the receive bus across the
+wider die, the corner banks' input budgets and the drop at a corner bank. It
+ran the RTL at 16 banks in a harness of its own, timed the banks' netlists
+and read the derivative's layouts as they were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 19 18 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - A bank for eight to a row is 3.9 um narrower and 23.8 um taller than
+       the 12-bank bank, and its corner banks stand about 95 um from the
+       die's centre against 78 um. The 12-bank outline's trial pair lost
+       25.6 ps for a smaller change of shape, so the released bank's
+       +13.7 ps would go to about -4 ps before the longer clock tree and
+       the corner banks' inputs.
+     - serious
+     - A trial bank in the derivative's shape, with its input budgets
+       measured on the placed and then routed derivative top, before the
+       outline is fixed. The state unit keeps the rows beside the state
+       RAM, and SLVT goes to the late paths within the cap.
+     - run record "Trial bank for the 16-bank derivative"; the bank's whole
+       sign-off run
+     - Twelve trial runs. With the released budgets the bank met setup at
+       +3.4 ps. The request inputs of the routed derivative top arrive no
+       later than in the released top, so those budgets stand; the verdict
+       and command budgets grew and several minimums fell. The bank's whole
+       run ends SIGNOFF PASS with +2.1 ps of setup at SS and +6.1 ps of
+       hold, against +13.7 ps and +2.0 ps in the 12-bank bank.
+   * - D2
+     - A 26 x 151 um bank is off the 0.432 x 2.16 um grid, and eight of the
+       next legal width (26.352 um) need 223.2 um of row. The logic column
+       is 7.7 um, close to the 6.8 um column that failed global routing
+       until the state unit had its own region.
+     - minor
+     - The bank is 25.92 x 151.2 um, the die on the site and row grid.
+     - the derivative's floorplan check; global route of the trial bank
+     - The bank's outline is 480 sites by 560 rows. Its global route has no
+       overflow and its detailed route no violation, and the floorplan
+       check of the placed derivative top passes.
+   * - D3
+     - ``NUM_BANKS`` was a plain localparam, so a define in the derivative's
+       design file changed nothing: the derivative would have elaborated 12
+       banks and rejected queues 3,072 to 4,095 as malformed.
+     - minor
+     - A guarded macro in ``dbc_pkg``, 12 by default. The 12-bank product
+       must still synthesize to release 1.3's netlists, and its release
+       change must still apply.
+     - the derivative's ``keys`` run (queues 3,072 to 4,095 and 4,095); the
+       12-bank release run (``make signoff``)
+     - The keys run accepts every queue at 16 banks and rejects 3,072 and
+       above at 12. Both 12-bank levels synthesize to release 1.3's
+       netlists byte for byte, the release change applies, and the
+       rebuilt final DEFs equal release 1.3's.
+   * - D4
+     - With 20 scan ports and one chain a bank, the derivative's top would
+       keep four chains for about 6,570 flip-flops, about 1,640 each
+       against 825 in the 12-bank top.
+     - minor
+     - 24 scan ports at 16 banks (``SCAN_CHAINS`` in ``dbc_pkg``), eight
+       top chains.
+     - the derivative's scan table; ``make check-scan16``
+     - The top's 6,590 registers run in chains 16 to 23 of 708 to 910
+       flip-flops, and the scan shift check passes every chain.
+   * - D5
+     - The plan gave the banks' current alone (221 mA), and the 12-bank bump
+       array left the corner banks of a 220 um die outside its outer
+       columns.
+     - minor
+     - About 262 mA a rail; a bump array of 5 x 7 at 50 um that covers the
+       corner banks; the drop row stays open with its cause until shown
+       otherwise.
+     - the derivative top's sign-off drop check; ``make check-drop16``; Chip
+       Integration, section 16-bank derivative
+     - The sign-off check gives 3.83% on VDD at ``g_bank[0]`` and 3.74% on
+       VSS at ``g_bank[13]``, against 2.0%, and stays open for the cause of
+       the 12-bank row (README, section 16-bank derivative).
+   * - E1
+     - The specification offered the spare cycles for stages on the longer
+       wires to the corner banks. With one register on every crossbar to
+       bank signal, port 0 streamed 40 doorbells to bank 15 while an
+       install of another bank 15 queue was taken: 40 handshakes gave 38
+       verdicts, since two pops reached the bank on edges at which it was
+       closed for the command. The section also contradicted the
+       Interface.
+     - serious
+     - Cycle 2, from the pop to the bank input register, takes no stage,
+       because the arbiter grants against the bank's registered ready.
+       Stages may go only between the north strip and the FIFOs or on the
+       verdict's way back. The specification says so for both products.
+     - the fault ``tests/cases/request_stage.patch`` of the derivative's
+       sign-off configuration, which must fail ``bench``
+     - Nine of the twelve runs fail on the staged RTL (lost doorbells in
+       the keys, random and revoke runs, latency 8 elsewhere); the
+       unchanged RTL passes.
+   * - E2
+     - The outline rule as first written did not produce the floorplan that
+       the specification derived: 58% at 1.6:1 over the first placement
+       (43,382 um2) gives 218.4 x 348.1 um, bank gaps of 0.43 um under the
+       0.54 um halo and a spine of 32.8 um. The text did not say which
+       placement stage counts nor which constraint wins.
+     - minor
+     - The bank row sets the width when the 58% rectangle is too narrow for
+       it, and the height is 1.6 times the width on whole rows; the areas
+       are those of the first placement of each level.
+     - run record "16-bank outline freeze"; the specification's Outline
+     - The outline is 219.456 x 351.27 um with a spine of 35.91 um, which
+       routes with no violation.
+   * - E3
+     - Chip Integration put ``scan_in[23:0]`` at the west end of the south
+       edge, while the layout places each chain's scan pins under its bank
+       column (``scan_in[0]`` at x = 13.932 um, ``scan_out[23]`` at
+       205.932 um).
+     - minor
+     - The pin order of the note follows the layout.
+     - Chip Integration, section 16-bank derivative; the floorplan check's
+       bad input with two bank chains' scan ports swapped
+     - Note changed; the bad input fails the check.
+
+The cases that showed no fault were queues 3,072 to 4,095 (bank 15, local
+number 255 and set 3 for queue 4,095 and peer 1,023), reserved bits, bad
+operations and revokes on them, STATUS bits 31:24 reading 16, four ports on
+one bank and on the corner banks, the revoke of queue 3,215 behind held
+egress (acknowledge two cycles after the flushed word is taken), the reset in
+mid-traffic (``ing_ready`` and the first acknowledge at q + 261), the
+receive bus's bit heights and channel, the bump array's fit in the outline,
+and the power, current, hold buffer and cell estimates.

@@ -1022,26 +1022,221 @@ change at the verdict ports takes the strip's other groups (``north_ingress``,
 ==================
 
 The derivative ``inkberry_dbc16`` is the block with 16 banks, which covers all
-4,096 queues. It takes the place of the 12-bank block in the SmartNIC, with
-the same neighbours on each edge, placed R0 with the long side north to south.
-Its outline is set at 58% utilization and 1.6:1 from the derivative's first
+4,096 queues. It takes the place of the 12-bank block in the SmartNIC, with the
+same neighbours on each edge, placed R0 with the long side north to south. Its
+outline is set at 58% utilization and 1.6:1 from the derivative's first
 placement, about 221 x 352 um by the estimate of the Inkberry-DBC
-Specification, section 16-bank derivative, and is (figure from the first full
-pass). Neither level of the derivative is signed off yet. Positions in this
-section are in um from the block's lower-left corner, with W and H the block's
-width and height.
+Specification, section 16-bank derivative, and is frozen at 219.456 x 351.27
+um, 77,088.3 um2 (run record "16-bank outline freeze"). The bank ``dbc_bank16``
+is signed off (SIGNOFF PASS in its whole run). The top ``inkberry_dbc16`` is
+not. Its whole run ends SIGNOFF OPEN, with only the drop check open (section
+Supply and drop below). Positions in this section are in um from the block's
+lower-left corner, with W and H the block's width and height.
 
 Edges and pins
 --------------
 
-The pins follow the edges and order of the 12-bank block (section Pins). The
-north edge holds the four ingress and verdict groups in the quarters of the
-edge, port 0 at the west end. The south edge holds, west to east,
-``scan_in[23:0]``, the reset, scan enable and register port pins, ``clk`` at
-the middle of the edge, the egress pins and ``scan_out[23:0]``. The receive
-bus enters on the west edge and leaves on the east edge on M6, half over each
-bank row, bit i at the same height on both edges. The coordinates are those of
-the derivative's LEF abstract (figure from the first full pass).
+The pins keep the edges of the 12-bank block (section Pins), and all but the
+scan pins keep its order. The north edge holds the four ingress and verdict
+groups in the quarters of the edge, port 0 at the west end. The south edge
+holds, west to east, ``rst_n``, ``scan_en``, the register port pins, ``clk``
+at the middle of the edge and the egress pins, on every eighth M5 track.
+
+The scan pins stand under the bank columns instead of at the ends of the south
+edge. Under the middle of bank column c (0 to 7) lie, west to east,
+``scan_in[c]``, ``scan_out[c]``, ``scan_in[c + 8]``, ``scan_out[c + 8]``,
+``scan_in[16 + c]`` and ``scan_out[16 + c]``. A bank's chain therefore enters
+and leaves below its own column, and top chain 16 + c below the slice of the
+top that it runs through, the slices taken west to east. The scan pins keep
+half a step (0.192 um) off the tracks of the other south pins, so those of
+columns 3 and 4 stand between pins of ``reg_wdata`` and of ``egr_data``. With
+the 12-bank order, the scan output of bank 0 ran about 340 um to the east end
+of the edge and missed setup (run record "16-bank top, outline and first full
+pass").
+
+The receive bus enters on the west edge and leaves on the east edge on M6,
+half over each bank row, bit i at the same height on both edges.
+
+The derivative's LEF abstract has not been written, because the hand-off
+views are written for the 12-bank product only. The coordinates below are pin
+centres read from the routed DEF of the derivative's top after its timing ECO
+(run record "16-bank top, outline and first full pass"), on the outline of
+219.456 x 351.27 um.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+   :widths: 40 8 14 14 12 12
+
+   * - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Bit order
+   * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[8]``, ``scan_out[8]``,
+       ``scan_in[16]``, ``scan_out[16]``
+     - M5
+     - 13.932
+     - 15.852
+     - 0.384
+     - as listed
+   * - ``scan_in[1]``, ``scan_out[1]``, ``scan_in[9]``, ``scan_out[9]``,
+       ``scan_in[17]``, ``scan_out[17]``
+     - M5
+     - 40.428
+     - 42.348
+     - 0.384
+     - as listed
+   * - ``scan_in[2]``, ``scan_out[2]``, ``scan_in[10]``, ``scan_out[10]``,
+       ``scan_in[18]``, ``scan_out[18]``
+     - M5
+     - 66.540
+     - 68.460
+     - 0.384
+     - as listed
+   * - ``rst_n``, ``scan_en``, ``reg_req``, ``reg_write``
+     - M5
+     - 81.708
+     - 82.860
+     - 0.384
+     - as listed
+   * - ``reg_addr[0:3]``
+     - M5
+     - 83.244
+     - 84.396
+     - 0.384
+     - ascending
+   * - ``reg_wdata[0:31]``
+     - M5
+     - 84.780
+     - 96.684
+     - 0.384
+     - ascending
+   * - ``scan_in[3]``, ``scan_out[3]``, ``scan_in[11]``, ``scan_out[11]``,
+       ``scan_in[19]``, ``scan_out[19]``, between ``reg_wdata[21]`` and
+       ``reg_wdata[27]``
+     - M5
+     - 93.036
+     - 94.956
+     - 0.384
+     - as listed
+   * - ``reg_ack``
+     - M5
+     - 97.068
+     - 97.068
+     -
+     - single pin
+   * - ``reg_rdata[0:31]``
+     - M5
+     - 97.452
+     - 109.356
+     - 0.384
+     - ascending
+   * - ``clk``, ``egr_valid``, ``egr_ready``
+     - M5
+     - 109.740
+     - 110.508
+     - 0.384
+     - as listed
+   * - ``egr_data[0:63]``
+     - M5
+     - 110.892
+     - 135.084
+     - 0.384
+     - ascending
+   * - ``scan_in[4]``, ``scan_out[4]``, ``scan_in[12]``, ``scan_out[12]``,
+       ``scan_in[20]``, ``scan_out[20]``, between ``egr_data[36]`` and
+       ``egr_data[42]``
+     - M5
+     - 124.908
+     - 126.828
+     - 0.384
+     - as listed
+   * - ``scan_in[5]``, ``scan_out[5]``, ``scan_in[13]``, ``scan_out[13]``,
+       ``scan_in[21]``, ``scan_out[21]``
+     - M5
+     - 151.020
+     - 152.940
+     - 0.384
+     - as listed
+   * - ``scan_in[6]``, ``scan_out[6]``, ``scan_in[14]``, ``scan_out[14]``,
+       ``scan_in[22]``, ``scan_out[22]``
+     - M5
+     - 177.516
+     - 179.436
+     - 0.384
+     - as listed
+   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_in[15]``, ``scan_out[15]``,
+       ``scan_in[23]``, ``scan_out[23]``
+     - M5
+     - 204.012
+     - 205.932
+     - 0.384
+     - as listed
+
+.. list-table:: North edge, west to east, group p of 0 to 3
+   :header-rows: 1
+   :widths: 40 8 14 14 12 12
+
+   * - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Bit order
+   * - ``ing_valid[p]``, ``ing_ready[p]``
+     - M5
+     - 2.892 + 54.864p
+     - 3.228 + 54.864p
+     - 0.336
+     - as listed
+   * - ``ing_data`` bits 128p to 128p + 127
+     - M5
+     - 3.564 + 54.864p
+     - 46.236 + 54.864p
+     - 0.336
+     - ascending
+   * - ``vrd_valid[p]``
+     - M5
+     - 46.572 + 54.864p
+     - 46.572 + 54.864p
+     -
+     - single pin
+   * - ``vrd_data`` bits 16p to 16p + 15
+     - M5
+     - 46.908 + 54.864p
+     - 51.948 + 54.864p
+     - 0.336
+     - ascending
+
+.. list-table:: West and east edges, south to north
+   :header-rows: 1
+   :widths: 40 8 14 14 12 12
+
+   * - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Bit order
+   * - ``rx_in_valid``, ``rx_out_valid``
+     - M6
+     - 7.504
+     - 7.504
+     -
+     - single pin
+   * - ``rx_in_data[0:287]``, ``rx_out_data[0:287]``
+     - M6
+     - 7.760
+     - 93.136
+     - 0.256 to 1.024
+     - ascending
+   * - ``rx_in_data[288:575]``, ``rx_out_data[288:575]``
+     - M6
+     - 258.384
+     - 343.760
+     - 0.256 to 1.024
+     - ascending
 
 Chip requirements
 -----------------
@@ -1053,8 +1248,11 @@ The boundary conditions of the 12-bank block hold, with these differences.
   below).
 * The block draws about 262 mA through each of ``VDD`` and ``VSS`` at the
   workload by the estimate of the Inkberry-DBC Specification, section 16-bank
-  derivative, 221 mA of it in the 16 banks. The power of the derivative's
-  whole run is (figure from the first full pass).
+  derivative, 221 mA of it in the 16 banks. The top's whole sign-off run
+  gives 160.14 mW at the workload, about 229 mA a rail at 0.7 V, of which
+  the 16 banks take 138.3 mW at the 8.643 mW of the bank's whole run. Both
+  runs count the RAMs by their Liberty energies, so these figures are
+  estimates.
 * It requires ``VDD`` and ``VSS`` bumps in a checkerboard at a pitch of 50 um,
   centred on the outline, with 16 um pads landing on its M9 straps, as many
   columns and rows as fit with their pads inside the block and the bump at the
@@ -1062,8 +1260,12 @@ The boundary conditions of the 12-bank block hold, with these differences.
   outline of about 221 x 352 um that is 5 columns, at x = W / 2 - 100 um to
   x = W / 2 + 100 um, and 7 rows, at y = H / 2 - 150 um to y = H / 2 + 150 um.
   The outer columns then stand about 10 um in from the west and east edges,
-  over the corner banks. The bump coordinates on the final outline are
-  (figure from the first full pass).
+  over the corner banks. On the frozen outline the columns stand at x =
+  9.728, 59.728, 109.728, 159.728 and 209.728 um and the rows at y = 25.635
+  to 325.635 um in steps of 50 um, with 18 ``VDD`` and 17 ``VSS`` bumps. The
+  top's sign-off configuration feeds them at 400 points on ``VDD`` and 352 on
+  ``VSS``, 2 um apart along the M9 straps under each pad (written by
+  ``scripts/feed_points.py`` from the routed DEF).
 
 Die regions
 -----------
@@ -1082,7 +1284,7 @@ Die regions
      - 6.48 to 157.68
      - banks 8 to 15, west to east
    * - spine
-     - 157.68 to yN, about 37 um high
+     - 157.68 to yN, 35.91 um high
      - FIFOs and arbiters at the centre, both crossbars, drain group stages
        and root, register port control, reset stage B, the spine's and the
        south strip's stage C
@@ -1097,9 +1299,41 @@ Die regions
      - through both bank rows
      - the receive stage, between bank columns 3 and 4
 
-yN is H - 6.48 - 151.2 rounded down to the 0.27 um row grid. The spine's
-height, the receive channel's x range and the row counts are (figure from the
-first full pass).
+yN is H - 6.48 - 151.2 rounded down to the 0.27 um row grid, 193.59 um on
+the frozen outline, so the spine is 35.91 um high and the north strip starts at
+344.79 um. The routed DEF of the derivative's top (run record "16-bank top,
+outline and first full pass") has these rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Region
+     - Rows
+     - Placement rows
+   * - south strip
+     - 20
+     - 18 across the core, y = 1.08 to 5.94 um
+   * - south bank row
+     - 560
+     - only in the receive channel
+   * - spine
+     - 133
+     - 129 across the core, y = 158.22 to 193.05 um
+   * - north bank row
+     - 560
+     - only in the receive channel
+   * - north strip
+     - 20
+     - 18 across the core, y = 345.33 to 350.19 um
+   * - receive channel
+     - 564 a half
+     - 83 sites at x = 107.514 to 111.996 um, y = 5.94 to 158.22 um and
+       193.05 to 345.33 um
+
+The core holds 1,293 rows. The bank halo of 0.54 um takes two rows at each
+edge of a bank row from the strips and the spine, and gives them to the
+channel, whose halves are 560 + 4 rows high.
 
 Bank places
 -----------
@@ -1120,6 +1354,13 @@ and the north row at y = yN. In the 12-bank top the placement rounded each x
 up to a multiple of 0.048 um, up to 0.042 um from the rule, so the tables
 take x and y from the routed layout of the derivative's top.
 
+On the frozen outline g is 0.54 um. The placement again rounds each x up to a
+multiple of 0.048 um, by up to 0.036 um, which leaves the frames and the core
+edges 0.504 to 0.576 um apart and columns 3 and 4 5.616 um apart around the
+channel. The north row stands at yN = 193.59 um. The x values below are lower
+left corners from the routed DEF of the derivative's top after its timing ECO,
+and equal those of its placement.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
@@ -1129,28 +1370,28 @@ take x and y from the routed layout of the derivative's top.
      - x in the routed layout (um)
    * - 0
      - 1.08 + g
-     - (figure from the first full pass)
+     - 1.632
    * - 1
      - 1.08 + g + 1 x (25.92 + g)
-     - (figure from the first full pass)
+     - 28.080
    * - 2
      - 1.08 + g + 2 x (25.92 + g)
-     - (figure from the first full pass)
+     - 54.576
    * - 3
      - 1.08 + g + 3 x (25.92 + g)
-     - (figure from the first full pass)
+     - 81.024
    * - 4
      - W - x(column 3) - 25.92
-     - (figure from the first full pass)
+     - 112.560
    * - 5
      - W - x(column 2) - 25.92
-     - (figure from the first full pass)
+     - 139.008
    * - 6
      - W - x(column 1) - 25.92
-     - (figure from the first full pass)
+     - 165.456
    * - 7
      - W - x(column 0) - 25.92
-     - (figure from the first full pass)
+     - 191.952
 
 .. list-table::
    :header-rows: 1
@@ -1227,8 +1468,10 @@ take x and y from the routed layout of the derivative's top.
 
 Every bank has the pipeline of the 12-bank block, so the verdict latency, from
 the ingress register to the verdict register without bank contention, is 7
-cycles in each of the 16 banks, against the limit of 12. The latency run of
-the derivative's testbench gives it by bank (figure from the first full pass).
+cycles in each of the 16 banks, against the limit of 12. In the latency run of
+the top's whole sign-off run, each of the 16 banks answered its 16 doorbells
+in 7 cycles, lowest and highest alike (``make check-latency16``, run record
+"Own checks on the 16-bank derivative").
 
 Clock tree
 ----------
@@ -1237,15 +1480,103 @@ Clock tree
 there to the middle of the spine and on to the 16 bank clock pins and the top
 registers, balanced against the insertion delay of the derivative's bank. The
 port delays count from the mean arrival at the top's own registers, as in the
-12-bank block, and the chip's tree is balanced to that mean. The insertion
-delays at SS and FF, the mean at the top's registers and the insertion at the
-port registers are (figure from the first full pass).
+12-bank block, and the chip's tree is balanced to that mean. The figures
+below come from the project's own clock tree check on the final netlists of
+both levels, with the parasitics of the two levels' whole sign-off runs (run
+record "Own checks on the 16-bank derivative"). The insertion delay is the
+clock arrival at the register clock pins, counted from the ``clk`` pin, in the
+``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 14 14 14
+
+   * - Corner
+     - Registers
+     - Min (ps)
+     - Max (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - SS
+     - 22,382
+     - 309.6
+     - 355.0
+     - 333.6
+     - 45.4
+   * - FF
+     - 22,382
+     - 189.4
+     - 217.6
+     - 206.0
+     - 28.2
+
+The mean arrival at the top's own 6,590 registers is 345.6 ps at SS and
+209.6 ps at FF. The insertion at the registers on port paths is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 29 29
+
+   * - Port registers
+     - Count
+     - SS (ps)
+     - FF (ps)
+   * - receive stage
+     - 577
+     - 318.6 to 332.1
+     - 190.8 to 202.2
+   * - ingress doorbell (``push_doorbell``)
+     - 332
+     - 320.4 to 332.1
+     - 189.4 to 201.0
+   * - ingress valid, ready and credits
+     - 24
+     - 338.4 to 344.7
+     - 202.4 to 205.8
+   * - verdicts
+     - 68
+     - 338.0 to 344.8
+     - 201.4 to 205.9
+   * - egress
+     - 46
+     - 348.4 to 353.1
+     - 210.8 to 215.1
+   * - register port
+     - 71
+     - 342.0 to 352.4
+     - 207.3 to 215.0
+   * - reset stage A
+     - 1
+     - 348.4
+     - 211.5
+   * - bank registers at the scan ports
+     - 32
+     - 324.7 to 338.6
+     - 201.4 to 208.4
+   * - top registers at the scan ports
+     - 9
+     - 346.1 to 351.1
+     - 206.0 to 213.6
+
+The functional port registers lie within 27.0 ps at SS and 20.2 ps at FF of the
+top's mean, against the limit of 35.45 ps. The widest at SS is
+``u_rx_stage.rx_out_data[571]``, 27.0 ps ahead of the mean. The 41 registers at
+the scan ports are set aside in the ``func`` mode, because ``scan_in`` and
+``scan_out`` carry no function with ``scan_en`` at 0, and all of them lie
+inside the window too. The clock check of the top's whole sign-off run, which
+takes the banks by their Liberty view, gives 345.7 ps as the mean and 26.9 ps
+as the widest port register's distance from it at SS.
 
 Scan chains
 -----------
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths and
-inversions below are traced from the derivative's final netlists.
+inversions below were traced from ``scan_in`` to ``scan_out`` through the final
+netlists of both levels by the chain tracer of ``make check-scan16`` (run
+record "Own checks on the 16-bank derivative"), whose shift of 2,304 bits
+through all 24 chains passes. The spare registers (18 a bank, 96 at the top)
+are in no chain. An inverting chain delivers the complement of the shifted-in
+bit.
 
 .. list-table::
    :header-rows: 1
@@ -1257,54 +1588,91 @@ inversions below are traced from the derivative's final netlists.
      - Inverting
    * - 0 to 15
      - bank i, ``g_bank[i].u_bank``
-     - (figure from the first full pass)
-     - (figure from the first full pass)
+     - 987 each
+     - yes
    * - 16
      - top registers
-     - (figure from the first full pass)
-     - (figure from the first full pass)
+     - 823
+     - yes
    * - 17
      - top registers
-     - (figure from the first full pass)
-     - (figure from the first full pass)
+     - 889
+     - yes
    * - 18
      - top registers
-     - (figure from the first full pass)
-     - (figure from the first full pass)
+     - 839
+     - yes
    * - 19
      - top registers
-     - (figure from the first full pass)
-     - (figure from the first full pass)
+     - 807
+     - yes
    * - 20
      - top registers
-     - (figure from the first full pass)
-     - (figure from the first full pass)
+     - 910
+     - no
    * - 21
      - top registers
-     - (figure from the first full pass)
-     - (figure from the first full pass)
+     - 874
+     - no
    * - 22
      - top registers
-     - (figure from the first full pass)
-     - (figure from the first full pass)
+     - 740
+     - no
    * - 23
      - top registers
-     - (figure from the first full pass)
-     - (figure from the first full pass)
+     - 708
+     - no
 
-The shift mode is that of the 12-bank block, with ``core_clk`` at 10 ns and
-every port at 3.0 ns.
+The chains hold 22,382 flip-flops. The shift mode is that of the 12-bank
+block, with ``core_clk`` at 10 ns and every port at 3.0 ns.
 
 Supply and drop
 ---------------
 
 The static IR-drop limit of 3% per rail is split into 2.0% for the top grid,
-from the chip's bumps, and 1.0% inside each bank. The derivative's drop in its
-sign-off check and in the project's own check, with the two levels added at
-the bank's supply pins, is (figure from the first full pass). The sign-off
-drop check of the 12-bank top stands open for the reason that the README gives
-in its section Status, and the same is expected of the derivative's top until
-its whole run shows otherwise.
+from the chip's bumps, and 1.0% inside each bank. The figures below are
+estimates, because the currents rest on the RAMs' Liberty energies. They come
+from the whole sign-off runs of both levels and from the project's own check
+(``make check-drop16``, run record "Own checks on the 16-bank derivative"),
+which runs the flow's estimate on the top's final layout with the instance
+powers of the top's whole run, feeds the pads of the 5 x 7 bump array, and
+adds the bank's own drop at the bank's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - VDD
+     - VSS
+     - Limit
+   * - sign-off drop check of the top
+     - 3.83% at ``g_bank[0]``
+     - 3.74% at ``g_bank[13]``
+     - 2.0%, not met
+   * - own check, top grid
+     - 0.98%
+     - 1.21%
+     - 2.0%
+   * - own check, top grid at a bank's supply pins
+     - 0.70% at ``g_bank[10]``
+     - 0.85% at ``g_bank[4]``
+     -
+   * - sign-off drop check of the bank
+     - 0.81%
+     - 0.83%
+     - 1.0%
+   * - own check, both levels
+     - 1.51%
+     - 1.67%
+     - 3%
+
+The sign-off drop check of the 12-bank top stands open for the reason that the
+README gives in its section Status, and the derivative's top shows the same in
+its whole run. The check feeds each bank's current into the grid at the bank's
+mid-height, where its worst VDD drop lies (y = 269.2 um in bank 0). The
+derivative's drop check stays open for that reason, and the own check stands
+in.
 
 Views
 -----
@@ -1338,7 +1706,8 @@ same recipe from the derivative's final layouts and sign-off runs:
 The derivative's cells keep the module names ``inkberry_dbc`` and
 ``dbc_bank``, so its views carry the same cell and file names as the 12-bank
 block's with a different outline, pins and layout. A chip library holds the
-views of one product only.
+views of one product only. These views have not been written for the
+derivative yet, because ``make views`` writes the 12-bank product's only.
 
 A metal-only change of the derivative follows section Metal-only changes. A
 bank change lands in all 16 instances, and each of chains 0 to 15 then grows

@@ -854,8 +854,8 @@ the bank count, and with it the range of queues, from the block itself.
 ``scan_in[b]`` and ``scan_out[b]`` of b from 0 to 15 are the ends of the chain
 through bank b, and bits 16 to 23 those of the top's chains. The shift mode
 and its budgets are those of the 12-bank block. The scan ports stand on the
-south edge beside the clock, reset and register port pins (Inkberry-DBC Chip
-Integration, section 16-bank derivative).
+south edge under the bank columns: column c holds the ports of chains c, c + 8
+and 16 + c (Inkberry-DBC Chip Integration, section 16-bank derivative).
 
 The top's registered AND covers the ``init_done`` of all 16 banks, and every
 bank runs the same init sweep of 256 cycles, so ``ing_ready`` rises in cycle

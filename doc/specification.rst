@@ -2150,9 +2150,36 @@ top and bottom) and a halo at the end of the stack, the frame leaves:
   against 28 rows (7.56 um) in the 12-bank bank.
 
 The 169 pins stand on the spine-facing edge on every third M5 track, 0.144 um
-apart, and span 24.2 um of the 25.92 um edge. The places of the RAMs and of
-the state unit's region inside the frame are those of the derivative's bank
-layout (figure from the first full pass).
+apart, and span 24.2 um of the 25.92 um edge. In the bank's routed layout,
+the one that its whole sign-off run signed off (run 12 of run record "Trial
+bank for the 16-bank derivative"), the places inside the R0 frame, with the
+pins on the south edge, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - x (um)
+     - y (um)
+   * - key RAM, R0, lower left corner
+     - 8.748
+     - 31.872
+   * - state RAM, R0, lower left corner
+     - 17.118
+     - 116.448
+   * - state unit's region, beside the state RAM
+     - 0.432 to 17.118
+     - 115.872 to 150.66
+   * - state unit's region, above the state RAM
+     - 0.432 to 25.488
+     - 150.048 to 150.66
+   * - ready register's region, below the logic column
+     - 0.432 to 8.748
+     - 0.54 to 31.872
+
+Both RAMs end within 0.02 um of the core's east edge at x = 25.488 um, and the
+stack ends 1.152 um below the north edge.
 
 The bank is 3.9 um narrower and 23.8 um taller than the 12-bank bank. At one
 RTL, the trial pair of run record "Bank outline for 12 banks and the qlocal
@@ -2162,8 +2189,72 @@ near zero slack, before the longer clock tree and the farther corner banks
 take their share. A trial bank in this shape, with input budgets measured on
 a placed derivative top by the rules of section Bank port budgets, is laid
 out before the outline is fixed. If it cannot close, the bank's shape or the
-arrangement of the banks changes, not the rules of the outline. The
-derivative's bank port budgets are (figure from the first full pass).
+arrangement of the banks changes, not the rules of the outline.
+
+The budgets measured on the placed derivative top, before its repair, were 10
+to 80 ps tighter than the routed top needs, and the trial bank did not close on
+them. The derivative's bank port budgets were therefore measured on the routed
+derivative top before its timing ECO, with the bank views of run 10, against
+the released top measured the same way at the same stage (run record "Trial
+bank for the 16-bank derivative"). A bound changes only where the derivative's
+figure, less the excess that the released top shows over the same budget,
+leaves less than 5 ps to a maximum or 10 ps to a minimum, and the new bound is
+rounded outward to 5 ps. The request inputs arrive no later than in the
+released top, so their maximums stand. Every other bound is that of section
+Bank port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Minimum, 12-bank (ps)
+     - Minimum, derivative (ps)
+     - Maximum, 12-bank (ps)
+     - Maximum, derivative (ps)
+   * - ``req_qlocal``
+     - 55
+     - 50
+     - 565
+     - 565
+   * - ``rst_n``
+     - 70
+     - 35
+     - 400
+     - 400
+   * - ``scan_in``
+     - 0
+     - -20
+     - 400
+     - 400
+   * - ``req_ready`` (out)
+     - 25
+     - 15
+     - 540
+     - 540
+   * - ``vrd_*`` (out)
+     - 30
+     - 30
+     - 480
+     - 490
+   * - ``cmd_done``, ``cmd_status`` (out)
+     - 20
+     - 20
+     - 450
+     - 465
+   * - ``scan_out`` (out)
+     - 30
+     - 10
+     - 565
+     - 565
+
+On these budgets the bank's whole sign-off run ends SIGNOFF PASS with +2.10 ps
+of setup at SS, against +13.7 ps for the 12-bank bank. Measured again under the
+same top with the final bank layout, the verdict reads 545.4 ps at
+``g_bank[14]/vrd_valid`` against 504.2 ps with the layout of run 10, so the
+verdict and command budgets are not yet confirmed on a top built with the final
+views. Flat timing of both levels, which does not use the bank's budgets,
+meets setup with +31.89 ps at SS (subsection Targets).
 
 Bank rows and spine
 -------------------
@@ -2184,7 +2275,7 @@ Bank rows and spine
      - banks 8 to 15, west to east, mirrored (MX), pins on their north edge,
        and the receive channel between columns 3 and 4
    * - spine
-     - about 37 (figure from the first full pass)
+     - 35.91
      - FIFOs and arbiters at the centre, both crossbars, drain group stages
        and root, register-port control, reset stage B, the spine's and the
        south strip's stage C and the AND of ``init_done``
@@ -2217,8 +2308,33 @@ runs at most about 110 um between the channel and a pin, against 97 um in the
 12-bank top. At the slew growth of section Receive path, about 1 ps/um, a
 BUFx2 gives 102 to 122 ps of slew at that length, below the half of the
 320 ps limit that it reaches at about 150 um, so the channel still serves
-every bit. The pin heights and channel rows are (figure from the first full
-pass).
+every bit. In the routed derivative top (run record "16-bank top, outline and
+first full pass") the pins and the channel are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - South half
+     - North half
+   * - bits
+     - ``rx_in_valid`` and 0 to 287
+     - 288 to 575
+   * - pin heights
+     - 7.5 to 93.1 um
+     - 258.4 to 343.8 um
+   * - channel rows
+     - 564 rows of 83 sites, x = 107.514 to 111.996 um, y = 5.94 to
+       158.22 um
+     - 564 rows of 83 sites, x = 107.514 to 111.996 um, y = 193.05 to
+       345.33 um
+
+As in the 12-bank top, each half's rows are the 560 of the bank row and two
+at each end in the bank halo. Columns 3 and 4 stand 5.616 um apart, and the
+channel keeps the halo on both sides, rounded inward to the site grid. Its
+edges lie 107.5 um from the west and east die edges, which bounds a bit's run
+between the channel and a pin.
 
 Clock tree
 ----------
@@ -2229,8 +2345,41 @@ to the 16 bank clock pins and the top's registers. It is balanced against the
 insertion delay of ``dbc_bank16``'s own timing view, which flat timing of
 both levels checks. The window of 35.45 ps around the mean arrival at the
 top's registers and the early clocks of the receive stage and the ingress
-doorbell registers are those of section Clock. The insertion delays and the
-skew are (figure from the first full pass).
+doorbell registers are those of section Clock. The project's clock tree check
+of both levels, on the final netlists with the parasitics of the two whole
+sign-off runs (run record "Own checks on the 16-bank derivative"), gives these
+arrivals at the register clock pins, counted from ``clk`` in the ``func``
+mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - mean arrival at the top's 6,590 registers
+     - 345.6
+     - 209.6
+   * - arrival at the top's registers
+     - 318.6 to 355.0
+     - 189.4 to 217.6
+   * - arrival at all 22,382 registers of both levels
+     - 309.6 to 355.0
+     - 189.4 to 217.6
+   * - widest distance of a port register from the mean (limit 35.45)
+     - 27.0
+     - 20.2
+   * - mean insertion of ``dbc_bank16`` alone, in its whole sign-off run
+     - 158.7
+     - 98.1
+
+The skew is 36.4 ps over the top's registers, 25.2 ps inside a bank and 45.4 ps
+over both levels at SS. Banks 7 and 15, at the east end of the rows, are
+clocked 8 to 11 ps earlier than the other banks. The clock check of the top's
+whole sign-off run, which takes the banks by their Liberty view, gives an
+insertion of 345.7 ps, a skew of 36.4 ps and a widest port register distance of
+26.9 ps at SS.
 
 Supply current and drop
 -----------------------
@@ -2251,10 +2400,49 @@ required for the 12-bank block would leave outside its outer columns on a die
 (Inkberry-DBC Chip Integration, section 16-bank derivative).
 
 The sign-off drop check of the 12-bank top stays open for a cause in the tool,
-which the README gives in its section Status, and the derivative's top is
-expected to show the same until its whole run shows otherwise. The project's
-own check stands in as for the 12-bank top. The derivative's drop figures are
-(figure from the first full pass).
+which the README gives in its section Status, and the derivative's whole run
+shows the same. The check puts each bank's current into the grid at the
+bank's mid-height, where the worst VDD drop lies (y = 269.2 um in bank 0), so
+the derivative's drop check stays open for that cause and the project's own
+check stands in as for the 12-bank top. The currents rest on the RAMs'
+Liberty energies, so every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Check
+     - VDD
+     - VSS
+     - Limit
+   * - sign-off drop check, whole run of ``inkberry_dbc16``
+     - 3.83%
+     - 3.74%
+     - 2.0%, not met (open)
+   * - own check, top grid
+     - 0.98%
+     - 1.21%
+     - 2.0%
+   * - own check, top grid at a bank's supply pins
+     - 0.70%
+     - 0.85%
+     -
+   * - whole sign-off run of ``dbc_bank16``
+     - 0.81%
+     - 0.83%
+     - 1.0%
+   * - own check, both levels
+     - 1.51%
+     - 1.67%
+     - 3%
+
+The sign-off check finds its worst VDD drop in ``g_bank[0]`` and its worst
+VSS drop in ``g_bank[13]``, and the own check its worst drop at the supply
+pins of ``g_bank[10]`` (VDD) and ``g_bank[4]`` (VSS). The own check
+(``make check-drop16``, run record "Own checks on the 16-bank derivative")
+runs the flow's estimate on the top's final layout with the instance powers of
+the top's whole run, feeds the pads at the points of the 5 x 7 bump array, and
+adds the bank's drop from the bank's whole run.
 
 Scan chains
 -----------
@@ -2267,8 +2455,29 @@ registers, about 820 a top chain, so no chain reaches 1,000. The 12-bank top's
 chains hold 617 to 825, and the four top chains that 20 scan ports would leave
 the derivative would hold about 1,650 each and double the shift time.
 ``scan_out[23:16]`` is tied low in the RTL and driven by the chains after
-stitching. The lengths and inversions of the 24 chains are (figure from the
-first full pass).
+stitching. The chain tracer of ``make check-scan16`` on the final netlists of
+both levels (run record "Own checks on the 16-bank derivative") gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - Flip-flops
+     - Inverting
+   * - 0 to 15, one bank each
+     - 987 each
+     - yes
+   * - 16 to 19, top
+     - 823, 889, 839, 807
+     - yes
+   * - 20 to 23, top
+     - 910, 874, 740, 708
+     - no
+
+The chains hold 22,382 flip-flops, and the shift of 2,304 bits through all 24
+chains passes. The spare registers, 18 a bank and 96 at the top, are in no
+chain.
 
 Spare cells
 -----------
@@ -2278,8 +2487,35 @@ cells and metal-only changes): groups of 17 LVT cells beside the same units,
 cover groups to 22 um in the bank and 23 um at the top, every standard cell
 within 25 um of a group, and 1 to 3% of each level's placed cells. A bank
 change lands in all 16 banks, and each of chains 0 to 15 then grows by one
-flip-flop. The groups and spare counts of both levels are (figure from the
-first full pass).
+flip-flop. The spare check (``make check-spares16``, run record "Own checks
+on the 16-bank derivative") gives these counts on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 22 18 18
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of placed cells
+     - Farthest cell from a group
+   * - ``dbc_bank16``
+     - 9 (4 named, 5 cover)
+     - 153 of 5,270
+     - 2.90%
+     - 20.7 um
+   * - ``inkberry_dbc16``
+     - 48 (8 named, 40 cover)
+     - 816 of 26,312
+     - 3.10%
+     - 23.6 um
+
+The top's share is above the 1 to 3% of the rules, and the spare check fails
+on it. The die is a third larger than the 12-bank die, and the scan pins under
+the outer bank columns brought cover groups to the south strip's corners that
+serve only a few cells each (run record "16-bank top, outline and first full
+pass"). The miss stays open and is listed in the README, section 16-bank
+derivative.
 
 Latency and rate
 ----------------
@@ -2289,15 +2525,20 @@ cycles in each of the 16 banks, against the limit of 12. The longer wires to
 the corner banks can take no stage on the request side, because cycle 2 lies
 inside the grant and ready loop (section Latency and throughput), so the
 crossbar's path from the FIFO heads to the input register of banks 0, 7, 8
-and 15 must close in one cycle. The latency run of the derivative's testbench
-measures the latency by bank (figure from the first full pass).
+and 15 must close in one cycle. In the latency run of the top's whole
+sign-off run, each of the 16 banks answered its 16 doorbells in 7 cycles,
+lowest and highest alike (``make check-latency16``, run record "Own checks on
+the 16-bank derivative").
 
 With 16 banks the four FIFO heads meet on one bank less often than with 12.
 The chance that a head's bank is also wanted by one of the three other heads
 is 1 - (15/16)^3 = 18%, against 23% at 12 banks, so the sustained rate is
 expected at or above the 12-bank product's 3,509 doorbells per 1,000 cycles,
-against the target of 3,000. The workload run of the derivative's testbench
-measures it (figure from the first full pass).
+against the target of 3,000. The workload run measures 3,625 doorbells per
+1,000 cycles, 3.3% above the 12-bank product, and 333 drain words per 1,000
+cycles across the groups, in the derivative's testbench runs (run record
+"Testbench for the 16-bank derivative") and in the whole sign-off runs of both
+levels.
 
 Targets
 -------
@@ -2318,63 +2559,78 @@ and the two that cover the whole block grow with the bank count: the block's
    * - setup at SS, 709 ps, bank and top
      - 0 ps or more
      - 21 ps setup uncertainty, 5% OCV, port budgets of section Port timing
-     - (figure from the first full pass)
+     - bank +2.10 ps, top +32.69 ps, both levels flat +31.89 ps
    * - hold at SS and FF, bank and top
      - 0 ps or more
      - 8 ps hold uncertainty
-     - (figure from the first full pass)
+     - bank +6.11 ps, top +5.58 ps, both levels flat +5.30 ps, each at FF
    * - verdict latency, every bank
      - 12 cycles at most
      - 7 cycles by the pipeline
-     - (figure from the first full pass)
+     - 7 cycles in each of the 16 banks
    * - sustained doorbells per kcycle
      - 3,000 or more
      - 3,509 at 12 banks
-     - (figure from the first full pass)
+     - 3,625
    * - power at the workload, block
      - 225 mW at most
      - about 184 mW
-     - (figure from the first full pass)
+     - 160.14 mW, estimate
    * - power at the workload, bank
      - 12.0 mW at most
      - 9.67 mW in release 1.3
-     - (figure from the first full pass)
+     - 8.64 mW, estimate
    * - static IR drop, a rail
      - 3% in all, 2.0% top, 1.0% bank
      - about 262 mA a rail
-     - (figure from the first full pass)
+     - top 3.83% VDD and 3.74% VSS in sign-off, not met (open), both levels
+       1.51% and 1.67% in the own check, estimates
    * - SLVT share
      - 25% at most, each level
      - bank 15.6%, top 22.4% at 12 banks
-     - (figure from the first full pass)
+     - top 20.9%, bank 14.6%
    * - hold buffers, bank
      - 450 at most
      - 295 in release 1.3
-     - (figure from the first full pass)
+     - 359
    * - hold buffers, top
      - 2,000 at most
      - 1,106 at 12 banks, about 1,475 scaled to 16
-     - (figure from the first full pass)
+     - 1,070
    * - synthesized cells, bank
      - 8,600 at most (locked)
      - 4,142 (section Size)
-     - (figure from the first full pass)
+     - 4,132
    * - synthesized cells, top
      - 42,000 at most (locked)
      - 18,430 from ``make top16-synth``
-     - (figure from the first full pass)
+     - 18,455
    * - signal layers
      - M1 to M7, bank M1 to M5
      - as the 12-bank product
-     - (figure from the first full pass)
+     - routed wire on M2 to M7 at the top and M2 to M5 in the bank
    * - spare cells
      - 1 to 3% of placed cells, every cell within 25 um
      - rules of release 1.2
-     - (figure from the first full pass)
+     - bank 2.90%, top 3.10%, not met (open), farthest cells 20.7 and
+       23.6 um
    * - outline
      - 58% and 1.6:1 at the first placement
      - core of about 76,600 um2
-     - (figure from the first full pass)
+     - 57.1% of the core at 1.6:1 on whole rows, with the width set by the
+       bank row
 
 The locked cell ceilings are twice the estimates of about 4,300 synthesized
 cells a bank and 21,000 at the top.
+
+The derivative's figures come from the whole sign-off run of each level, the
+project's own checks (run record "Own checks on the 16-bank derivative") for
+flat timing of both levels, the drop of both levels, the SLVT share, the hold
+buffers and the spares, and run record "16-bank outline freeze" for the
+outline. The bank's run ends SIGNOFF PASS. The top's run ends SIGNOFF OPEN,
+with every check passed but the drop check. Timing and power rest on the RAMs'
+typical-only timing views and Liberty energies, so they are estimates, as for
+the 12-bank product. Two targets stay open. The top's sign-off drop is not met
+for the cause in the tool given in subsection Supply current and drop, with the
+own check standing in, and the top's spare share of 3.10% stays open (README,
+section 16-bank derivative).

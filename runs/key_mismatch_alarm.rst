@@ -111,8 +111,14 @@ Sign-off of the changed top
 
 Frozen keeps base layers, placement, ports, pins, pin order, outline and V7 to M9 with 0 changes, and gives
 ``nets_rerouted=70``. It also gives ``cells_added=1`` while its placement and base layers items report no
-change; the tie-high cell of ``cover_8``, whose output was open in the base, is the only cell that gained a
-connection without being on a changed net's list of loads, and this was not looked into further. The drop
+change. The cell is ``spare_cover_8_tiehi`` (``TIEHIx1_ASAP7_75t_L``), read from the check's own
+netlists: in ``frozen/start.v`` of the run ``build/signoff/inkberry_dbc.frozen`` (``--only frozen`` on the
+rebuilt layouts of this change) it stands as ``spare_cover_8_tiehi ();`` with no pin connected, and in
+``frozen/final.v`` it drives ``change_alarm_high``. Its name, master, place and orientation are the same in
+the check's instance tables of both layouts (``frozen/start.txt`` and ``frozen/final.txt`` are equal), and
+both netlists hold 61,364 instances under the same names and masters. So ``cells_added`` counts the cells of
+the final netlist that have a connection there and none in the start netlist; a spare tie cell whose output
+the change connects for the first time counts as added, although no cell was placed. The drop
 rows, tried again with sign-off 1.6d, give the figures of release 1.2 to the fourth digit.
 ``make equiv-release`` proves the changed netlist against ``rtl/`` in 10 s. An earlier ``--only`` run of
 the layout checks (out ``build/signoff_runs/release_layout``) passed the same 20 checks.

@@ -32,6 +32,12 @@ width, on the 0.432 um and row grids. The review of the derivative found that th
 not say which constraint wins or from which placement stage the areas are taken (design review E2); the
 specification now states both.
 
+The 12-bank product stays as released. A clean clone of commit ``b82fc69``, with the derivative's RTL,
+flow and checks in, built ``make bank-abstract``, ``make top-eco`` and ``make top-release`` in CI's run
+(``bash .ci/run``, 4 threads). Its synthesized netlists of both levels and its final DEFs (the bank, the base
+top after its eco and the changed top of the release change) are equal byte for byte to those of a clean
+clone of release 1.3's records commit ``b9ab9fe`` built the same way.
+
 Not settled by this pass: the whole sign-off runs and flat timing of the derivative, which follow the freeze
 (README, section 16-bank derivative). The die area is not yet a goal of the derivative's locked limits, which
 the locked file does not hold; sign-off therefore does not hold the derivative's outline until it is added.

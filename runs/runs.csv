@@ -80,3 +80,5 @@ bank16_trial_11,dbc_bank16,final,-8.50,,7.82,,,,5019,budgets B2; pointer and cre
 bank16_trial_12,dbc_bank16,final,-0.03,-0.03,6.28,0,0,780.8,5188,budgets C from the routed derivative top; sign-off slack clocks electrical pass: +2.10/+6.11 ps; 359 hold buffers; SLVT 14.9%; final views
 top16_floorplan,inkberry_dbc16,eco,21.09,0,7.85,3080 over in the flow's global route; none short,0,,26181,whole flow again on the bank's third views: placed +48.9; cts +8.47/+6.98; final +5.89/-1.99; 1070 hold buffers; SLVT 20.9%; drop estimate 1.34%/1.21%; 48 spare groups
 top16_floorplan,inkberry_dbc16,signoff,32.7,,5.6,,,,,--only slack clocks electrical on the third views' eco layout: all pass (36 13 and 10 items); port skew 26.9 ps; --early on its placement: 5 passed
+signoff16,dbc_bank16,signoff,2.10,0,6.11,,0,784.35,5188,whole run on e9cd48a's layout with --record: SIGNOFF PASS (27 checks); 8.643 mW; drop 0.81%/0.83%; mutants 93.3% and 100%; coverage 99.3%/99.2%
+signoff16,inkberry_dbc16,signoff,32.69,0,5.58,,0,4552.4,26312,whole run on e9cd48a's layout with --record: SIGNOFF OPEN (29 passed; ir open as the tool's: 3.83% VDD at g_bank[0] and 3.74% VSS at g_bank[13]); 160.14 mW; faults 4 of 4; flat +31.89/+5.30 ps; make check-drop16 1.51%/1.67% for both levels

@@ -53,3 +53,21 @@ inkberry_dbc,setup_slack_ns,0.00875
 inkberry_dbc,synth_cells,16270
 inkberry_dbc,timed_endpoints,28136
 inkberry_dbc,wire_length_um,502470
+inkberry_dbc16,bench_cross_group_drain_words_per_kcycle,333
+inkberry_dbc16,bench_cycles,107789
+inkberry_dbc16,bench_doorbells_per_kcycle,3625
+inkberry_dbc16,bench_verdict_latency_cycles,7
+inkberry_dbc16,bench_workload_window_end_ns,56078.4
+inkberry_dbc16,bench_workload_window_start_ns,50270.2
+inkberry_dbc16,cell_area_um2,4552.37
+inkberry_dbc16,core_area_um2,75860.2
+inkberry_dbc16,die_area_um2,77088.3
+inkberry_dbc16,excepted_endpoints,24
+inkberry_dbc16,exceptions,3
+inkberry_dbc16,hold_slack_ns,0.005581
+inkberry_dbc16,period_ns,0.709
+inkberry_dbc16,power_mw,160.143
+inkberry_dbc16,setup_slack_ns,0.032692
+inkberry_dbc16,synth_cells,18455
+inkberry_dbc16,timed_endpoints,31170
+inkberry_dbc16,wire_length_um,588380
