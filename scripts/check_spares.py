@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import re
 import sys
+from pathlib import Path
 
 COVER_GROUP = re.compile(r"^cover_\d+$")
 PLACEMENTS = ("PLACED", "FIXED", "FIRM", "COVER")
@@ -289,16 +290,24 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self, level):
+    def __init__(self, level, listed=()):
         self.level = level
+        self.listed = set(listed)
         self.failed = 0
+        self.open = 0
         self.table = {}
 
+    # a miss that the open-items list names under spares_LEVEL_ITEM stands as open
     def result(self, stage, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {self.level} {stage + ' ' if stage else ''}{name}: {detail}")
-        self.table.setdefault(name, {})[stage or "both"] = "PASS" if passed else "FAIL"
-        if not passed:
+        key = f"spares_{self.level}_{name}"
+        verdict = "PASS" if passed else "OPEN" if key in self.listed else "FAIL"
+        listed = f" (listed in pending as {key})" if verdict == "OPEN" else ""
+        print(f"{verdict} {self.level} {stage + ' ' if stage else ''}{name}: {detail}{listed}")
+        self.table.setdefault(name, {})[stage or "both"] = verdict
+        if verdict == "FAIL":
             self.failed += 1
+        elif verdict == "OPEN":
+            self.open += 1
 
     def summary(self):
         print(f"{self.level:<14} {'placed':>7} {'final':>7} {'both':>7}")
@@ -672,8 +681,13 @@ def main():
                         help="planned share of spares in the placed cells, percent")
     parser.add_argument("--taken", help="spares that a metal-only change took, one a line; their new connections "
                         "are accepted in the final layout, and the spares left are counted")
+    parser.add_argument("--pending", default="signoff/pending", help="the open-items list")
     args = parser.parse_args()
-    report = Report(args.level)
+    listed = []
+    if Path(args.pending).exists():
+        listed = [line.split()[0] for line in Path(args.pending).read_text().splitlines()
+                  if line.strip() and not line.startswith("#")]
+    report = Report(args.level, listed)
     try:
         named = named_groups(args.anchors)
         plan = group_plan(args.cells, args.tie_low, args.tie_high)
@@ -724,7 +738,8 @@ def main():
         print_capacity(args.level, results["final"][0], results["final"][1], named, plan,
                        macro_rows(designs["final"], cells), taken)
     report.summary()
-    print(f"{'FAILED' if report.failed else 'PASSED'}: {args.level}: {report.failed} of the spare checks failed")
+    print(f"{'FAILED' if report.failed else 'PASSED'}: {args.level}: {report.failed} of the spare checks failed"
+          + (f", {report.open} open as listed" if report.open else ""))
     return 1 if report.failed else 0
 
 

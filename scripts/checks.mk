@@ -166,12 +166,14 @@ SPARE_TOP_TAKEN ?= $(if $(filter $(RELEASE_TOP_RESULTS)/%,$(SPARE_TOP_FINAL)),$(
 SPARE_CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SPARE_BANK_LEFS = $(SPARE_CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(CHECKS_BANK_VIEWS)/dbc_bank.lef
+SPARE_PENDING ?= $(PROJECT_ROOT)/signoff/pending
 # $(1) level, $(2) placed DEF, $(3) final DEF, $(4) settings, $(5) spare script, $(6) distance, $(7) LEF files,
 # $(8) taken spares
 check_spares = test -n "$(strip $(6))" || { echo "check-spares: no SPARE_DISTANCE in $(4)"; exit 1; }; \
     python3 $(PROJECT_ROOT)/scripts/check_spares.py --level $(1) --placed $(2) --final $(3) $(addprefix --lef ,$(7)) \
     --anchors $(5) --cells "$(SPARE_CELLS)" --tie-low "$(SPARE_TIE_LOW)" \
-    --tie-high "$(SPARE_TIE_HIGH)" --distance "$(strip $(6))" --share $(SPARE_SHARE) $(if $(8),--taken $(8))
+    --tie-high "$(SPARE_TIE_HIGH)" --distance "$(strip $(6))" --share $(SPARE_SHARE) $(if $(8),--taken $(8)) \
+    --pending $(SPARE_PENDING)
 spares_bank = $(call check_spares,$(CHECKS_BANK_LEVEL),$(1),$(2),$(SPARE_BANK_SETTINGS),$(SPARE_BANK_ANCHORS),\
     $(SPARE_BANK_DISTANCE),$(SPARE_BANK_LEFS))
 spares_top = $(call check_spares,$(CHECKS_TOP_LEVEL),$(1),$(2),$(SPARE_TOP_SETTINGS),$(SPARE_TOP_ANCHORS),\

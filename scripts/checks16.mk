@@ -127,6 +127,7 @@ floorplan16_fault_copy = mkdir -p $(FLOORPLAN16_FAULT_WORK) && sed -f $(FAULTS)/
     > $(FLOORPLAN16_FAULT_WORK)/$(2) && ! cmp -s $(CHECKS16_TOP_RESULTS)/3_place.def $(FLOORPLAN16_FAULT_WORK)/$(2)
 
 .PHONY: check-floorplan16-fault check-latency16-fault check-hold-buffers16-fault check-clock-tree16-fault \
+    check-spares16-fault \
     check-flat-timing16-fault
 check-floorplan16-fault:
 	$(call floorplan16_fault_copy,reset_stage_north.sed,reset_stage_north.def)
@@ -159,5 +160,14 @@ check-clock-tree16-fault:
 check-flat-timing16-fault:
 	$(call checks16_make,check-flat-timing-fault)
 
+# the top's share, which the open-items list names, fails with an empty list
+check-spares16-fault:
+	@mkdir -p $(CHECKS16_WORK)/spares_fault
+	$(call expect_failure,$(call checks16_make,check-spares,$(checks16_spares) SPARE_PENDING=$(FAULTS)/empty_pending \
+	    SPARES_WORK=$(CHECKS16_WORK)/spares_fault),$(CHECKS16_WORK)/spares_fault/run.log,check-spares16-fault,\
+	    inkberry_dbc16: 1 of the spare checks failed)
+	@grep -m1 "FAIL inkberry_dbc16 share" $(CHECKS16_WORK)/spares_fault/inkberry_dbc.txt
+
 check-faults16: check-floorplan16-fault check-latency16-fault check-hold-buffers16-fault check-clock-tree16-fault \
+    check-spares16-fault \
     check-flat-timing16-fault
