@@ -784,7 +784,8 @@ and read the derivative's layouts as they were built.
        Integration, section 16-bank derivative
      - The sign-off check gives 3.83% on VDD at ``g_bank[0]`` and 3.74% on
        VSS at ``g_bank[13]``, against 2.0%, and stays open for the cause of
-       the 12-bank row (README, section 16-bank derivative).
+       the 12-bank row (Inkberry-DBC Release Notes and Known Limits, section
+       Sign-off drop check).
    * - E1
      - The specification offered the spare cycles for stages on the longer
        wires to the corner banks. With one register on every crossbar to

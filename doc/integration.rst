@@ -763,7 +763,8 @@ Boundary conditions.
 
 The top's share is not signed off. The sign-off drop check of the same run
 gives 3.09% on ``VDD`` and 3.77% on ``VSS``, and stands open with the reason
-that the README gives in its section Status. The project's own check
+given in Inkberry-DBC Release Notes and Known Limits, section Sign-off drop
+check. The project's own check
 ``make check-drop`` stands in. It runs the flow's estimate on the final layout
 with the cell powers of the same run and each bank at its own run's power,
 which gives 1.18% on ``VDD`` and 1.31% on ``VSS`` for the top, and adds the
@@ -1667,8 +1668,9 @@ adds the bank's own drop at the bank's supply pins.
      - 1.67%
      - 3%
 
-The sign-off drop check of the 12-bank top stands open for the reason that the
-README gives in its section Status, and the derivative's top shows the same in
+The sign-off drop check of the 12-bank top stands open for the reason given in
+Inkberry-DBC Release Notes and Known Limits, section Sign-off drop check, and
+the derivative's top shows the same in
 its whole run. The check feeds each bank's current into the grid at the bank's
 mid-height, where its worst VDD drop lies (y = 269.2 um in bank 0). The
 derivative's drop check stays open for that reason, and the own check stands

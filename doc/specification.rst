@@ -2400,7 +2400,8 @@ required for the 12-bank block would leave outside its outer columns on a die
 (Inkberry-DBC Chip Integration, section 16-bank derivative).
 
 The sign-off drop check of the 12-bank top stays open for a cause in the tool,
-which the README gives in its section Status, and the derivative's whole run
+which Inkberry-DBC Release Notes and Known Limits gives in its section Sign-off
+drop check, and the derivative's whole run
 shows the same. The check puts each bank's current into the grid at the
 bank's mid-height, where the worst VDD drop lies (y = 269.2 um in bank 0), so
 the derivative's drop check stays open for that cause and the project's own

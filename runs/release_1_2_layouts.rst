@@ -155,4 +155,4 @@ hold, worst corner, flow    +10.8 ps (FF)    +3.8 ps (FF)     +10.3 ps         +
 SLVT share                  14.4%            15.6%            22.3%            22.4%
 ==========================  ===============  ===============  ===============  ===============
 
-Release 1.2's figures are those of the bank of commit ``143f38b`` and the top of commit ``57260ce``. The sign-off figures of these layouts are in the run record "Release 1.2 run" and the README.
+Release 1.2's figures are those of the bank of commit ``143f38b`` and the top of commit ``57260ce``. The sign-off figures of these layouts are in the run record "Release 1.2 run" and in Inkberry-DBC Release Notes and Known Limits, section Release 1.2.
