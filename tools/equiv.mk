@@ -11,22 +11,30 @@ EQUIV_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.v) $(SYNT
 EQUIV_TOP_SOURCES = $(BASE_SOURCES)
 NETLIST_EDIT ?=
 
+netlist_name = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(2))),$(1))
+# A black box takes the netlist's name in the reference as well, because the tool pairs boxes by their module.
+renamed_box = -e 's/^\( *\)$(word 1,$(subst =, ,$(1))) /\1$(word 2,$(subst =, ,$(1))) /' \
+    -e 's/^module $(word 1,$(subst =, ,$(1)))\b/module $(word 2,$(subst =, ,$(1)))/'
+
 # $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) work folder, $(6) synthesis folder of the sources,
-# $(7) defines of the sources
+# $(7) defines of the sources, $(8) the netlist's names for the top and the black boxes where they differ from the
+# RTL's, as RTL=NETLIST pairs
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the real
 # folder with every input copied one level below.
 define equiv_run
 	@rm -rf $(5) && mkdir -p $(5)/in
 	cd $(5) && $(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_CELL_LIBS)) $(addprefix --blackbox ,$(4)) \
 	    $(addprefix -D ,$(7)) --remove-port scan_out -o in/ref.v $(2) > ref.log 2>&1 || { tail -5 $(5)/ref.log; exit 1; }
-	python3 $(PROJECT_ROOT)/scripts/drop_port.py --module $(1) --port scan_out $(3) $(5)/in/net.v
+	python3 $(PROJECT_ROOT)/scripts/drop_port.py --module $(call netlist_name,$(1),$(8)) --port scan_out $(3) $(5)/in/net.v
+	$(if $(filter-out $(1)=%,$(8)),sed -i $(foreach pair,$(filter-out $(1)=%,$(8)),$(call renamed_box,$(pair))) \
+	    $(5)/in/ref.v $(5)/in/ref.v.boxes)
 	$(if $(NETLIST_EDIT),sed -i -f $(NETLIST_EDIT) $(5)/in/net.v && ! cmp -s $(3) $(5)/in/net.v)
 	cp -r $(or $(6),$(SYNTH_DIR)/$(1))/stages $(5)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(call netlist_name,$(1),$(8))'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_CELL_LIBS)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
