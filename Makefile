@@ -11,6 +11,7 @@ include tools/change.mk
 -include tools/mutant_proofs.mk
 -include tools/bank16.mk
 -include tools/top16.mk
+-include tools/views16.mk
 -include scripts/checks.mk
 -include scripts/checks16.mk
 -include murphi/model.mk
@@ -18,7 +19,8 @@ include tools/change.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: help bench mutants early signoff views-checks pin-tables bench16 mutants16 early16 signoff-16
+.PHONY: help bench mutants early signoff views-checks pin-tables bench16 mutants16 early16 signoff-16 views-checks16 \
+    pin-tables16 floorplan-note16 check-floorplan-note16-fault
 
 help:
 	@echo "make bench      testbench runs and coverage of both levels under the sign-off command"
@@ -35,6 +37,11 @@ help:
 	@echo "make early16    constraints and taps of each placed derivative level"
 	@echo "make signoff-16 both derivative levels from a clean checkout to GDS and eco, then their whole sign-off, bank before top, and the own checks"
 	@echo "make bank16-abstract, make top16-eco  the derivative's bank to its views, its top to the eco layout"
+	@echo "make views16    hand-off views of the derivative under its level names, read back once written"
+	@echo "                (VIEWS16_PARASITICS=flow takes the flow's extraction in place of the sign-off runs')"
+	@echo "make views-checks16  reset and scan simulations, equivalence and the views' faults on the derivative's views"
+	@echo "make check-views16-shared-cells  structures that the derivative's GDS shares with release 1.3's (make views), equal"
+	@echo "make floorplan-note16  the derivative's pin order and floorplan tables in doc/integration.rst"
 	@echo "make bank-change CHANGE=tests/cases/NAME  a metal-only change of the base bank, in the variant NAME"
 	@echo "make top-change CHANGE=tests/cases/NAME   a metal-only change of the released top"
 	@echo "make top-with-bank-change CHANGE=tests/cases/NAME  the released top with the bank's change NAME, timed again"
@@ -93,3 +100,38 @@ signoff-16: bench16
 	$(SIGNOFF) run signoff/dbc_bank16.toml -j 8 --out build/signoff/dbc_bank16
 	$(SIGNOFF) run signoff/inkberry_dbc16.toml -j 8 --out build/signoff/inkberry_dbc16
 	$(MAKE) equiv16 checks16 check-faults16
+	$(MAKE) views16 views-checks16 check-floorplan-note16-fault
+
+views-checks16: check-reset-x-views16 check-scan-views16 equiv-views16 check-views16-gds-fault check-views16-lef-fault \
+    check-views16-timing-fault check-views16-spef-fault check-views16-names-fault check-pin-tables16-fault
+
+# the derivative's tables in the Chip Integration document, from its abstract, final layouts, whole sign-off runs and
+# own checks
+pin-tables16: views16
+	python3 scripts/pin_tables.py --lef $(VIEWS16_DIR)/$(VIEWS16_TOP).lef --doc doc/integration.rst \
+	    --section "$(PIN_TABLES16_SECTION)" --command "make pin-tables16" --listing "make views16"
+
+# $(1) document, $(2) latency run
+FLOORPLAN16_SECTION = 16-bank derivative floorplan
+FLOORPLAN16_LATENCY ?= $(CHECKS16_SIGNOFF_TOP)/bench/run.test=latency.log
+floorplan_note16 = python3 scripts/floorplan_note.py --doc $(1) --section "$(FLOORPLAN16_SECTION)" \
+    --command "make floorplan-note16" --def $(VIEWS16_TOP_RESULTS)/6_final.def \
+    --bank-def $(VIEWS16_BANK_RESULTS)/6_final.def --level-names $(VIEWS16_TOP) $(VIEWS16_BANK) \
+    --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --package rtl/dbc_pkg.sv $(addprefix --define ,$(checks16_defines)) \
+    --latency '$(2)' --top-report $(CHECKS16_SIGNOFF_TOP)/report.json \
+    --bank-report $(CHECKS16_SIGNOFF_BANK)/report.json --config signoff/inkberry_dbc16.toml \
+    --bump-pitch $(call flow_setting,$(CHECKS16_TOP_CONFIG),BUMP_PITCH) \
+    --bump-pad $(call flow_setting,$(CHECKS16_TOP_CONFIG),BUMP_PAD) --chains $(CHECKS16_WORK)/scan/chains.txt \
+    --clock SS $(CHECKS16_WORK)/flat/clock_tree_func_slow.log --clock FF $(CHECKS16_WORK)/flat/clock_tree_func_fast.log
+
+# the scan and clock tree checks run first, on the same layouts and whole runs as the tables
+floorplan-note16: pin-tables16 check-scan16 check-clock-tree16
+	$(call floorplan_note16,doc/integration.rst,$(FLOORPLAN16_LATENCY))
+
+# a latency run of the 12-bank product must not fill the derivative's table
+FLOORPLAN16_FAULT_WORK = $(CHECKS16_WORK)/floorplan_note_fault
+check-floorplan-note16-fault:
+	@mkdir -p $(FLOORPLAN16_FAULT_WORK)
+	cp doc/integration.rst $(FLOORPLAN16_FAULT_WORK)/integration.rst
+	$(call expect_failure,$(call floorplan_note16,$(FLOORPLAN16_FAULT_WORK)/integration.rst,$(FAULTS)/latency_slow_bank.log),\
+	    $(FLOORPLAN16_FAULT_WORK)/run.log,check-floorplan-note16-fault,is a run of 12 banks)

@@ -13,7 +13,8 @@ final layouts of both levels and their sign-off runs.
 
 Two products are built from the same RTL. The sections before section
 16-bank derivative describe the released 12-bank block (release 1.3), and
-that section gives the floorplan note of the 16-bank derivative.
+that section and the two after it give the floorplan note of the 16-bank
+derivative.
 
 
 Pins
@@ -1058,186 +1059,8 @@ pass").
 The receive bus enters on the west edge and leaves on the east edge on M6,
 half over each bank row, bit i at the same height on both edges.
 
-The derivative's LEF abstract has not been written, because the hand-off
-views are written for the 12-bank product only. The coordinates below are pin
-centres read from the routed DEF of the derivative's top after its timing ECO
-(run record "16-bank top, outline and first full pass"), on the outline of
-219.456 x 351.27 um.
-
-.. list-table:: South edge, west to east
-   :header-rows: 1
-   :widths: 40 8 14 14 12 12
-
-   * - Pins
-     - Layer
-     - First (um)
-     - Last (um)
-     - Pitch (um)
-     - Bit order
-   * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[8]``, ``scan_out[8]``,
-       ``scan_in[16]``, ``scan_out[16]``
-     - M5
-     - 13.932
-     - 15.852
-     - 0.384
-     - as listed
-   * - ``scan_in[1]``, ``scan_out[1]``, ``scan_in[9]``, ``scan_out[9]``,
-       ``scan_in[17]``, ``scan_out[17]``
-     - M5
-     - 40.428
-     - 42.348
-     - 0.384
-     - as listed
-   * - ``scan_in[2]``, ``scan_out[2]``, ``scan_in[10]``, ``scan_out[10]``,
-       ``scan_in[18]``, ``scan_out[18]``
-     - M5
-     - 66.540
-     - 68.460
-     - 0.384
-     - as listed
-   * - ``rst_n``, ``scan_en``, ``reg_req``, ``reg_write``
-     - M5
-     - 81.708
-     - 82.860
-     - 0.384
-     - as listed
-   * - ``reg_addr[0:3]``
-     - M5
-     - 83.244
-     - 84.396
-     - 0.384
-     - ascending
-   * - ``reg_wdata[0:31]``
-     - M5
-     - 84.780
-     - 96.684
-     - 0.384
-     - ascending
-   * - ``scan_in[3]``, ``scan_out[3]``, ``scan_in[11]``, ``scan_out[11]``,
-       ``scan_in[19]``, ``scan_out[19]``, between ``reg_wdata[21]`` and
-       ``reg_wdata[27]``
-     - M5
-     - 93.036
-     - 94.956
-     - 0.384
-     - as listed
-   * - ``reg_ack``
-     - M5
-     - 97.068
-     - 97.068
-     -
-     - single pin
-   * - ``reg_rdata[0:31]``
-     - M5
-     - 97.452
-     - 109.356
-     - 0.384
-     - ascending
-   * - ``clk``, ``egr_valid``, ``egr_ready``
-     - M5
-     - 109.740
-     - 110.508
-     - 0.384
-     - as listed
-   * - ``egr_data[0:63]``
-     - M5
-     - 110.892
-     - 135.084
-     - 0.384
-     - ascending
-   * - ``scan_in[4]``, ``scan_out[4]``, ``scan_in[12]``, ``scan_out[12]``,
-       ``scan_in[20]``, ``scan_out[20]``, between ``egr_data[36]`` and
-       ``egr_data[42]``
-     - M5
-     - 124.908
-     - 126.828
-     - 0.384
-     - as listed
-   * - ``scan_in[5]``, ``scan_out[5]``, ``scan_in[13]``, ``scan_out[13]``,
-       ``scan_in[21]``, ``scan_out[21]``
-     - M5
-     - 151.020
-     - 152.940
-     - 0.384
-     - as listed
-   * - ``scan_in[6]``, ``scan_out[6]``, ``scan_in[14]``, ``scan_out[14]``,
-       ``scan_in[22]``, ``scan_out[22]``
-     - M5
-     - 177.516
-     - 179.436
-     - 0.384
-     - as listed
-   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_in[15]``, ``scan_out[15]``,
-       ``scan_in[23]``, ``scan_out[23]``
-     - M5
-     - 204.012
-     - 205.932
-     - 0.384
-     - as listed
-
-.. list-table:: North edge, west to east, group p of 0 to 3
-   :header-rows: 1
-   :widths: 40 8 14 14 12 12
-
-   * - Pins
-     - Layer
-     - First (um)
-     - Last (um)
-     - Pitch (um)
-     - Bit order
-   * - ``ing_valid[p]``, ``ing_ready[p]``
-     - M5
-     - 2.892 + 54.864p
-     - 3.228 + 54.864p
-     - 0.336
-     - as listed
-   * - ``ing_data`` bits 128p to 128p + 127
-     - M5
-     - 3.564 + 54.864p
-     - 46.236 + 54.864p
-     - 0.336
-     - ascending
-   * - ``vrd_valid[p]``
-     - M5
-     - 46.572 + 54.864p
-     - 46.572 + 54.864p
-     -
-     - single pin
-   * - ``vrd_data`` bits 16p to 16p + 15
-     - M5
-     - 46.908 + 54.864p
-     - 51.948 + 54.864p
-     - 0.336
-     - ascending
-
-.. list-table:: West and east edges, south to north
-   :header-rows: 1
-   :widths: 40 8 14 14 12 12
-
-   * - Pins
-     - Layer
-     - First (um)
-     - Last (um)
-     - Pitch (um)
-     - Bit order
-   * - ``rx_in_valid``, ``rx_out_valid``
-     - M6
-     - 7.504
-     - 7.504
-     -
-     - single pin
-   * - ``rx_in_data[0:287]``, ``rx_out_data[0:287]``
-     - M6
-     - 7.760
-     - 93.136
-     - 0.256 to 1.024
-     - ascending
-   * - ``rx_in_data[288:575]``, ``rx_out_data[288:575]``
-     - M6
-     - 258.384
-     - 343.760
-     - 0.256 to 1.024
-     - ascending
+The coordinates of every pin are given in section 16-bank derivative pin
+order, which is generated from the derivative's abstract.
 
 Chip requirements
 -----------------
@@ -1249,24 +1072,16 @@ The boundary conditions of the 12-bank block hold, with these differences.
   below).
 * The block draws about 262 mA through each of ``VDD`` and ``VSS`` at the
   workload by the estimate of the Inkberry-DBC Specification, section 16-bank
-  derivative, 221 mA of it in the 16 banks. The top's whole sign-off run
-  gives 160.14 mW at the workload, about 229 mA a rail at 0.7 V, of which
-  the 16 banks take 138.3 mW at the 8.643 mW of the bank's whole run. Both
-  runs count the RAMs by their Liberty energies, so these figures are
-  estimates.
+  derivative, 221 mA of it in the 16 banks. The figures of the whole sign-off
+  runs are given in section 16-bank derivative floorplan.
 * It requires ``VDD`` and ``VSS`` bumps in a checkerboard at a pitch of 50 um,
   centred on the outline, with 16 um pads landing on its M9 straps, as many
   columns and rows as fit with their pads inside the block and the bump at the
-  south-west corner on ``VDD``, by the rule of the 12-bank block. On an
-  outline of about 221 x 352 um that is 5 columns, at x = W / 2 - 100 um to
-  x = W / 2 + 100 um, and 7 rows, at y = H / 2 - 150 um to y = H / 2 + 150 um.
-  The outer columns then stand about 10 um in from the west and east edges,
-  over the corner banks. On the frozen outline the columns stand at x =
-  9.728, 59.728, 109.728, 159.728 and 209.728 um and the rows at y = 25.635
-  to 325.635 um in steps of 50 um, with 18 ``VDD`` and 17 ``VSS`` bumps. The
-  top's sign-off configuration feeds them at 400 points on ``VDD`` and 352 on
-  ``VSS``, 2 um apart along the M9 straps under each pad (written by
-  ``scripts/feed_points.py`` from the routed DEF).
+  south-west corner on ``VDD``, by the rule of the 12-bank block. On the frozen
+  outline that is 5 columns and 7 rows, whose outer columns stand about 10 um
+  in from the west and east edges, over the corner banks. Their places and the
+  sign-off configuration's feed points (written by ``scripts/feed_points.py``
+  from the routed DEF) are given in section 16-bank derivative floorplan.
 
 Die regions
 -----------
@@ -1339,8 +1154,9 @@ channel, whose halves are 560 + 4 rows high.
 Bank places
 -----------
 
-Each bank is an instance of ``dbc_bank`` from the derivative's bank layout
-``dbc_bank16``, whose abstract is 25.92 x 151.2 um. North row banks are placed
+Each bank is an instance of the derivative's bank, module ``dbc_bank`` laid
+out as ``dbc_bank16``, whose abstract is 25.92 x 151.2 um. The hand-off views
+name the cell ``dbc_bank16`` (section Views below). North row banks are placed
 N (R0) with their pins on their south edge, and south row banks FS (MX) with
 their pins on their north edge, so that every bank faces the spine. Bank b
 stands in column b mod 8, and bank b + 8 below bank b.
@@ -1352,127 +1168,15 @@ edge at x = 1.08, columns 1 to 3 follow it at steps of 25.92 + g, and columns
 4 to 7 mirror them about the die's north-south centre line, which leaves the
 receive channel between columns 3 and 4. The south row stands at y = 6.48
 and the north row at y = yN. In the 12-bank top the placement rounded each x
-up to a multiple of 0.048 um, up to 0.042 um from the rule, so the tables
-take x and y from the routed layout of the derivative's top.
+up to a multiple of 0.048 um, up to 0.042 um from the rule, so the bank
+places are read from the final layout of the derivative's top.
 
-On the frozen outline g is 0.54 um. The placement again rounds each x up to a
+On the frozen outline g is 0.54 um. The placement rounds each x up to a
 multiple of 0.048 um, by up to 0.036 um, which leaves the frames and the core
 edges 0.504 to 0.576 um apart and columns 3 and 4 5.616 um apart around the
-channel. The north row stands at yN = 193.59 um. The x values below are lower
-left corners from the routed DEF of the derivative's top after its timing ECO,
-and equal those of its placement.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 44 44
-
-   * - Column
-     - Rule for x (um)
-     - x in the routed layout (um)
-   * - 0
-     - 1.08 + g
-     - 1.632
-   * - 1
-     - 1.08 + g + 1 x (25.92 + g)
-     - 28.080
-   * - 2
-     - 1.08 + g + 2 x (25.92 + g)
-     - 54.576
-   * - 3
-     - 1.08 + g + 3 x (25.92 + g)
-     - 81.024
-   * - 4
-     - W - x(column 3) - 25.92
-     - 112.560
-   * - 5
-     - W - x(column 2) - 25.92
-     - 139.008
-   * - 6
-     - W - x(column 1) - 25.92
-     - 165.456
-   * - 7
-     - W - x(column 0) - 25.92
-     - 191.952
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 10 28 38
-
-   * - Instance
-     - Column
-     - Row, orientation
-     - Queues
-   * - ``g_bank[0].u_bank``
-     - 0
-     - north, N (R0)
-     - 0, 16, ... 4,080
-   * - ``g_bank[1].u_bank``
-     - 1
-     - north, N (R0)
-     - 1, 17, ... 4,081
-   * - ``g_bank[2].u_bank``
-     - 2
-     - north, N (R0)
-     - 2, 18, ... 4,082
-   * - ``g_bank[3].u_bank``
-     - 3
-     - north, N (R0)
-     - 3, 19, ... 4,083
-   * - ``g_bank[4].u_bank``
-     - 4
-     - north, N (R0)
-     - 4, 20, ... 4,084
-   * - ``g_bank[5].u_bank``
-     - 5
-     - north, N (R0)
-     - 5, 21, ... 4,085
-   * - ``g_bank[6].u_bank``
-     - 6
-     - north, N (R0)
-     - 6, 22, ... 4,086
-   * - ``g_bank[7].u_bank``
-     - 7
-     - north, N (R0)
-     - 7, 23, ... 4,087
-   * - ``g_bank[8].u_bank``
-     - 0
-     - south, FS (MX)
-     - 8, 24, ... 4,088
-   * - ``g_bank[9].u_bank``
-     - 1
-     - south, FS (MX)
-     - 9, 25, ... 4,089
-   * - ``g_bank[10].u_bank``
-     - 2
-     - south, FS (MX)
-     - 10, 26, ... 4,090
-   * - ``g_bank[11].u_bank``
-     - 3
-     - south, FS (MX)
-     - 11, 27, ... 4,091
-   * - ``g_bank[12].u_bank``
-     - 4
-     - south, FS (MX)
-     - 12, 28, ... 4,092
-   * - ``g_bank[13].u_bank``
-     - 5
-     - south, FS (MX)
-     - 13, 29, ... 4,093
-   * - ``g_bank[14].u_bank``
-     - 6
-     - south, FS (MX)
-     - 14, 30, ... 4,094
-   * - ``g_bank[15].u_bank``
-     - 7
-     - south, FS (MX)
-     - 15, 31, ... 4,095
-
-Every bank has the pipeline of the 12-bank block, so the verdict latency, from
-the ingress register to the verdict register without bank contention, is 7
-cycles in each of the 16 banks, against the limit of 12. In the latency run of
-the top's whole sign-off run, each of the 16 banks answered its 16 doorbells
-in 7 cycles, lowest and highest alike (``make check-latency16``, run record
-"Own checks on the 16-bank derivative").
+channel. The north row stands at yN = 193.59 um. The origin, orientation and
+verdict latency of each bank are given in section 16-bank derivative
+floorplan, read from the final layout and the bench's latency run.
 
 Clock tree
 ----------
@@ -1481,151 +1185,18 @@ Clock tree
 there to the middle of the spine and on to the 16 bank clock pins and the top
 registers, balanced against the insertion delay of the derivative's bank. The
 port delays count from the mean arrival at the top's own registers, as in the
-12-bank block, and the chip's tree is balanced to that mean. The figures
-below come from the project's own clock tree check on the final netlists of
-both levels, with the parasitics of the two levels' whole sign-off runs (run
-record "Own checks on the 16-bank derivative"). The insertion delay is the
-clock arrival at the register clock pins, counted from the ``clk`` pin, in the
-``func`` mode.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 14 14 14 14
-
-   * - Corner
-     - Registers
-     - Min (ps)
-     - Max (ps)
-     - Mean (ps)
-     - Skew (ps)
-   * - SS
-     - 22,382
-     - 309.6
-     - 355.0
-     - 333.6
-     - 45.4
-   * - FF
-     - 22,382
-     - 189.4
-     - 217.6
-     - 206.0
-     - 28.2
-
-The mean arrival at the top's own 6,590 registers is 345.6 ps at SS and
-209.6 ps at FF. The insertion at the registers on port paths is as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 29 29
-
-   * - Port registers
-     - Count
-     - SS (ps)
-     - FF (ps)
-   * - receive stage
-     - 577
-     - 318.6 to 332.1
-     - 190.8 to 202.2
-   * - ingress doorbell (``push_doorbell``)
-     - 332
-     - 320.4 to 332.1
-     - 189.4 to 201.0
-   * - ingress valid, ready and credits
-     - 24
-     - 338.4 to 344.7
-     - 202.4 to 205.8
-   * - verdicts
-     - 68
-     - 338.0 to 344.8
-     - 201.4 to 205.9
-   * - egress
-     - 46
-     - 348.4 to 353.1
-     - 210.8 to 215.1
-   * - register port
-     - 71
-     - 342.0 to 352.4
-     - 207.3 to 215.0
-   * - reset stage A
-     - 1
-     - 348.4
-     - 211.5
-   * - bank registers at the scan ports
-     - 32
-     - 324.7 to 338.6
-     - 201.4 to 208.4
-   * - top registers at the scan ports
-     - 9
-     - 346.1 to 351.1
-     - 206.0 to 213.6
-
-The functional port registers lie within 27.0 ps at SS and 20.2 ps at FF of the
-top's mean, against the limit of 35.45 ps. The widest at SS is
-``u_rx_stage.rx_out_data[571]``, 27.0 ps ahead of the mean. The 41 registers at
-the scan ports are set aside in the ``func`` mode, because ``scan_in`` and
-``scan_out`` carry no function with ``scan_en`` at 0, and all of them lie
-inside the window too. The clock check of the top's whole sign-off run, which
-takes the banks by their Liberty view, gives 345.7 ps as the mean and 26.9 ps
-as the widest port register's distance from it at SS.
+12-bank block, and the chip's tree is balanced to that mean. The insertion
+delay and the windows of the port registers are given in section 16-bank
+derivative floorplan, from the project's own clock tree check on the final
+netlists of both levels with the parasitics of their whole sign-off runs.
 
 Scan chains
 -----------
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths and
-inversions below were traced from ``scan_in`` to ``scan_out`` through the final
-netlists of both levels by the chain tracer of ``make check-scan16`` (run
-record "Own checks on the 16-bank derivative"), whose shift of 2,304 bits
-through all 24 chains passes. The spare registers (18 a bank, 96 at the top)
-are in no chain. An inverting chain delivers the complement of the shifted-in
-bit.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 36 25 25
-
-   * - Chain
-     - Through
-     - Flip-flops
-     - Inverting
-   * - 0 to 15
-     - bank i, ``g_bank[i].u_bank``
-     - 987 each
-     - yes
-   * - 16
-     - top registers
-     - 823
-     - yes
-   * - 17
-     - top registers
-     - 889
-     - yes
-   * - 18
-     - top registers
-     - 839
-     - yes
-   * - 19
-     - top registers
-     - 807
-     - yes
-   * - 20
-     - top registers
-     - 910
-     - no
-   * - 21
-     - top registers
-     - 874
-     - no
-   * - 22
-     - top registers
-     - 740
-     - no
-   * - 23
-     - top registers
-     - 708
-     - no
-
-The chains hold 22,382 flip-flops. The shift mode is that of the 12-bank
-block, with ``core_clk`` at 10 ns and every port at 3.0 ns.
+Chains 0 to 15 run through one bank each, and chains 16 to 23 through the
+top registers. The shift mode is that of the 12-bank block, with ``core_clk``
+at 10 ns and every port at 3.0 ns. The length and inversion of each chain are
+given in section 16-bank derivative floorplan.
 
 Supply and drop
 ---------------
@@ -1670,8 +1241,7 @@ adds the bank's own drop at the bank's supply pins.
 
 The sign-off drop check of the 12-bank top stands open for the reason given in
 Inkberry-DBC Release Notes and Known Limits, section Sign-off drop check, and
-the derivative's top shows the same in
-its whole run. The check feeds each bank's current into the grid at the bank's
+the derivative's top shows the same in its whole run. The check feeds each bank's current into the grid at the bank's
 mid-height, where its worst VDD drop lies (y = 269.2 um in bank 0). The
 derivative's drop check stays open for that reason, and the own check stands
 in.
@@ -1679,38 +1249,881 @@ in.
 Views
 -----
 
-The derivative hands off the views of section Hand-off views, written by the
-same recipe from the derivative's final layouts and sign-off runs:
+``make views16`` writes the derivative's hand-off views into
+``build/views/inkberry_dbc16/`` from the final layouts that the sign-off
+configurations of ``inkberry_dbc16`` and ``dbc_bank16`` judge (the eco layout
+of the top and the base layout of the bank) and from the parasitics of their
+whole sign-off runs. The views are written by the recipe of section Hand-off
+views and then copied under the level names, so that the cells of the two
+products never share a name in one library.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - File
      - Contents
-   * - ``inkberry_dbc.gds``
-     - the block with the layout of ``dbc_bank16`` in each of its 16
-       instances
-   * - ``inkberry_dbc.lef``
-     - outline, pins, the M9 supply straps as ``VDD`` and ``VSS`` pins,
-       obstructions on M1 to M9
-   * - ``inkberry_dbc_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing of the block in the ``func`` mode at SS, TT and FF
-   * - ``inkberry_dbc.v``, ``dbc_bank.v``
-     - scan-inserted final netlists of the top and of the derivative's bank
-   * - ``inkberry_dbc.func.sdc``, ``inkberry_dbc.shift.sdc``
-     - constraints by mode on the names of the final netlist, 24 scan ports
-       included
-   * - ``inkberry_dbc_slow.spef``, ``_fast.spef``, ``dbc_bank_slow.spef``,
-       ``dbc_bank_fast.spef``
-     - parasitics of each level, as extracted by its sign-off run
+   * - ``inkberry_dbc16.gds``
+     - the block, structure ``inkberry_dbc16``, with the layout of
+       ``dbc_bank16`` in each of its 16 instances
+   * - ``inkberry_dbc16.lef``
+     - macro ``inkberry_dbc16``: outline, pins, the M9 supply straps as
+       ``VDD`` and ``VSS`` pins, obstructions on M1 to M9
+   * - ``inkberry_dbc16_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - cell ``inkberry_dbc16`` in libraries ``inkberry_dbc16_slow``,
+       ``_typical`` and ``_fast``, timing in the ``func`` mode at SS, TT and FF
+   * - ``inkberry_dbc16.v``, ``dbc_bank16.v``
+     - scan-inserted final netlists, modules ``inkberry_dbc16`` and
+       ``dbc_bank16``, the banks instances of ``dbc_bank16``
+   * - ``inkberry_dbc16.func.sdc``, ``inkberry_dbc16.shift.sdc``
+     - constraints by mode on the names of the final netlist, 48 scan ports
+       included, with ``current_design inkberry_dbc16``
+   * - ``inkberry_dbc16_slow.spef``, ``_fast.spef``,
+       ``dbc_bank16_slow.spef``, ``_fast.spef``
+     - parasitics of each level as extracted by its sign-off run, designs
+       ``inkberry_dbc16`` and ``dbc_bank16``, the banks' cell ``dbc_bank16``
 
-The derivative's cells keep the module names ``inkberry_dbc`` and
-``dbc_bank``, so its views carry the same cell and file names as the 12-bank
-block's with a different outline, pins and layout. A chip library holds the
-views of one product only. These views have not been written for the
-derivative yet, because ``make views`` writes the 12-bank product's only.
+Only cell names change in the copy: GDS structure names and references, LEF
+macro names, Liberty library and cell names, Verilog module names and the
+banks' instance masters, the SDC's design and the SPEF's design and instance
+cells. Every other byte is that of the view that the released recipe wrote.
+The kit's cells, the RAM macros and the vias that the flow generates keep
+their names, which are the same in both products.
+
+The views are read back as those of the 12-bank block are, under the level
+names: the GDS with the bank's own layout in each instance, the abstract
+against the final layout's pins, and the netlists with the timing views, one
+mode's constraints and one corner's parasitics in each of two sessions. A name
+check then requires ``inkberry_dbc16`` and ``dbc_bank16`` in every view and no
+cell name of release 1.3. ``make check-views16-shared-cells`` holds every
+structure that the derivative's GDS shares with release 1.3's GDS (written by
+``make views``) to the same shapes and placements. ``make views-checks16``
+runs the reset and scan simulations on the views' netlists, proves both
+netlists equal to ``rtl/`` with ``DBC_NUM_BANKS=16`` and ``scan_en`` at 0, and
+holds each check of the views to a bad input of its own. With
+``VIEWS16_PARASITICS=flow`` the same targets take the flow's own extraction of
+the final layouts in place of the sign-off runs' parasitics and write into
+``build/views/inkberry_dbc16.flow/``, as CI does. Those views are not handed
+off.
+
+Every driver with a load has parasitics in the SPEF. The drivers without them
+drive no load: the unconnected outputs of the spare cells and the unused
+carry outputs of full adders.
 
 A metal-only change of the derivative follows section Metal-only changes. A
 bank change lands in all 16 instances, and each of chains 0 to 15 then grows
-by one flip-flop.
+by one flip-flop. The masks that it touches are given in section 16-bank
+derivative floorplan.
+
+
+16-bank derivative pin order
+============================
+
+The tables in this section are generated from the LEF abstract of
+``inkberry_dbc16`` by ``make pin-tables16`` and are not edited by hand. This
+version was written from the abstract whose SHA-256 begins 62767dd86cd1b06b,
+as ``make views16`` lists it. Coordinates are pin centres from the lower left
+corner of the block, which is 219.456 x 351.270 um. Rows follow the edge, and
+the bit order is read in the same direction.
+
+North edge, west to east
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 14 18 16
+
+   * - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Bit order
+   * - ``ing_valid[0]``, ``ing_ready[0]``
+     - M5
+     - 2.892
+     - 3.228
+     - 0.336
+     - as listed
+   * - ``ing_data[0:127]``
+     - M5
+     - 3.564
+     - 46.236
+     - 0.336
+     - ascending
+   * - ``vrd_valid[0]``
+     - M5
+     - 46.572
+     - 46.572
+     -
+     - single pin
+   * - ``vrd_data[0:15]``
+     - M5
+     - 46.908
+     - 51.948
+     - 0.336
+     - ascending
+   * - ``ing_valid[1]``, ``ing_ready[1]``
+     - M5
+     - 57.756
+     - 58.092
+     - 0.336
+     - as listed
+   * - ``ing_data[128:255]``
+     - M5
+     - 58.428
+     - 101.100
+     - 0.336
+     - ascending
+   * - ``vrd_valid[1]``
+     - M5
+     - 101.436
+     - 101.436
+     -
+     - single pin
+   * - ``vrd_data[16:31]``
+     - M5
+     - 101.772
+     - 106.812
+     - 0.336
+     - ascending
+   * - ``ing_valid[2]``, ``ing_ready[2]``
+     - M5
+     - 112.620
+     - 112.956
+     - 0.336
+     - as listed
+   * - ``ing_data[256:383]``
+     - M5
+     - 113.292
+     - 155.964
+     - 0.336
+     - ascending
+   * - ``vrd_valid[2]``
+     - M5
+     - 156.300
+     - 156.300
+     -
+     - single pin
+   * - ``vrd_data[32:47]``
+     - M5
+     - 156.636
+     - 161.676
+     - 0.336
+     - ascending
+   * - ``ing_valid[3]``, ``ing_ready[3]``
+     - M5
+     - 167.484
+     - 167.820
+     - 0.336
+     - as listed
+   * - ``ing_data[384:511]``
+     - M5
+     - 168.156
+     - 210.828
+     - 0.336
+     - ascending
+   * - ``vrd_valid[3]``
+     - M5
+     - 211.164
+     - 211.164
+     -
+     - single pin
+   * - ``vrd_data[48:63]``
+     - M5
+     - 211.500
+     - 216.540
+     - 0.336
+     - ascending
+
+South edge, west to east
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 14 18 16
+
+   * - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Bit order
+   * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[8]``, ``scan_out[8]``, ``scan_in[16]``, ``scan_out[16]``
+     - M5
+     - 13.932
+     - 15.852
+     - 0.384
+     - as listed
+   * - ``scan_in[1]``, ``scan_out[1]``, ``scan_in[9]``, ``scan_out[9]``, ``scan_in[17]``, ``scan_out[17]``
+     - M5
+     - 40.428
+     - 42.348
+     - 0.384
+     - as listed
+   * - ``scan_in[2]``, ``scan_out[2]``, ``scan_in[10]``, ``scan_out[10]``, ``scan_in[18]``, ``scan_out[18]``
+     - M5
+     - 66.540
+     - 68.460
+     - 0.384
+     - as listed
+   * - ``rst_n``, ``scan_en``, ``reg_req``, ``reg_write``
+     - M5
+     - 81.708
+     - 82.860
+     - 0.384
+     - as listed
+   * - ``reg_addr[0:3]``
+     - M5
+     - 83.244
+     - 84.396
+     - 0.384
+     - ascending
+   * - ``reg_wdata[0:21]``
+     - M5
+     - 84.780
+     - 92.844
+     - 0.384
+     - ascending
+   * - ``scan_in[3]``, ``reg_wdata[22]``, ``scan_out[3]``, ``reg_wdata[23]``, ``scan_in[11]``, ``reg_wdata[24]``, ``scan_out[11]``, ``reg_wdata[25]``, ``scan_in[19]``, ``reg_wdata[26]``, ``scan_out[19]``
+     - M5
+     - 93.036
+     - 94.956
+     - 0.192
+     - as listed
+   * - ``reg_wdata[27:31]``
+     - M5
+     - 95.148
+     - 96.684
+     - 0.384
+     - ascending
+   * - ``reg_ack``
+     - M5
+     - 97.068
+     - 97.068
+     -
+     - single pin
+   * - ``reg_rdata[0:31]``
+     - M5
+     - 97.452
+     - 109.356
+     - 0.384
+     - ascending
+   * - ``clk``, ``egr_valid``, ``egr_ready``
+     - M5
+     - 109.740
+     - 110.508
+     - 0.384
+     - as listed
+   * - ``egr_data[0:36]``
+     - M5
+     - 110.892
+     - 124.716
+     - 0.384
+     - ascending
+   * - ``scan_in[4]``, ``egr_data[37]``, ``scan_out[4]``, ``egr_data[38]``, ``scan_in[12]``, ``egr_data[39]``, ``scan_out[12]``, ``egr_data[40]``, ``scan_in[20]``, ``egr_data[41]``, ``scan_out[20]``
+     - M5
+     - 124.908
+     - 126.828
+     - 0.192
+     - as listed
+   * - ``egr_data[42:63]``
+     - M5
+     - 127.020
+     - 135.084
+     - 0.384
+     - ascending
+   * - ``scan_in[5]``, ``scan_out[5]``, ``scan_in[13]``, ``scan_out[13]``, ``scan_in[21]``, ``scan_out[21]``
+     - M5
+     - 151.020
+     - 152.940
+     - 0.384
+     - as listed
+   * - ``scan_in[6]``, ``scan_out[6]``, ``scan_in[14]``, ``scan_out[14]``, ``scan_in[22]``, ``scan_out[22]``
+     - M5
+     - 177.516
+     - 179.436
+     - 0.384
+     - as listed
+   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_in[15]``, ``scan_out[15]``, ``scan_in[23]``, ``scan_out[23]``
+     - M5
+     - 204.012
+     - 205.932
+     - 0.384
+     - as listed
+
+West edge, south to north
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 14 18 16
+
+   * - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Bit order
+   * - ``rx_in_valid``
+     - M6
+     - 7.504
+     - 7.504
+     -
+     - single pin
+   * - ``rx_in_data[0:287]``
+     - M6
+     - 7.760
+     - 93.136
+     - 0.256 to 1.024
+     - ascending
+   * - ``rx_in_data[288:575]``
+     - M6
+     - 258.384
+     - 343.760
+     - 0.256 to 1.024
+     - ascending
+
+East edge, south to north
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 14 18 16
+
+   * - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+     - Bit order
+   * - ``rx_out_valid``
+     - M6
+     - 7.504
+     - 7.504
+     -
+     - single pin
+   * - ``rx_out_data[0:287]``
+     - M6
+     - 7.760
+     - 93.136
+     - 0.256 to 1.024
+     - ascending
+   * - ``rx_out_data[288:575]``
+     - M6
+     - 258.384
+     - 343.760
+     - 0.256 to 1.024
+     - ascending
+
+Bit i of ``rx_in_*`` and ``rx_out_*`` is in the same order on both edges and
+at the same height.
+
+Supply pins
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 18 18 18
+
+   * - Net
+     - Layer
+     - Straps
+     - First x (um)
+     - Last x (um)
+     - Pitch (um)
+   * - ``VDD``
+     - M9
+     - 36
+     - 5.580
+     - 215.580
+     - 6.000
+   * - ``VSS``
+     - M9
+     - 36
+     - 2.580
+     - 212.580
+     - 6.000
+
+
+16-bank derivative floorplan
+============================
+
+The tables in this section are generated by ``make floorplan-note16``
+(``scripts/floorplan_note.py``) and are not edited by hand. They were written
+from the final layouts of ``inkberry_dbc16``
+(``build/top16/results/asap7/inkberry_dbc/eco/6_final.def``, SHA-256 beginning
+4d94cf8c025b982e) and ``dbc_bank16``
+(``build/flow_bank16/results/asap7/dbc_bank/base/6_final.def``,
+aa0b5d70170af15e), the whole sign-off runs whose reports are
+``build/signoff/inkberry_dbc16/report.json`` and
+``build/signoff/dbc_bank16/report.json`` (verdicts OPEN and PASS), the latency
+run ``build/signoff/inkberry_dbc16/bench/run.test=latency.log`` and the
+project's own scan and clock tree checks on the same layouts. Positions are in
+um from the lower-left corner of the block, which is 219.456 x 351.270 um.
+
+Bank places and verdict latency
+-------------------------------
+
+Each bank is an instance of ``dbc_bank16``, 25.920 x 151.200 um. The origin is
+the lower-left corner of the placed bank. The latency is counted in cycles
+from the ingress register to the verdict register without bank contention,
+over the doorbells that the latency run sends to each bank. The worst bank
+takes 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 16 10 10 18 9 9
+
+   * - Instance
+     - Column
+     - Row, orientation
+     - x (um)
+     - y (um)
+     - Queues
+     - Doorbells
+     - Latency (cycles)
+   * - ``g_bank[0].u_bank``
+     - 0
+     - north, N (R0)
+     - 1.632
+     - 193.590
+     - 0, 16, ... 4,080
+     - 16
+     - 7
+   * - ``g_bank[1].u_bank``
+     - 1
+     - north, N (R0)
+     - 28.080
+     - 193.590
+     - 1, 17, ... 4,081
+     - 16
+     - 7
+   * - ``g_bank[2].u_bank``
+     - 2
+     - north, N (R0)
+     - 54.576
+     - 193.590
+     - 2, 18, ... 4,082
+     - 16
+     - 7
+   * - ``g_bank[3].u_bank``
+     - 3
+     - north, N (R0)
+     - 81.024
+     - 193.590
+     - 3, 19, ... 4,083
+     - 16
+     - 7
+   * - ``g_bank[4].u_bank``
+     - 4
+     - north, N (R0)
+     - 112.560
+     - 193.590
+     - 4, 20, ... 4,084
+     - 16
+     - 7
+   * - ``g_bank[5].u_bank``
+     - 5
+     - north, N (R0)
+     - 139.008
+     - 193.590
+     - 5, 21, ... 4,085
+     - 16
+     - 7
+   * - ``g_bank[6].u_bank``
+     - 6
+     - north, N (R0)
+     - 165.456
+     - 193.590
+     - 6, 22, ... 4,086
+     - 16
+     - 7
+   * - ``g_bank[7].u_bank``
+     - 7
+     - north, N (R0)
+     - 191.952
+     - 193.590
+     - 7, 23, ... 4,087
+     - 16
+     - 7
+   * - ``g_bank[8].u_bank``
+     - 0
+     - south, FS (MX)
+     - 1.632
+     - 6.480
+     - 8, 24, ... 4,088
+     - 16
+     - 7
+   * - ``g_bank[9].u_bank``
+     - 1
+     - south, FS (MX)
+     - 28.080
+     - 6.480
+     - 9, 25, ... 4,089
+     - 16
+     - 7
+   * - ``g_bank[10].u_bank``
+     - 2
+     - south, FS (MX)
+     - 54.576
+     - 6.480
+     - 10, 26, ... 4,090
+     - 16
+     - 7
+   * - ``g_bank[11].u_bank``
+     - 3
+     - south, FS (MX)
+     - 81.024
+     - 6.480
+     - 11, 27, ... 4,091
+     - 16
+     - 7
+   * - ``g_bank[12].u_bank``
+     - 4
+     - south, FS (MX)
+     - 112.560
+     - 6.480
+     - 12, 28, ... 4,092
+     - 16
+     - 7
+   * - ``g_bank[13].u_bank``
+     - 5
+     - south, FS (MX)
+     - 139.008
+     - 6.480
+     - 13, 29, ... 4,093
+     - 16
+     - 7
+   * - ``g_bank[14].u_bank``
+     - 6
+     - south, FS (MX)
+     - 165.456
+     - 6.480
+     - 14, 30, ... 4,094
+     - 16
+     - 7
+   * - ``g_bank[15].u_bank``
+     - 7
+     - south, FS (MX)
+     - 191.952
+     - 6.480
+     - 15, 31, ... 4,095
+     - 16
+     - 7
+
+Bumps and current
+-----------------
+
+The block requires 5 columns and 7 rows of bumps at a pitch of 50 um, with 16
+um pads on its M9 straps, in a checkerboard whose bump at the south-west
+corner is on ``VDD``. The top's sign-off configuration feeds them at 400
+points on ``VDD`` and 352 on ``VSS``. The current is the workload's power at
+0.7 V. It rests on the RAMs' Liberty energies and the sign-off configuration's
+estimates, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - bump columns, x (um)
+     - 9.728, 59.728, 109.728, 159.728, 209.728
+   * - bump rows, y (um)
+     - 25.635, 75.635, 125.635, 175.635, 225.635, 275.635, 325.635
+   * - bumps on ``VDD`` and ``VSS``
+     - 18 and 17
+   * - block power at the workload
+     - 160.14 mW, of which 138.28 mW in the 16 banks
+   * - bank power at the workload, own run
+     - 8.643 mW
+   * - current through each of ``VDD`` and ``VSS``
+     - 229 mA
+
+Clock insertion and port register windows
+-----------------------------------------
+
+The insertion delay is the clock arrival at the register clock pins in the
+``func`` mode, counted from the ``clk`` pin, with the spare registers left
+out. Port budgets count from the mean arrival at the top's own registers, and
+a port register must lie within 35.45 ps of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 10 10 16 32
+
+   * - Corner
+     - Registers
+     - Min (ps)
+     - Max (ps)
+     - Mean (ps)
+     - Mean at the top (ps)
+     - Widest port register from the top's mean (ps)
+   * - SS
+     - 22,382
+     - 309.6
+     - 355.0
+     - 333.6
+     - 345.6
+     - 27.0 (pass)
+   * - FF
+     - 22,382
+     - 189.4
+     - 217.6
+     - 206.0
+     - 209.6
+     - 20.2 (pass)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Port registers
+     - Count
+     - SS (ps)
+     - FF (ps)
+   * - receive stage
+     - 577
+     - 318.6 to 332.1
+     - 190.8 to 202.2
+   * - ingress doorbell (``push_doorbell``)
+     - 332
+     - 320.4 to 332.1
+     - 189.4 to 201.0
+   * - ingress valid, ready and credits
+     - 24
+     - 338.4 to 344.7
+     - 202.4 to 205.8
+   * - verdicts
+     - 68
+     - 338.0 to 344.8
+     - 201.4 to 205.9
+   * - egress
+     - 46
+     - 348.4 to 353.1
+     - 210.8 to 215.1
+   * - register port
+     - 71
+     - 342.0 to 352.4
+     - 207.3 to 215.0
+   * - reset stage A
+     - 1
+     - 348.4
+     - 211.5
+   * - bank registers at the scan ports
+     - 32
+     - 324.7 to 338.6
+     - 201.4 to 208.4
+   * - top registers at the scan ports
+     - 9
+     - 346.1 to 351.1
+     - 206.0 to 213.6
+
+The registers at the scan ports are held to the window in the ``shift`` mode,
+because ``scan_in`` and ``scan_out`` carry no function with ``scan_en`` at 0.
+
+Scan chains
+-----------
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 24 chains hold 22,382
+flip-flops, traced through the final netlists by the scan check, whose shift
+through every chain passed. An inverting chain delivers the complement of the
+bit shifted in. Spare registers are in no chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 25 25
+
+   * - Chain
+     - Through
+     - Flip-flops
+     - Inverting
+   * - 0
+     - bank 0, ``g_bank[0].u_bank``
+     - 987
+     - yes
+   * - 1
+     - bank 1, ``g_bank[1].u_bank``
+     - 987
+     - yes
+   * - 2
+     - bank 2, ``g_bank[2].u_bank``
+     - 987
+     - yes
+   * - 3
+     - bank 3, ``g_bank[3].u_bank``
+     - 987
+     - yes
+   * - 4
+     - bank 4, ``g_bank[4].u_bank``
+     - 987
+     - yes
+   * - 5
+     - bank 5, ``g_bank[5].u_bank``
+     - 987
+     - yes
+   * - 6
+     - bank 6, ``g_bank[6].u_bank``
+     - 987
+     - yes
+   * - 7
+     - bank 7, ``g_bank[7].u_bank``
+     - 987
+     - yes
+   * - 8
+     - bank 8, ``g_bank[8].u_bank``
+     - 987
+     - yes
+   * - 9
+     - bank 9, ``g_bank[9].u_bank``
+     - 987
+     - yes
+   * - 10
+     - bank 10, ``g_bank[10].u_bank``
+     - 987
+     - yes
+   * - 11
+     - bank 11, ``g_bank[11].u_bank``
+     - 987
+     - yes
+   * - 12
+     - bank 12, ``g_bank[12].u_bank``
+     - 987
+     - yes
+   * - 13
+     - bank 13, ``g_bank[13].u_bank``
+     - 987
+     - yes
+   * - 14
+     - bank 14, ``g_bank[14].u_bank``
+     - 987
+     - yes
+   * - 15
+     - bank 15, ``g_bank[15].u_bank``
+     - 987
+     - yes
+   * - 16
+     - top registers
+     - 823
+     - yes
+   * - 17
+     - top registers
+     - 889
+     - yes
+   * - 18
+     - top registers
+     - 839
+     - yes
+   * - 19
+     - top registers
+     - 807
+     - yes
+   * - 20
+     - top registers
+     - 910
+     - no
+   * - 21
+     - top registers
+     - 874
+     - no
+   * - 22
+     - top registers
+     - 740
+     - no
+   * - 23
+     - top registers
+     - 708
+     - no
+
+Spare cells by region
+---------------------
+
+The top holds 48 spare groups of 816 cells, of which 0 are taken, and each
+bank 9 groups of 153 cells, of which 0 are taken. A top group is counted in
+the region that holds the centre of its cells. A spare is taken when one of
+its pins is on a net of the design. The tie-low cells are not counted as
+spares left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 14 14 14
+
+   * - Region
+     - Groups
+     - Taken
+     - Left
+     - ``NAND2``
+     - ``NOR2``
+     - ``SDFHx1``
+   * - north strip
+     - 8
+     - 0
+     - 128
+     - 16
+     - 16
+     - 16
+   * - north channel
+     - 6
+     - 0
+     - 96
+     - 12
+     - 12
+     - 12
+   * - spine
+     - 21
+     - 0
+     - 336
+     - 42
+     - 42
+     - 42
+   * - south channel
+     - 6
+     - 0
+     - 96
+     - 12
+     - 12
+     - 12
+   * - south strip
+     - 7
+     - 0
+     - 112
+     - 14
+     - 14
+     - 14
+   * - each ``dbc_bank16``
+     - 9
+     - 0
+     - 144
+     - 18
+     - 18
+     - 18
+
+Masks of a metal-only change
+----------------------------
+
+A metal-only change redraws the signal wiring of the level that it changes:
+the metals that carry its signal wires, the cuts of its signal vias, and a
+metal that signal vias only land on (M1 on the cell pins). Cells, fill and
+every supply shape stay as released. The layers are read from the signal nets
+of each final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Level
+     - Signal wires
+     - Signal vias
+     - Touched under vias alone
+     - Supply wiring
+   * - ``dbc_bank16``
+     - M2 to M5
+     - V1 to V4
+     - M1 (via landings)
+     - M1 to M5
+   * - ``inkberry_dbc16``
+     - M2 to M7
+     - V1 to V6
+     - M1 (via landings)
+     - M1 to M9

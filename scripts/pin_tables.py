@@ -85,11 +85,13 @@ def runs_of(pins):
                 start = index
         split.append({key: run[key][start:] for key in ("bits", "positions", "names")} | {"bus": run["bus"]})
 
-    # single pins next to each other share a row
+    # single pins next to each other share a row, unless a gap far above the edge's usual spacing parts them
+    edge_gaps = [b[0] - a[0] for a, b in zip(pins, pins[1:])]
+    usual = statistics.median(edge_gaps) if edge_gaps else 0
     rows = []
     for run in split:
         single = len(run["names"]) == 1
-        if single and rows and rows[-1]["single"]:
+        if single and rows and rows[-1]["single"] and run["positions"][0] - rows[-1]["positions"][-1] <= 10 * usual:
             rows[-1]["names"] += run["names"]
             rows[-1]["positions"] += run["positions"]
             continue
@@ -124,12 +126,28 @@ def list_table(header, rows, widths):
     return lines
 
 
+# the lines take the place of the section's title and text, up to the next section of the same level
+def replace_section(path, section, lines):
+    doc = open(path).read().split("\n")
+    start = next((index for index, line in enumerate(doc[:-1]) if line == section and set(doc[index + 1]) == {"="}), None)
+    if start is None:
+        fail(f"{path} has no section {section}")
+    following = next((index for index in range(start + 2, len(doc) - 1)
+                      if doc[index] and doc[index - 1] == "" and doc[index + 1] and set(doc[index + 1]) == {"="}), None)
+    lines = list(lines)
+    while lines[-1] == "":
+        lines.pop()
+    text = doc[:start] + lines + (["", ""] + doc[following:] if following else [])
+    open(path, "w").write("\n".join(text).rstrip("\n") + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--doc", required=True)
     parser.add_argument("--section", default="Pin order")
     parser.add_argument("--command", default="make pin-tables")
+    parser.add_argument("--listing", default="make views", help="the command that lists the abstract with its SHA-256")
     parser.add_argument("--pair", default="rx_in_:rx_out_", help="prefixes of the bus that enters west and leaves east")
     args = parser.parse_args()
 
@@ -170,7 +188,7 @@ def main():
     digest = hashlib.sha256(open(args.lef, "rb").read()).hexdigest()
     lines += textwrap.wrap(f"The tables in this section are generated from the LEF abstract of ``{macro}`` by "
                            f"``{args.command}`` and are not edited by hand. This version was written from the "
-                           f"abstract whose SHA-256 begins {digest[:16]}, as ``make views`` lists it. Coordinates "
+                           f"abstract whose SHA-256 begins {digest[:16]}, as ``{args.listing}`` lists it. Coordinates "
                            f"are pin centres from the lower left corner of the block, which is {width:.3f} x "
                            f"{height:.3f} um. Rows follow the edge, and the bit order is read in the same "
                            "direction.", 78) + [""]
@@ -197,16 +215,7 @@ def main():
     lines += list_table(["Net", "Layer", "Straps", "First x (um)", "Last x (um)", "Pitch (um)"], rows,
                         [14, 10, 10, 18, 18, 18]) + [""]
 
-    doc = open(args.doc).read().split("\n")
-    start = next((index for index, line in enumerate(doc[:-1]) if line == args.section and set(doc[index + 1]) == {"="}), None)
-    if start is None:
-        fail(f"{args.doc} has no section {args.section}")
-    following = next((index for index in range(start + 2, len(doc) - 1)
-                      if doc[index] and doc[index - 1] == "" and doc[index + 1] and set(doc[index + 1]) == {"="}), None)
-    while lines[-1] == "":
-        lines.pop()
-    text = doc[:start] + lines + (["", ""] + doc[following:] if following else [])
-    open(args.doc, "w").write("\n".join(text).rstrip("\n") + "\n")
+    replace_section(args.doc, args.section, lines)
     print(f"pin tables: {sum(len(by_edge[edge]) for edge in EDGES)} signal pins and {len(supplies)} supply pins "
           f"of {macro} into {args.doc}, section {args.section}")
 

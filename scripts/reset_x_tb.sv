@@ -1,3 +1,7 @@
+`ifndef RESET_X_TOP
+`define RESET_X_TOP inkberry_dbc
+`endif
+
 module reset_x_tb;
 
   timeunit 1ns;
@@ -47,7 +51,7 @@ module reset_x_tb;
   logic rx_out_valid;
   logic [575:0] rx_out_data;
 
-  inkberry_dbc dut (.*);
+  `RESET_X_TOP dut (.*);
 
   int cycle = 0;
   int errors = 0;
