@@ -11,11 +11,11 @@ BANK16_LOGS = $(BANK16_WORK)/logs/asap7/dbc_bank/base
 BANK16_STAMPS = $(BANK16_WORK)/stamps
 BANK16_NETLIST = $(SYNTH_DIR)/dbc_bank16/dbc_bank.v
 BANK16_DEFINES = DBC_NUM_BANKS=16
-BANK16_SDC_FILES = $(PROJECT_ROOT)/constraints/dbc_bank16.func.sdc $(BANK_SDC_FILES)
+BANK16_SDC_FILES = $(PROJECT_ROOT)/constraints/dbc_bank16.func.sdc $(PROJECT_ROOT)/constraints/dbc_bank16.ports.sdc
 BANK16_SETTINGS = $(BANK16_FLOW)/config.mk $(BANK_SETTINGS)
-BANK16_FLOORPLAN_FILES = $(BANK_FLOORPLAN_FILES)
-BANK16_PLACE_FILES = $(BANK_PLACE_FILES)
-BANK16_CTS_FILES = $(BANK_CTS_FILES)
+BANK16_FLOORPLAN_FILES = $(BANK_FLOORPLAN_FILES) $(BANK16_FLOW)/macros.tcl $(BANK16_FLOW)/regions.tcl
+BANK16_PLACE_FILES = $(BANK_PLACE_FILES) $(BANK16_FLOW)/post_global_place.tcl
+BANK16_CTS_FILES = $(BANK_CTS_FILES) $(BANK16_FLOW)/post_cts.tcl
 BANK16_ROUTE_FILES = $(BANK_ROUTE_FILES)
 BANK16_ORFS = $(call level_orfs,BANK16)
 BANK16_PATHS = $(BANK_PATHS)
@@ -25,7 +25,7 @@ BANK16_ARRIVALS = $(BANK_ARRIVALS)
 BANK16_PICTURE = $(BANK16_WORK)/dbc_bank16.png
 
 .PHONY: bank16-synth bank16-floorplan bank16-place bank16-cts bank16-route bank16-final bank16-abstract \
-    bank16-timing bank16-budgets bank16-picture
+    bank16-timing bank16-budgets bank16-port-loads bank16-picture
 bank16-synth:
 	$(call level_synth,BANK16)
 
@@ -73,6 +73,17 @@ ifdef BANK16_BUDGET_ESTIMATE
 	    || { tail -20 $(BANK16_BUDGET_ESTIMATE)/estimate.log; exit 1; }
 endif
 	$(call level_budgets,BANK16)
+
+# drivers and loads that the derivative's routed top presents at the banks' pins, by port group
+BANK16_LOADS_TOP_RESULTS ?= $(BUILD)/top16/results/asap7/inkberry_dbc/eco
+BANK16_LOADS_REPORT = $(BANK16_WORK)/port_loads.txt
+bank16-port-loads:
+	LOAD_BANK=dbc_bank LOAD_REPORT=$(BANK16_LOADS_REPORT) \
+	    LOAD_LIBS="$(call cell_libs,SS,LVT SLVT) $(MACRO_LIBS) $(BANK16_VIEWS)/dbc_bank_slow.lib" \
+	    LOAD_DATABASE=$(BANK16_LOADS_TOP_RESULTS)/6_final.odb LOAD_SPEF=$(BANK16_LOADS_TOP_RESULTS)/6_final.spef \
+	    $(LAYPNR) -exit $(BANK16_FLOW)/port_loads.tcl > $(BANK16_WORK)/port_loads.log 2>&1 \
+	    || { tail -20 $(BANK16_WORK)/port_loads.log; exit 1; }
+	cat $(BANK16_LOADS_REPORT)
 
 bank16-abstract: bank16-final
 	$(call level_abstract,BANK16)
