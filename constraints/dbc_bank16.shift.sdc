@@ -1,9 +1,44 @@
-source [file join [file dirname [info script]] dbc_bank.shift.sdc]
+# clock
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan enable
+# shift mode is defined by scan_en high: every scan flip-flop takes SI and every clock gate is forced open.
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the RAMs have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# port electrical
+source [file join [file dirname [info script]] dbc_bank16.ports.sdc]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# every port
+set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 3000 [all_outputs]
 
 # hold
-# the minimums of the derivative's functional mode, where they differ from the released bank's
-set_input_delay {*}$outside -min 50 [get_ports req_qlocal*]
-set_input_delay {*}$outside -min 35 [get_ports rst_n]
+# hold does not depend on the period, so every port keeps the minimum of the functional mode
+set_input_delay {*}$outside -min 45 [get_ports {req_valid req_command}]
+set_input_delay {*}$outside -min 50 [get_ports {req_op* req_malformed req_port* req_queue* req_peer* req_domain* req_function* req_key* req_pidx*}]
+set_input_delay {*}$outside -min 55 [get_ports req_qlocal*]
+set_input_delay {*}$outside -min 5 [get_ports drn_ready]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -min -20 [get_ports scan_in]
-set_output_delay {*}$outside -min 15 [get_ports req_ready]
-set_output_delay {*}$outside -min 10 [get_ports scan_out]
+set_input_delay {*}$outside -min 45 [get_ports rst_n]
+set_output_delay {*}$outside -min 5 [get_ports req_ready]
+set_output_delay {*}$outside -min -10 [get_ports {vrd_valid vrd_port* vrd_data*}]
+set_output_delay {*}$outside -min 5 [get_ports {cmd_done cmd_status*}]
+set_output_delay {*}$outside -min -70 [get_ports {drn_valid drn_data*}]
+set_output_delay {*}$outside -min -35 [get_ports init_done]
+set_output_delay {*}$outside -min -20 [get_ports scan_out]

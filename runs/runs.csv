@@ -82,3 +82,10 @@ top16_floorplan,inkberry_dbc16,eco,21.09,0,7.85,3080 over in the flow's global r
 top16_floorplan,inkberry_dbc16,signoff,32.7,,5.6,,,,,--only slack clocks electrical on the third views' eco layout: all pass (36 13 and 10 items); port skew 26.9 ps; --early on its placement: 5 passed
 signoff16,dbc_bank16,signoff,2.10,0,6.11,,0,784.35,5188,whole run on e9cd48a's layout with --record: SIGNOFF PASS (27 checks); 8.643 mW; drop 0.81%/0.83%; mutants 93.3% and 100%; coverage 99.3%/99.2%
 signoff16,inkberry_dbc16,signoff,32.69,0,5.58,,0,4552.4,26312,whole run on e9cd48a's layout with --record: SIGNOFF OPEN (29 passed; ir open as the tool's: 3.83% VDD at g_bank[0] and 3.74% VSS at g_bank[13]); 160.14 mW; faults 4 of 4; flat +31.89/+5.30 ps; make check-drop16 1.51%/1.67% for both levels
+bank16_shape_a5,dbc_bank16,final,21.0,,11.3,,0,,,stack turned (state RAM low; key RAM north); state and request regions; measured loads and drivers; budgets of pass 1; sign-off slack clocks electrical +18.7/+10.8 ps
+bank16_shape_a7,dbc_bank16,final,4.7,,9.0,,0,,,request stage clocked 25 ps late through a BUFx2; budgets of pass 2; sign-off -4.6 ps hold at SS on the request inputs; dropped
+bank16_shape_b8,dbc_bank16,final,11.0,,4.4,,0,,,lag 20 ps; budgets from the envelope of passes 1 to 4; sign-off +12.4/+3.9 ps; key RAM clock gate 46.5 um from a spare group
+bank16_shape_b10,dbc_bank16,final,13.3,,9.1,,0,,4924,RAM clock gates placed before the spares; lag 12 ps; sign-off +16.5/+5.5 ps; 114 hold buffers
+bank16_shape_b12,dbc_bank16,final,15.9,0,3.2,7 over adjusted capacity; none short,0,759.4,4960,final: loads of the envelope; request clock at or after its lag; sign-off slack clocks electrical +15.6/+4.3 ps; 204 hold buffers; SLVT 17.5%; spares 136 (2.74%)
+bank16_shape_top,inkberry_dbc16,eco,5.03,,10.06,,0,,26975,derivative top on the b12 views: before the eco +3.58/+0.15 ps; 1551 hold buffers; SLVT 23.2%; budget pass 8 inside but drain (327 against 255 ps) req_valid (473.3 against 470) init_done (470.5 against 470); flat setup at SS +37.1 ps and hold at FF +23.9 ps on bank port paths with flow parasitics
+signoff16_shape,dbc_bank16,signoff,15.58,0,4.29,,0,759.44,4960,whole run on the b12 layout with --record: SIGNOFF PASS (27 checks); 8.593 mW; drop 0.62%; clock latency 155.4 ps; mutants 93.3% and 100%; coverage 99.3%/99.2%

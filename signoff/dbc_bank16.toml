@@ -32,69 +32,90 @@ reason = "scan chains are stitched after global placement; the RTL has the ports
 name = "req_valid"
 modes = ["shift"]
 input_ns = [0.045, 3.0]
-driver = "BUFx4_ASAP7_75t_L"
+driver = "OR5x1_ASAP7_75t_SL"
 
 [[timing.port]]
 name = "req_command"
 modes = ["shift"]
 input_ns = [0.045, 3.0]
-driver = "BUFx4_ASAP7_75t_L"
+driver = "OR5x1_ASAP7_75t_SL"
 
 [[timing.port]]
 name = "req_qlocal*"
 modes = ["shift"]
-input_ns = [0.050, 3.0]
-driver = "BUFx4_ASAP7_75t_L"
+input_ns = [0.055, 3.0]
+driver = "AO221x1_ASAP7_75t_L"
+
+[[timing.port]]
+name = "req_ready"
+modes = ["shift"]
+output_ns = [0.005, 3.0]
+load_ff = 47
 
 [[timing.port]]
 name = "req_*"
 modes = ["shift"]
-input_ns = [0.040, 3.0]
-output_ns = [0.015, 3.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
+input_ns = [0.050, 3.0]
+driver = "AO221x1_ASAP7_75t_L"
 
 [[timing.port]]
 name = "vrd_*"
 modes = ["shift"]
-output_ns = [0.030, 3.0]
-load_ff = 4
+output_ns = [-0.010, 3.0]
+load_ff = 37
 
 [[timing.port]]
 name = "cmd_*"
 modes = ["shift"]
-output_ns = [0.020, 3.0]
-load_ff = 4
+output_ns = [0.005, 3.0]
+load_ff = 32
+
+[[timing.port]]
+name = "drn_ready"
+modes = ["shift"]
+input_ns = [0.005, 3.0]
+driver = "INVx1_ASAP7_75t_L"
 
 [[timing.port]]
 name = "drn_*"
 modes = ["shift"]
-output_ns = [-0.050, 3.0]
-load_ff = 4
+output_ns = [-0.070, 3.0]
+load_ff = 32
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.035, 3.0]
-driver = "BUFx4_ASAP7_75t_L"
+input_ns = [0.045, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "init_done"
 modes = ["shift"]
-output_ns = [0.020, 3.0]
-load_ff = 4
+output_ns = [-0.035, 3.0]
+load_ff = 28
 
 [[timing.port]]
 name = "scan_in"
 modes = ["shift"]
 input_ns = [-0.020, 3.0]
-driver = "BUFx4_ASAP7_75t_L"
+driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_out"
 modes = ["shift"]
-output_ns = [0.010, 3.0]
-load_ff = 4
+output_ns = [-0.020, 3.0]
+load_ff = 21
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*"
@@ -107,81 +128,90 @@ load_ff = 4
 [[timing.port]]
 name = "req_valid"
 modes = ["func"]
-input_ns = [0.045, 0.435]
-driver = "BUFx4_ASAP7_75t_L"
+input_ns = [0.045, 0.470]
+driver = "OR5x1_ASAP7_75t_SL"
 
 [[timing.port]]
 name = "req_command"
 modes = ["func"]
-input_ns = [0.045, 0.435]
-driver = "BUFx4_ASAP7_75t_L"
+input_ns = [0.045, 0.470]
+driver = "OR5x1_ASAP7_75t_SL"
 
 [[timing.port]]
 name = "req_qlocal*"
 modes = ["func"]
-input_ns = [0.050, 0.565]
-driver = "BUFx4_ASAP7_75t_L"
+input_ns = [0.055, 0.595]
+driver = "AO221x1_ASAP7_75t_L"
+
+[[timing.port]]
+name = "req_ready"
+modes = ["func"]
+output_ns = [0.005, 0.510]
+load_ff = 47
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.040, 0.585]
-output_ns = [0.015, 0.540]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
+input_ns = [0.050, 0.615]
+driver = "AO221x1_ASAP7_75t_L"
 
 [[timing.port]]
 name = "vrd_*"
 modes = ["func"]
-output_ns = [0.030, 0.490]
-load_ff = 4
+output_ns = [-0.010, 0.520]
+load_ff = 37
 
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-output_ns = [0.020, 0.465]
-load_ff = 4
+output_ns = [0.005, 0.475]
+load_ff = 32
 
 [[timing.port]]
 name = "drn_ready"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-driver = "BUFx4_ASAP7_75t_L"
+input_ns = [0.005, 0.230]
+driver = "INVx1_ASAP7_75t_L"
 
 [[timing.port]]
 name = "drn_*"
 modes = ["func"]
-output_ns = [-0.050, 0.300]
-load_ff = 4
+output_ns = [-0.070, 0.255]
+load_ff = 32
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.035, 0.400]
-driver = "BUFx4_ASAP7_75t_L"
+input_ns = [0.045, 0.480]
+driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "init_done"
 modes = ["func"]
-output_ns = [0.020, 0.465]
-load_ff = 4
+output_ns = [-0.035, 0.470]
+load_ff = 28
 
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
 input_ns = [-0.020, 0.400]
-driver = "BUFx4_ASAP7_75t_L"
+driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.010, 0.565]
-load_ff = 4
+output_ns = [-0.020, 0.535]
+load_ff = 21
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]

@@ -129,6 +129,8 @@ proc clock_arrival {inst} {
 
 # the chain from its input port, link by link. Timing repair can put buffers or inverter pairs between two
 # links, shared with functional loads, so each link is searched through single-input buffers and inverters.
+# The search goes eight deep: in the derivative bank a link hung five deep in the buffer tree that repair built
+# on a register output with 40 functional loads.
 proc repeater {inst} {
     set master [[$inst getMaster] getName]
     expr {[string match BUF* $master] || [string match INV* $master]}
@@ -150,7 +152,7 @@ proc next_link {net seen scan_out} {
                 return [list flop $path $inst]
             }
         }
-        if {[llength $path] >= 4} continue
+        if {[llength $path] >= 8} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
