@@ -8,6 +8,8 @@ endif
 MUTANT_WORK ?= $(realpath $(BUILD))/checks/mutant_proofs
 MUTANT_BANK_RUN ?= $(realpath $(BUILD))/signoff_runs/dbc_bank.mutants/mutants
 MUTANT_TOP_RUN ?= $(realpath $(BUILD))/signoff_runs/inkberry_dbc.mutants/mutants
+MUTANT_TOP16_RUN ?= $(realpath $(BUILD))/signoff_runs/inkberry_dbc16.mutants/mutants
+MUTANT_DEFINES ?=
 MUTANT_BUDGET_S ?= 1800
 MUTANT_RESET_CYCLES ?= 8
 MUTANT_STATE_MODEL = $(PROJECT_ROOT)/rtl/macros/fakeregfile_128x64.sv
@@ -39,7 +41,8 @@ define mutant_proof
 	@echo "$(notdir $(1)): reference, synthesis and proof in $(1)"
 	@date +%s > $(1)/start
 	cd $(1) && $(GATESYN) ref --top $(2) $(addprefix --lib ,$(MUTANT_REF_LIBS)) --threads $(THREADS) \
-	    --findings in/ref.findings -o in/ref.v $(3) > ref.log 2>&1 || { tail -5 $(1)/ref.log; exit 1; }
+	    $(addprefix -D ,$(MUTANT_DEFINES)) --findings in/ref.findings -o in/ref.v $(3) > ref.log 2>&1 \
+	    || { tail -5 $(1)/ref.log; exit 1; }
 	PROOF_TOP=$(2) PROOF_OUT=$(1)/synth PROOF_THREADS=$(THREADS) PROOF_LIBS="$(MUTANT_SYNTH_LIBS)" \
 	    PROOF_INCLUDE=$(PROJECT_ROOT)/rtl PROOF_SOURCES="$(4)" \
 	    $(GATESYN) $(TOOLS_DIR)/mutant_synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
@@ -61,7 +64,7 @@ BANK_PROOF_SOURCES = $(BANK_SOURCES) $(MUTANT_STATE_MODEL)
 MUTANT_SOURCES = $(1)/mutant.v $(MUTANT_STATE_MODEL)
 
 .PHONY: mutant-proofs mutant-proof-bank-none mutant-proof-bank-3 mutant-proof-bank-7 mutant-proof-bank-98 \
-    mutant-proof-top-none mutant-proof-top-98 mutant-proof-fault
+    mutant-proof-top-none mutant-proof-top-98 mutant-proof-top16-97 mutant-proof-fault
 
 # the sign-off command's reading of the bank with no mutant on, against the RTL
 mutant-proof-bank-none:
@@ -102,6 +105,15 @@ mutant-proof-top-98:
 	$(call mutant_select,$(MUTANT_TOP_RUN),98,survived,dbc_bank_state.sv:56: 'stage3_kind == BANK_LOOKUP' stuck at 0,$(MUTANT_WORK)/top_98/mutant.v)
 	$(call mutant_proof,$(MUTANT_WORK)/top_98,inkberry_dbc,$(MUTANT_TOP_SOURCES) $(MUTANT_STATE_MODEL),$(call MUTANT_SOURCES,$(MUTANT_WORK)/top_98))
 	$(call proof_passed,$(MUTANT_WORK)/top_98)
+
+# The derivative's top mutant 97 is 98's change at 16 banks. The sign-off command's mutated.v is elaborated with
+# the derivative's bank count already, so only the reference takes the define.
+mutant-proof-top16-97: MUTANT_DEFINES = $(shell python3 $(PROJECT_ROOT)/scripts/package_sizes.py \
+    --design $(PROJECT_ROOT)/designs/inkberry_dbc16.json --defines)
+mutant-proof-top16-97:
+	$(call mutant_select,$(MUTANT_TOP16_RUN),97,survived,dbc_bank_state.sv:56: 'stage3_kind == BANK_LOOKUP' stuck at 0,$(MUTANT_WORK)/top16_97/mutant.v)
+	$(call mutant_proof,$(MUTANT_WORK)/top16_97,inkberry_dbc,$(MUTANT_TOP_SOURCES) $(MUTANT_STATE_MODEL),$(call MUTANT_SOURCES,$(MUTANT_WORK)/top16_97))
+	$(call proof_passed,$(MUTANT_WORK)/top16_97)
 
 # bank mutants 3 and 98 end not equivalent at the bank's ports (drn_data while drn_valid is low after a
 # reset), and the top's 98 stays undecided, so only 7 is claimed

@@ -21,7 +21,8 @@ TOP_SETTINGS = $(TOP_FLOW)/config.mk $(COMMON_FLOW)/cells.mk $(TOP_FLOW)/geometr
 TOP_ORFS = cd $(TOP_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) $(TOP_BANK) \
-    PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/top_routing.tcl HOLD_REPAIR_OPTIONS=-hold_missed_only
+    PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/top_routing.tcl HOLD_REPAIR_OPTIONS=-hold_missed_only CTS_ARGS="$(TOP_CTS_ARGS)"
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 top_def = DATABASE=$(TOP_RESULTS)/$(1).odb DEF=$(TOP_RESULTS)/$(1).def $(LAYPNR) -exit $(COMMON_FLOW)/write_def.tcl \
     > $(TOP_LOGS)/$(1)_def.log 2>&1
 
@@ -44,7 +45,7 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call stage,$(TOP_STAMPS)/cts.stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_FLOW)/pre_cts.tcl \
 	    $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/early_clock.tcl,\
-	    $(THREADS) $(TOP_BANK),\
+	    $(THREADS) $(TOP_BANK) $(TOP_CTS_ARGS),\
 	    $(TOP_ORFS) do-cts && $(call top_def,4_cts))
 
 top-route: top-cts

@@ -27,10 +27,11 @@ top16-%: TOP_WORK = $(BUILD)/top16
 top16-%: TOP_NETLIST = $(TOP16_NETLIST)
 top16-%: TOP_BANK_VIEWS = $(TOP16_BANK_VIEWS)
 TOP16_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(TOP16_FLOW)/config.mk
+top16-%: TOP_CTS_ARGS += -no_inverters
 TOP16_SETTINGS = $(TOP_SETTINGS) $(TOP16_FLOW)/config.mk
 
 # $(1) stamp, $(2) input files, $(3) flow targets, $(4) database written as DEF, $(5) commands ahead of the flow
-top16_stage = $(call stage,$(TOP_STAMPS)/$(1).stamp,$(2),$(THREADS) $(TOP_BANK),$(5)$(TOP16_ORFS) $(3) && $(call top_def,$(4)))
+top16_stage = $(call stage,$(TOP_STAMPS)/$(1).stamp,$(2),$(THREADS) $(TOP_BANK) $(TOP_CTS_ARGS),$(5)$(TOP16_ORFS) $(3) && $(call top_def,$(4)))
 
 .PHONY: top16-floorplan top16-place top16-cts top16-route top16-final top16-eco
 top16-floorplan: top16-synth
@@ -78,12 +79,5 @@ top16-eco: top16-final
 top16-picture top16-timing top16-congestion:
 	$(MAKE) --no-print-directory $(patsubst top16-%,top-%,$@) TOP_WORK=$(TOP_WORK) TOP_BANK_VIEWS=$(TOP_BANK_VIEWS)
 
-# floorplan check of the placed derivative, its settings read as the flow reads them
-TOP16_BANK_RESULTS = $(BUILD)/flow_bank16/results/asap7/dbc_bank/base
-top16-check:
-	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(TOP16_FLOW)/config.mk \
-	    --bank-config $(PROJECT_ROOT)/flow/bank16/config.mk --def $(TOP_RESULTS)/3_place.def \
-	    --bank-def $(TOP16_BANK_RESULTS)/3_place.def --lef $(TOP_BANK_VIEWS)/dbc_bank.lef \
-	    --cell-lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef --cell-lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	    --macro-lef $(ASAP7)/lef/fakeram_256x128.lef --macro-lef $(ASAP7)/lef/fakeregfile_128x64.lef \
-	    --define DBC_NUM_BANKS=16
+# the floorplan check of the placed derivative is check-floorplan16 (scripts/checks16.mk)
+top16-check: check-floorplan16
