@@ -1,6 +1,6 @@
 # budgets of the derivative's banks, from the arrivals that the derivative's tops built on this bank's views
 # presented at its worst bank (run record "Derivative bank in its own shape")
-set request_control_input 470
+set request_control_input 475
 set request_control_input_min 45
 set request_data_input 615
 set request_data_input_min 50
@@ -20,8 +20,9 @@ set verdict_output_min -10
 set command_output 475
 set command_output_min 5
 set drain_output 255
+set drain_valid_output 330
 set drain_output_min -70
-set init_output 470
+set init_output 490
 set init_output_min -35
 set scan_output 535
 set scan_output_min -20
@@ -75,8 +76,11 @@ set_output_delay {*}$outside -max $command_output $command_ports
 set_output_delay {*}$outside -min $command_output_min $command_ports
 
 # drain
+# drn_valid ends in the top at the enable of its drain stage's clock gate, whose setup of about 87 ps the data
+# bits do not see, so it has a budget of its own
 set drain_ports [get_ports {drn_valid drn_data*}]
-set_output_delay {*}$outside -max $drain_output $drain_ports
+set_output_delay {*}$outside -max $drain_output [get_ports drn_data*]
+set_output_delay {*}$outside -max $drain_valid_output [get_ports drn_valid]
 set_output_delay {*}$outside -min $drain_output_min $drain_ports
 set_input_delay {*}$outside -max $drain_ready_input [get_ports drn_ready]
 set_input_delay {*}$outside -min $drain_ready_input_min [get_ports drn_ready]

@@ -129,6 +129,72 @@ not allow. Flat timing of the final pair (the bank's and the top's flow parasiti
 with the top's functional constraints) gives, by bank port group, setup at SS from +37.1 ps (request data)
 to +146.4 ps and hold at FF from +23.9 ps (drain) to +96.0 ps.
 
+Passes 9 to 11
+--------------
+
+Pass 8 showed where the remaining misses came from. The drain group's figure belongs to ``drn_valid`` alone,
+which ends in the top at the enable of its drain stage's clock gate, whose setup (87.4 ps) the data bits do
+not see: on the same top the data bits needed at most 150 ps. In the bank, ``drn_valid`` had 101.7 ps of
+setup at the drain group's 255 ps, the data bits 51 ps. ``drn_valid`` therefore took a budget of its own,
+and the request control and ``init_done`` maximums took the measured figures rounded outward.
+
+==========================  ===========  ===================  =================================
+Budgets changed             Pass 8       Pass 9 (final)       Pass 11
+==========================  ===========  ===================  =================================
+request control             470          475                  475
+``drn_valid``               255          330                  330
+``init_done``               470 / -35    490 / -35            490 / -50
+command                     475          475                  485
+==========================  ===========  ===================  =================================
+
+Pass 10 took request control back to 470 ps with the other changes of pass 9. The derivative top of this
+job's spare fix (run record "Closure of the 16-bank derivative top") was then built on the views of passes 9,
+10 and 11 (marked s). Figures as above, with ``req_qlocal``, ``drn_valid`` and the drain data bits apart. A
+star marks a figure outside the budgets of the bank that the top was built on, and - a figure not kept.
+
+=================  ===========  ===========  ===========  ===========  ===========  ==============
+Group              9            10           9s (final)   10s          11s          Final budgets
+=================  ===========  ===========  ===========  ===========  ===========  ==============
+request control    463/123      457/127      467/106      475*/128     461/147      475/45
+request data       614/109      627*/112     609/109      630*/115     612/99       615/50
+``req_qlocal``     571/128      584/125      571/120      572/-        552/-        595/55
+drain ready        209/59       208/57       223/69       218/60       207/69       230/5
+reset              400/210      394/206      422/267      374/193      399/185      480/45
+scan in            -/18         -/48         -/30         -/57         -/16         400/-20
+ready              480/26       509/43       473/37       463/34       513*/32      510/5
+verdict            497/8        466/15       472/1        485/11       506/-6       520/-10
+command            458/50       429/50       477*/43      434/52       460/41       475/5
+``drn_valid``      230/9        213/-8       233/-3       199/-7       204/-16      330/-70
+drain data         180/-49      138/-44      121/-56      -/-45        -/-70        255/-70
+``init_done``      411/-18      455/-16      393/-38*     460/-16      299/-17      490/-35
+scan out           485/25       532/25       496/20       496/28       480/-1       535/-20
+=================  ===========  ===========  ===========  ===========  ===========  ==============
+
+========  =========================  ===============  ===============  ===============================
+Pass      Bank, sign-off setup /     Bank flow        Top eco          Measurement against the bank's
+          hold (ps)                  setup / hold     setup / hold     budgets
+========  =========================  ===============  ===============  ===============================
+9         +3.8 / +2.9                +2.0 / +4.7      +17.8 / +10.1    inside every budget
+10        not run                    +11.6 / -0.8     +23.0 / +10.0    request data 11.5 ps over
+9s        as pass 9                  as pass 9        +11.7 / +9.2     command 2.1 ps over, ``init_done``
+                                                                       minimum 2.9 ps under
+10s       +8.7 / -1.0                as pass 10       +17.6 / +10.1    request data 15.1 ps and
+                                                                       request control 5.1 ps over
+11s       +1.0 / -0.8                \-               +11.5 / +7.2     ready 3.0 ps over
+========  =========================  ===============  ===============  ===============================
+
+Pass 9 closed the loop on the top that it was measured against: every group lay inside its budget. The top
+with the outside-in spares moved the command maximum and the ``init_done`` minimum out again by 2.1 and
+2.9 ps. Pass 11 took those two as the rule above gives and failed hold in the bank, and pass 10 kept the
+request control budget of pass 8 and failed request data at the top by 11.5 to 15.1 ps and hold in the bank.
+Each rebuild of either level moved a group's figure by up to 15 ps, because the top's repair stops at its own
+margin and spends what the bank's views show as slack, as found in pass 8. The bank of pass 9 is kept: the
+loop is open on command (477.1 ps against 475 ps) and the ``init_done`` minimum (-37.9 ps against -35 ps) of
+the final top, while flat timing of the two levels is the measure of the pair (run record "Release 2.0"). The
+bank's setup at SS is +3.8 ps against the aim of +10 ps, limited by ``accept`` from ``req_valid`` into the
+pending flags under the request control budget of 475 ps that the routed top needs, where arrangement b12 had
++15.6 ps under 470 ps.
+
 Runs
 ----
 

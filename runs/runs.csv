@@ -89,3 +89,12 @@ bank16_shape_b10,dbc_bank16,final,13.3,,9.1,,0,,4924,RAM clock gates placed befo
 bank16_shape_b12,dbc_bank16,final,15.9,0,3.2,7 over adjusted capacity; none short,0,759.4,4960,final: loads of the envelope; request clock at or after its lag; sign-off slack clocks electrical +15.6/+4.3 ps; 204 hold buffers; SLVT 17.5%; spares 136 (2.74%)
 bank16_shape_top,inkberry_dbc16,eco,5.03,,10.06,,0,,26975,derivative top on the b12 views: before the eco +3.58/+0.15 ps; 1551 hold buffers; SLVT 23.2%; budget pass 8 inside but drain (327 against 255 ps) req_valid (473.3 against 470) init_done (470.5 against 470); flat setup at SS +37.1 ps and hold at FF +23.9 ps on bank port paths with flow parasitics
 signoff16_shape,dbc_bank16,signoff,15.58,0,4.29,,0,759.44,4960,whole run on the b12 layout with --record: SIGNOFF PASS (27 checks); 8.593 mW; drop 0.62%; clock latency 155.4 ps; mutants 93.3% and 100%; coverage 99.3%/99.2%
+closure16_spares_1,inkberry_dbc16,eco,16.77,0,9.99,,0,,,cover groups outside in by most cells in all at up to the full reach: 38 groups and 646 spares; groups in threes; dropped
+closure16_spares_2,inkberry_dbc16,eco,11.27,0,7.10,,0,,26489,outside in by cells around the served cell at up to the full reach: 33 groups and 561 spares (2.12%); final spacing 27.30 um after the eco moved output1855; dropped
+closure16_spares_3,inkberry_dbc16,eco,-294.95,,7.44,,0,,,three quarters of the reach: 37 groups; tree with inverters at levels 1 and 2; early clock stopped; with the falling arrival the port paths missed by 296 ps; dropped
+closure16_spares_4,inkberry_dbc16,eco,18.01,0,7.75,,0,,26748,as 3 with a tree of LVT buffers (-buf_list): final spacing 34.32 um (hold28369 at the south-east corner); 1248 hold buffers; dropped
+closure16_spares_5,inkberry_dbc16,eco,17.10,0,4.00,,0,,26511,as 4 with the rows covered too: 41 groups and 697 spares (2.63%); final 23.09 um; sign-off clocks fail: port skew 38.3 ps (u_rx_stage); dropped
+closure16_spares_6,inkberry_dbc16,eco,12.68,0,9.82,,0,,26609,as 5 with the tree without inverters: 2.62%; final 23.06 um; sign-off clocks fail: port skew 39.4 ps (u_rx_stage); dropped
+closure16_control,inkberry_dbc16,eco,15.95,0,10.05,,0,,25998,densest first with the tree built without inverters: 48 groups; SLVT 21.9%; diagnosis of the SLVT share only
+closure16,inkberry_dbc16,eco,21.14,0,8.42,3531 in the flow's final global route,0,,26599,kept: as 3 with the tree without inverters: 37 groups and 629 spares (2.36%); farthest cell 22.49/24.44 um; 1052 hold buffers; SLVT 23.4%
+closure16,inkberry_dbc16,signoff,34.57,0,0.11,,,,26599,--only slack clocks electrical on the kept layout: all pass (36 13 and 10 items); port skew 27.1 ps; worst hold rx_in_data[553] at FF; flat +35.10/+0.50 ps

@@ -127,7 +127,7 @@ floorplan16_fault_copy = mkdir -p $(FLOORPLAN16_FAULT_WORK) && sed -f $(FAULTS)/
     > $(FLOORPLAN16_FAULT_WORK)/$(2) && ! cmp -s $(CHECKS16_TOP_RESULTS)/3_place.def $(FLOORPLAN16_FAULT_WORK)/$(2)
 
 .PHONY: check-floorplan16-fault check-latency16-fault check-hold-buffers16-fault check-clock-tree16-fault \
-    check-spares16-fault \
+    check-clock-tree16-window-fault check-spares16-fault \
     check-flat-timing16-fault
 check-floorplan16-fault:
 	$(call floorplan16_fault_copy,reset_stage_north.sed,reset_stage_north.def)
@@ -152,21 +152,45 @@ check-latency16-fault:
 check-hold-buffers16-fault:
 	$(call checks16_make,check-hold-buffers-fault)
 
-# The release layouts' slowed leaf and chain ends outside the window do not recur in the derivative, whose
-# chain ends lie within the window, so only the tied register's clock is tried, in each of the 16 banks.
-check-clock-tree16-fault:
+# The tied register's clock is tried in each of the 16 banks. The release layouts' chain ends outside the window
+# do not recur in the derivative, whose chain ends lie within it, so a port register is put outside the window by
+# slowing the clock leaf of the register port's read data register 3. The derivative's tree is built anew with
+# each layout, so the leaf is found through that register's clock pin.
+CLOCK_TREE16_FAULT_WORK = $(CHECKS16_WORK)/clock_tree_fault
+CLOCK_TREE16_PORT_REGISTER = u_reg_port.rdata_q[3]
+check-clock-tree16-fault: check-clock-tree16-window-fault
 	$(call checks16_make,check-clock-tree-tied-fault)
+
+check-clock-tree16-window-fault:
+	@mkdir -p $(CLOCK_TREE16_FAULT_WORK)
+	net=$$(grep -F ' \$(CLOCK_TREE16_PORT_REGISTER)$$' $(CHECKS16_TOP_FINAL_RESULTS)/6_final.v | sed -n 's/.*(\.CLK(\([^)]*\)).*/\1/p'); \
+	leaf=$$(grep -B1 "^ *\.Y($$net));" $(CHECKS16_TOP_FINAL_RESULTS)/6_final.v | sed -n 's/^ *[A-Za-z0-9_]* \([^ ]*\) (.*/\1/p'); \
+	test -n "$$leaf" || { echo "check-clock-tree16-fault: no clock leaf found for $(CLOCK_TREE16_PORT_REGISTER)"; exit 1; }; \
+	echo "clock leaf of $(CLOCK_TREE16_PORT_REGISTER): $$leaf on $$net"; \
+	sed -e "s/LEAF/$$leaf/g" $(FAULTS)/clock_port_leaf_slow.sed > $(CLOCK_TREE16_FAULT_WORK)/leaf.sed
+	sed -f $(CLOCK_TREE16_FAULT_WORK)/leaf.sed $(CHECKS16_TOP_FINAL_RESULTS)/6_final.v > $(CLOCK_TREE16_FAULT_WORK)/inkberry_dbc_leaf.v
+	! cmp -s $(CHECKS16_TOP_FINAL_RESULTS)/6_final.v $(CLOCK_TREE16_FAULT_WORK)/inkberry_dbc_leaf.v
+	$(call expect_failure,$(call checks16_make,check-clock-tree,FLAT_MODES=func FLAT_CLOCK_MODES=func FLAT_CORNERS=slow \
+	    FLAT_WORK=$(CLOCK_TREE16_FAULT_WORK) FLAT_TOP_NETLIST=$(CLOCK_TREE16_FAULT_WORK)/inkberry_dbc_leaf.v),\
+	    $(CLOCK_TREE16_FAULT_WORK)/clock_tree.log,check-clock-tree16-fault (port register leaf slowed),\
+	    top: [0-9]* of [0-9]* port registers more than .*u_reg_port.rdata_q)
 
 check-flat-timing16-fault:
 	$(call checks16_make,check-flat-timing-fault)
 
-# the top's share, which the open-items list names, fails with an empty list
+# The first cover group serves the cell farthest from the core's centre, so with it deleted from both layouts the
+# cells of that corner lie beyond the spacing rule. The open-items list is left empty, so that no row can hide it.
+SPARES16_FAULT_WORK = $(CHECKS16_WORK)/spares_fault
 check-spares16-fault:
-	@mkdir -p $(CHECKS16_WORK)/spares_fault
+	@mkdir -p $(SPARES16_FAULT_WORK)
+	sed -f $(FAULTS)/spare_cover_deleted.sed $(CHECKS16_TOP_RESULTS)/3_place.def > $(SPARES16_FAULT_WORK)/top_placed.def
+	! cmp -s $(CHECKS16_TOP_RESULTS)/3_place.def $(SPARES16_FAULT_WORK)/top_placed.def
+	sed -f $(FAULTS)/spare_cover_deleted.sed $(CHECKS16_TOP_FINAL_RESULTS)/6_final.def > $(SPARES16_FAULT_WORK)/top_final.def
+	! cmp -s $(CHECKS16_TOP_FINAL_RESULTS)/6_final.def $(SPARES16_FAULT_WORK)/top_final.def
 	$(call expect_failure,$(call checks16_make,check-spares,$(checks16_spares) SPARE_PENDING=$(FAULTS)/empty_pending \
-	    SPARES_WORK=$(CHECKS16_WORK)/spares_fault),$(CHECKS16_WORK)/spares_fault/run.log,check-spares16-fault,\
-	    inkberry_dbc16: 1 of the spare checks failed)
-	@grep -m1 "FAIL inkberry_dbc16 share" $(CHECKS16_WORK)/spares_fault/inkberry_dbc.txt
+	    SPARE_TOP_PLACED=$(SPARES16_FAULT_WORK)/top_placed.def SPARE_TOP_FINAL=$(SPARES16_FAULT_WORK)/top_final.def \
+	    SPARES_WORK=$(SPARES16_FAULT_WORK)),$(SPARES16_FAULT_WORK)/run.log,check-spares16-fault (cover group deleted),\
+	    inkberry_dbc16 placed spacing: .* farther)
 
 check-faults16: check-floorplan16-fault check-latency16-fault check-hold-buffers16-fault check-clock-tree16-fault \
     check-spares16-fault \

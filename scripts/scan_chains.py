@@ -131,11 +131,12 @@ def trace(module, start, end_ports, blocks, outputs, inside, members):
                     steps.append(('block', pins.get('scan_out'), inverted, *inside(master), None))
                 elif base.startswith('SDF') and pin == 'SI':
                     steps.append(('flop', pins.get('QN') or pins.get('Q'), inverted + ('QN' in pins), 1, 0, name))
-                elif pin == 'A' and (base.startswith(('BUF', 'HB', 'INV')) or master == 'assign'):
+                # repair may buffer a chain link with the kit's clock inverter (CKINVDC) as well
+                elif pin == 'A' and (base.startswith(('BUF', 'HB', 'INV', 'CKINV')) or master == 'assign'):
                     out = pins.get('Y')
                     if out and out not in seen:
                         seen.add(out)
-                        frontier.append((out, inverted + base.startswith('INV')))
+                        frontier.append((out, inverted + base.startswith(('INV', 'CKINV'))))
                 elif pin == 'D' and base.startswith(('DLL', 'DHL')):
                     out = pins.get('Q')
                     if out and out not in seen:
@@ -166,7 +167,7 @@ def tied(module, net, depth=0):
     master, name, pin = driver
     if master.startswith('TIE'):
         return f'tied by {master}'
-    if (master == 'assign' or master.startswith(('BUF', 'HB', 'INV'))) and depth < 64:
+    if (master == 'assign' or master.startswith(('BUF', 'HB', 'INV', 'CKINV'))) and depth < 64:
         pins = next(p for m, n, p in module.instances if n == name)
         return tied(module, pins.get('A', ''), depth + 1)
     return None

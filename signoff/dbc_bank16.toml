@@ -128,13 +128,13 @@ load_ff = 4
 [[timing.port]]
 name = "req_valid"
 modes = ["func"]
-input_ns = [0.045, 0.470]
+input_ns = [0.045, 0.475]
 driver = "OR5x1_ASAP7_75t_SL"
 
 [[timing.port]]
 name = "req_command"
 modes = ["func"]
-input_ns = [0.045, 0.470]
+input_ns = [0.045, 0.475]
 driver = "OR5x1_ASAP7_75t_SL"
 
 [[timing.port]]
@@ -174,6 +174,12 @@ input_ns = [0.005, 0.230]
 driver = "INVx1_ASAP7_75t_L"
 
 [[timing.port]]
+name = "drn_valid"
+modes = ["func"]
+output_ns = [-0.070, 0.330]
+load_ff = 32
+
+[[timing.port]]
 name = "drn_*"
 modes = ["func"]
 output_ns = [-0.070, 0.255]
@@ -188,7 +194,7 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = "init_done"
 modes = ["func"]
-output_ns = [-0.035, 0.470]
+output_ns = [-0.035, 0.490]
 load_ff = 28
 
 [[timing.port]]

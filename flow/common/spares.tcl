@@ -63,6 +63,32 @@ proc spares::legal_centre {inst} {
   lrange [row_point $x $y] 0 1
 }
 
+# whether the point and the row above it lie on rows, as the two rows of a group placed there must
+proc spares::on_rows {x y} {
+  variable row_spans
+  variable row_low
+  variable row_height
+  if {$y < $row_low} {
+    return 0
+  }
+  set row_y [expr {$row_low + ($y - $row_low) / $row_height * $row_height}]
+  foreach level [list $row_y [expr {$row_y + $row_height}]] {
+    if {![dict exists $row_spans $level]} {
+      return 0
+    }
+    set inside 0
+    foreach span [dict get $row_spans $level] {
+      if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc spares::median {values} {
   set values [lsort -integer $values]
   lindex $values [expr {[llength $values] / 2}]
@@ -204,6 +230,10 @@ foreach {name patterns box} $spare_anchors {
 # Cover groups: each goes to the uncovered cell with the most uncovered cells within reach, counted in bins of
 # an eighth of the reach, until every cell is covered. The reach is under the spacing rule, so that clock and
 # repair cells and legalisation later keep within it.
+# With SPARE_COVER_OUTSIDE_IN at 1, each group serves the uncovered cell farthest from the core's centre instead.
+# It goes to the point of the rows within reach of that cell that reaches the most uncovered cells around it, then
+# the most in all, then the point nearest the centre. Densest first, the few cells at the ends of a long strip
+# were left to groups of their own, and a group that reached the most in all left a sliver beside the cell.
 set reach [expr {round($::env(SPARE_COVER_DISTANCE) * $spares::dbu)}]
 set cells [lmap inst [$spares::block getInsts] {
   if {![spares::served $inst]} continue
@@ -214,34 +244,95 @@ set open [lmap cell $cells {
   set cell
 }]
 set bin [expr {$reach / 8}]
+set outside_in [expr {[info exists ::env(SPARE_COVER_OUTSIDE_IN)] && $::env(SPARE_COVER_OUTSIDE_IN) eq "1"}]
+
+set core [$spares::block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set cover 0
 while {[llength $open]} {
-  set bins [dict create]
-  foreach cell $open {
-    lassign $cell x y
-    dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $cell
-  }
-  set best ""
-  set best_count -1
-  dict for {key members} $bins {
-    lassign $key bin_x bin_y
-    set count 0
-    for {set step_x -8} {$step_x <= 8} {incr step_x} {
-      set span [expr {8 - abs($step_x)}]
+  if {$outside_in} {
+    set far_distance -1
+    set squares [dict create]
+    foreach cell $open {
+      lassign $cell x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance > $far_distance} {
+        set chosen $cell
+        set far_distance $distance
+      }
+      dict lappend squares [list [expr {$x / $reach}] [expr {$y / $reach}]] $cell
+    }
+
+    # The cells farthest out are port buffers at the strip ends, which later repair moves by up to 5 um, so a
+    # group stands at most three quarters of the reach from the cell that it serves.
+    lassign $chosen far_x far_y
+    set best_around -1
+    set best_count -1
+    for {set step_x -6} {$step_x <= 6} {incr step_x} {
+      set span [expr {6 - abs($step_x)}]
       for {set step_y -$span} {$step_y <= $span} {incr step_y} {
-        set other [list [expr {$bin_x + $step_x}] [expr {$bin_y + $step_y}]]
-        if {[dict exists $bins $other]} {
-          incr count [llength [dict get $bins $other]]
+        set x [expr {$far_x + $step_x * $bin}]
+        set y [expr {$far_y + $step_y * $bin}]
+        if {![spares::on_rows $x $y]} continue
+        set around 0
+        set count 0
+        for {set square_x [expr {$x / $reach - 1}]} {$square_x <= $x / $reach + 1} {incr square_x} {
+          for {set square_y [expr {$y / $reach - 1}]} {$square_y <= $y / $reach + 1} {incr square_y} {
+            if {![dict exists $squares [list $square_x $square_y]]} continue
+            foreach cell [dict get $squares [list $square_x $square_y]] {
+              lassign $cell cell_x cell_y
+              if {abs($cell_x - $x) + abs($cell_y - $y) <= $reach} {
+                incr count
+                if {abs($cell_x - $far_x) + abs($cell_y - $far_y) <= $reach} {
+                  incr around
+                }
+              }
+            }
+          }
+        }
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$around > $best_around || ($around == $best_around && ($count > $best_count
+            || ($count == $best_count && $distance < $best_distance)))} {
+          set group_x $x
+          set group_y $y
+          set best_around $around
+          set best_count $count
+          set best_distance $distance
         }
       }
     }
-    if {$count > $best_count} {
-      set best $key
-      set best_count $count
+    if {$best_count < 0} {
+      utl::error FLW 994 "spares: no place on the rows within reach of the cell at ($far_x, $far_y)"
     }
+  } else {
+    set bins [dict create]
+    foreach cell $open {
+      lassign $cell x y
+      dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $cell
+    }
+    set best ""
+    set best_count -1
+    dict for {key members} $bins {
+      lassign $key bin_x bin_y
+      set count 0
+      for {set step_x -8} {$step_x <= 8} {incr step_x} {
+        set span [expr {8 - abs($step_x)}]
+        for {set step_y -$span} {$step_y <= $span} {incr step_y} {
+          set other [list [expr {$bin_x + $step_x}] [expr {$bin_y + $step_y}]]
+          if {[dict exists $bins $other]} {
+            incr count [llength [dict get $bins $other]]
+          }
+        }
+      }
+      if {$count > $best_count} {
+        set best $key
+        set best_count $count
+      }
+    }
+    lassign [lindex [dict get $bins $best] 0] group_x group_y
+    set chosen [list $group_x $group_y]
   }
-  lassign [lindex [dict get $bins $best] 0] group_x group_y
-  set chosen [list $group_x $group_y]
   spares::add_group cover_$cover $group_x $group_y
   lassign [dict get $spares::points cover_$cover] group_x group_y
   if {abs([lindex $chosen 0] - $group_x) + abs([lindex $chosen 1] - $group_y) > $reach} {

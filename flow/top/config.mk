@@ -114,8 +114,8 @@ export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
 # clock tree
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 # The registers at the ports must stay within 30 ps of the mean arrival, so the tree is not allowed to spend
-# skew on timing. The bank clock pins are balanced against the insertion delay that the bank's view gives.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+# skew on timing (the tree builder's options are given with the flow's command in tools/). The bank clock pins
+# are balanced against the insertion delay that the bank's view gives.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 # Registers behind inputs whose least delay is 0 ps are clocked ahead of the mean, by this much at SS on the tree

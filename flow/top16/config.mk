@@ -20,7 +20,13 @@ export SCAN_PINS_BY_COLUMN = 1
 # The easternmost top chain's slice holds only north strip registers east of its midpoint, and its chain ended
 # at the north edge, 345 um from its scan_out pin (-60 ps after the tree).
 export SCAN_TURN_AT_MEDIAN = 1
+# Cover groups serve the farthest uncovered cell first. Densest first, they left groups for 4 to 54 cells at the
+# strip ends, where the scan pins stand under the outer columns, and 48 groups made 3.10% of the placed cells.
+export SPARE_COVER_OUTSIDE_IN = 1
 
 # clock tree
+# The early clock and the port budgets take the rising edge at every stage of the tree. On the placement with the
+# outside-in spares the tree builder put inverters at its first two levels, and the port paths then missed by
+# 296 ps, so the derivative's tree is built of buffers alone (tools/).
 # The routed 12-bank top added up to 7 ps to the lead, so 27 ps keeps the members inside the window of 35.45 ps.
 export EARLY_CLOCK_MEAN_LIMIT = 27
