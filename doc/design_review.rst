@@ -729,14 +729,17 @@ and read the derivative's layouts as they were built.
        measured on the placed and then routed derivative top, before the
        outline is fixed. The state unit keeps the rows beside the state
        RAM, and SLVT goes to the late paths within the cap.
-     - run record "Trial bank for the 16-bank derivative"; the bank's whole
-       sign-off run
-     - Twelve trial runs. With the released budgets the bank met setup at
-       +3.4 ps. The request inputs of the routed derivative top arrive no
-       later than in the released top, so those budgets stand; the verdict
-       and command budgets grew and several minimums fell. The bank's whole
-       run ends SIGNOFF PASS with +2.1 ps of setup at SS and +6.1 ps of
-       hold, against +13.7 ps and +2.0 ps in the 12-bank bank.
+     - run records "Trial bank for the 16-bank derivative" and "Derivative
+       bank in its own shape"; the bank's whole sign-off run
+     - Twelve trial runs in the released bank's floorplan ended at +2.1 ps
+       of setup at SS. The bank then got a floorplan of its own, with the
+       state RAM and state unit beside the pins and the request stage under
+       them, and loads and drivers measured on the routed top. That
+       arrangement reached +15.6 ps, and with the budgets of the last pass
+       of the budget loop the bank's whole run ends SIGNOFF PASS with
+       +3.8 ps of setup at SS and +2.9 ps of hold, against +13.7 ps and
+       +2.0 ps in the 12-bank bank. The loop is open on two groups of the
+       final top by 2.1 and 2.9 ps.
    * - D2
      - A 26 x 151 um bank is off the 0.432 x 2.16 um grid, and eight of the
        next legal width (26.352 um) need 223.2 um of row. The logic column

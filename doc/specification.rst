@@ -2488,8 +2488,8 @@ cells and metal-only changes): groups of 17 LVT cells beside the same units,
 cover groups to 22 um in the bank and 23 um at the top, every standard cell
 within 25 um of a group, and 1 to 3% of each level's placed cells. A bank
 change lands in all 16 banks, and each of chains 0 to 15 then grows by one
-flip-flop. The spare check (``make check-spares16``, run record "Own checks
-on the 16-bank derivative") gives these counts on the final layouts:
+flip-flop. The spare check (``make check-spares16``) gives these counts on the
+final layouts of release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -2501,22 +2501,23 @@ on the 16-bank derivative") gives these counts on the final layouts:
      - Share of placed cells
      - Farthest cell from a group
    * - ``dbc_bank16``
-     - 9 (4 named, 5 cover)
-     - 153 of 5,270
-     - 2.90%
-     - 20.7 um
+     - 8 (4 named, 4 cover)
+     - 136 of 4,937
+     - 2.75%
+     - 21.0 um
    * - ``inkberry_dbc16``
-     - 48 (8 named, 40 cover)
-     - 816 of 26,312
-     - 3.10%
-     - 23.6 um
+     - 38 (8 named, 30 cover)
+     - 646 of 26,300
+     - 2.46%
+     - 22.3 um
 
-The top's share is above the 1 to 3% of the rules, and the spare check fails
-on it. The die is a third larger than the 12-bank die, and the scan pins under
-the outer bank columns brought cover groups to the south strip's corners that
-serve only a few cells each (run record "16-bank top, outline and first full
-pass"). The miss stays open and is listed in the README, section 16-bank
-derivative.
+At the derivative's top the cover groups are placed outside in: each serves the
+uncovered cell farthest from the core's centre, stands at most 17.25 um (three
+quarters of the reach) from it, and takes the place that covers the most cells
+around that cell. Placed densest first, as in the 12-bank top, they left groups
+of 4 to 54 cells at the strip ends, where the scan pins stand under the outer
+bank columns, and 3.10% of the placed cells (run record "Closure of the 16-bank
+derivative top").
 
 Latency and rate
 ----------------
