@@ -2347,9 +2347,8 @@ both levels checks. The window of 35.45 ps around the mean arrival at the
 top's registers and the early clocks of the receive stage and the ingress
 doorbell registers are those of section Clock. The project's clock tree check
 of both levels, on the final netlists with the parasitics of the two whole
-sign-off runs (run record "Own checks on the 16-bank derivative"), gives these
-arrivals at the register clock pins, counted from ``clk`` in the ``func``
-mode:
+sign-off runs of release 2.0 (run record "Release 2.0"), gives these arrivals
+at the register clock pins, counted from ``clk`` in the ``func`` mode:
 
 .. list-table::
    :header-rows: 1
@@ -2359,27 +2358,19 @@ mode:
      - SS (ps)
      - FF (ps)
    * - mean arrival at the top's 6,590 registers
-     - 345.6
-     - 209.6
-   * - arrival at the top's registers
-     - 318.6 to 355.0
-     - 189.4 to 217.6
+     - 362.8
+     - 228.6
    * - arrival at all 22,382 registers of both levels
-     - 309.6 to 355.0
-     - 189.4 to 217.6
+     - 321.7 to 379.5
+     - 206.3 to 249.1
    * - widest distance of a port register from the mean (limit 35.45)
-     - 27.0
-     - 20.2
-   * - mean insertion of ``dbc_bank16`` alone, in its whole sign-off run
-     - 158.7
-     - 98.1
+     - 19.8
+     - 20.5
 
-The skew is 36.4 ps over the top's registers, 25.2 ps inside a bank and 45.4 ps
-over both levels at SS. Banks 7 and 15, at the east end of the rows, are
-clocked 8 to 11 ps earlier than the other banks. The clock check of the top's
-whole sign-off run, which takes the banks by their Liberty view, gives an
-insertion of 345.7 ps, a skew of 36.4 ps and a widest port register distance of
-26.9 ps at SS.
+The clock check of the top's whole sign-off run, which takes the banks by their
+Liberty view, gives a widest port register distance of 19.9 ps at SS. Chip
+Integration gives the arrivals by register group (section 16-bank derivative
+floorplan).
 
 Supply current and drop
 -----------------------
@@ -2403,7 +2394,7 @@ The sign-off drop check of the 12-bank top stays open for a cause in the tool,
 which Inkberry-DBC Release Notes and Known Limits gives in its section Sign-off
 drop check, and the derivative's whole run
 shows the same. The check puts each bank's current into the grid at the
-bank's mid-height, where the worst VDD drop lies (y = 269.2 um in bank 0), so
+bank's mid-height, where the worst VDD drop lies (y = 269.19 um in bank 0), so
 the derivative's drop check stays open for that cause and the project's own
 check stands in as for the 12-bank top. The currents rest on the RAMs'
 Liberty energies, so every figure below is an estimate.
@@ -2417,31 +2408,30 @@ Liberty energies, so every figure below is an estimate.
      - VSS
      - Limit
    * - sign-off drop check, whole run of ``inkberry_dbc16``
-     - 3.83%
-     - 3.74%
+     - 3.81%
+     - 3.71%
      - 2.0%, not met (open)
    * - own check, top grid
-     - 0.98%
-     - 1.21%
+     - 1.08%
+     - 1.93%
      - 2.0%
    * - own check, top grid at a bank's supply pins
-     - 0.70%
+     - 0.69%
      - 0.85%
      -
    * - whole sign-off run of ``dbc_bank16``
-     - 0.81%
-     - 0.83%
+     - 0.46%
+     - 0.53%
      - 1.0%
    * - own check, both levels
-     - 1.51%
-     - 1.67%
+     - 1.15%
+     - 1.38%
      - 3%
 
 The sign-off check finds its worst VDD drop in ``g_bank[0]`` and its worst
 VSS drop in ``g_bank[13]``, and the own check its worst drop at the supply
 pins of ``g_bank[10]`` (VDD) and ``g_bank[4]`` (VSS). The own check
-(``make check-drop16``, run record "Own checks on the 16-bank derivative")
-runs the flow's estimate on the top's final layout with the instance powers of
+(``make check-drop16``, run record "Release 2.0") runs the flow's estimate on the top's final layout with the instance powers of
 the top's whole run, feeds the pads at the points of the 5 x 7 bump array, and
 adds the bank's drop from the bank's whole run.
 
@@ -2457,7 +2447,7 @@ chains hold 617 to 825, and the four top chains that 20 scan ports would leave
 the derivative would hold about 1,650 each and double the shift time.
 ``scan_out[23:16]`` is tied low in the RTL and driven by the chains after
 stitching. The chain tracer of ``make check-scan16`` on the final netlists of
-both levels (run record "Own checks on the 16-bank derivative") gives:
+both levels of release 2.0 (run record "Release 2.0") gives:
 
 .. list-table::
    :header-rows: 1
@@ -2469,16 +2459,12 @@ both levels (run record "Own checks on the 16-bank derivative") gives:
    * - 0 to 15, one bank each
      - 987 each
      - yes
-   * - 16 to 19, top
-     - 823, 889, 839, 807
-     - yes
-   * - 20 to 23, top
-     - 910, 874, 740, 708
-     - no
+   * - 16 to 23, top
+     - 848, 882, 909, 790, 867, 795, 766, 733
+     - chains 18, 20, 21 and 23
 
 The chains hold 22,382 flip-flops, and the shift of 2,304 bits through all 24
-chains passes. The spare registers, 18 a bank and 96 at the top, are in no
-chain.
+chains passes. The spare registers, 16 a bank and 76 at the top, are in no chain.
 
 Spare cells
 -----------
@@ -2561,11 +2547,11 @@ and the two that cover the whole block grow with the bank count: the block's
    * - setup at SS, 709 ps, bank and top
      - 0 ps or more
      - 21 ps setup uncertainty, 5% OCV, port budgets of section Port timing
-     - bank +2.10 ps, top +32.69 ps, both levels flat +31.89 ps
+     - bank +3.84 ps, top +15.53 ps, both levels flat +16.23 ps
    * - hold at SS and FF, bank and top
      - 0 ps or more
      - 8 ps hold uncertainty
-     - bank +6.11 ps, top +5.58 ps, both levels flat +5.30 ps, each at FF
+     - bank +2.92 ps at SS, top +6.53 ps at FF, both levels flat +6.17 ps at FF
    * - verdict latency, every bank
      - 12 cycles at most
      - 7 cycles by the pipeline
@@ -2577,36 +2563,35 @@ and the two that cover the whole block grow with the bank count: the block's
    * - power at the workload, block
      - 225 mW at most
      - about 184 mW
-     - 160.14 mW, estimate
+     - 159.36 mW, estimate
    * - power at the workload, bank
      - 12.0 mW at most
      - 9.67 mW in release 1.3
-     - 8.64 mW, estimate
+     - 8.59 mW, estimate
    * - static IR drop, a rail
      - 3% in all, 2.0% top, 1.0% bank
      - about 262 mA a rail
-     - top 3.83% VDD and 3.74% VSS in sign-off, not met (open), both levels
-       1.51% and 1.67% in the own check, estimates
+     - top 3.81% VDD and 3.71% VSS in sign-off, not met (open), both levels 1.15% and 1.38% in the own check, estimates
    * - SLVT share
      - 25% at most, each level
      - bank 15.6%, top 22.4% at 12 banks
-     - top 20.9%, bank 14.6%
+     - top 19.6%, bank 16.8%, all levels 17.5%
    * - hold buffers, bank
      - 450 at most
      - 295 in release 1.3
-     - 359
+     - 200
    * - hold buffers, top
      - 2,000 at most
      - 1,106 at 12 banks, about 1,475 scaled to 16
-     - 1,070
+     - 1,358
    * - synthesized cells, bank
      - 8,600 at most (locked)
      - 4,142 (section Size)
-     - 4,132
+     - 4,145
    * - synthesized cells, top
      - 42,000 at most (locked)
      - 18,430 from ``make top16-synth``
-     - 18,455
+     - 18,541
    * - signal layers
      - M1 to M7, bank M1 to M5
      - as the 12-bank product
@@ -2614,8 +2599,7 @@ and the two that cover the whole block grow with the bank count: the block's
    * - spare cells
      - 1 to 3% of placed cells, every cell within 25 um
      - rules of release 1.2
-     - bank 2.90%, top 3.10%, not met (open), farthest cells 20.7 and
-       23.6 um
+     - bank 2.75%, top 2.46%, farthest cells 21.0 and 22.3 um
    * - outline
      - 58% and 1.6:1 at the first placement
      - core of about 76,600 um2
@@ -2625,14 +2609,14 @@ and the two that cover the whole block grow with the bank count: the block's
 The locked cell ceilings are twice the estimates of about 4,300 synthesized
 cells a bank and 21,000 at the top.
 
-The derivative's figures come from the whole sign-off run of each level, the
-project's own checks (run record "Own checks on the 16-bank derivative") for
-flat timing of both levels, the drop of both levels, the SLVT share, the hold
+The derivative's figures come from the whole sign-off run of each level of
+release 2.0, the project's own checks (run record "Release 2.0") for flat
+timing of both levels, the drop of both levels, the SLVT share, the hold
 buffers and the spares, and run record "16-bank outline freeze" for the
-outline. The bank's run ends SIGNOFF PASS. The top's run ends SIGNOFF OPEN,
-with every check passed but the drop check. Timing and power rest on the RAMs'
+outline, which the top's locked limits hold as a goal. The bank's run ends
+SIGNOFF PASS. The top's run ends SIGNOFF OPEN, with every check passed, the
+outline's goal among them, but the drop check. Timing and power rest on the RAMs'
 typical-only timing views and Liberty energies, so they are estimates, as for
-the 12-bank product. Two targets stay open. The top's sign-off drop is not met
+the 12-bank product. One target stays open: the top's sign-off drop is not met
 for the cause in the tool given in subsection Supply current and drop, with the
-own check standing in, and the top's spare share of 3.10% stays open (README,
-section 16-bank derivative).
+own check standing in.
