@@ -23,6 +23,9 @@ request pins (x from 11.1 um): the 98 stage-3 registers and the 12 gates that fe
 lowest rows stay outside it for the port buffers, because a region keeps every other cell out. The drain,
 verdict and command registers stay free, and the placer puts them in the south strip and the middle strip.
 
+The final layout (``doc/images/dbc_bank16.png``, written by ``make bank16-picture``) shows the key RAM at the
+north edge, the state RAM above the south strip, and the logic column along the west edge.
+
 Three of the flow's behaviours had to be met on the way. The macro step widened the RAM halos into soft
 blockages of 7 um, which left 333.6 of the state region's 580 um2 and stopped global placement
 (``GPL-0301 Utilization 116.727 % exceeds 100% in region state_region``), so ``regions.tcl`` removes them and

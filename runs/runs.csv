@@ -98,3 +98,5 @@ closure16_spares_6,inkberry_dbc16,eco,12.68,0,9.82,,0,,26609,as 5 with the tree 
 closure16_control,inkberry_dbc16,eco,15.95,0,10.05,,0,,25998,densest first with the tree built without inverters: 48 groups; SLVT 21.9%; diagnosis of the SLVT share only
 closure16,inkberry_dbc16,eco,21.14,0,8.42,3531 in the flow's final global route,0,,26599,kept: as 3 with the tree without inverters: 37 groups and 629 spares (2.36%); farthest cell 22.49/24.44 um; 1052 hold buffers; SLVT 23.4%
 closure16,inkberry_dbc16,signoff,34.57,0,0.11,,,,26599,--only slack clocks electrical on the kept layout: all pass (36 13 and 10 items); port skew 27.1 ps; worst hold rx_in_data[553] at FF; flat +35.10/+0.50 ps
+release2_record,dbc_bank16,signoff,3.84,0,2.92,,0,758.5,4937,whole run of the pass-9 bank with --record at 6228ffc's layout: SIGNOFF PASS (27 checks); 8.590 mW; drop 0.46%/0.53%; 200 hold buffers; SLVT 16.8%; spares 136 (2.75%)
+release2_record,inkberry_dbc16,signoff,15.53,0,6.53,,0,4538.0,26300,whole run with --record at 6228ffc's layout: SIGNOFF OPEN (29 passed incl. the die-area goal; ir open as the tool's: 3.81% VDD at g_bank[0] and 3.71% VSS at g_bank[13]); 159.36 mW; flat +16.23/+6.17 ps; 1358 hold buffers; SLVT 19.6%; spares 646 (2.46%); make check-drop16 1.15%/1.38%
