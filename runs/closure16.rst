@@ -167,10 +167,13 @@ shift       new                    +6,555 ps    +15.60 ps    +6,736 ps    +0.50 
 Mutant survivors
 ----------------
 
-The derivative bank's synthesized netlist (``build/synth/dbc_bank16/dbc_bank.v``) equals the 12-bank bank's and
-the bank synthesized from release 1.3's commit ``79b9932`` byte for byte (MD5 ``3ee8a4b2``), so the bank's
-survivors 3 and 7 carry over. The derivative bank's mutants run draws them under the same numbers and change
-texts.
+On the first pass the derivative bank's synthesized netlist (``build/synth/dbc_bank16/dbc_bank.v``) equalled
+the 12-bank bank's and the bank synthesized from release 1.3's commit ``79b9932`` byte for byte (MD5
+``3ee8a4b2``). Since the bank reads constraints of its own (run record "Derivative bank in its own shape"),
+synthesis gives another netlist (4,145 cells, MD5 ``b4e4bf97`` at release 2.0), so release 1.3's survivors do
+not carry over. The mutants check works on the RTL, which is unchanged, and the derivative bank's whole runs,
+of ``e9cd48a`` and of release 2.0, draw survivors 3 and 7 under the same numbers and change texts. Survivor 7 is
+proved on the derivative's own mutants run below, and survivor 3 stays a miss as in release 1.3.
 
 The derivative top's survivor is mutant 97, release 1.3's top mutant 98 at 16 banks (``'stage3_kind ==
 BANK_LOOKUP' stuck at 0`` in bank 0's ``stage3_reads``). ``make mutant-proof-top16-97`` takes it from the mutants
@@ -197,15 +200,18 @@ tool, since at 12 banks it was undecided at the same budget.
 Open and unchecked
 ------------------
 
-- Hold at FF on the new layout is +0.11 ps in sign-off and +0.50 ps in flat timing, on the receive stage's input
-  paths, against +5.6 ps on the first pass.
+- Hold at FF on the new layout was +0.11 ps in sign-off and +0.50 ps in flat timing, on the receive stage's
+  input paths, against +5.6 ps on the first pass. On release 2.0's layout, with the bank's final views, the
+  top's whole run gives +6.5 ps at FF and flat timing +6.2 ps.
 - The farthest cell stands 0.56 um inside the spacing rule, and run 4 showed that the tree stage can put a hold
   buffer beyond every group at a strip's end. Covering the rows prevented that, but its trees failed the port
   window in runs 5 and 6.
-- ``-no_inverters`` is an option of the router alone.
+- ``-no_inverters`` is an option of the layout tool alone, so it is given with the flow's command in ``tools/``.
 - The SLVT share rose from 20.9% to 23.4% at the clock tree stage's setup repair, within the limit of 25%. A
   control build with the densest-first order and the tree without inverters gave 21.9% (eco +15.95 and +10.05
   ps), so about one point comes from the tree and one and a half from the placement with the new groups. The
   paths that took the cells were not read.
-- No whole sign-off run was made on the new layout, so its drop, power and the checks that only a whole run makes
-  were not run. The bank's flow gate row stands as before.
+- No whole sign-off run was made on the layout of this record. Release 2.0's layout, this spare order on the
+  bank of the last pass of the budget loop, ends its whole run SIGNOFF OPEN on the drop rows alone, with 646
+  spares (2.46%), the farthest cell 22.3 um from its group, SLVT 19.6% and 1,358 hold buffers (run record
+  "Release 2.0").
