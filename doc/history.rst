@@ -60,6 +60,30 @@ rebuilt from this tree equal release 1.3's final DEFs (run records "16-bank
 outline freeze" and "Both products from a clean clone", where ``make
 signoff`` and ``make signoff-16`` ran on a clean clone).
 
+Release 2.0
+===========
+
+Release 2.0 is the 16-bank derivative ``inkberry_dbc16`` with its bank ``dbc_bank16``, the design at commit
+``81dae13``, for all 4,096 queues in the outline frozen at its first full pass (219.456 x 351.27 um), which its
+locked limits now hold as a goal. Its RTL is that of release 1.3 with ``DBC_NUM_BANKS`` at 16. Against the first
+full pass it changes:
+
+- the bank's floorplan, made for its tall shape: the state RAM above a south strip of 40 rows, the key RAM at
+  the north edge, the state unit beside the state RAM and the request stage under the request pins, the
+  request stage clocked 12 ps late (run record "Derivative bank in its own shape");
+- the bank's constraints, with loads and drivers measured on the routed derivative top and budgets from the
+  budget loop, ``drn_valid`` with a budget of its own;
+- the top's cover spares, placed outside in, which bring the share from 3.10% to 2.46%, and its clock tree
+  built of buffers alone (run record "Closure of the 16-bank derivative top");
+- hand-off views under the level names ``inkberry_dbc16`` and ``dbc_bank16`` (run record "Hand-off views of
+  the 16-bank derivative"), and the floorplan note of Inkberry-DBC Chip Integration generated from the final
+  layout.
+
+Its figures and open items are those of the README, from the release run (run record "Release 2.0"). Its known
+limits are the sign-off drop check of the top, open for the cause of section Sign-off drop check, the bank's
+setup margin of +3.8 ps against the aim of +10 ps, the budget loop, open by 2.1 and 2.9 ps on two groups of the
+final top, and the mutant survivors of section Mutant survivors.
+
 Release 1.3
 ===========
 

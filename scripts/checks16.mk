@@ -129,6 +129,7 @@ floorplan16_fault_copy = mkdir -p $(FLOORPLAN16_FAULT_WORK) && sed -f $(FAULTS)/
 .PHONY: check-floorplan16-fault check-latency16-fault check-hold-buffers16-fault check-clock-tree16-fault \
     check-clock-tree16-window-fault check-spares16-fault \
     check-flat-timing16-fault
+# the last bad input is the released top's placement, built first where this runs ahead of the released product
 check-floorplan16-fault:
 	$(call floorplan16_fault_copy,reset_stage_north.sed,reset_stage_north.def)
 	$(call expect_failure,$(call floorplan16,$(FLOORPLAN16_FAULT_WORK)/reset_stage_north.def),\
@@ -139,6 +140,7 @@ check-floorplan16-fault:
 	$(call floorplan16_fault_copy,floorplan_scan_ports_swapped.sed,scan_ports_swapped.def)
 	$(call expect_failure,$(call floorplan16,$(FLOORPLAN16_FAULT_WORK)/scan_ports_swapped.def),\
 	    $(FLOORPLAN16_FAULT_WORK)/scan_ports_swapped.log,check-floorplan16-fault (scan ports swapped),chain 0 enters bank 1)
+	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) bank-abstract top-place
 	$(call expect_failure,$(call floorplan16,$(BUILD)/top/results/asap7/inkberry_dbc/base/3_place.def),\
 	    $(FLOORPLAN16_FAULT_WORK)/released_top.log,check-floorplan16-fault (released top),12 placed and 16 in the RTL)
 	@grep -q "20 scan_in ports .* 24 chains, 16 to 23 at the top" $(FLOORPLAN16_FAULT_WORK)/released_top.log \
