@@ -64,9 +64,9 @@ Release 2.0
 ===========
 
 Release 2.0 is the 16-bank derivative ``inkberry_dbc16`` with its bank ``dbc_bank16``, the design at commit
-``81dae13``, for all 4,096 queues in the outline frozen at its first full pass (219.456 x 351.27 um), which its
-locked limits now hold as a goal. Its RTL is that of release 1.3 with ``DBC_NUM_BANKS`` at 16. Against the first
-full pass it changes:
+``41e71cc``, for all 4,096 queues in the outline frozen at its first full pass (219.456 x 351.27 um), which
+its locked limits now hold as a goal. Its RTL is that of release 1.3 with ``DBC_NUM_BANKS`` at 16. Against the
+first full pass it changes:
 
 - the bank's floorplan, made for its tall shape: the state RAM above a south strip of 40 rows, the key RAM at
   the north edge, the state unit beside the state RAM and the request stage under the request pins, the
