@@ -100,3 +100,5 @@ closure16,inkberry_dbc16,eco,21.14,0,8.42,3531 in the flow's final global route,
 closure16,inkberry_dbc16,signoff,34.57,0,0.11,,,,26599,--only slack clocks electrical on the kept layout: all pass (36 13 and 10 items); port skew 27.1 ps; worst hold rx_in_data[553] at FF; flat +35.10/+0.50 ps
 release2_record,dbc_bank16,signoff,3.84,0,2.92,,0,758.5,4937,whole run of the pass-9 bank with --record at 6228ffc's layout: SIGNOFF PASS (27 checks); 8.590 mW; drop 0.46%/0.53%; 200 hold buffers; SLVT 16.8%; spares 136 (2.75%)
 release2_record,inkberry_dbc16,signoff,15.53,0,6.53,,0,4538.0,26300,whole run with --record at 6228ffc's layout: SIGNOFF OPEN (29 passed incl. the die-area goal; ir open as the tool's: 3.81% VDD at g_bank[0] and 3.71% VSS at g_bank[13]); 159.36 mW; flat +16.23/+6.17 ps; 1358 hold buffers; SLVT 19.6%; spares 646 (2.46%); make check-drop16 1.15%/1.38%
+release2,dbc_bank16,signoff,3.84,0,2.92,,0,758.5,4937,release run of 41e71cc from a fresh clone: make signoff-16 exit 0 in 2244 s; SIGNOFF PASS (27); DEFs equal to the recorded build
+release2,inkberry_dbc16,signoff,15.53,0,6.53,,0,4538.0,26300,release run of 41e71cc: SIGNOFF OPEN (29 passed incl. the die-area goal; ir open as the tool's 3.81%/3.71%); own checks and views' checks pass; make signoff exit 0 in 1606 s with release 1.3's DEFs byte-equal
