@@ -16,3 +16,4 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 export TAPCELL_TCL = $(BANK_FLOW)/tap.tcl
 export PDN_TCL = $(BANK_FLOW)/grid.tcl
+export BANK_SUPPLY_PIN_LAYER ?= M5

@@ -17,6 +17,16 @@ export MACRO_PLACEMENT_TCL = $(BANK16_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(BANK16_FLOW)/regions.tcl
 export SOUTH_STRIP_ROWS = 40
 
+# supply
+# The supply pins are M6 straps across the bank, VSS and VDD in turn every 5.4 um, as wide as M6 allows, and
+# centred 2.7 um above the foot as the top drew them over release 2.0's banks. The top joins its M7 mesh to
+# them, so that the current crosses the boundary where both levels' drop checks take it. The bank is 28 pitches
+# high, so the set is symmetric about its mid-height and lands on the same tracks in the mirrored south row.
+export BANK_SUPPLY_PIN_LAYER = M6
+export BANK_M6_STRAP_WIDTH = 0.544
+export BANK_M6_STRAP_PITCH = 10.8
+export BANK_M6_STRAP_CENTRE = 2.7
+
 # placement
 export POST_GLOBAL_PLACE_TCL = $(BANK16_FLOW)/post_global_place.tcl
 

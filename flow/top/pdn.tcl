@@ -24,10 +24,23 @@ add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# M6 straps over each bank pick up its M5 supply straps
+# banks
+# A bank with M5 supply pins gets M6 straps over it that pick them up. One whose supply pins are its own M6
+# straps is joined from M7 alone.
+set bank_pin_layers {}
+foreach term [$geometry::bank_master getMTerms] {
+  if {[$term getSigType] ni {POWER GROUND}} continue
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend bank_pin_layers [[$box getTechLayer] getName]
+    }
+  }
+}
 define_pdn_grid -name bank -macro -cells $::env(BANK_MASTER) -voltage_domains CORE
-add_pdn_stripe -grid bank -layer M6 -width $geometry::bank_strap_width -pitch $geometry::bank_strap_pitch \
-  -offset $geometry::bank_strap_offset \
-  -spacing [expr {$geometry::bank_strap_pitch / 2.0 - $geometry::bank_strap_width}]
-add_pdn_connect -grid bank -layers {M5 M6}
+if {"M6" ni $bank_pin_layers} {
+  add_pdn_stripe -grid bank -layer M6 -width $geometry::bank_strap_width -pitch $geometry::bank_strap_pitch \
+    -offset $geometry::bank_strap_offset \
+    -spacing [expr {$geometry::bank_strap_pitch / 2.0 - $geometry::bank_strap_width}]
+  add_pdn_connect -grid bank -layers {M5 M6}
+}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
