@@ -23,6 +23,9 @@ BANK16_VIEWS = $(BUILD)/views/dbc_bank16
 BANK16_VIEWS_SDC = $(PROJECT_ROOT)/constraints/dbc_bank16.views.sdc
 BANK16_ARRIVALS = $(BANK_ARRIVALS)
 BANK16_PICTURE = $(BANK16_WORK)/dbc_bank16.png
+# the supply pins are M6 straps, and M6 stays free between them for the top's west-east wires
+BANK16_ABSTRACT_FILES = $(PROJECT_ROOT)/scripts/strap_blockage.py
+BANK16_ABSTRACT_STEP = && python3 $(BANK16_ABSTRACT_FILES) --layer M6 $(BANK16_VIEWS)/dbc_bank.lef
 
 .PHONY: bank16-synth bank16-floorplan bank16-place bank16-cts bank16-route bank16-final bank16-abstract \
     bank16-timing bank16-budgets bank16-port-loads bank16-picture

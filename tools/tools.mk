@@ -155,13 +155,13 @@ level_view = VIEW_CORNER=$(2) VIEW_LIBS="$(3) $(MACRO_LIBS)" VIEW_DATABASE=$($(1
     VIEW_LIB=$($(1)_VIEWS)/dbc_bank_$(2).lib $(4) $(LAYPNR) -exit $(COMMON_FLOW)/views.tcl > $($(1)_VIEWS)/$(2).log 2>&1
 define level_abstract
 	$(call stage,$($(1)_STAMPS)/abstract.stamp,$($(1)_RESULTS)/6_final.odb $($(1)_RESULTS)/6_final.spef \
-	    $(COMMON_FLOW)/views.tcl $($(1)_VIEWS_SDC) $($(1)_SDC_FILES),\
+	    $(COMMON_FLOW)/views.tcl $($(1)_VIEWS_SDC) $($(1)_SDC_FILES) $($(1)_ABSTRACT_FILES),\
 	    $(call cell_libs,SS,LVT SLVT) $(call cell_libs,TT,LVT SLVT) $(call cell_libs,FF,LVT SLVT),\
 	    mkdir -p $($(1)_VIEWS) \
 	    && $(call level_view,$(1),slow,$(call cell_libs,SS,LVT SLVT),VIEW_LEF=$($(1)_VIEWS)/dbc_bank.lef) \
 	    && $(call level_view,$(1),typical,$(call cell_libs,TT,LVT SLVT),) \
 	    && $(call level_view,$(1),fast,$(call cell_libs,FF,LVT SLVT),) \
-	    && cp $($(1)_RESULTS)/6_final.gds $($(1)_RESULTS)/6_final.v $($(1)_VIEWS)/)
+	    && cp $($(1)_RESULTS)/6_final.gds $($(1)_RESULTS)/6_final.v $($(1)_VIEWS)/ $($(1)_ABSTRACT_STEP))
 endef
 
 # picture of the latest layout of the level
