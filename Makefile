@@ -10,6 +10,7 @@ include tools/change.mk
 -include tools/equiv16.mk
 -include tools/mutant_proofs.mk
 -include tools/bank16.mk
+-include scripts/contract16.mk
 -include tools/top16.mk
 -include tools/views16.mk
 -include scripts/checks.mk
@@ -39,7 +40,10 @@ help:
 	@echo "make bank16-abstract, make top16-eco  the derivative's bank to its views, its top to the eco layout"
 	@echo "make views16    hand-off views of the derivative under its level names, read back once written"
 	@echo "                (VIEWS16_PARASITICS=flow takes the flow's extraction in place of the sign-off runs')"
-	@echo "make views-checks16  reset and scan simulations, equivalence and the views' faults on the derivative's views"
+	@echo "make views-checks16  reset and scan simulations, equivalence, the top's abstract against release 2.0's and the"
+	@echo "                views' faults on the derivative's views"
+	@echo "make unloaded-drivers16  the list of drivers without parasitics in doc/integration.rst, from the last read-back"
+	@echo "make abstract-reference16 ABSTRACT16_RELEASE_LEF=...  the table of release 2.0's top abstract in tests/cases/"
 	@echo "make check-views16-shared-cells  structures that the derivative's GDS shares with release 1.3's (make views), equal"
 	@echo "make floorplan-note16  the derivative's pin order and floorplan tables in doc/integration.rst"
 	@echo "make bank-change CHANGE=tests/cases/NAME  a metal-only change of the base bank, in the variant NAME"
@@ -99,11 +103,13 @@ signoff-16: bench16
 	$(MAKE) top16-eco
 	$(SIGNOFF) run signoff/dbc_bank16.toml -j 8 --out build/signoff/dbc_bank16
 	$(SIGNOFF) run signoff/inkberry_dbc16.toml -j 8 --out build/signoff/inkberry_dbc16
-	$(MAKE) equiv16 checks16 check-faults16
+	$(MAKE) equiv16 checks16 check-faults16 check-contract16 check-contract-view16 check-contract16-fault \
+	    check-contract-view16-fault
 	$(MAKE) views16 views-checks16 check-floorplan-note16-fault
 
-views-checks16: check-reset-x-views16 check-scan-views16 equiv-views16 check-views16-gds-fault check-views16-lef-fault \
-    check-views16-timing-fault check-views16-spef-fault check-views16-names-fault check-pin-tables16-fault
+views-checks16: check-reset-x-views16 check-scan-views16 equiv-views16 check-abstract16 check-views16-gds-fault \
+    check-views16-lef-fault check-views16-timing-fault check-views16-spef-fault check-views16-names-fault \
+    check-pin-tables16-fault check-views16-unloaded-fault check-views16-bank-lef-fault check-abstract16-fault
 
 # the derivative's tables in the Chip Integration document, from its abstract, final layouts, whole sign-off runs and
 # own checks

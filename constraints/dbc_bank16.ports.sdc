@@ -8,9 +8,6 @@ if {![info exists views_without_driver]} {
     # drivers up to drive 8
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 }
-set_load 47 [get_ports req_ready]
-set_load 37 [get_ports {vrd_valid vrd_port* vrd_data*}]
-set_load 32 [get_ports {cmd_done cmd_status*}]
-set_load 32 [get_ports {drn_valid drn_data*}]
-set_load 28 [get_ports init_done]
-set_load 21 [get_ports scan_out]
+foreach group {ready verdict command drain_data drain_valid init scan_out} {
+    set_load [set ${group}_load] [get_ports [set ${group}_ports]]
+}

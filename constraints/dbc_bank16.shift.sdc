@@ -1,3 +1,6 @@
+# budgets and loads of the contract
+source [file join [file dirname [info script]] dbc_bank16.contract.tcl]
+
 # clock
 create_clock -name core_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks core_clk]
@@ -28,17 +31,10 @@ set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 
 # hold
-# hold does not depend on the period, so every port keeps the minimum of the functional mode
-set_input_delay {*}$outside -min 45 [get_ports {req_valid req_command}]
-set_input_delay {*}$outside -min 50 [get_ports {req_op* req_malformed req_port* req_queue* req_peer* req_domain* req_function* req_key* req_pidx*}]
-set_input_delay {*}$outside -min 55 [get_ports req_qlocal*]
-set_input_delay {*}$outside -min 5 [get_ports drn_ready]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -min -20 [get_ports scan_in]
-set_input_delay {*}$outside -min 45 [get_ports rst_n]
-set_output_delay {*}$outside -min 5 [get_ports req_ready]
-set_output_delay {*}$outside -min -10 [get_ports {vrd_valid vrd_port* vrd_data*}]
-set_output_delay {*}$outside -min 5 [get_ports {cmd_done cmd_status*}]
-set_output_delay {*}$outside -min -70 [get_ports {drn_valid drn_data*}]
-set_output_delay {*}$outside -min -35 [get_ports init_done]
-set_output_delay {*}$outside -min -20 [get_ports scan_out]
+# hold does not depend on the period, so every port keeps the contract's earliest time
+foreach group {request_control request_data request_qlocal drain_ready reset scan_enable scan_in} {
+    set_input_delay {*}$outside -min [set ${group}_earliest] [get_ports [set ${group}_ports]]
+}
+foreach group {ready verdict command drain_data drain_valid init scan_out} {
+    set_output_delay {*}$outside -min [set ${group}_earliest] [get_ports [set ${group}_ports]]
+}

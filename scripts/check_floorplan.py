@@ -165,7 +165,7 @@ def main():
 
     try:
         top = read_settings(arguments.config, TOP_SETTINGS)
-        bank_settings = read_settings(arguments.bank_config, ["MAX_ROUTING_LAYER"])
+        bank_settings = read_settings(arguments.bank_config, ["MAX_ROUTING_LAYER", "BANK_SUPPLY_PIN_LAYER"])
         sizes, classes, pin_layers, obstruction_layers = {}, {}, {}, {}
         for lef in arguments.cell_lef + arguments.macro_lef:
             read_lef(lef, sizes, classes)
@@ -488,14 +488,18 @@ def main():
     top_max = top.get("MAX_ROUTING_LAYER", "?")
     bank_max = bank_settings.get("MAX_ROUTING_LAYER", "?")
     bank_layers = set().union(*pin_layers.get(bank_master, {}).values()) | obstruction_layers.get(bank_master, set())
-    bank_signal_layers = {layer for pin, layers in pin_layers.get(bank_master, {}).items() for layer in layers}
+    bank_signal_layers = {layer for pin, layers in pin_layers.get(bank_master, {}).items() for layer in layers
+                          if pin not in ("VDD", "VSS")}
+    # a bank whose supply pins are its M6 straps occupies M6 with them alone
+    bank_supply = bank_settings.get("BANK_SUPPLY_PIN_LAYER", "M5")
     pin_layer_misses = [name for name, pin in pins.items() if name not in ("VDD", "VSS")
                         and any(layer_number(layer) > layer_number(top_max) for layer in pin["layers"])]
     wire_misses = [layer for layer in design["wire_layers"] if layer_number(layer) > layer_number(top_max)]
     power_layers = {layer for layer in ("M8", "M9") if layer in design["special_layers"]}
     power_nets_ok = all(nets <= {"VDD", "VSS"} for layer, nets in design["special_layers"].items() if layer in ("M8", "M9"))
     layers_ok = (top_max == "M7" and bank_max == "M5" and
-                 all(layer_number(layer) <= 5 for layer in bank_signal_layers | {l for l in bank_layers if l in LAYERS}) and
+                 all(layer_number(layer) <= 5 for layer in bank_signal_layers) and
+                 all(layer_number(layer) <= layer_number(bank_supply) for layer in bank_layers if layer in LAYERS) and
                  not pin_layer_misses and not wire_misses and power_nets_ok and power_layers == {"M8", "M9"})
     failures.result("routing layers", layers_ok,
                     f"bank signals to {bank_max} (abstract uses {sorted(l for l in bank_layers if l in LAYERS)}), "

@@ -28,13 +28,15 @@ def read_lef(path):
     pins = []
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", macro.group(2), re.M | re.S):
         use = re.search(r"USE\s+(\S+)\s*;", body)
+        direction = re.search(r"DIRECTION\s+(\S+)\s*;", body)
         shapes = []
         for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT\s+[^;]+;)+)", body):
             for rect in re.findall(r"RECT\s+([^;]+);", rects):
                 shapes.append((layer, *(float(value) for value in rect.split())))
         if not shapes:
             fail(f"pin {name} has no shape")
-        pins.append({"name": name, "use": use.group(1) if use else "SIGNAL", "shapes": shapes})
+        pins.append({"name": name, "use": use.group(1) if use else "SIGNAL",
+                     "direction": direction.group(1) if direction else None, "shapes": shapes})
     if not pins:
         fail(f"no pins in {path}")
     return macro.group(1), width, height, pins

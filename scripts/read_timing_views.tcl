@@ -56,27 +56,49 @@ puts "parasitics: $::env(READ_TOP_SPEF), $::env(READ_BANK_SPEF) at [llength $ban
 report_parasitic_annotation
 
 # A driver without parasitics must have no load, such as a full adder's unused carry, which gets no wire. Any
-# other driver without them is a routed net that the SPEF lost.
+# other driver without them is a routed net that the SPEF lost. Those without a load are counted by kind (level,
+# spare or logic, cell, pin, and whether a net is attached) for the list that the views are held to.
+set bank_names {}
+foreach bank $banks {
+    dict set bank_names [get_full_name $bank] 1
+}
 set unannotated_report [file join $::env(READ_WORK) unannotated_$::env(READ_SESSION).txt]
 report_parasitic_annotation -report_unannotated > $unannotated_report
 set report [open $unannotated_report]
 set unloaded 0
-set counted 0
+set counted -1
+set kinds {}
 while {[gets $report line] >= 0} {
     if {[regexp {^Found (\d+) unannotated drivers} $line -> found]} {
         set counted $found
         continue
     }
-    if {![regexp {^ (\S+)$} $line -> name]} {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+        if {$partial != 0} {
+            error "$partial drivers are partially annotated in $unannotated_report"
+        }
         continue
+    }
+    if {$line eq ""} {
+        continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        error "unparsed line in $unannotated_report: $line"
     }
     set pin [get_pins [string map {\\ {}} $name]]
     if {[llength $pin] != 1} {
         error "unannotated driver $name is not a pin of the netlist"
     }
+    set cell [get_cells -of_objects $pin]
+    set path [split [get_full_name $cell] /]
+    set level [expr {[dict exists $bank_names [lindex $path 0]] ? $::env(READ_BANK) : $::env(READ_TOP)}]
+    set role [expr {[string match spare_* [lindex $path end]] ? "spare" : "logic"}]
+    set kind [list $level $role [get_property $cell ref_name] [lindex [split [get_full_name $pin] /] end]]
+
     # an output left unconnected has no net and so no load
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net] || $net eq "NULL"} {
+        dict incr kinds [concat $kind unconnected]
         incr unloaded
         continue
     }
@@ -85,11 +107,17 @@ while {[gets $report line] >= 0} {
     if {$loads != 0} {
         error "net [get_full_name $net] drives $loads loads and has no parasitics"
     }
+    dict incr kinds [concat $kind no_load]
     incr unloaded
 }
 close $report
-if {$unloaded != $counted} {
+if {$counted < 0 || $unloaded != $counted} {
     error "read $unloaded of the $counted unannotated drivers in $unannotated_report"
 }
-puts "parasitics: $unloaded drivers without parasitics, none with a load"
+set kinds_file [open [file join $::env(READ_WORK) unloaded_$::env(READ_SESSION).txt] w]
+foreach kind [lsort [dict keys $kinds]] {
+    puts $kinds_file "[join $kind { }] [dict get $kinds $kind]"
+}
+close $kinds_file
+puts "parasitics: $unloaded drivers without parasitics in [dict size $kinds] kinds, none with a load"
 puts "READ VIEWS PASS"

@@ -157,25 +157,27 @@ dict for {group rows} $ports {
         lassign $row where minimum maximum
         set port [lindex [split $where /] end]
         if {![dict exists $by_port $port]} {
-            dict set by_port $port [list $group $minimum $maximum]
+            dict set by_port $port [list $group $minimum $maximum $where]
             continue
         }
-        lassign [dict get $by_port $port] group least largest
+        lassign [dict get $by_port $port] group least largest latest_at
         if {$minimum ne "" && ($least eq "" || $minimum < $least)} {
             set least $minimum
         }
         if {$maximum ne "" && ($largest eq "" || $maximum > $largest)} {
             set largest $maximum
+            set latest_at $where
         }
-        dict set by_port $port [list $group $least $largest]
+        dict set by_port $port [list $group $least $largest $latest_at]
     }
 }
 set channel [open [file join $reports top_arrivals_ports.txt] w]
-puts $channel [format "%-16s %-16s %9s %9s" port group "min (ps)" "max (ps)"]
+puts $channel [format "%-16s %-16s %9s %9s %7s" port group "min (ps)" "max (ps)" credit]
 foreach port [lsort -dictionary [dict keys $by_port]] {
-    lassign [dict get $by_port $port] group least largest
-    puts $channel [format "%-16s %-16s %9s %9s" $port $group \
-        [expr {$least eq "" ? "-" : [format %.1f $least]}] [expr {$largest eq "" ? "-" : [format %.1f $largest]}]]
+    lassign [dict get $by_port $port] group least largest latest_at
+    set credit [expr {$largest eq "" ? "-" : [format %.1f [path_credit max [get_pins $latest_at]]]}]
+    puts $channel [format "%-16s %-16s %9s %9s %7s" $port $group \
+        [expr {$least eq "" ? "-" : [format %.1f $least]}] [expr {$largest eq "" ? "-" : [format %.1f $largest]}] $credit]
 }
 close $channel
 

@@ -4,8 +4,9 @@ include $(TOP16_FLOW)/../top/config.mk
 # netlist and banks
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/inkberry_dbc16/inkberry_dbc.v
 export BANK_LEF = $(PROJECT_ROOT)/build/views/dbc_bank16/dbc_bank.lef
-export BANK_LIB_SLOW = $(PROJECT_ROOT)/build/views/dbc_bank16/dbc_bank_slow.lib
-export BANK_LIB_FAST = $(PROJECT_ROOT)/build/views/dbc_bank16/dbc_bank_fast.lib
+# the layout times the banks with the views of their port contract
+export BANK_LIB_SLOW = $(PROJECT_ROOT)/build/views/dbc_bank16_contract/dbc_bank_slow.lib
+export BANK_LIB_FAST = $(PROJECT_ROOT)/build/views/dbc_bank16_contract/dbc_bank_fast.lib
 export BANK_GDS = $(PROJECT_ROOT)/build/views/dbc_bank16/6_final.gds
 
 # floorplan

@@ -1,0 +1,1 @@
+/^set reset_earliest /d

@@ -1,0 +1,1 @@
+s/^set request_control_latest .*/set request_control_latest 300/
