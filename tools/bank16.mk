@@ -11,7 +11,8 @@ BANK16_LOGS = $(BANK16_WORK)/logs/asap7/dbc_bank/base
 BANK16_STAMPS = $(BANK16_WORK)/stamps
 BANK16_NETLIST = $(SYNTH_DIR)/dbc_bank16/dbc_bank.v
 BANK16_DEFINES = DBC_NUM_BANKS=16
-BANK16_SDC_FILES = $(PROJECT_ROOT)/constraints/dbc_bank16.func.sdc $(PROJECT_ROOT)/constraints/dbc_bank16.ports.sdc
+BANK16_SDC_FILES = $(PROJECT_ROOT)/constraints/dbc_bank16.func.sdc $(PROJECT_ROOT)/constraints/dbc_bank16.ports.sdc \
+    $(PROJECT_ROOT)/constraints/dbc_bank16.contract.tcl
 BANK16_SETTINGS = $(BANK16_FLOW)/config.mk $(BANK_SETTINGS)
 BANK16_FLOORPLAN_FILES = $(BANK_FLOORPLAN_FILES) $(BANK16_FLOW)/macros.tcl $(BANK16_FLOW)/regions.tcl
 BANK16_PLACE_FILES = $(BANK_PLACE_FILES) $(BANK16_FLOW)/post_global_place.tcl

@@ -7,14 +7,17 @@ TOP16_FLOW = $(PROJECT_ROOT)/flow/top16
 TOP16_SYNTH := $(BUILD)/synth/inkberry_dbc16
 TOP16_NETLIST = $(TOP16_SYNTH)/inkberry_dbc.v
 TOP16_BANK_VIEWS ?= $(BUILD)/views/dbc_bank16
-TOP16_BANK_SLOW_VIEW = $(wildcard $(TOP16_BANK_VIEWS)/dbc_bank_slow.lib)
+# The synthesis and the layout stages time the banks with the contract's views, while every sign-off step, flat
+# timing and the hand-off views read the bank's real views.
+TOP16_BANK_SLOW_VIEW = $(CONTRACT16_VIEWS)/dbc_bank_slow.lib
+TOP16_BANK_FAST_VIEW = $(CONTRACT16_VIEWS)/dbc_bank_fast.lib
 
 # The derivative is synthesized from rtl/ as it stands, not from the released top's base RTL, with the bank
 # count set through the package's define.
 .PHONY: top16-synth
 top16-synth: export SYNTH_DEFINES = DBC_NUM_BANKS=16
 top16-synth: SYNTH_DIR := $(TOP16_SYNTH)
-top16-synth:
+top16-synth: contract-views16
 	$(call stage,$(TOP16_SYNTH)/synth.stamp,$(RTL_SOURCES) $(PROJECT_ROOT)/constraints/inkberry_dbc.func.sdc \
 	    $(TOOLS_DIR)/synth.tcl $(TOP16_BANK_SLOW_VIEW),$(synth_settings) $(SYNTH_DEFINES),\
 	    $(call synth_command,inkberry_dbc,$(RTL_SOURCES),dbc_bank,$(TOP16_BANK_SLOW_VIEW),) \
@@ -26,6 +29,8 @@ top16-synth:
 top16-%: TOP_WORK = $(BUILD)/top16
 top16-%: TOP_NETLIST = $(TOP16_NETLIST)
 top16-%: TOP_BANK_VIEWS = $(TOP16_BANK_VIEWS)
+top16-%: TOP_BANK = BANK_LEF=$(TOP16_BANK_VIEWS)/dbc_bank.lef BANK_LIB_SLOW=$(TOP16_BANK_SLOW_VIEW) \
+    BANK_LIB_FAST=$(TOP16_BANK_FAST_VIEW) BANK_GDS=$(TOP16_BANK_VIEWS)/6_final.gds
 TOP16_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(TOP16_FLOW)/config.mk
 top16-%: TOP_CTS_ARGS += -no_inverters
 TOP16_SETTINGS = $(TOP_SETTINGS) $(TOP16_FLOW)/config.mk
@@ -37,7 +42,8 @@ top16_stage = $(call stage,$(TOP_STAMPS)/$(1).stamp,$(2),$(THREADS) $(TOP_BANK) 
 top16-floorplan: top16-synth
 	$(call top16_stage,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP16_SETTINGS) $(TOP_FLOW)/pins.tcl \
 	    $(TOP_FLOW)/banks.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl \
-	    $(TOP_FLOW)/fastroute.tcl $(COMMON_FLOW)/scan_swap.tcl $(TOP_BANK_VIEWS)/dbc_bank.lef,do-1_synth do-floorplan,2_floorplan,\
+	    $(TOP_FLOW)/fastroute.tcl $(COMMON_FLOW)/scan_swap.tcl $(TOP_BANK_VIEWS)/dbc_bank.lef \
+	    $(TOP16_BANK_SLOW_VIEW) $(TOP16_BANK_FAST_VIEW),do-1_synth do-floorplan,2_floorplan,\
 	    mkdir -p $(TOP_RESULTS) $(TOP_LOGS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v \
 	    && cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && )
 
@@ -45,7 +51,7 @@ top16-place: top16-floorplan
 	$(call top16_stage,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP16_SETTINGS) \
 	    $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/receive.tcl $(TOP_FLOW)/reset_stages.tcl $(TOP_FLOW)/scan_stitch.tcl \
 	    $(COMMON_FLOW)/scan_stitch.tcl $(TOP_FLOW)/spares.tcl $(COMMON_FLOW)/spares.tcl $(TOP_FLOW)/post_resize.tcl \
-	    $(TOP_BANK_VIEWS)/dbc_bank_slow.lib,do-place,3_place)
+	    $(TOP16_BANK_SLOW_VIEW) $(TOP16_BANK_FAST_VIEW),do-place,3_place)
 
 top16-cts: top16-place
 	$(call top16_stage,cts,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP16_SETTINGS) $(TOP_FLOW)/pre_cts.tcl \

@@ -89,6 +89,20 @@ views-read16:
 	done
 	python3 $(PROJECT_ROOT)/scripts/view_names.py --views $(VIEWS16_DIR) --top $(VIEWS16_TOP) --bank $(VIEWS16_BANK) \
 	    $(addprefix --released ,$(VIEWS16_RELEASED))
+	python3 $(PROJECT_ROOT)/scripts/unloaded_drivers.py --doc $(UNLOADED16_DOC) --section "$(UNLOADED16_SECTION)" \
+	    $(foreach session,$(READ_SESSIONS),--kinds $(VIEWS16_READ_WORK)/unloaded_$(session).txt)
+	python3 $(PROJECT_ROOT)/scripts/abstract_blockage.py --lef $(VIEWS16_REFERENCE)/$(VIEWS16_BANK).lef
+
+# Drivers without parasitics by kind, listed in the Chip Integration document. The read-back fails when the views
+# differ from the list, so the list is written from the kinds of its last session files.
+UNLOADED16_DOC ?= $(PROJECT_ROOT)/doc/integration.rst
+UNLOADED16_SECTION = Drivers without parasitics
+
+.PHONY: unloaded-drivers16
+unloaded-drivers16:
+	python3 $(PROJECT_ROOT)/scripts/unloaded_drivers.py --write --doc $(UNLOADED16_DOC) --section "$(UNLOADED16_SECTION)" \
+	    $(foreach session,$(READ_SESSIONS),--kinds $(VIEWS16_READ_WORK)/unloaded_$(session).txt) \
+	    --netlist $(VIEWS16_DIR)/$(VIEWS16_TOP).v --netlist $(VIEWS16_DIR)/$(VIEWS16_BANK).v
 
 # the renamed netlists in the own checks and the equivalence with the RTL under the derivative's define
 VIEWS16_NETLISTS = $(VIEWS16_DIR)/$(VIEWS16_TOP).v $(VIEWS16_DIR)/$(VIEWS16_BANK).v
@@ -123,7 +137,7 @@ check-views16-%-fault: VIEWS_DIR = $(VIEWS16_DIR)
 check-views16-%-fault: VIEWS_FAULT_WORK = $(VIEWS16_FAULT_WORK)
 
 .PHONY: check-views16-gds-fault check-views16-lef-fault check-views16-timing-fault check-views16-spef-fault \
-    check-views16-names-fault check-pin-tables16-fault
+    check-views16-names-fault check-pin-tables16-fault check-views16-unloaded-fault check-views16-bank-lef-fault
 # the released fault on the views under the module names leaves its edited bank GDS for the renamed views
 check-views16-gds-fault:
 	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) check-views-gds-fault VIEWS_DIR=$(VIEWS16_RAW) \
@@ -154,6 +168,20 @@ check-views16-names-fault:
 	    --top $(VIEWS16_TOP) --bank $(VIEWS16_BANK) $(addprefix --released ,$(VIEWS16_RELEASED)),\
 	    $(VIEWS16_FAULT_WORK)/names.log,check-views16-names-fault,g_bank.5..u_bank keeps the released name dbc_bank)
 
+# a spare tie cell of the top left out of its netlist
+check-views16-unloaded-fault:
+	$(call views_fault_copy,unloaded,views16_spare_removed.sed,$(VIEWS16_TOP).v)
+	$(call expect_failure,$(call views16_fault_read,unloaded),$(VIEWS16_FAULT_WORK)/unloaded.log,check-views16-unloaded-fault,\
+	    spare TIEHIx1_ASAP7_75t_L H unconnected: )
+
+# the bank's abstract blocked on M6 over its whole outline, as the released abstract step writes it
+check-views16-bank-lef-fault:
+	@mkdir -p $(VIEWS16_FAULT_WORK)
+	sed -f $(FAULTS)/bank16_m6_blocked.sed $(VIEWS16_REFERENCE)/$(VIEWS16_BANK).lef > $(VIEWS16_FAULT_WORK)/bank_m6_blocked.lef
+	! cmp -s $(VIEWS16_REFERENCE)/$(VIEWS16_BANK).lef $(VIEWS16_FAULT_WORK)/bank_m6_blocked.lef
+	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/abstract_blockage.py --lef $(VIEWS16_FAULT_WORK)/bank_m6_blocked.lef,\
+	    $(VIEWS16_FAULT_WORK)/bank_lef.log,check-views16-bank-lef-fault,M6 is blocked beyond its supply pins)
+
 check-pin-tables16-fault:
 	@mkdir -p $(VIEWS16_FAULT_WORK)
 	sed -f $(FAULTS)/pin_order_swapped.sed $(VIEWS16_DIR)/$(VIEWS16_TOP).lef > $(VIEWS16_FAULT_WORK)/swapped.lef
@@ -162,6 +190,44 @@ check-pin-tables16-fault:
 	$(call expect_failure,python3 $(PROJECT_ROOT)/scripts/pin_tables.py --lef $(VIEWS16_FAULT_WORK)/swapped.lef \
 	    --doc $(VIEWS16_FAULT_WORK)/integration.rst --section "$(PIN_TABLES16_SECTION)",\
 	    $(VIEWS16_FAULT_WORK)/pin_tables.log,check-pin-tables16-fault,bit order)
+
+# The derivative top's abstract against release 2.0's: outline, and every pin's layer, place and order along its
+# edge. The Chip Integration pin tables written from the same abstract must read as they stand.
+ABSTRACT16_REFERENCE = $(FAULTS)/inkberry_dbc16_pins_2_0.txt
+ABSTRACT16_LEF ?= $(VIEWS16_DIR)/$(VIEWS16_TOP).lef
+ABSTRACT16_WORK = $(VIEWS16_WORK)/abstract
+pin_tables16 = python3 $(PROJECT_ROOT)/scripts/pin_tables.py --lef $(1) --doc $(2) --section "$(PIN_TABLES16_SECTION)" \
+    --command "make pin-tables16" --listing "make views16"
+digest_masked = sed -E 's/SHA-256 begins [0-9a-f]{16},/SHA-256 begins <digest>,/' $(1)
+# $(1) abstract, $(2) work folder
+abstract16_table = python3 $(PROJECT_ROOT)/scripts/abstract_pins.py --lef $(1) --reference $(ABSTRACT16_REFERENCE)
+abstract16_doc = (mkdir -p $(2) && cp $(PROJECT_ROOT)/doc/integration.rst $(2)/integration.rst \
+    && $(call pin_tables16,$(1),$(2)/integration.rst) \
+    && { diff <($(call digest_masked,$(PROJECT_ROOT)/doc/integration.rst)) <($(call digest_masked,$(2)/integration.rst)) \
+    || { echo "the pin tables written from $(1) differ from section $(PIN_TABLES16_SECTION)"; false; }; })
+
+.PHONY: check-abstract16 check-abstract16-fault abstract-reference16
+check-abstract16:
+	$(call abstract16_table,$(ABSTRACT16_LEF))
+	$(call abstract16_doc,$(ABSTRACT16_LEF),$(ABSTRACT16_WORK))
+	@echo "check-abstract16: section $(PIN_TABLES16_SECTION) reads as written from $(ABSTRACT16_LEF)"
+
+# rx_in_data[0] one M6 track higher on the west edge
+check-abstract16-fault:
+	@mkdir -p $(VIEWS16_FAULT_WORK)
+	sed -f $(FAULTS)/abstract16_pin_moved.sed $(ABSTRACT16_LEF) > $(VIEWS16_FAULT_WORK)/pin_moved.lef
+	! cmp -s $(ABSTRACT16_LEF) $(VIEWS16_FAULT_WORK)/pin_moved.lef
+	$(call expect_failure,$(call abstract16_table,$(VIEWS16_FAULT_WORK)/pin_moved.lef),\
+	    $(VIEWS16_FAULT_WORK)/pin_moved.log,check-abstract16-fault,rx_in_data.0. is INPUT SIGNAL M6 0 7.808)
+	$(call expect_failure,$(call abstract16_doc,$(VIEWS16_FAULT_WORK)/pin_moved.lef,$(VIEWS16_FAULT_WORK)/pin_moved),\
+	    $(VIEWS16_FAULT_WORK)/pin_moved_tables.log,check-abstract16-fault (pin tables),differ from section)
+
+# The reference is written once from release 2.0's abstract (make views16 at commit 41e71cc), which
+# ABSTRACT16_RELEASE_LEF names.
+abstract-reference16:
+	test -s "$(ABSTRACT16_RELEASE_LEF)" || { echo "abstract-reference16: set ABSTRACT16_RELEASE_LEF"; exit 1; }
+	python3 $(PROJECT_ROOT)/scripts/abstract_pins.py --lef $(ABSTRACT16_RELEASE_LEF) --write $(ABSTRACT16_REFERENCE) \
+	    --command "make abstract-reference16" --source "release 2.0's abstract of commit 41e71cc (make views16)"
 
 # The kit's cells, the RAM macros and the flow's vias keep their names in both products, so every structure that
 # the derivative's GDS shares with release 1.3's must be the same. This needs release 1.3's views (make views).
