@@ -839,3 +839,97 @@ egress (acknowledge two cycles after the flushed word is taken), the reset in
 mid-traffic (``ing_ready`` and the first acknowledge at q + 261), the
 receive bus's bit heights and channel, the bump array's fit in the outline,
 and the power, current, hold buffer and cell estimates.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 redraws the interface between the derivative's bank and its top
+in supply and in timing (Inkberry-DBC Release Notes and Known Limits,
+section Release 2.1). Its plan was reviewed by working the bank's strap
+geometry in both bank rows, the abstract that the top routes over, the drop
+of a bank fed at the top's crossings, and the port budgets across two bank
+builds. Rows S1 to S5 of this section are the faults found; they are not
+the rows S1 to S3 of the first table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 19 18 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - The views bloat every occupied layer of the bank's abstract over the
+       whole outline. With the bank's straps on M6, M6 would be blocked over
+       both bank rows, and the receive bus and the other west-east wires
+       would have only M7 across the banks.
+     - serious
+     - The derivative bank's abstract keeps its full blockages on M1 to M5
+       and blocks M6 at its straps alone (``scripts/strap_blockage.py``, an
+       abstract step of the derivative only). The 12-bank bank's abstract is
+       written as released.
+     - the views' read-back of the bank abstract and its bad input with M6
+       blocked over the outline (``check-views16-bank-lef-fault``); the
+       top's routing in its whole run
+     - M6 is blocked at the 28 strap shapes only (14 a net); the bad input
+       fails. The top routes with 0 violations.
+   * - S2
+     - One bank master serves both rows, mirrored in the south row. A strap
+       set whose lower edges lie at 2.7 + 5.4k um would land 0.544 um below
+       release 2.0's strap tracks in the south row, where receive-bus pins
+       stand, and the plan moved the south row up by 0.54 um to mend it.
+     - serious
+     - Release 2.0's straps are centred at 2.7 + 5.4k um above each row's
+       foot, not edged there. The bank's straps are centred at the same
+       heights, and the 151.2 um bank is 28 pitches high, so the set is
+       symmetric about its mid-height and the mirrored row puts every strap
+       exactly on a release 2.0 track. No row moves; the move of the plan
+       would have put the south row's straps 0.54 um off those tracks.
+     - the floorplan check (bank rows as placed); the top's abstract against
+       release 2.0's table (``check-abstract16`` and its bad input of one
+       pin moved by a track); the top's routing
+     - The strap centres of both rows equal release 2.0's tracks; the top's
+       outline and its 1,932 pins equal release 2.0's; 0 routing
+       violations.
+   * - S3
+     - The bank's drop of 0.46% to 0.62% was measured with each M5 strap fed
+       along its length. Fed at the M6 crossings every 10.8 um, the bank's
+       M5 adds about 0.23%.
+     - serious
+     - The shares stay 2.0% at the top and 1.0% in a bank, with a share item
+       if the sum holds and one share does not.
+     - both derivative levels' whole runs (``ir``)
+     - Bank 0.74% VDD and 0.61% VSS, top 0.77% and 0.97%, both inside
+       their shares; no pending row remains for them (run record
+       "Interface of release 2.1").
+   * - S4
+     - The port budgets count from the bank's mean register clock, so the
+       top's view needs the bank's insertion delay, which moved 3.3 ps
+       between two bank builds, more than the misses being removed.
+     - minor
+     - The contract holds the insertion at SS and FF with a tolerance of
+       4.0 ps, the top's view takes it from there, and the loop check holds
+       every bank's measured insertion to it.
+     - ``make check-contract16`` and its bad input; the clock tree check;
+       flat timing
+     - The bank built with its M6 straps had 135 ps of insertion at SS, 32
+       ps under release 2.0's, and the first top built to the old value
+       missed two request groups; with the contract at 137.4 and 82.4 ps
+       every bank lies at 133.8 to 136.0 and 79.7 to 80.6 ps, every group
+       inside, the clock tree check passes and flat timing holds +24.0 ps
+       setup and +3.8 ps hold.
+   * - S5
+     - The request-control budget of 470 ps gave +15.6 ps with one pass's
+       other budgets and +8.7 ps with failing hold with the next, and the
+       bank had no hold aim.
+     - minor
+     - The request-control budget is to be set from a trial bank built at
+       the contract's other budgets, with an aim of +10 ps setup and +3 ps
+       hold at SS and FF.
+     - the bank's whole run
+     - Open: no trial bank was built. The contract keeps release 2.0's
+       475 ps, and the bank's whole run gives +9.3 ps setup and +7.1 ps
+       hold, short of the setup aim.

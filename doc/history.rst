@@ -60,6 +60,26 @@ rebuilt from this tree equal release 1.3's final DEFs (run records "16-bank
 outline freeze" and "Both products from a clean clone", where ``make
 signoff`` and ``make signoff-16`` ran on a clean clone).
 
+Release 2.1, in preparation
+===========================
+
+Release 2.1 is the 16-bank derivative with the interface between its bank and its top redrawn, with the same
+RTL, outline and pins as release 2.0 (run record "Interface of release 2.1"):
+
+- the bank's supply pins are its own M6 straps across its width, centred where release 2.0's top drew its
+  straps, and the top joins its M7 mesh to them and draws no M6 over a bank;
+- the bank's abstract blocks M6 at its straps alone, so the top keeps its M6 tracks over the bank rows;
+- the port budgets are a contract (``constraints/dbc_bank16.contract.tcl``) that both levels read: the bank's
+  constraints take their budgets and loads from it, and the top's layout flow times the banks with views
+  written from it, whose boundary is the budgets, the bank's clock insertion and the loads that the bank
+  drives;
+- checks of the contract's views and of the final top against the contract, of the bank abstract's M6
+  blockage, of the top's abstract against release 2.0's, and of the views' drivers without parasitics by kind.
+
+Both derivative levels' drop checks pass on this interface, and ``signoff/pending`` holds no row of the
+derivative. Release 2.1 is not declared yet: its release run from a fresh clone has not been made. Its figures
+and open items are those of the README.
+
 Release 2.0
 ===========
 

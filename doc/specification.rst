@@ -2390,14 +2390,15 @@ required for the 12-bank block would leave outside its outer columns on a die
 220 um wide. The derivative needs about 5 columns by 7 rows at 50 um
 (Inkberry-DBC Chip Integration, section 16-bank derivative).
 
-The sign-off drop check of the 12-bank top stays open for a cause in the tool,
-which Inkberry-DBC Release Notes and Known Limits gives in its section Sign-off
-drop check, and the derivative's whole run
-shows the same. The check puts each bank's current into the grid at the
-bank's mid-height, where the worst VDD drop lies (y = 269.19 um in bank 0), so
-the derivative's drop check stays open for that cause and the project's own
-check stands in as for the 12-bank top. The currents rest on the RAMs'
-Liberty energies, so every figure below is an estimate.
+The derivative's banks have their supply pins on M6, straps across each bank
+that the top's M7 mesh joins, so that both levels' drop checks take the
+current where it crosses the boundary (Inkberry-DBC Chip Integration, section
+Supply and drop of the derivative). The sign-off drop check then holds both
+shares, 2.0% at the top and 1.0% in a bank. ``make check-drop16`` stays as the
+sum over both levels, at most 3% a rail, which sign-off does not judge; its
+figure for the top grid alone is an estimate beside sign-off's. The currents
+rest on the RAMs' Liberty energies, so every figure below is an estimate
+(run record "Interface of release 2.1").
 
 .. list-table::
    :header-rows: 1
@@ -2408,32 +2409,21 @@ Liberty energies, so every figure below is an estimate.
      - VSS
      - Limit
    * - sign-off drop check, whole run of ``inkberry_dbc16``
-     - 3.81%
-     - 3.71%
-     - 2.0%, not met (open)
-   * - own check, top grid
-     - 1.08%
-     - 1.93%
+     - 0.77%
+     - 0.97%
      - 2.0%
-   * - own check, top grid at a bank's supply pins
-     - 0.69%
-     - 0.85%
-     -
-   * - whole sign-off run of ``dbc_bank16``
-     - 0.46%
-     - 0.53%
+   * - sign-off drop check, whole run of ``dbc_bank16``
+     - 0.74%
+     - 0.61%
      - 1.0%
+   * - own check, top grid
+     - 0.98%
+     - 1.27%
+     - 2.0%
    * - own check, both levels
-     - 1.15%
-     - 1.38%
+     - 0.74% + 0.56% = 1.30%
+     - 0.61% + 0.59% = 1.20%
      - 3%
-
-The sign-off check finds its worst VDD drop in ``g_bank[0]`` and its worst
-VSS drop in ``g_bank[13]``, and the own check its worst drop at the supply
-pins of ``g_bank[10]`` (VDD) and ``g_bank[4]`` (VSS). The own check
-(``make check-drop16``, run record "Release 2.0") runs the flow's estimate on the top's final layout with the instance powers of
-the top's whole run, feeds the pads at the points of the 5 x 7 bump array, and
-adds the bank's drop from the bank's whole run.
 
 Scan chains
 -----------

@@ -102,3 +102,5 @@ release2_record,dbc_bank16,signoff,3.84,0,2.92,,0,758.5,4937,whole run of the pa
 release2_record,inkberry_dbc16,signoff,15.53,0,6.53,,0,4538.0,26300,whole run with --record at 6228ffc's layout: SIGNOFF OPEN (29 passed incl. the die-area goal; ir open as the tool's: 3.81% VDD at g_bank[0] and 3.71% VSS at g_bank[13]); 159.36 mW; flat +16.23/+6.17 ps; 1358 hold buffers; SLVT 19.6%; spares 646 (2.46%); make check-drop16 1.15%/1.38%
 release2,dbc_bank16,signoff,3.84,0,2.92,,0,758.5,4937,release run of 41e71cc from a fresh clone: make signoff-16 exit 0 in 2244 s; SIGNOFF PASS (27); DEFs equal to the recorded build
 release2,inkberry_dbc16,signoff,15.53,0,6.53,,0,4538.0,26300,release run of 41e71cc: SIGNOFF OPEN (29 passed incl. the die-area goal; ir open as the tool's 3.81%/3.71%); own checks and views' checks pass; make signoff exit 0 in 1606 s with release 1.3's DEFs byte-equal
+interface21,dbc_bank16,signoff,9.33,0,7.08,,0,762.0,5002,whole run with --record of the layout of 92900ca (bank supply pins on its M6 straps): SIGNOFF PASS (27); drop 0.74%/0.61%; 8.58 mW; 193 hold buffers; SLVT 17.4%; 136 spares (2.72%)
+interface21,inkberry_dbc16,signoff,23.82,0,3.77,,0,4589.7,26509,whole run with --record of the layout of 92900ca (top timed by the contract's bank views in its layout flow): SIGNOFF PASS (30); drop 0.77%/0.97%; 159.56 mW; flat +24.04/+3.83 ps; 1057 hold buffers; SLVT 22.4% (18.6% all); 680 spares (2.57%); make check-contract16 pass

@@ -23,18 +23,18 @@ dbc_bank16,bench_doorbells_per_kcycle,3625
 dbc_bank16,bench_verdict_latency_cycles,7
 dbc_bank16,bench_workload_window_end_ns,56078.4
 dbc_bank16,bench_workload_window_start_ns,50270.2
-dbc_bank16,cell_area_um2,758.495
+dbc_bank16,cell_area_um2,761.995
 dbc_bank16,core_area_um2,3761.41
 dbc_bank16,die_area_um2,3919.1
 dbc_bank16,excepted_endpoints,0
 dbc_bank16,exceptions,2
-dbc_bank16,hold_slack_ns,0.002922
+dbc_bank16,hold_slack_ns,0.007081
 dbc_bank16,period_ns,0.709
-dbc_bank16,power_mw,8.59025
-dbc_bank16,setup_slack_ns,0.00384
+dbc_bank16,power_mw,8.57628
+dbc_bank16,setup_slack_ns,0.009327
 dbc_bank16,synth_cells,4145
 dbc_bank16,timed_endpoints,4576
-dbc_bank16,wire_length_um,40527.6
+dbc_bank16,wire_length_um,40758.5
 inkberry_dbc,bench_cross_group_drain_words_per_kcycle,333
 inkberry_dbc,bench_cycles,83181
 inkberry_dbc,bench_doorbells_per_kcycle,3509
@@ -59,15 +59,15 @@ inkberry_dbc16,bench_doorbells_per_kcycle,3625
 inkberry_dbc16,bench_verdict_latency_cycles,7
 inkberry_dbc16,bench_workload_window_end_ns,56078.4
 inkberry_dbc16,bench_workload_window_start_ns,50270.2
-inkberry_dbc16,cell_area_um2,4537.95
+inkberry_dbc16,cell_area_um2,4589.65
 inkberry_dbc16,core_area_um2,75860.2
 inkberry_dbc16,die_area_um2,77088.3
 inkberry_dbc16,excepted_endpoints,24
 inkberry_dbc16,exceptions,3
-inkberry_dbc16,hold_slack_ns,0.006533
+inkberry_dbc16,hold_slack_ns,0.003768
 inkberry_dbc16,period_ns,0.709
-inkberry_dbc16,power_mw,159.361
-inkberry_dbc16,setup_slack_ns,0.015534
-inkberry_dbc16,synth_cells,18541
+inkberry_dbc16,power_mw,159.56
+inkberry_dbc16,setup_slack_ns,0.023817
+inkberry_dbc16,synth_cells,18472
 inkberry_dbc16,timed_endpoints,31170
-inkberry_dbc16,wire_length_um,577985
+inkberry_dbc16,wire_length_um,590240
