@@ -2,6 +2,24 @@ ifndef TOP_FLOW
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/top.mk
 endif
 
+# These changes apply to a top built from release 1.2's RTL, which is rtl/ of release 1.3 with the release
+# change taken back. The copy is replaced only when its content changes, and the patch must take back exactly.
+# The Makefile no longer includes this file, since the layouts are built from rtl/.
+RELEASE_CHANGE ?= eco/key_mismatch_alarm
+BASE_RTL = $(BUILD)/base_rtl/rtl
+BASE_SOURCES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(BASE_RTL)/%,$(RTL_SOURCES))
+RELEASE_WORK = $(BUILD)/change/$(notdir $(RELEASE_CHANGE))
+RELEASE_TOP_RESULTS = $(BUILD)/top/results/asap7/inkberry_dbc/$(notdir $(RELEASE_CHANGE))
+.PHONY: base-rtl
+base-rtl:
+	rm -rf $(BUILD)/base_rtl/new && mkdir -p $(BUILD)/base_rtl/new
+	cp -a $(PROJECT_ROOT)/rtl $(BUILD)/base_rtl/new/rtl
+	patch -R -d $(BUILD)/base_rtl/new -p1 --no-backup-if-mismatch --quiet < $(PROJECT_ROOT)/$(RELEASE_CHANGE).patch
+	diff -rq $(BUILD)/base_rtl/new/rtl $(BASE_RTL) > /dev/null 2>&1 \
+	    || { rm -rf $(BASE_RTL) && mv $(BUILD)/base_rtl/new/rtl $(BASE_RTL); }
+	rm -rf $(BUILD)/base_rtl/new
+
+
 # metal-only changes on the base routed databases: CHANGE names a case without its suffixes, CHANGE.patch
 # against release 1.2's RTL and the change file CHANGE.tcl
 CHANGE ?=

@@ -8,7 +8,7 @@ EQUIV_CELL_LIBS = $(call cell_libs,SS,LVT SLVT) $(MACRO_LIBS)
 EQUIV_BUDGET_S ?= 1800
 EQUIV_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_RESULTS)/6_final.v) $(SYNTH_DIR)/dbc_bank/dbc_bank.v)
 EQUIV_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v)
-EQUIV_TOP_SOURCES = $(BASE_SOURCES)
+EQUIV_TOP_SOURCES = $(RTL_SOURCES)
 NETLIST_EDIT ?=
 
 netlist_name = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(2))),$(1))
@@ -50,17 +50,12 @@ define equiv_run
 	@test "$$(cat $(5)/exit_code)" = 0 || { echo "$(1): equivalence failed, exit $$(cat $(5)/exit_code)"; exit 1; }
 endef
 
-.PHONY: equiv-bank equiv-top equiv-release equiv equiv-fault
+.PHONY: equiv-bank equiv-top equiv equiv-fault
 equiv-bank:
 	$(call equiv_run,dbc_bank,$(BANK_SOURCES),$(EQUIV_BANK_NETLIST),,$(EQUIV_WORK)/dbc_bank)
 
-equiv-top: base-rtl
+equiv-top:
 	$(call equiv_run,inkberry_dbc,$(EQUIV_TOP_SOURCES),$(EQUIV_TOP_NETLIST),dbc_bank,$(EQUIV_WORK)/inkberry_dbc)
-
-# the released top, the base with the release change in metal, against rtl/ as it stands
-equiv-release:
-	$(call equiv_run,inkberry_dbc,$(RTL_SOURCES),$(RELEASE_TOP_RESULTS)/6_final.v,dbc_bank,$(EQUIV_WORK)/release,\
-	    $(RELEASE_WORK)/synth/inkberry_dbc)
 
 equiv: equiv-bank equiv-top
 
@@ -69,8 +64,7 @@ VIEWS_DIR ?= $(BUILD)/views/inkberry_dbc
 .PHONY: equiv-views
 equiv-views:
 	$(call equiv_run,dbc_bank,$(BANK_SOURCES),$(VIEWS_DIR)/dbc_bank.v,,$(EQUIV_WORK)/views/dbc_bank)
-	$(call equiv_run,inkberry_dbc,$(RTL_SOURCES),$(VIEWS_DIR)/inkberry_dbc.v,dbc_bank,$(EQUIV_WORK)/views/inkberry_dbc,\
-	    $(RELEASE_WORK)/synth/inkberry_dbc)
+	$(call equiv_run,inkberry_dbc,$(RTL_SOURCES),$(VIEWS_DIR)/inkberry_dbc.v,dbc_bank,$(EQUIV_WORK)/views/inkberry_dbc)
 
 # the bank netlist with one gate changed must end not equivalent (exit 1), and nothing else
 EQUIV_FAULT = $(PROJECT_ROOT)/tests/cases/equiv_gate_swap.sed

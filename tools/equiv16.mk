@@ -32,7 +32,7 @@ equiv16-fault:
 	    echo "equiv16-fault: the changed bank netlist passed"; exit 1; fi
 	@test "$$(cat $(EQUIV16_WORK)/fault/dbc_bank16/exit_code)" = 1 \
 	    || { echo "equiv16-fault: expected exit 1 (not equivalent) on the changed bank"; exit 1; }
-	@if $(call equiv16_fault,equiv-top16,EQUIV16_TOP_NETLIST=$(RELEASE_TOP_RESULTS)/6_final.v); then \
+	@if $(call equiv16_fault,equiv-top16,EQUIV16_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v); then \
 	    echo "equiv16-fault: the released top passed"; exit 1; fi
 	@test "$$(cat $(EQUIV16_WORK)/fault/inkberry_dbc16/exit_code)" = 3 \
 	    && grep -q "unmatched-top-ports port scan_in" $(EQUIV16_WORK)/fault/inkberry_dbc16/eqcheck.log \

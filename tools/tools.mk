@@ -43,22 +43,6 @@ BANK_SOURCES ?= $(PROJECT_ROOT)/rtl/dbc_pkg.sv $(sort $(wildcard $(PROJECT_ROOT)
     $(addprefix $(PROJECT_ROOT)/rtl/,dbc_clock_gate.sv dbc_key_ram.sv dbc_state_ram.sv dbc_round_robin.sv)
 SYNTH_DIR = $(BUILD)/synth
 
-# The released layouts are built from release 1.2's RTL, which is rtl/ with the release change taken back. The
-# copy is replaced only when its content changes, and the patch must take back exactly.
-RELEASE_CHANGE ?= eco/key_mismatch_alarm
-BASE_RTL = $(BUILD)/base_rtl/rtl
-BASE_SOURCES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(BASE_RTL)/%,$(RTL_SOURCES))
-RELEASE_WORK = $(BUILD)/change/$(notdir $(RELEASE_CHANGE))
-RELEASE_TOP_RESULTS = $(BUILD)/top/results/asap7/inkberry_dbc/$(notdir $(RELEASE_CHANGE))
-.PHONY: base-rtl
-base-rtl:
-	rm -rf $(BUILD)/base_rtl/new && mkdir -p $(BUILD)/base_rtl/new
-	cp -a $(PROJECT_ROOT)/rtl $(BUILD)/base_rtl/new/rtl
-	patch -R -d $(BUILD)/base_rtl/new -p1 --no-backup-if-mismatch --quiet < $(PROJECT_ROOT)/$(RELEASE_CHANGE).patch
-	diff -rq $(BUILD)/base_rtl/new/rtl $(BASE_RTL) > /dev/null 2>&1 \
-	    || { rm -rf $(BASE_RTL) && mv $(BUILD)/base_rtl/new/rtl $(BASE_RTL); }
-	rm -rf $(BUILD)/base_rtl/new
-
 synth_settings = $(THREADS) $(SLOW_LVT_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS) $(DONT_USE_CELLS)
 # $(6) names the level's folder, log and constraints where they differ from the module, as for dbc_bank16
 synth_command = SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(or $(6),$(1)) SYNTH_THREADS=$(THREADS) \
@@ -74,8 +58,8 @@ bank-synth:
 
 # the top reads the bank's slow view once the bank has been laid out
 BANK_SLOW_VIEW = $(wildcard $(BUILD)/views/dbc_bank/dbc_bank_slow.lib)
-top-synth: base-rtl
-	$(call stage,$(SYNTH_DIR)/inkberry_dbc.stamp,$(BASE_SOURCES) $(PROJECT_ROOT)/constraints/inkberry_dbc.func.sdc $(TOOLS_DIR)/synth.tcl $(BANK_SLOW_VIEW),$(synth_settings),$(call synth_command,inkberry_dbc,$(BASE_SOURCES),dbc_bank,$(BANK_SLOW_VIEW),$(BASE_RTL)))
+top-synth:
+	$(call stage,$(SYNTH_DIR)/inkberry_dbc.stamp,$(RTL_SOURCES) $(PROJECT_ROOT)/constraints/inkberry_dbc.func.sdc $(TOOLS_DIR)/synth.tcl $(BANK_SLOW_VIEW),$(synth_settings),$(call synth_command,inkberry_dbc,$(RTL_SOURCES),dbc_bank,$(BANK_SLOW_VIEW),))
 	@grep -m1 FLOW-040 $(SYNTH_DIR)/inkberry_dbc.log || true
 
 # Bank levels. Each recipe below takes the prefix of its level's variables: BANK for the released bank here,
