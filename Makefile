@@ -5,7 +5,6 @@ SHELL := bash
 include tools/tools.mk
 include tools/top.mk
 include tools/views.mk
-include tools/change.mk
 -include tools/equiv.mk
 -include tools/equiv16.mk
 -include tools/mutant_proofs.mk
@@ -19,6 +18,9 @@ include tools/change.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff_runs
+# RECORD=1 writes the whole runs' figures to runs/signoff.csv
+RECORD ?=
+whole_run = $(SIGNOFF) run signoff/$(1).toml -j 8 $(if $(RECORD),--record) --out build/signoff/$(1)
 
 .PHONY: help bench mutants early signoff views-checks pin-tables bench16 mutants16 early16 signoff-16 views-checks16 \
     pin-tables16 floorplan-note16 check-floorplan-note16-fault
@@ -27,8 +29,7 @@ help:
 	@echo "make bench      testbench runs and coverage of both levels under the sign-off command"
 	@echo "make mutants    mutant runs of both levels"
 	@echo "make early      constraints and taps of each placed level"
-	@echo "make signoff    every level from a clean checkout to GDS, the release change, then the whole sign-off and the own scripts"
-	@echo "make top-release  the release change (eco/) on the top built from release 1.2's RTL"
+	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off and the own scripts"
 	@echo "make views      hand-off views of the block from the final layouts, read back once written"
 	@echo "make views-checks  reset and scan simulations and equivalence on the hand-off netlists, and the views' faults"
 	@echo "make pin-tables pin order tables of doc/integration.rst from the hand-off LEF"
@@ -37,6 +38,7 @@ help:
 	@echo "make mutants16  mutant runs of both derivative levels"
 	@echo "make early16    constraints and taps of each placed derivative level"
 	@echo "make signoff-16 both derivative levels from a clean checkout to GDS and eco, then their whole sign-off, bank before top, and the own checks"
+	@echo "                (RECORD=1 writes the whole runs' figures to runs/signoff.csv, for either)"
 	@echo "make bank16-abstract, make top16-eco  the derivative's bank to its views, its top to the eco layout"
 	@echo "make views16    hand-off views of the derivative under its level names, read back once written"
 	@echo "                (VIEWS16_PARASITICS=flow takes the flow's extraction in place of the sign-off runs')"
@@ -46,9 +48,6 @@ help:
 	@echo "make abstract-reference16 ABSTRACT16_RELEASE_LEF=...  the table of release 2.0's top abstract in tests/cases/"
 	@echo "make check-views16-shared-cells  structures that the derivative's GDS shares with release 1.3's (make views), equal"
 	@echo "make floorplan-note16  the derivative's pin order and floorplan tables in doc/integration.rst"
-	@echo "make bank-change CHANGE=tests/cases/NAME  a metal-only change of the base bank, in the variant NAME"
-	@echo "make top-change CHANGE=tests/cases/NAME   a metal-only change of the released top"
-	@echo "make top-with-bank-change CHANGE=tests/cases/NAME  the released top with the bank's change NAME, timed again"
 
 bench:
 	$(SIGNOFF) run signoff/dbc_bank.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbc_bank.bench
@@ -63,15 +62,13 @@ early:
 	$(SIGNOFF) run signoff/dbc_bank.toml --early $(BANK_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/dbc_bank.early
 	$(SIGNOFF) run signoff/inkberry_dbc.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/inkberry_dbc.early
 
-# every level from a clean build to GDS, release 1.2's top and then the release change on it, the whole
-# sign-off, bank before top, and the own scripts
+# every level from a clean build to GDS, the whole sign-off, bank before top, and the own scripts
 signoff: bench
 	$(MAKE) bank-abstract
 	$(MAKE) top-eco
-	$(MAKE) top-release
-	$(SIGNOFF) run signoff/dbc_bank.toml -j 8 --out build/signoff/dbc_bank
-	$(SIGNOFF) run signoff/inkberry_dbc.toml -j 8 --out build/signoff/inkberry_dbc
-	$(MAKE) equiv equiv-release checks check-faults check-flow-gate top-check
+	$(call whole_run,dbc_bank)
+	$(call whole_run,inkberry_dbc)
+	$(MAKE) equiv checks check-faults check-flow-gate top-check
 	$(MAKE) views views-checks
 
 # pin order tables of the Chip Integration document, from the hand-off abstract
@@ -101,8 +98,8 @@ early16:
 signoff-16: bench16
 	$(MAKE) bank16-abstract
 	$(MAKE) top16-eco
-	$(SIGNOFF) run signoff/dbc_bank16.toml -j 8 --out build/signoff/dbc_bank16
-	$(SIGNOFF) run signoff/inkberry_dbc16.toml -j 8 --out build/signoff/inkberry_dbc16
+	$(call whole_run,dbc_bank16)
+	$(call whole_run,inkberry_dbc16)
 	$(MAKE) equiv16 checks16 check-faults16 check-contract16 check-contract-view16 check-contract16-fault \
 	    check-contract-view16-fault
 	$(MAKE) views16 views-checks16 check-floorplan-note16-fault

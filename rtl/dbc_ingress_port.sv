@@ -59,7 +59,7 @@ module dbc_ingress_port
     end
   end
 
-  // ready is reset one stage earlier than the logic behind it
+  // ready, low from the edge that samples the reset pin
   always_ff @(posedge clk) begin
     if (!ready_rst_n) begin
       ready_q <= 1'b0;

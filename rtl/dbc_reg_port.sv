@@ -324,7 +324,7 @@ module dbc_reg_port
     endcase
   end
 
-  // acknowledge, low one cycle before the logic behind it is reset
+  // acknowledge, low from the edge that samples the reset pin
   always_ff @(posedge clk) begin
     if (!ack_rst_n || !rst_n) begin
       ack_q <= 1'b0;

@@ -6,6 +6,7 @@ module dbc_reset_pipe
   input  logic [NUM_BANKS-1:0] bank_init_done,
 
   output logic                 early_rst_n,
+  output logic                 port_rst_n,
   output logic                 north_rst_n,
   output logic                 spine_rst_n,
   output logic                 south_rst_n,
@@ -40,6 +41,9 @@ module dbc_reset_pipe
       init_done_q <= &bank_init_done;
     end
   end
+
+  // the pin holds both handshakes low from the edge that samples it, until stage c and init take over
+  assign port_rst_n = rst_n & stage_a_n & stage_b_n;
 
   assign early_rst_n = stage_b_n;
   assign north_rst_n = north_q;

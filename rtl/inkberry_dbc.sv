@@ -32,6 +32,7 @@ module inkberry_dbc
 );
 
   logic early_rst_n;
+  logic port_rst_n;
   logic north_rst_n;
   logic spine_rst_n;
   logic south_rst_n;
@@ -87,6 +88,7 @@ module inkberry_dbc
     .rst_n          (rst_n),
     .bank_init_done (bank_init_done),
     .early_rst_n    (early_rst_n),
+    .port_rst_n     (port_rst_n),
     .north_rst_n    (north_rst_n),
     .spine_rst_n    (spine_rst_n),
     .south_rst_n    (south_rst_n),
@@ -98,7 +100,7 @@ module inkberry_dbc
     dbc_ingress_port u_ingress_port (
       .clk           (clk),
       .rst_n         (north_rst_n),
-      .ready_rst_n   (early_rst_n),
+      .ready_rst_n   (port_rst_n),
       .scan_en       (scan_en),
       .init_done     (init_done),
       .ing_valid     (ing_valid[p]),
@@ -237,7 +239,7 @@ module inkberry_dbc
   dbc_reg_port u_reg_port (
     .clk             (clk),
     .rst_n           (south_rst_n),
-    .ack_rst_n       (early_rst_n),
+    .ack_rst_n       (port_rst_n),
     .scan_en         (scan_en),
     .init_done       (init_done),
     .reg_req         (reg_req),

@@ -8,10 +8,9 @@ SIM_MODELS = $(PROJECT_ROOT)/tests/cases/icg_cell.sv $(sort $(wildcard $(PROJECT
 CELL_MODELS = $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v))
 FAULTS = $(PROJECT_ROOT)/tests/cases
 TOP_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/base
-# the top's final layout is the release change on the layout after its timing eco, whose flow gate the
-# eco's layout and logs give
-TOP_FINAL_RESULTS ?= $(RELEASE_TOP_RESULTS)
+# the top's final layout is the one after its timing eco
 TOP_ECO_RESULTS ?= $(BUILD)/top/results/asap7/inkberry_dbc/eco
+TOP_FINAL_RESULTS ?= $(TOP_ECO_RESULTS)
 TOP_FINAL_LOGS ?= $(BUILD)/top/logs/asap7/inkberry_dbc/eco
 BANK_RESULTS ?= $(BUILD)/flow_bank/results/asap7/dbc_bank/base
 CHECKS_BANK_VIEWS ?= $(BUILD)/views/dbc_bank
@@ -47,8 +46,7 @@ check-reset-x:
 	@grep "RESET X PASS\|ing_ready high from" $(RESET_X_WORK)/run.log
 
 # the same bench on the synthesized netlists, where x passes through gates as it would in silicon
-RESET_X_NETLISTS ?= $(firstword $(wildcard $(RELEASE_WORK)/synth/inkberry_dbc/inkberry_dbc.v) $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v) \
-    $(SYNTH_DIR)/dbc_bank/dbc_bank.v
+RESET_X_NETLISTS ?= $(SYNTH_DIR)/inkberry_dbc/inkberry_dbc.v $(SYNTH_DIR)/dbc_bank/dbc_bank.v
 RESET_X_OPTIONS ?=
 check-reset-x-netlist:
 	@mkdir -p $(RESET_X_WORK)/netlist
@@ -161,8 +159,9 @@ SPARE_BANK_PLACED ?= $(BANK_RESULTS)/3_place.def
 SPARE_BANK_FINAL ?= $(BANK_RESULTS)/6_final.def
 SPARE_TOP_PLACED ?= $(TOP_RESULTS)/3_place.def
 SPARE_TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.def
-# the spares that a metal-only change of the top took, one a line, given with the changed final layout
-SPARE_TOP_TAKEN ?= $(if $(filter $(RELEASE_TOP_RESULTS)/%,$(SPARE_TOP_FINAL)),$(RELEASE_WORK)/stage/taken_spares.txt)
+# the spares that a metal-only change of the top took, one a line, given with the changed final layout; the
+# final layout of this tree takes none
+SPARE_TOP_TAKEN ?=
 SPARE_CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SPARE_BANK_LEFS = $(SPARE_CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(CHECKS_BANK_VIEWS)/dbc_bank.lef
@@ -193,8 +192,8 @@ check-spares:
 
 # bad inputs, each a copy of one layout: a named group of the placed top deleted, a spare of the final bank
 # removed as repair might, a spare input of the final top taken off its tie net, a spare of the final bank moved,
-# and the final bank cut off. Two taken lists for the final top follow, the change's own list with a spare added
-# that the layout leaves on its tie net, or with a bank spare that the top lacks.
+# and the final bank cut off. Two taken lists for the final top follow, one with a spare that the layout leaves
+# on its tie net, one with a bank spare that the top lacks.
 SPARES_FAULT_WORK = $(SPARES_WORK)/fault
 # $(1) sed script, $(2) layout, $(3) copy
 spares_fault_copy = sed -f $(FAULTS)/$(1) $(2) > $(SPARES_FAULT_WORK)/$(3) && ! cmp -s $(2) $(SPARES_FAULT_WORK)/$(3)

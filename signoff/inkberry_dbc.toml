@@ -1,22 +1,10 @@
 include = "signoff/inkberry_dbc.limits.toml"
 design = "designs/inkberry_dbc.json"
 
-# release 1.3: the key mismatch alarm in metal alone on the release 1.2 top
-[vars]
-change = "key_mismatch_alarm"
-base = "build/top/results/asap7/inkberry_dbc/eco"
-
 [files]
-synth = "build/change/$change/synth/inkberry_dbc/inkberry_dbc.v"
-def = "build/top/results/asap7/inkberry_dbc/$change/6_final.def"
-gds = "build/top/results/asap7/inkberry_dbc/$change/6_final.gds"
-
-# every cell and fill cell of the release 1.2 top where it was, spares included; M8 and M9 carry the supply
-# mesh alone, and V7 only joins it to the M7 straps
-[frozen]
-start = "$base/6_final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
+synth = "build/synth/inkberry_dbc/inkberry_dbc.v"
+def = "build/top/results/asap7/inkberry_dbc/eco/6_final.def"
+gds = "build/top/results/asap7/inkberry_dbc/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -108,6 +108,77 @@ proc trim_hold_buffers {trim} {
   return [dict keys $joined]
 }
 
+# Cells farther than the spare distance from every spare group move straight towards the nearest group until they
+# are within the cover distance, ahead of legalisation. Hold repair puts a buffer on an output at the output's pin,
+# where no cell stood at placement, when the cover groups were placed: one such buffer stood 36 um from the nearest
+# group in a corner of the top. Groups are found by their cells' names and measured, as the spare check measures
+# them, from the centre of their bounding box. Returns the cells moved.
+proc spare_groups {} {
+  set boxes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> group]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $boxes $group]} {
+      lassign [dict get $boxes $group] x0 y0 x1 y1
+      dict set boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lmap {group box} $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  }]
+}
+
+proc keep_within_spare_reach {} {
+  if {![info exists ::env(SPARE_DISTANCE)] || $::env(SPARE_DISTANCE) eq ""} {
+    return {}
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {round($::env(SPARE_DISTANCE) * $dbu)}]
+  set reach [expr {round($::env(SPARE_COVER_DISTANCE) * $dbu)}]
+  set groups [spare_groups]
+  if {![llength $groups]} {
+    return {}
+  }
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"
+        || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    foreach group $groups {
+      lassign $group gx gy
+      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $group
+      }
+    }
+    if {$best <= $limit} {
+      continue
+    }
+    lassign $nearest gx gy
+    set share [expr {double($best - $reach) / $best}]
+    set dx [expr {round(($gx - $x) * $share)}]
+    set dy [expr {round(($gy - $y) * $share)}]
+    lassign [$inst getLocation] lx ly
+    $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
+    lappend moved $inst
+    utl::info FLW 975 "eco: [$inst getName] moved [format %.1f [expr {(abs($dx) + abs($dy)) / double($dbu)}]] um\
+      towards the nearest spare group, [format %.1f [expr {$best / double($dbu)}]] um away"
+  }
+  return $moved
+}
+
 # One round: repair against the loaded parasitics, place the new and resized cells, and route again the nets
 # whose pins changed or moved.
 proc eco_round {round} {
@@ -135,6 +206,7 @@ proc eco_round {round} {
     source $::env(PRE_DETAIL_ROUTE_TCL)
   }
 
+  set moved [keep_within_spare_reach]
   set changed {}
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -142,7 +214,8 @@ proc eco_round {round} {
       continue
     }
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]
+        || $inst in $moved} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED

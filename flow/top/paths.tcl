@@ -7,3 +7,6 @@ report_checks -path_delay max -corner slow -from $heads -to [get_pins -quiet g_b
 # receive bus: pin to stage and stage to pin, with wire lengths shown by capacitance and slew
 report_checks -path_delay max -corner slow -from [get_ports {rx_in_valid rx_in_data*}] -fields {fanout cap slew}
 report_checks -path_delay max -corner slow -to [get_ports {rx_out_valid rx_out_data*}] -fields {fanout cap slew}
+
+# reset pin to the ingress ready and register acknowledge registers, in one cycle
+report_checks -path_delay max -corner slow -from [get_ports rst_n] -group_path_count 6 -fields {fanout cap slew}
