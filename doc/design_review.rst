@@ -10,7 +10,7 @@ Inkberry-DBC Specification was written, and the fixes are carried into the
 design of 12 banks.
 
 The results are those of the frozen RTL (commit d64daef) and the layouts built
-from it. Every testbench run named below passes on that RTL under the
+from it, except row S3's, which is that of the RTL of releases 1.4 and 2.1. Every testbench run named below passes on that RTL under the
 sign-off command's bench, and the bank's whole sign-off run passes. Model results
 are those of the Murphi cases in the Inkberry-DBC Specification, section
 Models, where each fault that a model can show is kept as a case that must
@@ -194,11 +194,18 @@ level rest on stand-in bank views and estimated wires, so they are estimates.
        doorbell completes its handshake into logic being reset and is lost
        without a verdict.
      - serious
-     - ``ing_ready`` takes its reset from stage B, one stage ahead of the
-       logic behind it.
-     - ``reset`` run (reset in mid-traffic with every port valid)
-     - Run passes. Simulation of the RTL gives ``ing_ready`` low from cycle
-       r + 3 and the logic behind it in reset from r + 4.
+     - ``ing_ready`` and ``reg_ack`` are held low from the edge that samples
+       ``rst_n`` low, by a reset taken from the pin, stage A and stage B,
+       and init keeps them low after that.
+     - ``reset`` run (reset in mid-traffic with every port valid, resets of
+       one, two and three cycles with doorbells and a register request
+       offered in cycles r + 1 and r + 2, every port offering a doorbell
+       from r + 1 with a register request raised in r - 1, r or r + 1)
+     - Run passes on both products. The reset and rxbus runs give
+       ``ing_ready`` low from cycle r + 1 after resets of one to six cycles.
+       In the reset run every doorbell offered from r + 1 is taken in
+       q + 261 and answered, and the held request is acknowledged in
+       q + 261.
 
 Review of the changes after the plan
 =====================================

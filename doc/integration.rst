@@ -656,9 +656,10 @@ Reset and init
 --------------
 
 ``rst_n`` is registered three times on its way to the logic (stages A, B and
-C of the Inkberry-DBC Specification, section Reset and init). Cycle r is the
-first with ``rst_n`` low and cycle q the first with it high again. A reset of
-one cycle is enough. The counts below are those of the Inkberry-DBC
+C of the Inkberry-DBC Specification, section Reset and init). ``ing_ready``
+and ``reg_ack`` are reset while the pin, stage A or stage B is low. Cycle r is
+the first with ``rst_n`` low and cycle q the first with it high again. A reset
+of one cycle is enough. The counts below are those of the Inkberry-DBC
 Interface, section Reset, measured in simulation of the RTL.
 
 .. list-table::
@@ -668,9 +669,10 @@ Interface, section Reset, measured in simulation of the RTL.
    * - Cycle
      - Event
    * - r + 1
-     - ``rx_out_valid`` low, taken from the pins
+     - ``rx_out_valid`` low, taken from the pins, and ``ing_ready`` and
+       ``reg_ack`` low
    * - r + 3
-     - ``ing_ready`` and ``reg_ack`` low, stage C asserted
+     - stage C asserted
    * - r + 4
      - the logic behind the ports is in its reset state
    * - q + 3

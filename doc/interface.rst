@@ -351,11 +351,12 @@ are ignored. A write to KEY, QUEUE or ATTR sets that register's staged bit.
 Reset and every COMMAND write, whatever its op, clear all three staged bits.
 They do not clear the register values, which read back until overwritten and
 are zero after reset. An install needs all three staged, and a revoke needs
-QUEUE staged. The last command status is zero after reset.
+QUEUE staged. The last command status is that of the latest COMMAND write,
+rejected ones (0x9, 0xA) included, and is zero after reset.
 
-The acknowledge of a COMMAND write carries the status in ``reg_rdata[3:0]``,
-and other writes are acknowledged with ``reg_rdata`` zero. A command is
-checked in the order op, staging and queue range.
+The acknowledge of a COMMAND write carries the status in ``reg_rdata[3:0]``
+and zeros in bits 31:4, and other writes are acknowledged with ``reg_rdata``
+zero. A command is checked in the order op, staging and queue range.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +424,8 @@ ordering), so its acknowledge can wait for the scheduler without limit. Keys
 are never readable.
 
 The times below were measured in simulation of the RTL of commit 2a9537f (keys
-and revoke runs, seed 1). Cycle m is the cycle at whose end ``reg_req`` is
+and revoke runs, seed 1). The install at m + 8 and the revoke with ``egr_ready``
+low are seen in the keys run of the RTL of release 2.1. Cycle m is the cycle at whose end ``reg_req`` is
 first sampled high for the request, or the cycle after the previous
 acknowledge if the requester raises its next request at once.
 
@@ -437,10 +439,12 @@ acknowledge if the requester raises its next request at once.
      - m + 2
    * - COMMAND rejected (status 0x9 or 0xA)
      - m + 2
-   * - install, bank free
-     - m + 7
-   * - revoke, queue not pending, drain path empty
-     - m + 15
+   * - install
+     - m + 7, or m + 8 when the bank's input is closed for a forced drain
+       slot in cycle m + 2
+   * - revoke, queue not pending, no word in any drain buffer, drain stage
+       or the egress stage until the acknowledge
+     - m + 15, with ``egr_ready`` high or low
    * - revoke, queue pending
      - h + 2, where h is the cycle in which the scheduler takes the flushed
        doorbell
@@ -463,21 +467,25 @@ state, doorbells and verdicts in flight, egress words not yet transferred and
 staged register values are lost. After reset the key table is empty, and every
 key must be installed again.
 
-No port accepts a transfer while the logic behind it is in reset.
-``ing_ready`` and ``reg_ack`` are low in every cycle at whose end the ingress
-or register logic is reset, and they stay low until every bank has finished
-init. ``vrd_valid`` and ``egr_valid`` may still be high in the first cycles of
-a reset, for work completed before it, and the scheduler may accept such an
-egress word. A doorbell whose handshake is at the end of cycle r + 2 or
-earlier may be lost without a verdict. A revoke whose completion is lost this
-way is never acknowledged. A request held on the register port through a
-reset is taken after init, and a COMMAND write taken then completes with
-status 0x9, because reset cleared the staging.
-
 Cycle r is the first cycle with ``rst_n`` low, and cycle q is the first with
-``rst_n`` high again. A reset of one cycle (q = r + 1) is enough. The figures
-below were measured in simulation of the RTL (reset run and directed runs of
-the top level).
+``rst_n`` high again. A reset of one cycle (q = r + 1) is enough.
+
+No port accepts a transfer while the logic behind it is in reset.
+``ing_ready`` and ``reg_ack`` are low in every cycle from r + 1 until every
+bank has finished init, whatever the length of the reset. ``vrd_valid`` and
+``egr_valid`` may still be high in the first cycles of a reset, for work
+completed before it, and the scheduler may accept such an egress word. A
+doorbell whose handshake is at the end of cycle r or earlier may be lost
+without a verdict. A revoke whose completion is lost this way is never
+acknowledged. Doorbells offered from cycle r + 1 on are taken in cycle
+q + 261, when ``ing_ready`` rises, and each gets its verdict. A request held
+on the register port through a reset is taken after init and acknowledged in
+cycle q + 261, also when it was raised in cycle r - 1, r or r + 1. A COMMAND
+write taken then completes with status 0x9, because reset cleared the
+staging.
+
+The figures below were measured in simulation of the RTL of both products
+(reset and rxbus runs, seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -490,13 +498,13 @@ the top level).
      - After reset
    * - ``ing_ready[3:0]``
      - 0
-     - B
-     - r + 3
+     - pin, A and B
+     - r + 1
      - high from cycle q + 261, after init
    * - ``reg_ack``
      - 0
-     - B
-     - r + 3
+     - pin, A and B
+     - r + 1
      - first acknowledge in cycle q + 261, for a request already waiting
    * - ``reg_rdata[31:0]``
      - 0
@@ -528,13 +536,19 @@ Stage C is asserted in cycle r + 3, so the logic behind the ports is in its
 reset state from cycle r + 4, and it is released in cycle q + 3. The top's
 registered AND of the banks' ``init_done`` is high from cycle q + 260.
 
-The testbench holds the block to the following, with E0 the first edge that
-samples ``rst_n`` low and R0 the first that samples it high again: no ingress
-handshake at the edges from E0 + 3 until R0 + 256; ``vrd_valid``,
-``egr_valid`` and ``reg_ack`` low from E0 + 4 until R0 + 256; every output
-at its reset value from E0 + 4 until R0 + 3. The reset run checks these in
-mid-traffic, with a one-cycle reset and with an access on every port in the
-first cycle after reset.
+In every run the testbench requires ``vrd_valid``, ``vrd_data``,
+``egr_valid``, ``egr_data``, ``reg_ack`` and ``reg_rdata`` at their reset
+values from cycle r + 4 until q + 3. The reset run checks the rules above in
+mid-traffic and after resets of one, two and three cycles, with an access on
+every ingress port and on the register port in the first cycle after each
+reset. Doorbells and a register request are also offered in cycles r + 1 and
+r + 2 while ``rst_n`` is still low. Only a doorbell transferred at the end of
+cycle r or earlier may go without a verdict. Any later ingress handshake
+before init ends fails the run, and so does ``reg_ack`` in cycles r + 1 to
+q + 260. In one case every port offers a doorbell from cycle r + 1 and a
+register request is raised in cycle r - 1, r or r + 1. Each doorbell must be
+taken in cycle q + 261 and answered, and the request must be acknowledged in
+cycle q + 261.
 
 
 Ordering and conflicts
@@ -584,9 +598,10 @@ A doorbell against the install or revoke of its entry
 
 Two ports to one bank
    The bank takes one request a cycle. Its arbiter gives the register
-   command priority and serves the four FIFO heads by round robin, so a
-   waiting head is served within four grants of the bank. The loser waits at
-   its FIFO head, and the doorbells behind it on that port wait too.
+   command priority and serves the four FIFO heads by round robin, so at
+   most three doorbells of other ports are granted ahead of a waiting head.
+   The loser waits at its FIFO head, and the doorbells behind it on that port
+   wait too.
 
 A drain take against a lookup
    A take and a lookup never share a cycle, because a take uses only a cycle
@@ -797,8 +812,9 @@ status codes, register map and protocols are those of the 12-bank block, the
 key mismatch alarm included. The cycle counts of sections Verdicts, Register
 port and Reset hold for it too, because the bank count adds no register to
 any of those paths, and a verdict takes 7 cycles in each of the 16 banks. The
-times given in those sections were measured in simulation of the 12-bank RTL.
-The following differ.
+times given in sections Verdicts and Register port were measured in
+simulation of the 12-bank RTL, and those of section Reset in simulation of
+both. The following differ.
 
 .. list-table::
    :header-rows: 1

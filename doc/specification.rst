@@ -541,12 +541,12 @@ bank from its ``rst_n`` pin, which the top drives from stage B. Stage B, the
 spine's stage C and the south strip's stage C are planned in the spine. The
 north strip's stage C is planned in the north strip, beside the ingress and
 verdict logic that it resets, so that one wire from stage B crosses the north
-bank row rather than the buffer tree to its 93 loads. Stage B already drives
-the north strip, since the ingress ports take their ready reset from it. In
-the routed top of the release 1.1 whole run the path from stage B to the north
-copy has 214.4 ps of setup slack at SS and the copy's worst path to its loads
-309.5 ps. The south strip's copy, in the spine with its loads across the
-south bank row, has 373.2 and 333.4 ps. No fence holds the reset registers
+bank row rather than the buffer tree to its 93 loads. The ready reset of the
+ingress ports crosses to the north strip as well. In the routed top of the
+release 1.1 whole run the path from stage B to the north copy has 214.4 ps of
+setup slack at SS and the copy's worst path to its loads 309.5 ps. The south
+strip's copy, in the spine with its loads across the south bank row, has
+373.2 and 333.4 ps. No fence holds the reset registers
 through global placement, since a fence in the spine took the top's hold
 buffers back over their limit in release 1.1. Each register that global
 placement leaves outside its region moves straight north or south into the
@@ -554,9 +554,17 @@ region, two rows in from its edge, before the placement's repair, which then
 buffers its wires where they stand. The floorplan check of the placed top
 holds each register in its region. All copies of stage C load from stage B on
 the same edge wherever they stand, so the placement changes no reset cycle
-count. ``ing_ready``, ``reg_ack`` and the bank's ``req_ready`` take
-their reset one stage ahead of the logic behind them, so they are low in every
-cycle at whose end that logic is reset. The cycle counts are given in the
+count.
+
+``ing_ready`` and ``reg_ack`` are reset while ``rst_n``, stage A or stage B is
+low, through the AND of the three, so they are low from the cycle after the
+edge that first samples ``rst_n`` low, whatever the length of the reset. No
+transfer after that edge is taken by logic that stage C is about to reset.
+The path from the ``rst_n`` pin through that AND to the ready registers in the
+north strip and to the acknowledge register in the south strip must close in
+one cycle. The bank's ``req_ready`` takes its reset from the bank's ``rst_n``
+pin, one stage ahead of the bank's own stage C, so it is low in every cycle
+at whose end the bank's logic is reset. The cycle counts are given in the
 Inkberry-DBC Interface, section Reset.
 
 Every clock gate in front of registers includes the reset in its enable, so
@@ -1921,9 +1929,12 @@ drivers.
      - same-word lookups one and two cycles apart in both halves, the opening
        A, X, B, random bursts with takes between
    * - ``reset``
-     - reset in mid-traffic with an install in flight, a one-cycle reset with
-       egress held off, reset between staging writes and the command, an
-       access on every port in the first cycle after reset
+     - resets of one, two and three cycles from idle with every port offering
+       a doorbell from cycle r + 1 and a KEY write raised in cycles r - 1 to
+       q, reset in mid-traffic with an install in flight, a one-cycle reset
+       with egress held off, reset between staging writes and the command, an
+       access on every port and on the register port in the first cycle after
+       each reset
    * - ``rxbus``
      - receive stage with idle gaps and resets of one to six cycles, a beat in
        the first cycle after each reset
