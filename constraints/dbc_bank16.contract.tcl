@@ -5,11 +5,13 @@
 
 # clock insertion
 # mean of the registers' clock arrivals, midway between early and late, less the clk pin's, RAMs and clock
-# gates left out, centred on the sixteen banks of the routed top (134.7 to 140.0 ps at SS, 79.8 to 85.0 ps at
-# FF). The spread comes from the slew that the top's tree gives each bank's clock pin; two bank builds of
-# release 2.0 moved 3.3 ps apart.
-set insertion_ss 137.4
-set insertion_ff 82.4
+# gates left out. It follows the slew at the bank's clock pin: with the tree's own drivers the sixteen banks of
+# one routed top spread over 21 ps, so the top drives each bank pin with a BUFx16f of its own beside it
+# (flow/top/pre_cts.tcl). The values were set on a layout whose drivers were upsized after the tree (138.3 to
+# 141.0 ps at SS, 85.3 to 87.6 ps at FF), and the banks of the final layout give 136.2 to 136.6 and 83.6 to
+# 83.8 ps. Two bank builds of release 2.0 moved 3.3 ps apart.
+set insertion_ss 139.5
+set insertion_ff 86.2
 set insertion_tolerance 4.0
 set clock_ports {clk}
 set clock_capacitance 8.9

@@ -562,7 +562,9 @@ edge that first samples ``rst_n`` low, whatever the length of the reset. No
 transfer after that edge is taken by logic that stage C is about to reset.
 The path from the ``rst_n`` pin through that AND to the ready registers in the
 north strip and to the acknowledge register in the south strip must close in
-one cycle. The bank's ``req_ready`` takes its reset from the bank's ``rst_n``
+one cycle. The derivative's top clocks each ready register through a buffer
+of its own, which sets it later than the rest of the north strip, because its
+tree clocked them 36 ps ahead of the mean and the pin's path missed. The bank's ``req_ready`` takes its reset from the bank's ``rst_n``
 pin, one stage ahead of the bank's own stage C, so it is low in every cycle
 at whose end the bank's logic is reset. The cycle counts are given in the
 Inkberry-DBC Interface, section Reset.

@@ -29,5 +29,10 @@ export SPARE_COVER_OUTSIDE_IN = 1
 # The early clock and the port budgets take the rising edge at every stage of the tree. On the placement with the
 # outside-in spares the tree builder put inverters at its first two levels, and the port paths then missed by
 # 296 ps, so the derivative's tree is built of buffers alone (tools/).
+# the ready registers clocked through a buffer each, for the reset pin's path in one cycle
+export LATE_CLOCK_REGISTERS = g_port*.u_ingress_port.ready_q*
+export LATE_CLOCK_CELL = BUFx2_ASAP7_75t_L
+# every bank clock pin driven by a buffer of its own beside it, so that each bank sees the slew of its port contract
+export BANK_CLOCK_DRIVER = BUFx16f_ASAP7_75t_L
 # The routed 12-bank top added up to 7 ps to the lead, so 27 ps keeps the members inside the window of 35.45 ps.
 export EARLY_CLOCK_MEAN_LIMIT = 27
