@@ -33,6 +33,9 @@ top16-%: TOP_BANK = BANK_LEF=$(TOP16_BANK_VIEWS)/dbc_bank.lef BANK_LIB_SLOW=$(TO
     BANK_LIB_FAST=$(TOP16_BANK_FAST_VIEW) BANK_GDS=$(TOP16_BANK_VIEWS)/6_final.gds
 TOP16_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(TOP16_FLOW)/config.mk
 top16-%: TOP_CTS_ARGS += -no_inverters
+# Sign-off read the receive stage's hold from rx_in_data 9 ps below the eco's own figure (-3.0 against +6.2 ps at
+# FF), so the derivative's eco repairs hold to 14 ps and goes on until its extraction gives 10 ps.
+top16-%: TOP_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=14 ECO_HOLD_TRIM=16 ECO_ROUNDS=5 ECO_HOLD_AIM=10
 TOP16_SETTINGS = $(TOP_SETTINGS) $(TOP16_FLOW)/config.mk
 
 # $(1) stamp, $(2) input files, $(3) flow targets, $(4) database written as DEF, $(5) commands ahead of the flow
