@@ -179,6 +179,39 @@ proc keep_within_spare_reach {} {
   return $moved
 }
 
+# The flow's extraction reads long wires' slews below sign-off's: a BUFx2 at the south edge drove 158 um to a
+# register port register at 288 ps here and 340 ps at sign-off, against 320 ps. Every buffer whose load sees
+# more than the given share under ECO_SLEW_LIMIT on the loaded parasitics takes the stronger master of
+# ECO_DRIVER_SIZES that follows its own. The repairs here read the parasitics' estimate and missed it.
+proc upsize_slow_drivers {margin} {
+  set sizes $::env(ECO_DRIVER_SIZES)
+  set threshold [expr {(1.0 - $margin / 100.0) * $::env(ECO_SLEW_LIMIT)}]
+  set upsized 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $threshold} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      set at [lsearch -exact $sizes $master]
+      if {$at < 0 || $at == [llength $sizes] - 1} {
+        utl::info FLW 976 "eco: [get_full_name $pin] at [format %.1f $slew] ps, driver $master kept"
+        continue
+      }
+      set stronger [lindex $sizes [expr {$at + 1}]]
+      replace_cell $inst $stronger
+      incr upsized
+      utl::info FLW 976 "eco: [get_full_name $pin] at [format %.1f $slew] ps, [get_full_name $inst] $master to $stronger"
+    }
+  }
+  return $upsized
+}
+
 # One round: repair against the loaded parasitics, place the new and resized cells, and route again the nets
 # whose pins changed or moved.
 proc eco_round {round} {
@@ -192,6 +225,9 @@ proc eco_round {round} {
   }
   remove_fillers
   global_route -start_incremental
+  if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+    upsize_slow_drivers $::env(ECO_SLEW_MARGIN)
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set joined {}
@@ -283,6 +319,8 @@ proc eco_round {round} {
 # extracts the layout that the last one routed and repairs again, until both checks meet 0 ps or the rounds
 # run out.
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# a level whose sign-off reads hold below this extraction's figure goes on until hold reaches ECO_HOLD_AIM
+set hold_aim [expr {[info exists ::env(ECO_HOLD_AIM)] ? $::env(ECO_HOLD_AIM) : 0}]
 set spef_dir [file dirname $::env(ECO_OUT)]
 for {set round 1} {1} {incr round} {
   eco_round $round
@@ -297,7 +335,7 @@ for {set round 1} {1} {incr round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   utl::info FLW 973 "eco round $round, routed and extracted: setup [format %.2f $setup] ps, hold [format %.2f $hold] ps"
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= 0 && $hold >= $hold_aim} {
     break
   }
 }

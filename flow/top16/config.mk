@@ -31,7 +31,11 @@ export SPARE_COVER_OUTSIDE_IN = 1
 # 296 ps, so the derivative's tree is built of buffers alone (tools/).
 # the ready registers clocked through a buffer each, for the reset pin's path in one cycle
 export LATE_CLOCK_REGISTERS = g_port*.u_ingress_port.ready_q*
-export LATE_CLOCK_CELL = BUFx2_ASAP7_75t_L
+export LATE_CLOCK_CELL = BUFx4f_ASAP7_75t_L
+# the timing eco upsizes buffers whose loads see slews within 12% of the limit on its own extraction
+export ECO_SLEW_MARGIN = 12
+export ECO_SLEW_LIMIT = 320
+export ECO_DRIVER_SIZES = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # every bank clock pin driven by a buffer of its own beside it, so that each bank sees the slew of its port contract
 export BANK_CLOCK_DRIVER = BUFx16f_ASAP7_75t_L
 # The routed 12-bank top added up to 7 ps to the lead, so 27 ps keeps the members inside the window of 35.45 ps.
