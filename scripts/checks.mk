@@ -326,8 +326,9 @@ check-clock-tree:
 
 # the faults run at the slow corner in the functional mode. The clock tree's first fault slows a top clock leaf
 # under the register port's read data registers, its second ties a bank register's clock to a spare tie net, and
-# its third drops scan_out from the configuration's inserted ports, so that the last register of each bank chain
-# keeps its output budget and is held to the window. Each expects a failure that the release layouts do not give.
+# its third drops scan_out from the configuration's inserted ports and slows the clock leaf of the register that
+# ends top chain 17, which then keeps its output budget and is held to the window. Each expects a failure that
+# the release layouts do not give.
 FLAT_FAULT_WORK = $(FLAT_WORK)_fault
 # the tied register's clock pin in every bank
 CLOCK_TREE_TIED_MISS = $(call package_size,NUM_BANKS) clock pins see no rising edge
@@ -343,7 +344,7 @@ check-flat-timing-fault:
 
 check-clock-tree-fault: check-clock-tree-leaf-fault check-clock-tree-tied-fault check-clock-tree-scan-out-fault
 
-# the leaf's name and the chain ends' gaps are the release layouts'
+# the leaves named are those of the 12-bank top's final layout
 .PHONY: check-clock-tree-leaf-fault check-clock-tree-tied-fault check-clock-tree-scan-out-fault
 check-clock-tree-leaf-fault:
 	@mkdir -p $(FLAT_FAULT_WORK)
@@ -363,8 +364,11 @@ check-clock-tree-scan-out-fault:
 	@mkdir -p $(FLAT_FAULT_WORK)
 	sed -f $(FAULTS)/clock_scan_out_not_inserted.sed $(CLOCK_TREE_CONFIG) > $(FLAT_FAULT_WORK)/scan_out_not_inserted.toml
 	! cmp -s $(CLOCK_TREE_CONFIG) $(FLAT_FAULT_WORK)/scan_out_not_inserted.toml
-	$(call expect_failure,$(call flat_fault,check-clock-tree,CLOCK_TREE_CONFIG=$(FLAT_FAULT_WORK)/scan_out_not_inserted.toml),\
-	    $(FLAT_FAULT_WORK)/clock_tree_scan_out.log,check-clock-tree-fault (scan_out not inserted),g_bank.8..u_bank: 1 of 1 port registers more than)
+	sed -f $(FAULTS)/clock_scan_end_leaf_slow.sed $(FLAT_TOP_NETLIST) > $(FLAT_FAULT_WORK)/inkberry_dbc_scan_end.v
+	! cmp -s $(FLAT_TOP_NETLIST) $(FLAT_FAULT_WORK)/inkberry_dbc_scan_end.v
+	$(call expect_failure,$(call flat_fault,check-clock-tree,CLOCK_TREE_CONFIG=$(FLAT_FAULT_WORK)/scan_out_not_inserted.toml \
+	    FLAT_TOP_NETLIST=$(FLAT_FAULT_WORK)/inkberry_dbc_scan_end.v),$(FLAT_FAULT_WORK)/clock_tree_scan_out.log,\
+	    check-clock-tree-fault (scan_out not inserted),top: 1 of [0-9]* port registers more than .*doorbell_q.49)
 
 # hold slack of each bank endpoint alone and in flat timing, at the fast corner in both modes: what the bank loses
 # across the levels is the hold margin that its own repair must keep
