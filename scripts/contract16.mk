@@ -54,6 +54,7 @@ contract_check = python3 $(PROJECT_ROOT)/scripts/contract_check.py --contract $(
     --untimed scan_enable scan_in
 .PHONY: check-contract16 check-contract16-fault
 check-contract16:
+	@mkdir -p $(CONTRACT16_WORK)
 	$(MAKE) --no-print-directory bank16-budgets BANK16_BUDGET_TOP_RESULTS=$(CONTRACT16_TOP_RESULTS) \
 	    BANK16_BUDGET_WORK=$(CONTRACT16_ARRIVALS) BUDGET_MODE=func THREADS=$(THREADS) > $(CONTRACT16_WORK).arrivals.log
 	$(call contract_check,$(CONTRACT16)) | tee $(CONTRACT16_WORK)/check.log
