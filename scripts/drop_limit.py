@@ -57,7 +57,9 @@ if args.bank_report:
         worst = None
         with open(f"{args.voltages}/{net}.csv") as table:
             for row in csv.DictReader(table):
-                if args.bank not in row["Instance"]:
+                # the bank instances themselves, not cells named after them (the bank clock pins' buffers)
+                instance = row["Instance"].replace("\\", "")
+                if instance != args.bank and not instance.endswith("." + args.bank):
                     continue
                 percent = abs(supply - float(row["Voltage"])) / args.volts * 100
                 if worst is None or percent > worst[0]:
