@@ -12,9 +12,9 @@ project's open items. The hand-off views are built by ``make views`` from the
 final layouts of both levels and their sign-off runs.
 
 Two products are built from the same RTL. The sections before section
-16-bank derivative describe the released 12-bank block (release 1.3), and
-that section and the two after it give the floorplan note of the 16-bank
-derivative.
+16-bank derivative describe the 12-bank block of release 1.4, which is not
+declared yet, and that section and the two after it give the floorplan note
+of the 16-bank derivative.
 
 
 Pins
@@ -349,14 +349,14 @@ Interface. The chip must meet the following.
   receive beats presented during reset are lost.
 * ``scan_en`` is low in functional mode. Chains 0 to 11 run through one bank
   each and hold 987 flip-flops each. Chains 12 to 19 run through the top
-  registers and hold about 750 each.
+  registers and hold 669 to 824 each.
 * The block uses every routing layer, with signals up to M7 and its power
   mesh on M8 and M9, so chip signals do not cross it. The M9 straps are the
   block's supply pins.
 * The static IR-drop limit of 3% is split inside the block into 2.0% for the
   top grid and 1.0% for each bank. The chip's drop up to the block's M9 mesh
   is outside that limit.
-* The block draws 137.7 mW in the workload run, 116.0 mW of it in the banks.
+* The block draws 137.6 mW in the workload run, 116.0 mW of it in the banks.
   It requires VDD and VSS bumps in a checkerboard at a pitch of 50 um,
   centred on the outline, with 16 um pads on its M9 straps: 4 columns at
   x = 20.04 to 170.04 um and 6 rows at y = 27.01 to 277.01 um, the bump at
@@ -369,8 +369,8 @@ Floorplan
 
 The block is 190.08 x 304.02 um. Positions in this section are in um from
 its lower-left corner and are read from the final layout of the top, the DEF
-that ``make top-eco`` writes from the layout scripts of commit 8b220b4, unless
-another source is named. The picture shows that layout, with the north
+that ``make top-eco`` writes at commit c3d14fb, unless another source is
+named. The picture shows that layout (``make top-picture``), with the north
 edge at the top.
 
 .. image:: images/inkberry_dbc.png
@@ -446,9 +446,9 @@ Queue q is served by bank q mod 12 under the local number q / 12, so bank b
 holds the 256 queues b, b + 12, ... b + 3,060. The verdict latency, from the
 ingress register to the verdict register without bank contention, is that
 of the testbench's latency run (test ``latency``, seed 1, 16 doorbells a
-bank) in the bench check of the sign-off command on the RTL and testbench of
-commit d99881c. Its minimum and maximum are 7 cycles in every bank, against
-the limit of 12.
+bank) in the bench check of the sign-off command in the release run of
+commit c3d14fb (``make signoff``). Its minimum and maximum are 7 cycles in
+every bank, against the limit of 12.
 
 .. list-table::
    :header-rows: 1
@@ -542,8 +542,11 @@ The receive bus has one register stage, in the receive channel. Bits 0 to
 fourth free M6 track, and bit i leaves on the east edge at the height at
 which it enters. Each bit's input buffer, flip-flop, output inverter and
 output buffer stand in the channel row at the height of its pins, or in the
-nearest row with room. The placement of the final top put all 577 bits in
-the channel, 231 of them outside their own row.
+nearest row with room. In the final top every cell of the 577 bits stands
+in the channel, except a hold buffer on ``rx_out_data[6]`` in the south strip
+at (176.958, 4.050), 13.1 um west of its pin on the east edge. The
+flip-flops of 276 bits stand outside the row at the height of their pins,
+7 rows (1.89 um) away at most.
 
 The channel is the only repeater site of the bus, because the bank rows hold
 no placement rows. No bit has more than 97 um of wire on either side of it.
@@ -558,9 +561,10 @@ Clock
 edge. The tree runs from there to the middle of the spine and on to the 12
 bank clock pins and the top registers. The insertion delay below is the
 clock arrival at the register clock pins, counted from the ``clk`` pin, in
-the ``func`` mode. It comes from the project's own clock tree check on the
-final netlists of both levels of release 1.3, with the parasitics of the two
-levels' whole sign-off runs (run record "Key mismatch alarm in metal").
+the ``func`` mode. It comes from the project's own clock tree check (``make
+check-clock-tree``) on the final netlists of both levels, with the parasitics
+of the two levels' whole sign-off runs, in the release run of commit c3d14fb
+(``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -574,19 +578,19 @@ levels' whole sign-off runs (run record "Key mismatch alarm in metal").
      - Skew (ps)
    * - SS
      - 17,879
-     - 320.3
-     - 380.5
-     - 347.4
-     - 60.2
+     - 295.5
+     - 354.1
+     - 319.1
+     - 58.6
    * - FF
      - 17,879
-     - 197.5
-     - 233.7
-     - 213.4
-     - 36.2
+     - 184.5
+     - 213.9
+     - 199.4
+     - 29.4
 
 The port delays of the constraints count from the mean arrival at the top's
-own 6,035 registers, 369.4 ps at SS and 221.2 ps at FF in this check, and
+own 6,035 registers, 337.9 ps at SS and 205.7 ps at FF in this check, and
 the clock tree check measures the port registers against that mean. The
 chip's tree is balanced to that mean. The receive stage and the ingress
 doorbell registers are clocked ahead of it on purpose (Inkberry-DBC
@@ -604,53 +608,52 @@ the registers on port paths is as follows.
      - FF (ps)
    * - receive stage
      - 577
-     - 342.9 to 359.4
-     - 199.6 to 221.4
+     - 316.8 to 336.2
+     - 184.5 to 202.8
    * - ingress doorbell (``push_doorbell``)
      - 332
-     - 349.6 to 358.4
-     - 203.5 to 212.2
+     - 318.6 to 330.5
+     - 191.6 to 200.2
    * - ingress valid, ready and credits
      - 24
-     - 365.9 to 374.0
-     - 214.5 to 220.0
+     - 341.9 to 349.1
+     - 204.9 to 212.5
    * - verdicts
      - 68
-     - 366.1 to 373.9
-     - 213.7 to 220.5
+     - 342.0 to 349.0
+     - 205.1 to 212.4
    * - egress
      - 46
-     - 369.2 to 378.8
-     - 227.9 to 232.1
+     - 341.7 to 346.1
+     - 201.4 to 206.3
    * - register port
      - 71
-     - 370.5 to 373.6
-     - 220.2 to 225.6
+     - 338.4 to 353.7
+     - 198.7 to 210.9
    * - reset stage A
      - 1
-     - 369.2
-     - 227.9
+     - 343.1
+     - 202.9
    * - bank registers at the scan ports
      - 24
-     - 331.1 to 342.2
-     - 206.0 to 218.7
-   * - last registers of top scan chains
-     - 11
-     - 368.5 to 375.7
-     - 219.2 to 227.4
+     - 306.3 to 314.0
+     - 194.3 to 204.6
+   * - top registers at the scan ports
+     - 10
+     - 335.5 to 347.5
+     - 200.2 to 210.8
 
-The functional port registers lie within 26.5 ps at SS and 21.6 ps at FF of
-the top's mean, against the limit of 35.45 ps. The 24 bank registers at the
-scan ports and the 11 last registers of the top's chains are set aside in
-the ``func`` mode, because ``scan_in`` and ``scan_out`` carry no function
-with ``scan_en`` at 0. Four of them stand outside the window at SS, the last
-register of the chains of banks 8, 2, 11 and 5 (331.1 to 332.4 ps, up to
-38.3 ps early), and the first of bank 8's (35.8 ps). In the ``shift`` mode
-every port register is held to its 500 ps window and passes. Sign-off's
-clock check, which takes the banks by their Liberty view, gives 26.5 ps as
-the widest port register's distance from the mean at the top's registers.
-The RAM clock pins, behind their gates inside the banks, see 330.8 to
-339.4 ps (key RAM) and 360.9 to 370.9 ps (state RAM) at SS in this check.
+The functional port registers lie within 21.1 ps at SS and 21.2 ps at FF of
+the top's mean, against the limit of 35.45 ps. The 34 registers at the scan
+ports are set aside in the ``func`` mode, because ``scan_in`` and
+``scan_out`` carry no function with ``scan_en`` at 0. They lie within
+31.6 ps of the mean at SS (the last register of bank 10's chain) and 11.4 ps
+at FF. In the ``shift`` mode every port register is held to its 500 ps window
+and passes. Sign-off's clock check, which takes the banks by their Liberty
+view, gives 21.2 ps as the widest port register's distance from the mean at
+the top's registers. The RAM clock pins, behind their gates inside the
+banks, see 306.0 to 311.2 ps (key RAM) and 336.1 to 342.7 ps (state RAM) at
+SS in this check.
 
 Reset and init
 --------------
@@ -687,13 +690,12 @@ The block therefore takes ingress traffic from cycle q + 261.
 Scan
 ----
 
-The 20 chains below were traced from ``scan_in`` to ``scan_out`` through
-the final netlists of both levels of release 1.3 by the chain tracer of
-``make check-scan``. The spare registers that no change has taken (16 a bank,
-79 at the top) are in no chain. Release 1.3's alarm register, a spare, is in
-chain 17, which is one flip-flop longer than in release 1.2 and now inverts.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. An inverting chain
-delivers the complement of the shifted-in bit.
+The 20 chains below were traced from ``scan_in`` to ``scan_out`` through the
+final netlists of both levels by the chain tracer of ``make check-scan`` in
+the release run of commit c3d14fb, and a shift of 1,920 bits through all of
+them passed in the same check. The spare registers (16 a bank and 86 at the
+top) are in no chain. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. An
+inverting chain delivers the complement of the shifted-in bit.
 
 .. list-table::
    :header-rows: 1
@@ -709,35 +711,35 @@ delivers the complement of the shifted-in bit.
      - yes
    * - 12
      - top registers
-     - 771
+     - 779
      - yes
    * - 13
      - top registers
-     - 758
+     - 810
      - no
    * - 14
      - top registers
-     - 779
-     - yes
+     - 824
+     - no
    * - 15
      - top registers
-     - 745
-     - yes
+     - 724
+     - no
    * - 16
      - top registers
-     - 782
-     - no
+     - 755
+     - yes
    * - 17
      - top registers
-     - 825
+     - 721
      - yes
    * - 18
      - top registers
-     - 758
-     - no
+     - 753
+     - yes
    * - 19
      - top registers
-     - 617
+     - 669
      - yes
 
 The chains hold 17,879 flip-flops. The shift-mode constraints clock
@@ -749,14 +751,13 @@ uncertainties of 21 ps and 8 ps.
 Supply
 ------
 
-The block draws 137.7 mW in the workload run at the TT corner, 116.0 mW of it
-in the 12 banks at 9.67 mW each, as the sign-off power check of the top's whole
-run reports (run record "Key mismatch alarm in metal"; release 1.3 adds
-0.011 mW). At 0.7 V that is 197 mA through
-each of ``VDD`` and ``VSS``. Each bank's power includes its two RAMs at the
-energies of the kit's Liberty views, 1.27 mW and 3.01 mW at the workload, and
-on top of these the estimates of 2.0 mW and 1.2 mW that the sign-off
-configuration adds to each macro, so the RAMs are counted above the
+The block draws 137.6 mW in the workload run at the TT corner, 116.0 mW of it
+in the 12 banks at 9.67 mW each, as the sign-off power check of the top's
+whole run reports in the release run of commit c3d14fb. At 0.7 V that is 197
+mA through each of ``VDD`` and ``VSS``. Each bank's power includes its two
+RAMs at the energies of the kit's Liberty views, 1.27 mW and 3.01 mW at the
+workload, and on top of these the estimates of 2.0 mW and 1.2 mW that the
+sign-off configuration adds to each macro, so the RAMs are counted above the
 specification's estimate alone (Inkberry-DBC Specification, section Power grid
 and IR drop). The RAMs' clock pins are gated, so the figure holds at the
 workload's access rate, and a chip that accesses the banks more often draws
@@ -767,12 +768,11 @@ Boundary conditions.
 The top's share is not signed off. The sign-off drop check of the same run
 gives 3.09% on ``VDD`` and 3.77% on ``VSS``, and stands open with the reason
 given in Inkberry-DBC Release Notes and Known Limits, section Sign-off drop
-check. The project's own check
-``make check-drop`` stands in. It runs the flow's estimate on the final layout
-with the cell powers of the same run and each bank at its own run's power,
-which gives 1.18% on ``VDD`` and 1.31% on ``VSS`` for the top, and adds the
-bank's own drop to the top's drop at the bank's supply pins. The two levels
-add up as follows.
+check. The project's own check ``make check-drop`` stands in. It runs the
+flow's estimate on the final layout with the cell powers of the same run and
+each bank at its own run's power, which gives 1.17% on ``VDD`` and 1.30% on
+``VSS`` for the top, and adds the bank's own drop to the top's drop at the
+bank's supply pins. The two levels add up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -789,13 +789,13 @@ add up as follows.
      - 3%
    * - ``VSS``
      - 0.54%
-     - 0.88% (``g_bank[5]``)
-     - 1.42%
+     - 0.87% (``g_bank[5]``)
+     - 1.41%
      - 3%
 
-The bank's figures come from its whole sign-off run, the top's from
-``make check-drop`` on the top's whole run of release 1.3, which gives the
-figures of release 1.2 (run record "Key mismatch alarm in metal").
+The bank's figures come from its whole sign-off run and the top's from
+``make check-drop`` on the top's whole run, both in the release run of commit
+c3d14fb.
 
 Port budgets
 ------------
@@ -855,9 +855,9 @@ timing views differ by corner (slow, typical and fast). The netlists, the LEF,
 the GDS, the SPEF and the SDC are the same for every corner.
 
 Every driver with a load has parasitics in the SPEF, and the read-back fails
-otherwise. The 28 drivers without them are unused carry outputs of full adders
-(``CON`` of ``FAx1``), 4 at the top and 2 in each bank, which drive no load
-and so get no wire.
+otherwise. The final netlists hold 27 unused carry outputs of full adders
+(``CON`` of ``FAx1``), 3 at the top and 2 in each bank, which drive no load
+and so get no wire and no parasitics.
 
 The RAM macros inside the banks are empty cells in the GDS, because the kit's
 RAM abstracts come without a layout.
@@ -910,14 +910,14 @@ Each change comes back with the views below, all of the changed release.
 A change that takes a spare register puts it into the scan chain nearest to
 it, so that chain is one flip-flop longer and its inversion flips. After a
 bank change, every one of chains 0 to 11 changes so, and the scan table of
-section Boundary conditions is given again with the change. The spare keeps
-its own name in the netlist, and the change's record names the RTL register
-that it holds.
+section Scan is given again with the change. The spare keeps its own name in
+the netlist, and the change's record names the RTL register that it holds.
 
-The spare capacity of release 1.2 is every group whole. Each group holds
-two ``NAND2``, two ``NOR2``, an ``XOR2``, an ``XNOR2``, two inverters, one
-each of ``AO22``, ``AO21``, ``OA22`` and ``OA21``, a ``BUFx8`` and two
-``SDFHx1`` registers, all LVT, with a tie-low and a tie-high cell.
+No change has taken a spare, so every group of both levels is whole. Each
+group holds two ``NAND2``, two ``NOR2``, an ``XOR2``, an ``XNOR2``, two
+inverters, one each of ``AO22``, ``AO21``, ``OA22`` and ``OA21``, a
+``BUFx8`` and two ``SDFHx1`` registers, all LVT, with a tie-low and a
+tie-high cell.
 
 .. list-table::
    :header-rows: 1
@@ -931,95 +931,68 @@ each of ``AO22``, ``AO21``, ``OA22`` and ``OA21``, a ``BUFx8`` and two
      - key compare, state loop, drain and admin port, and four cover
        groups along the logic column
    * - ``inkberry_dbc``
-     - 40 (680 cells)
+     - 43 (731 cells)
      - both crossbars in the spine, the receive stage in each half of the
        channel, the ingress and verdict ports in the north strip, the drain
        arbiter's egress side and the register port's pins in the south
-       strip, and 32 cover groups in the spine, the strips and the
+       strip, and 35 cover groups in the spine, the strips and the
        channel
 
-Release 1.3
------------
-
-Release 1.3 delivers the key mismatch alarm, STATUS bit 12 (Inkberry-DBC
-Interface, section Register port), as a metal-only change of the top on the
-release 1.2 base layers. The bank is unchanged. Its GDS, abstract, netlist,
-timing views and SPEF are release 1.2's.
-
-The masks that change are those of the top's wiring: V1 to V6 and M2 to M7,
-with M1 only where a V1 lands on a cell pin. The changed nets' wiring uses
-exactly these layers, and the frozen check of the top's sign-off run holds
-the cells, the fill and decap, V7, M8, V8 and M9 as in release 1.2. The
-top's views change as a top change gives them in the table above: the
-block's GDS, the top's netlist, timing views and SPEF are new, and the LEF
-abstract, the SDC of both modes and the pin order are as in release 1.2. The
-scan table above is release 1.3's, with chain 17 one flip-flop longer and
-inverting. The scan-in and scan-out pins, the chain count and every other
-chain are as in release 1.2.
-
-The change took 32 spares in 8 of the top's 40 groups. Those left are given
-by region below, as ``make check-spares`` reports them on the final top
-(cover groups by the region their centre lies in; the tie-low cells are not
-counted).
+The spares are 2.62% of the bank's placed standard cells and 3.00% of the
+top's, and no standard cell of either final layout lies farther than 25 um
+from the centre of a group (21.60 um at most in the bank and 24.46 um at the
+top), as ``make check-spares`` reports on the final layouts in the release run
+of commit c3d14fb. The top's groups lie by region as below, a cover group in
+the region that its centre lies in.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 8 8 8 8 8 36
+   :widths: 22 12 66
 
    * - Region
      - Groups
-     - Taken
-     - Left
-     - ``NAND2``
-     - ``NOR2``
-     - ``SDFHx1``
-     - Groups with spares taken
+     - Named groups
    * - north strip
      - 8
-     - 19
-     - 109
-     - 8
-     - 8
-     - 16
-     - ``north_verdict`` (6), ``cover_5`` (5), ``cover_6`` (4),
-       ``cover_11`` (4)
+     - ``north_ingress``, ``north_verdict``
    * - north channel
-     - 4
-     - 3
-     - 61
-     - 8
-     - 8
-     - 8
-     - ``cover_7``, ``cover_22``, ``cover_30`` (their ``BUFx8``)
+     - 5
+     - ``receive_north``
    * - spine
-     - 18
-     - 10
-     - 278
-     - 35
-     - 34
-     - 35
-     - ``cover_8`` (10, one register among them)
+     - 19
+     - ``spine_request_xbar``, ``spine_response_xbar``
    * - south channel
      - 4
-     - 0
-     - 64
-     - 8
-     - 8
-     - 8
-     -
+     - ``receive_south``
    * - south strip
-     - 6
-     - 0
-     - 96
-     - 12
-     - 12
-     - 12
-     -
+     - 7
+     - ``south_drain``, ``south_reg_port``
 
-Every verdict port's group in the north strip has lost its ``NAND2`` and
-``NOR2`` cells, and the north channel's groups their buffers, so a later
-change at the verdict ports takes the strip's other groups (``north_ingress``,
-``cover_15``, ``cover_19``, ``cover_23``) or other kinds of cell.
+Masks against release 1.3
+-------------------------
+
+The top of release 1.4 is a new layout, synthesized from the RTL that holds
+the key mismatch alarm (STATUS bit 12, Inkberry-DBC Interface, section
+Register port) as ordinary logic and resets ``ing_ready`` and ``reg_ack`` as
+the Inkberry-DBC Interface, section Reset, states. It is not a metal-only
+change of release 1.3, which wired the alarm into spare cells of release
+1.2's base layers. The bank is unchanged, and its GDS, abstract, netlist,
+timing views and SPEF are those of releases 1.2 and 1.3.
+
+The top's cells are placed and its signals routed anew, so against release 1.3
+every base layer of the top changes, and with it M1 inside the cells, V1 to V6
+and M2 to M7. The die, the rows, the pins, the bank places and the supply grid
+are those of release 1.3. A comparison by layer of the top's final GDS from
+the release run of commit c3d14fb with release 1.3's finds V7, M8, V8 and M9,
+the top's own M1 rails and the bank instances unchanged.
+
+Of the hand-off views, the block's GDS and the top's netlist, timing views and
+SPEF are new, the SDC of both modes is written again on the new netlist from
+unchanged constraints, and the bank's views are those of release 1.3. Every
+pin of the top stands where release 1.3 placed it. The scan ports and chains 0
+to 11 are as in release 1.3, while every one of chains 12 to 19 has another
+length, and chains 14, 15, 16 and 18 another inversion, as the table of
+section Scan gives them.
 
 
 16-bank derivative
@@ -1326,7 +1299,7 @@ derivative floorplan.
 Drivers without parasitics
 --------------------------
 
-The read-back of the views finds 2,724 drivers without parasitics in 27 kinds,
+The read-back of the views finds 2,725 drivers without parasitics in 27 kinds,
 and none of them has a load. A spare cell's outputs stay unconnected until a
 metal-only change takes the cell, and a full adder whose carry output the
 logic does not use keeps that output on a net without loads. Neither gets a
@@ -1335,7 +1308,7 @@ kind or a count differs from the table, in either of its sessions. Counts are
 over the whole block, so a bank's own drivers count 16 times. The table is
 generated by ``make unloaded-drivers16`` from the last read-back of ``make
 views16`` and is not edited by hand. This version comes from the views whose
-netlists' SHA-256 begin 985f2299234c14da (inkberry_dbc16.v) and
+netlists' SHA-256 begin 3fb12e0b33168c60 (inkberry_dbc16.v) and
 64611004009e7f41 (dbc_bank16.v).
 
 .. list-table::
@@ -1430,14 +1403,14 @@ netlists' SHA-256 begin 985f2299234c14da (inkberry_dbc16.v) and
      - logic
      - ``FAx1_ASAP7_75t_L``
      - ``CON``
-     - without load
+     - none
      - 1
    * - ``inkberry_dbc16``
      - logic
      - ``FAx1_ASAP7_75t_SL``
      - ``CON``
      - without load
-     - 3
+     - 4
    * - ``inkberry_dbc16``
      - spare
      - ``AO21x1_ASAP7_75t_L``
