@@ -919,15 +919,21 @@ the rows S1 to S3 of the first table.
      - minor
      - The contract holds the insertion at SS and FF with a tolerance of
        4.0 ps, the top's view takes it from there, and the loop check holds
-       every bank's measured insertion to it.
+       every bank's measured insertion to it. The top drives each bank
+       clock pin with a buffer of its own, placed before the tree, so that
+       every bank sees one slew.
      - ``make check-contract16`` and its bad input; the clock tree check;
        flat timing
      - The bank built with its M6 straps had 135 ps of insertion at SS, 32
        ps under release 2.0's, and the first top built to the old value
        missed two request groups; with the contract at 137.4 and 82.4 ps
-       every bank lies at 133.8 to 136.0 and 79.7 to 80.6 ps, every group
-       inside, the clock tree check passes and flat timing holds +24.0 ps
-       setup and +3.8 ps hold.
+       every bank lay at 133.8 to 136.0 and 79.7 to 80.6 ps. The top of the
+       reset mend, driven by the tree's own cells, spread the banks over
+       134.6 to 147.5 ps at SS; with a buffer at each pin they lie at 136.3
+       to 136.4 and 83.6 to 83.8 ps against a contract of 139.5 and 86.2 ps,
+       every group inside, and in release 2.1's run the clock tree check
+       passes and flat timing holds +1.1 ps setup and +6.5 ps hold (run
+       record "Port handshakes in reset").
    * - S5
      - The request-control budget of 470 ps gave +15.6 ps with one pass's
        other budgets and +8.7 ps with failing hold with the next, and the

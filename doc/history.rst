@@ -32,7 +32,7 @@ derivative).
      - Banks
      - Queues
      - Outline
-   * - release 1.3
+   * - 12-bank product, release 1.4
      - ``inkberry_dbc``, ``dbc_bank``
      - 12
      - 3,072
@@ -54,17 +54,29 @@ spine and the receive channel between bank columns 3 and 4.
 
 ``make signoff-16`` rebuilds both derivative levels from a clean checkout and
 signs them off whole, bank before top, followed by their equivalence and own
-checks. The 12-bank product is unchanged by the derivative. Both 12-bank
-levels synthesize to release 1.3's netlists byte for byte, and the layouts
-rebuilt from this tree equal release 1.3's final DEFs (run records "16-bank
-outline freeze" and "Both products from a clean clone", where ``make
-signoff`` and ``make signoff-16`` ran on a clean clone).
+checks. ``make signoff`` does the same for the 12-bank product.
 
-Release 2.1, in preparation
-===========================
+Releases 1.4 and 2.1
+====================
 
-Release 2.1 is the 16-bank derivative with the interface between its bank and its top redrawn, with the same
-RTL, outline and pins as release 2.0 (run record "Interface of release 2.1"):
+Both products carry the mend of the port handshakes in reset (run record "Port handshakes in reset"):
+``ing_ready`` and ``reg_ack`` are low from the cycle after the edge that samples ``rst_n`` low, whatever the
+length of the reset, so a doorbell or register request offered after that edge is taken once init ends and
+answered, where releases 1.3 and 2.0 could take it at the end of cycle r + 1 or r + 2 and lose it in the reset.
+The reset run checks the first cycle after resets of one, two and three cycles on every port.
+
+Release 1.4 is the 12-bank product with that mend. Its top is synthesized from ``rtl/`` and laid out anew,
+with the key mismatch alarm in its own logic, so every mask of the top differs from release 1.3's. The bank's
+RTL and layout are release 1.3's. Release 1.3's metal change (``eco/``, ``tools/change.mk`` and the change
+cases) stays in the tree outside the build and CI, and runs at commit ``bcb6098``.
+
+.. image:: images/inkberry_dbc.png
+   :width: 200
+   :alt: routed top level of release 1.4, 12 banks in two rows with the spine between them
+
+
+Release 2.1 is the 16-bank derivative with that mend and the interface between its bank and its top redrawn,
+with the same outline and pins as release 2.0 (run record "Interface of release 2.1"):
 
 - the bank's supply pins are its own M6 straps across its width, centred where release 2.0's top drew its
   straps, and the top joins its M7 mesh to them and draws no M6 over a bank;
@@ -74,11 +86,21 @@ RTL, outline and pins as release 2.0 (run record "Interface of release 2.1"):
   written from it, whose boundary is the budgets, the bank's clock insertion and the loads that the bank
   drives;
 - checks of the contract's views and of the final top against the contract, of the bank abstract's M6
-  blockage, of the top's abstract against release 2.0's, and of the views' drivers without parasitics by kind.
+  blockage, of the top's abstract against release 2.0's, and of the views' drivers without parasitics by kind;
+- a BUFx16f beside each bank clock pin, placed before the tree is built, so that every bank sees one slew and
+  one insertion, and the ready registers clocked through a BUFx4f each, for the reset pin's path.
 
 Both derivative levels' drop checks pass on this interface, and ``signoff/pending`` holds no row of the
-derivative. Release 2.1 is not declared yet: its release run from a fresh clone has not been made. Its figures
-and open items are those of the README.
+derivative. Release 2.1 is the design at commit ``4ed8aa9``. Its release run, ``make signoff-16`` on a fresh
+clone of that commit in an empty build folder, ended ``SIGNOFF PASS dbc_bank16`` and ``SIGNOFF PASS
+inkberry_dbc16`` with every own check, contract check and view check passing (run record "Port handshakes in
+reset"). Its figures and open items are those of the README. The top's setup margin is +1.4 ps, on the reset
+pin's path to the register acknowledge.
+
+Release 1.4 is the design at the same commit. Its whole runs ended ``SIGNOFF PASS dbc_bank`` and ``SIGNOFF
+OPEN inkberry_dbc`` on the two drop rows alone. Its ``make signoff`` stopped at the clock tree check's bad
+inputs, which named cells of release 1.3's layout; retargeted to the new layout, they and every step after
+them passed in the same clone. Release 1.4 is not declared until ``make signoff`` runs through in one piece.
 
 Release 2.0
 ===========
@@ -107,10 +129,6 @@ final top, and the mutant survivors of section Mutant survivors.
 Release 1.3
 ===========
 
-.. image:: images/inkberry_dbc.png
-   :width: 200
-   :alt: routed top level of release 1.3, 12 banks in two rows with the spine between them
-
 Release 1.3 adds the key mismatch alarm, STATUS bit 12, which every verdict
 0x9 on any port sets and a write of 1 clears (Inkberry-DBC Specification,
 section Key mismatch alarm, and Inkberry-DBC Interface, section Register
@@ -123,12 +141,12 @@ release 1.2 base layers. The bank is release 1.2's.
   reference model keeps the bit, every STATUS read of every run is compared
   with it, and the directed run ``alarm`` covers each review case, the
   set-wins race among them.
-- ``rtl/`` holds the changed design. The release change is
-  ``eco/key_mismatch_alarm``, its patch against release 1.2's RTL and its
-  change file. ``make top-release`` builds the base top from ``rtl/`` with the
-  patch taken back, which reproduces release 1.2's top, runs the change stage
-  on it and checks that the patched copy equals ``rtl/``. ``make signoff`` and
-  CI run it after the top's eco.
+- The release change is ``eco/key_mismatch_alarm``, its patch against
+  release 1.2's RTL and its change file. At commit ``79b9932``, ``make
+  top-release`` built the base top from ``rtl/`` with the patch taken back,
+  which reproduced release 1.2's top, ran the change stage on it and checked
+  that the patched copy equalled ``rtl/``, and ``make signoff`` and CI ran it
+  after the top's eco.
 - The change took 32 spares of 8 groups and routed 70 nets: a detector beside
   each port's verdict registers in the north strip, three buffers down the
   receive channel, and the alarm in a spine group beside the register port's
@@ -310,15 +328,19 @@ release, as it cannot pass while the drop rows are open.
 Figures and runs
 ================
 
-Release 1.3's figures in the README's targets table come from the whole
-sign-off runs recorded at commit ``4725074``: the bank of commit ``143f38b``,
-and the top of commit ``57260ce`` with the release change of commit
-``7c6ced8`` in metal. Each level's sign-off ran in one piece, and the
-project's own checks ran on the same layouts (run record "Key mismatch alarm
-in metal").
+The README's targets table gives the figures of releases 2.1 and 1.4 from
+their release runs, recorded with ``RECORD=1`` in ``runs/signoff.csv``. Each
+level's sign-off ran in one piece, and the project's own checks ran on the
+same layouts. Release 1.3's figures came from the whole sign-off runs
+recorded at commit ``4725074`` (run record "Key mismatch alarm in metal").
 
 Check counts
 ------------
+
+In the release runs of releases 2.1 and 1.4, which ran with ``RECORD=1`` and
+so list ``record`` as not applicable, ``dbc_bank16`` passed 27 checks and
+``inkberry_dbc16`` 30, and ``dbc_bank`` 27 and ``inkberry_dbc`` 29 with ``ir``
+open. ``frozen`` applies to neither top, since neither is a metal-only change.
 
 The counts of 27 and 30 passed checks for release 1.3 are those of the whole
 runs recorded at commit ``4725074``. These ran with ``--record`` and so list

@@ -104,3 +104,11 @@ release2,dbc_bank16,signoff,3.84,0,2.92,,0,758.5,4937,release run of 41e71cc fro
 release2,inkberry_dbc16,signoff,15.53,0,6.53,,0,4538.0,26300,release run of 41e71cc: SIGNOFF OPEN (29 passed incl. the die-area goal; ir open as the tool's 3.81%/3.71%); own checks and views' checks pass; make signoff exit 0 in 1606 s with release 1.3's DEFs byte-equal
 interface21,dbc_bank16,signoff,9.33,0,7.08,,0,762.0,5002,whole run with --record of the layout of 92900ca (bank supply pins on its M6 straps): SIGNOFF PASS (27); drop 0.74%/0.61%; 8.58 mW; 193 hold buffers; SLVT 17.4%; 136 spares (2.72%)
 interface21,inkberry_dbc16,signoff,23.82,0,3.77,,0,4589.7,26509,whole run with --record of the layout of 92900ca (top timed by the contract's bank views in its layout flow): SIGNOFF PASS (30); drop 0.77%/0.97%; 159.56 mW; flat +24.04/+3.83 ps; 1057 hold buffers; SLVT 22.4% (18.6% all); 680 spares (2.57%); make check-contract16 pass
+reset_handshake,inkberry_dbc,eco,0.68,0,8.87,,0,,,top from rtl/ with the reset mend (c3d14fb): flow extraction; rst_n to ready +28.1 ps; hold buffer on rx_out_data[6] moved 13.3 um towards its spare group
+reset_handshake,inkberry_dbc16,eco,2.78,0,10.10,,0,,,reset mend with the tree's own bank clock drivers: flow extraction; bank insertion 134.6 to 147.5 ps at SS (contract check fails)
+reset_handshake,inkberry_dbc16,eco,-13.0,,9.6,,0,,,bank clock drivers upsized and split after the tree: eco did not converge (-13.0 to -32.1 ps over five rounds); rst_n to ready -8.6 ps
+reset_handshake,inkberry_dbc16,eco,9.02,0,9.69,,0,,,BUFx16f before the tree at each bank clock pin and BUFx2 before each ready register (c3d14fb): bank insertion 136.3 to 136.4 ps; rst_n +17.3 ps
+release14_run,dbc_bank,signoff,13.74,0,2.02,,0,780.0,5189,make signoff on a fresh clone of c3d14fb: SIGNOFF PASS (27); 9.67 mW; drop 0.58%/0.54%; DEF as release 1.3's
+release14_run,inkberry_dbc,signoff,10.68,0,4.24,,0,4178.4,24400,make signoff on a fresh clone of c3d14fb: SIGNOFF OPEN (29 passed; ir open as the tool's 3.09%/3.77%); 137.62 mW; flat +9.55/+4.07 ps; 1100 hold buffers; SLVT 23.4%; 731 spares (3.00%); check-drop 1.17%/1.30%; stopped at the clock tree check's bad inputs, remaining steps passed at b03f58d
+release21_try,inkberry_dbc16,signoff,,,,,0,,,make signoff-16 on a fresh clone of c3d14fb: SIGNOFF FAIL (28 passed; port skew 37.7 ps at the ready registers, slew 340 ps at u_reg_port.wdata_q[27])
+release21_try,inkberry_dbc16,signoff,1.39,0,6.5,,0,,27244,make signoff-16 on a fresh clone of cf5f66c: SIGNOFF PASS (30); stopped at check-contract16's work folder, then at the unloaded-driver table
