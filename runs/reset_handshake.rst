@@ -170,3 +170,28 @@ Release runs
   new bank clock buffers as banks (``5dd5dc9``).
 - ``4ed8aa9``, derivative: the release run of release 2.1, below.
 
+Release 2.1 run
+~~~~~~~~~~~~~~~
+
+``make signoff-16 RECORD=1`` on a fresh clone of ``4ed8aa9``, placed where the locked limits are found (``lock``
+passed at both levels), ran through in 3,190 s and exited 0. Its layouts equal those of the ``cf5f66c`` run
+and of the working build, DEF for DEF at both levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbc_bank16: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS inkberry_dbc16: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   setup/func/SS 0.001387 ns (at least 0), rst_n to u_reg_port.ack_q$_SDFF_PP0_/D
+   FLAT TIMING PASS: func slow, setup 1.11 ps, hold 17.01 ps
+   FLAT TIMING PASS: func fast, setup 101.82 ps, hold 6.48 ps
+   CLOCK TREE PASS: func slow, port registers within 34.0 ps of the mean of 364.1 ps (limit 35.45 ps), 37 set aside
+   drop VDD, both levels: 0.74% in the bank and 0.56% at g_bank[2].u_bank's pins, 1.30%, within its limit of 3.0%
+   drop VSS, both levels: 0.61% in the bank and 0.59% at g_bank[4].u_bank's pins, 1.20%, within its limit of 3.0%
+   ss: bank insertion 136.3 to 136.4 ps, contract 139.5 +- 4.0 ps
+   CONTRACT CHECK PASS
+
+The top's worst setup path at sign-off is the reset pin's to the register acknowledge in the south strip, at
++1.4 ps; the pin's paths to the ready registers are not the worst. The ready registers stand 34.0 ps from the
+mean, 1.45 ps inside the window, and the top has 1,965 hold buffers against 2,000. These margins are thin and
+are listed in the README. ``bash .ci/run`` on a clean clone of ``820ca46``, whose design is ``4ed8aa9``'s, passed
+23 steps with 0 failed in 1,653 s.

@@ -112,3 +112,5 @@ release14_run,dbc_bank,signoff,13.74,0,2.02,,0,780.0,5189,make signoff on a fres
 release14_run,inkberry_dbc,signoff,10.68,0,4.24,,0,4178.4,24400,make signoff on a fresh clone of c3d14fb: SIGNOFF OPEN (29 passed; ir open as the tool's 3.09%/3.77%); 137.62 mW; flat +9.55/+4.07 ps; 1100 hold buffers; SLVT 23.4%; 731 spares (3.00%); check-drop 1.17%/1.30%; stopped at the clock tree check's bad inputs, remaining steps passed at b03f58d
 release21_try,inkberry_dbc16,signoff,,,,,0,,,make signoff-16 on a fresh clone of c3d14fb: SIGNOFF FAIL (28 passed; port skew 37.7 ps at the ready registers, slew 340 ps at u_reg_port.wdata_q[27])
 release21_try,inkberry_dbc16,signoff,1.39,0,6.5,,0,,27244,make signoff-16 on a fresh clone of cf5f66c: SIGNOFF PASS (30); stopped at check-contract16's work folder, then at the unloaded-driver table
+release21,dbc_bank16,signoff,9.33,0,7.08,,0,762.0,5002,release run of 4ed8aa9 from a fresh clone: make signoff-16 exit 0 in 3190 s; SIGNOFF PASS (27); DEF equal to the working build
+release21,inkberry_dbc16,signoff,1.39,0,6.51,,0,4606.0,27244,release run of 4ed8aa9: SIGNOFF PASS (30); 159.50 mW; flat +1.11/+6.48 ps; clock tree 34.0 ps; 1965 hold buffers; SLVT 21.6% (18.4% all); 680 spares (2.50%); check-drop16 1.17%/1.19% top, 1.30%/1.20% both levels; contract check pass

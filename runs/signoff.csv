@@ -41,33 +41,33 @@ inkberry_dbc,bench_doorbells_per_kcycle,3509
 inkberry_dbc,bench_verdict_latency_cycles,7
 inkberry_dbc,bench_workload_window_end_ns,43736.1
 inkberry_dbc,bench_workload_window_start_ns,37928
-inkberry_dbc,cell_area_um2,4185.76
+inkberry_dbc,cell_area_um2,4178.37
 inkberry_dbc,core_area_um2,56725.5
 inkberry_dbc,die_area_um2,57788.1
 inkberry_dbc,excepted_endpoints,20
 inkberry_dbc,exceptions,3
-inkberry_dbc,hold_slack_ns,0.006398
+inkberry_dbc,hold_slack_ns,0.004243
 inkberry_dbc,period_ns,0.709
-inkberry_dbc,power_mw,137.746
-inkberry_dbc,setup_slack_ns,0.00875
-inkberry_dbc,synth_cells,16270
+inkberry_dbc,power_mw,137.621
+inkberry_dbc,setup_slack_ns,0.010682
+inkberry_dbc,synth_cells,16261
 inkberry_dbc,timed_endpoints,28136
-inkberry_dbc,wire_length_um,502470
+inkberry_dbc,wire_length_um,513291
 inkberry_dbc16,bench_cross_group_drain_words_per_kcycle,333
 inkberry_dbc16,bench_cycles,107789
 inkberry_dbc16,bench_doorbells_per_kcycle,3625
 inkberry_dbc16,bench_verdict_latency_cycles,7
 inkberry_dbc16,bench_workload_window_end_ns,56078.4
 inkberry_dbc16,bench_workload_window_start_ns,50270.2
-inkberry_dbc16,cell_area_um2,4589.65
+inkberry_dbc16,cell_area_um2,4606.04
 inkberry_dbc16,core_area_um2,75860.2
 inkberry_dbc16,die_area_um2,77088.3
 inkberry_dbc16,excepted_endpoints,24
 inkberry_dbc16,exceptions,3
-inkberry_dbc16,hold_slack_ns,0.003768
+inkberry_dbc16,hold_slack_ns,0.006506
 inkberry_dbc16,period_ns,0.709
-inkberry_dbc16,power_mw,159.56
-inkberry_dbc16,setup_slack_ns,0.023817
-inkberry_dbc16,synth_cells,18472
+inkberry_dbc16,power_mw,159.496
+inkberry_dbc16,setup_slack_ns,0.001387
+inkberry_dbc16,synth_cells,18483
 inkberry_dbc16,timed_endpoints,31170
-inkberry_dbc16,wire_length_um,590240
+inkberry_dbc16,wire_length_um,591712
